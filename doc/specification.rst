@@ -297,15 +297,22 @@ transmitter on ``clk_tx``. The ports run at 1000 Mb/s only, and any other in-ban
 
 RX FIFO. 2,048 words of 36 bits in four EBRs (8 KB). The RX side writes one word every four RX clocks and commits a
 frame only after a good FCS and a legal length. A bad frame is removed by moving the write pointer back to the last
-commit. The pointer that crosses to the core is a Gray copy that follows the commit one step at a time, at most once
-every three RX clocks (24 ns against the core's 20 ns), which outruns the writes. The core side reads each word as
-soon as the copy covers it, so a frame reaches its core lane with gaps, about one cycle in six.
+commit. The final commit (see RXC return) reaches the core whole, as a 12-bit pointer held in a register under a
+two-phase handshake:
 
-We tried a core side that reads only up to a value of the copy that has held for five core clocks, a frame
-boundary, so that every frame reaches its lane whole. It holds each frame for the whole walk of the copy, up to
-9 us for a full-size frame, and the read commit crosses back only after the frame is read. With back-to-back
-1,514-byte frames the FIFO then holds about three frames, above XOFF, and the board sends PAUSE at line rate
-(runs/tb_basic-seed4), so the change was taken back.
+- The RX side loads the register with the final commit and toggles its request, but only once the core has answered
+  the previous toggle and only when the final commit has moved.
+- The core sees the toggle through a two-flop synchronizer, takes the register in the next core clock and answers by
+  copying the toggle, which reaches the RX side through its own synchronizer.
+- The register holds still for at least two core clocks before the core takes it, so its routed delay to the core
+  must stay below one core period (20 ns).
+
+The pointer the core holds always lies on a frame boundary, so the core side reads only whole frames and offers each
+one to its lane at one word per cycle, with no gap while ``rx_ready`` is high. A round trip of the handshake takes
+at most 112 ns (up to three core edges to the synchronizer output, one more to take the register, up to three RX
+edges back), so a frame reaches the core at most 200 ns after its commit is final, against 672 ns on the wire for
+a minimum frame. The read commit crosses back to the RX side as a Gray copy that steps once per core clock at
+most.
 
 PAUSE. XOFF is sent when the FIFO holds 4 KB and XON when it falls to 2 KB. The headroom above XOFF must absorb what
 arrives before the partner stops:
@@ -346,7 +353,7 @@ be a stale one whose FCS passes by chance, so the FIFO keeps two commit pointers
 
 - The provisional commit moves with each good frame, and an aborted frame rolls the write pointer back to it.
 - The final commit is the provisional one delayed by five RX clocks. Only the final commit reaches the core, through
-  the Gray crossing copy.
+  the handshake.
 - The clock reset loads the provisional commit from the final one, which undoes every commit not yet final. The
   link reset does not, because the RX clock runs on and its pending commits are sound.
 
@@ -654,5 +661,8 @@ These points differ between the RTL, this note and the plan. This note states wh
   limit the loop, as the rate table shows. Both required cases still fit.
 - The plan gives 25 M counter updates per second per table. The RTL's counter block takes one operation per divided
   cycle for all tables, 25 M/s in total. The required cases fit at 48 %.
-- The RX FIFO's crossing copy steps once every three RX clocks, not once per RX clock as the plan says. It still
-  outruns the writes.
+- The RX FIFO's final commit crosses whole under a handshake, not as a Gray copy that steps one word per RX clock
+  as the plan says. Such a copy cannot step faster than once every third RX clock, because the core must never see
+  two steps between its edges, and a frame read behind it either reaches its lane with gaps that no trace record
+  gives or waits for the whole walk of the copy, up to 9 us for a full-size frame, which sent PAUSE at line rate
+  (runs/tb_basic-seed4).

@@ -33,7 +33,6 @@ module ofp_rx_fifo #(
 
   localparam int PTR_W = ADDR_W + 1;
   localparam logic [PTR_W-1:0] DEPTH = PTR_W'(1) << ADDR_W;
-  localparam int STEP_CYCLES = 3;       // RX clocks per step of the crossing copy
 
   function automatic logic [PTR_W-1:0] to_gray(input logic [PTR_W-1:0] value);
     return value ^ (value >> 1);
@@ -65,12 +64,23 @@ module ofp_rx_fifo #(
   ofp_sync sync_clear_ack (.clk(clk_core), .d(clear_ack), .q(clear_ack_core));
 
   // RX SIDE POINTERS
-  logic [PTR_W-1:0] wr_ptr, wr_commit_ptr, wr_cross, wr_cross_gray;
+  logic [PTR_W-1:0] wr_ptr, wr_commit_ptr;
   logic [PTR_W-1:0] rd_cross_gray, rd_gray_rx, rd_seen_rx, used;
-  logic [1:0]       step_count;
   logic             dropping, full;
 
   ofp_sync #(.WIDTH(PTR_W)) sync_rd (.clk(clk_rx), .d(rd_cross_gray), .q(rd_gray_rx));
+
+  // FINAL COMMIT HANDSHAKE
+  // The final commit reaches the core as a whole pointer, held in wr_shown
+  // from one toggle of shown_toggle until the core's taken_toggle answers it.
+  // It always lies on a frame boundary, so the core reads whole frames and
+  // never waits inside one. The core takes wr_shown two core clocks after
+  // the toggle, so its routed delay must stay below one core period.
+  logic [PTR_W-1:0] wr_shown;
+  logic             shown_toggle, shown_core, taken_toggle, taken_rx;
+
+  ofp_sync sync_shown (.clk(clk_core), .d(shown_toggle), .q(shown_core));
+  ofp_sync sync_taken (.clk(clk_rx), .d(taken_toggle), .q(taken_rx));
 
   assign used = wr_ptr - rd_seen_rx;
 
@@ -137,24 +147,18 @@ module ofp_rx_fifo #(
       wr_commit_ptr <= '0;
       for (int i = 0; i < COMMIT_DELAY; i++) commit_landed[i] <= '0;
       for (int i = 0; i <= COMMIT_DELAY; i++) outcome_stage[i] <= '0;
-      wr_cross <= '0;
-      wr_cross_gray <= '0;
-      step_count <= 2'd0;
+      wr_shown <= '0;
+      shown_toggle <= 1'b0;
       dropping <= 1'b0;
       xoff <= 1'b0;
     end else begin
-      // The crossing copy steps one word toward the commit every third clock,
-      // so its Gray code changes one bit at a time whatever the frame length,
-      // and never twice between two core clocks (24 ns against 20 ns). At
-      // 41.7 M steps/s it still outruns the 31.25 M words/s of the writes.
-      step_count <= step_count == 2'(STEP_CYCLES - 1) ? 2'd0 : step_count + 1'b1;
       commit_landed[0] <= wr_commit_ptr;
       for (int i = 1; i < COMMIT_DELAY; i++) commit_landed[i] <= commit_landed[i-1];
       outcome_stage[0] <= {refused, outcome};
       for (int i = 1; i <= COMMIT_DELAY; i++) outcome_stage[i] <= outcome_stage[i-1];
-      if (wr_cross != commit_final && step_count == 2'd0) begin
-        wr_cross <= wr_cross + 1'b1;
-        wr_cross_gray <= to_gray(wr_cross + 1'b1);
+      if (taken_rx == shown_toggle && wr_shown != commit_final) begin
+        wr_shown <= commit_final;
+        shown_toggle <= !shown_toggle;
       end
 
       // Occupancy counts the frame being written, so the PAUSE headroom
@@ -192,15 +196,13 @@ module ofp_rx_fifo #(
   end
 
   // CORE SIDE POINTERS
-  logic [PTR_W-1:0] wr_gray_core, wr_seen;
+  logic [PTR_W-1:0] wr_seen;
   logic [PTR_W-1:0] rd_ptr, rd_taken, rd_commit_ptr, rd_cross;
   logic [35:0]      read_word;
   logic             read_pending, issue, pop;
   logic [35:0]      out_word [2];
   logic [1:0]       out_count;
   logic             running;
-
-  ofp_sync #(.WIDTH(PTR_W)) sync_wr (.clk(clk_core), .d(wr_cross_gray), .q(wr_gray_core));
 
   assign running = clear_state == RUN && !rst_core && !sys_core;
   assign pop = rx_valid && rx_ready;
@@ -209,9 +211,18 @@ module ofp_rx_fifo #(
   always_ff @(posedge clk_core)
     if (issue) read_word <= mem[rd_ptr[ADDR_W-1:0]];
 
-  always_ff @(posedge clk_core) begin
-    wr_seen <= from_gray(wr_gray_core);
+  // The answer stays low through the clear, while the RX side holds its toggle
+  // low, so both sides leave the clear agreed.
+  always_ff @(posedge clk_core)
+    if (sys_core || clear_state != RUN) begin
+      taken_toggle <= 1'b0;
+      wr_seen <= '0;
+    end else if (shown_core != taken_toggle) begin
+      taken_toggle <= shown_core;
+      wr_seen <= wr_shown;
+    end
 
+  always_ff @(posedge clk_core) begin
     if (sys_core) begin
       clear_state <= CLEAR_ASK;
       clear_req <= 1'b1;
