@@ -18,26 +18,33 @@ Ports
 -----
 
 The crossing copy of a FIFO pointer never jumps. It follows its own committed pointer one step at a time, so a
-frame of any length moves it one Gray bit per step. The RX FIFO registers its EBR write address, data and enable
-twice, and its copy follows the commit pointer delayed by the same two RX clocks, so the copy never covers a word
-that has not reached the RAM. Where the copy goes from a 125 MHz clock to the 50 MHz core it
+frame of any length moves it one Gray bit per step. Where the copy goes from a 125 MHz clock to the 50 MHz core it
 steps at most once every third source clock (24 ns, against the core's 20 ns period), so the core never sees two
-bits change between two of its edges. At 41.7 M steps/s the copy still outruns the 31.25 M words/s that a gigabit
-port writes or reads.
+bits change between two of its edges.
+
+The RX FIFO's final commit is the exception. It crosses whole, as a 12-bit pointer (``wr_shown``) held under a
+two-phase toggle handshake, because a Gray copy at one step per 24 ns would reach the core word by word and split
+every frame in time. The RX side changes ``wr_shown`` only in the clock in which it toggles ``shown_toggle``, and only
+after the core's answer to the previous toggle has arrived. The core takes ``wr_shown`` in the clock after the
+toggle leaves its synchronizer, at least two core edges after the change, so a routed delay below one core period
+leaves it settled. The RX FIFO registers its EBR write address, data and enable twice, and a commit becomes final
+five RX clocks after it is made, so the final commit never covers a word that has not reached the RAM.
 
 ================================  ====================  ========================================  ======
 Signal                            Clocks                Method                                    Bound
 ================================  ====================  ========================================  ======
-``rx_fifo.wr_cross_gray``         clk_rx to clk_core    12-bit Gray copy of the RX commit, one    24
-                                                        step per three RXC
+``rx_fifo.wr_shown``              clk_rx to clk_core    12-bit final commit, held under the       20
+                                                        toggle handshake
+``rx_fifo.shown_toggle``          clk_rx to clk_core    two-phase handshake request               20
+``rx_fifo.taken_toggle``          clk_core to clk_rx    two-phase handshake answer                8
 ``rx_fifo.rd_cross_gray``         clk_core to clk_rx    12-bit Gray copy of the read commit, one  20
                                                         step per core clock at most
 ``frames_written_gray``           clk_core to clk_tx    8-bit Gray count of whole frames, at      300
                                                         least 15 core clocks apart
 ``tx_fifo.rd_cross_gray``         clk_tx to clk_core    11-bit Gray copy of the TX read commit,   24
                                                         one step per three clocks
-RX FIFO RAM, 4 EBRs               clk_rx to clk_core    dual-clock EBR, read only behind the      -
-                                                        crossed commit
+RX FIFO RAM, 4 EBRs               clk_rx to clk_core    dual-clock EBR, read only up to the       -
+                                                        final commit the core holds
 TX FIFO RAM, 2 EBRs               clk_core to clk_tx    dual-clock EBR, read only after the       -
                                                         frame count has crossed
 ``rx_fifo.clear_req``             clk_core to clk_rx    four-phase handshake, board reset only    8
@@ -182,6 +189,8 @@ Bounds
   skew is at most the worst delay, so the worst delay is held below the step interval: 24 ns for a copy that steps
   every third 125 MHz clock, 20 ns for one that steps at most once per core clock, 16.67 ns for one stepped on
   ``clk_usb``, 300 ns for the TX frame count.
+- A bus held under a handshake changes only with its request toggle and is taken at least two receiving edges
+  after the toggle, so one receiving period bounds its worst delay (20 ns for ``rx_fifo.wr_shown``).
 - A level or a handshake needs no bound for its correctness, since its delay only adds latency. We hold it to one
   period of the receiving clock so that the latencies stated in the interface hold.
 - A distributed RAM read needs its data settled before the reader can see the word. The pointer reaches the reader

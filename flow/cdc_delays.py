@@ -31,7 +31,10 @@ CLOCK_NAMES = {
 # latency that the interface states. A distributed RAM read needs its data settled before the crossed pointer can
 # show the word, two receiving periods after the write.
 CROSSINGS = [
-    (r"port\[N\]\.bridge\.rx_fifo\.sync_wr", "Gray, one step per three RXC", 24.0, "step interval"),
+    (r"unsynchronized:port\[N\]\.bridge\.rx_fifo\.wr_seen(\[N\])?", "bus held under a toggle handshake", 20.0,
+     "taken two core edges after the toggle"),
+    (r"port\[N\]\.bridge\.rx_fifo\.sync_shown", "two-phase handshake", 20.0, "receiving period"),
+    (r"port\[N\]\.bridge\.rx_fifo\.sync_taken", "two-phase handshake", 8.0, "receiving period"),
     (r"port\[N\]\.bridge\.rx_fifo\.sync_rd", "Gray, one step per core clock", 20.0, "step interval"),
     (r"port\[N\]\.bridge\.tx_fifo\.sync_frames", "Gray frame count, frames 15 core clocks apart", 300.0,
      "step interval"),
