@@ -447,13 +447,12 @@ follows:
 ``tb/replay`` does exactly this on both builds. A core-level capture of 80,000 cycles, four lanes of 64-byte frames
 at line rate with PAUSE holding each TX FIFO for 4,000 cycles in every 20,000, gave 11,343 records (9,048 packet
 records, 471 of them dropped at a full queue), and the replay gave the same 11,343 records bit for bit, with the
-lane cycles taken from the records alone.
+lane cycles taken from the records alone. On the board the RX FIFO offers only whole frames (Speed bridges), so a
+board capture replays too: four ports of 64-byte frames at line rate behind the partners' PAUSE gave 8,118 records,
+and both builds replayed all of them bit for bit (runs/replay).
 
 What it does not reproduce:
 
-- Gaps inside a frame on an ingress lane. The record gives the cycle of the first word only, and the RX FIFO offers
-  each word as its crossing copy covers it, so a frame taken at the PHYs reaches its lane with gaps and a board-level
-  capture does not replay (runs/replay).
 - Stalls inside a packet-in frame. The record keeps how many cycles ``pi_ready`` was low and not which ones. Where
   they fell changes the other lanes' turns at the buffer read port, so the egress start cycles move. The core-level
   capture therefore lets the host stall only ahead of a header.

@@ -83,6 +83,22 @@ at line rate (runs/tb_basic-seed4). It was taken back, so the board-level replay
 | board capture, RX FIFO offering words as they cross | `1237dcf` | 8,110 of 8,118 | 7,987 | FAIL on both builds |
 | board capture, RX FIFO offering whole frames only | `310e6a8` | 8,118 of 8,118 | 0 | PASS on both builds, but PAUSE at line rate |
 | board capture, words as they cross again | release 1.0 | see runs/release-1.0 | | FAIL, listed miss |
+| board capture, final commit crossing under a handshake | `b58cc4b` | 8,118 of 8,118 | 0 | PASS on both builds |
 
-Not run: a board-level capture with packet-out, packet-in or a link loss, and the board replay at other seeds. A
-frame whose RXC stops while its words cross would still reach the lane with a gap under the change above.
+Commit `b58cc4b` crosses the final commit whole, as a pointer held under a two-phase toggle handshake, in place of
+the Gray copy. The pointer the core holds is always a frame boundary, so frames reach the lane whole, and a frame
+reaches the core at most about 200 ns after its commit is final instead of after the walk of the copy. The same
+capture replays on both builds, and `tb_basic` through the pins sends no PAUSE with seeds 1 and 4 to 6, where seed 4
+sent PAUSE under `310e6a8`.
+
+```
+trace: 8118 records stored, 0 lost, 0 gap records, 8000 frames offered
+trace: SDRAM writes 153.2 MB/s over 1696.0 us, 8118 write bursts
+replayed 8118 of 8118 records in 94369 cycles, 0 differ
+PASS board replay ecp5
+replayed 8118 of 8118 records in 94369 cycles, 0 differ
+PASS board replay asic
+8 passed, 0 failed
+```
+
+Not run: a board-level capture with packet-out, packet-in or a link loss, and the board replay at other seeds.
