@@ -190,7 +190,7 @@ netlist-smoke:
 
 # TRACE REPLAY, outside CI
 # The core-level capture and its replay on both builds, then the board-level capture of tb/stress replayed on both
-# builds. The board-level replay fails while the RX FIFO offers frames with gaps (runs/replay/record.md).
+# builds (runs/replay/record.md).
 .PHONY: replay
 replay:
 	tb/replay/run.sh --cycles 400000

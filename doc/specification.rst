@@ -309,10 +309,11 @@ two-phase handshake:
 
 The pointer the core holds always lies on a frame boundary, so the core side reads only whole frames and offers each
 one to its lane at one word per cycle, with no gap while ``rx_ready`` is high. A round trip of the handshake takes
-at most 112 ns (up to three core edges to the synchronizer output, one more to take the register, up to three RX
-edges back), so a frame reaches the core at most 200 ns after its commit is final, against 672 ns on the wire for
-a minimum frame. The read commit crosses back to the RX side as a Gray copy that steps once per core clock at
-most.
+112 ns without routing (up to three core edges to the synchronizer output, one more to take the register, up to
+three RX edges back) and 140 ns with both toggles at their routed bounds (Clock domain crossings). Commits of legal
+frames are at least 576 ns apart (64 bytes and the preamble), so the handshake is idle whenever a commit becomes
+final. The core then holds the new pointer at most 108 ns later and offers the frame's first word at most 150 ns
+later. The read commit crosses back to the RX side as a Gray copy that steps once per core clock at most.
 
 PAUSE. XOFF is sent when the FIFO holds 4 KB and XON when it falls to 2 KB. The headroom above XOFF must absorb what
 arrives before the partner stops:
@@ -343,7 +344,9 @@ back-to-back full-size frames keep line rate.
 Link loss. An activity monitor on ``clk_tx`` holds a port's RX domain in reset when its RXC stops, and the in-band
 decoder holds the rest of the RX domain in reset when the PHY reports link down. The decoder itself is reset only on
 RXC loss and sees the link return. The write pointer is loaded from the commit in each cycle of the reset once
-RXC runs again, the partial frame is lost and committed frames stay. Egress frames for a port without link are
+RXC runs again, the partial frame is lost and committed frames stay. The receiver's outputs in the first clock of a
+link reset were registered before it, so a commit that arrives in that clock ends a whole, checked frame and is
+kept, with its counter event. Egress frames for a port without link are
 discarded at its TX bridge and counted, and the buffer keeps draining. The core is not reset for any of this.
 
 RXC return. The monitor's verdict reaches the RX domain through a three-flop reset synchronizer and its output

@@ -25,8 +25,7 @@ for bench in $benches; do
     core)
       CORE_CASES="$core_cases" "$root/tb/run.sh" core ;;
     replay)
-      # the board-level replay is a listed miss, so only the core level counts here
-      "$root/tb/replay/run.sh" --core-only ;;
+      "$root/tb/replay/run.sh" ;;
     *)
       # Benches that land later run through their own script when tb/run.sh does not know them.
       if grep -q "^  $bench)" "$root/tb/run.sh"; then

@@ -86,9 +86,9 @@ module ofp_rx_fifo #(
 
   // EBR WRITE PIPELINE
   // Address, data and enable pass two registers on their way to the write
-  // port, so that the EBRs can be placed anywhere on the die. The crossing
-  // copy follows a commit pointer delayed by COMMIT_DELAY clocks, so it never
-  // covers a word that is still on its way.
+  // port, so that the EBRs can be placed anywhere on the die. Only the final
+  // commit, COMMIT_DELAY clocks behind, reaches the core, so the core never
+  // reads a word that is still on its way.
   logic [ADDR_W-1:0] ram_addr [2];
   logic [35:0]       ram_data [2];
   logic [1:0]        ram_write;
@@ -106,7 +106,7 @@ module ofp_rx_fifo #(
   // that is not final yet, with its counter events.
   assign commit_final = commit_landed[COMMIT_DELAY-1];
   assign outcome_final = outcome_stage[COMMIT_DELAY];
-  assign refused = wr_en && wr_commit && (full || dropping) && !rst_rx && !wr_abort;
+  assign refused = wr_en && wr_commit && (full || dropping) && !wr_abort;
 
   // UNDONE OUTCOMES
   // Every frame outcome that the clock reset clears before it is final is
@@ -124,7 +124,7 @@ module ofp_rx_fifo #(
     outcomes_undone <= undone_now;
 
   always_ff @(posedge clk_rx) begin
-    ram_write <= {ram_write[0], wr_en && !full && !dropping && !rst_rx && !clear_req_rx};
+    ram_write <= {ram_write[0], wr_en && !full && !dropping && (!rst_rx || wr_commit) && !clear_req_rx};
     ram_addr[0] <= wr_ptr[ADDR_W-1:0];
     ram_addr[1] <= ram_addr[0];
     ram_data[0] <= wr_word;
@@ -166,7 +166,10 @@ module ofp_rx_fifo #(
       if (used >= PTR_W'(XOFF_WORDS)) xoff <= 1'b1;
       else if (used < PTR_W'(XON_WORDS)) xoff <= 1'b0;
 
-      if (rst_rx) begin
+      // The receiver's outputs in the first clock of a link reset were
+      // registered before it, so a commit then ends a whole, checked frame
+      // and is kept. A clock reset undoes it below if it is stale.
+      if (rst_rx && !(wr_en && wr_commit)) begin
         wr_ptr <= wr_commit_ptr;
         dropping <= 1'b0;
       end else if (wr_abort) begin
