@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before any design work by working concrete cases through it. Each row below is a fault that
 was shown with a failing case, together with the fix that went into the plan and the test or run that covers it.
 Rows R15 to R19 were found later by reading the plan again, and rows R20 to R23 by the line-rate testbench, the
-board testbench and the trace replay. They went through the same treatment.
+board testbench and the trace replay. They went through the same treatment. The fix of R22 changes the plan's RX
+crossing, so it was reviewed the same way, by working cases through the new handshake, and rows R24 and R25 are its
+findings.
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +114,7 @@ board testbench and the trace replay. They went through the same treatment.
        number, and an overflow leaves a gap record. The specification states what a trace reproduces and its cost
        against 280 MB/s.
      - ``make replay``: a core-level capture drives both builds of the core and reproduces every record, stamps
-       included. The board-level capture of ``tb/stress`` does not replay (R22, runs/replay).
+       included, and so does the board-level capture of ``tb/stress`` (runs/replay).
    * - R11
      - A VLAN pop and an MPLS pop shrink a 64-byte frame to 56 bytes, and two pushes grow a 1,538-byte frame to
        1,546. The former 1,536-byte receive limit refused legal 1,538-byte frames.
@@ -193,14 +195,14 @@ board testbench and the trace replay. They went through the same treatment.
      - The RX clock monitors and the TX-side link state restart only with the board reset.
      - ``tb/run.sh stress``, case ``reset_tx``.
    * - R22
-     - The RX FIFO offers each word to the core as its crossing copy covers it, one every 24 ns, so every frame
-       reaches its lane with gaps that no record gives, and a board-level trace cannot be replayed.
+     - The RX FIFO offered each word to the core as its crossing copy covered it, one every 24 ns, so every frame
+       reached its lane with gaps that no record gives, and a board-level trace could not be replayed. A core side
+       that waited for a frame boundary of the copy held full-size frames up to 9 us and sent PAUSE at line rate.
      - medium
-     - None yet. A core side that waits for a frame boundary of the copy replays, but holds full-size frames long
-       enough to send PAUSE at line rate, so it was taken back. A crossing count of committed frames with their end
-       pointers would give whole frames without the wait.
-     - ``make replay``, board-level capture: fails, listed miss (runs/replay). Case ``tb_basic`` through the pins
-       shows the PAUSE of the withdrawn change (runs/tb_basic-seed4).
+     - The final commit crosses whole, as a pointer held under a two-phase toggle handshake. The pointer is always a
+       frame boundary, so frames reach the lane whole, at most 150 ns after the commit is final.
+     - ``make replay``, board-level capture: 8,118 of 8,118 records replayed on both builds (runs/replay). Case
+       ``tb_basic`` through the pins with seeds 1 and 4 to 6: no PAUSE. ``tb/run.sh units``, RX FIFO bench.
    * - R23
      - The reset synchronizers configured deasserted, so each domain ran from its power-up state until its reset
        arrived. The SDRAM controller issued PRECHARGE and REFRESH inside its 200 us wait, and the USB strobes were
@@ -210,3 +212,21 @@ board testbench and the trace replay. They went through the same treatment.
        USB strobe registers configure high.
      - Every board case drives the SDRAM model from power-up (``tb/run.sh top``), ``tb/run.sh stress``, case
        ``sdram_power_up``, and the chip model's strobe checks.
+   * - R24
+     - A link reset with RXC running takes hold in the clock in which the receiver hands over a frame's last word
+       and commit, registered before the reset. The in-band decoder can do this when a frame interrupts a run of
+       link-down status bytes, so the first idle byte after it completes the run. The FIFO rolled the frame back,
+       while its good-frame event went on to the counters, so a whole, checked frame was lost and counted as
+       received.
+     - low
+     - A commit in the first clock of a link reset is kept, with its counter event. A clock reset still undoes it
+       when it is stale.
+     - ``tb/run.sh units``, RX FIFO bench, link reset in the clock of a commit.
+   * - R25
+     - The handshake's round trip was given as 112 ns, which holds only without routing. With both toggles at their
+       routed bounds it is 140 ns, and the latency to the core was understated.
+     - low
+     - The specification gives 140 ns with the bounds, and shows that commits of legal frames are at least 576 ns
+       apart, so a commit never waits for the handshake.
+     - ``tb/run.sh units``, RX FIFO bench, latency from final commit to first word. ``flow/cdc_delays.py`` holds
+       both toggles and the pointer to their bounds.
