@@ -264,9 +264,10 @@ class Model:
         self.commits = []
         self.host_rates = [(0, HOST_MBPS)]
         self.counter_ops = []
+        self.queue_entries = {}     # (frame id, queue) -> Entry
 
-    def write(self, record):
-        state = self.states[-1]
+    def write(self, record, state=None):
+        state = self.states[-1] if state is None else state
         kind, args = record.kind, record.args
         if kind == "profile":
             table, profile, mask = args
@@ -442,6 +443,7 @@ class Model:
                 classify_queue(entries, quota_sets.pop())
             for entry in entries:
                 verdicts[(id(entry.frame), queue)] = entry
+        self.queue_entries = verdicts
 
         # outcomes
         for frame in self.frames:

@@ -1,8 +1,11 @@
 from dataclasses import dataclass, field
 
-from .casefile import CaseError
-from .fields import COMMIT_OK, PORT_HOST, TUPLE_LAYOUT, VERDICT_QUEUE, VERDICT_HOST, pack
+from .casefile import COUNTER_RECORDS, CaseError
+from .fields import (
+    COMMIT_ERR_BUSY, COMMIT_OK, PORT_HOST, TUPLE_LAYOUT, VERDICT_FORWARD, VERDICT_QUEUE, VERDICT_HOST, pack,
+)
 from .parse import parse
+from .tables import TableState
 
 # RECORD KINDS
 KIND_PACKET, KIND_COMMIT, KIND_CONFIG, KIND_PACKET_OUT, KIND_PACKET_IN, KIND_LINK, KIND_GAP = 1, 2, 3, 4, 5, 6, 15
@@ -22,6 +25,8 @@ REG_QUEUE_BASE = 0x0600
 OP_EXACT_WRITE, OP_EXACT_DELETE, OP_RULE_WRITE, OP_RULE_DELETE, OP_PROFILE = range(5)
 
 LINK_MERGE_NS = 64 * 20 + 2 * 2000     # record spacing plus the link timing slack on both changes
+RESET_SPAN = 4000                      # the soft reset has ended this long after its case time, like a commit
+RESTORED = ("profile", "exact", "delete", "action")
 
 
 def tuple_digest(tup):
@@ -68,6 +73,9 @@ class ExpectedPacket:
     line: int                   # case line of the frame
     choices: list               # PacketFields, one of which must be seen
     optional: bool              # the frame may never reach the core
+    frame: object = None
+    before: bool = False        # its record has surely left before the core reset
+    after: bool = False         # its first word is surely taken after the core reset
 
 
 @dataclass
@@ -78,12 +86,23 @@ class ExpectedPacketIn:
 
 
 @dataclass
+class ExpectedReset:
+    time: int                   # case time of the soft reset
+    writes: list                # as ExpectedTrace.writes, each with the index of its case record appended
+    states: list                # table states from the reset on, the reset state first
+    last_state: list            # per case record: index of the last state it has made
+    model: object = None
+
+
+@dataclass
 class ExpectedTrace:
     packets: dict = field(default_factory=dict)     # input port -> [ExpectedPacket] in decision order
     writes: list = field(default_factory=list)      # ("config", address, data, line) or ("commit", word, line)
     packet_outs: list = field(default_factory=list)  # (header word, length, line)
     packet_ins: dict = field(default_factory=dict)  # input port -> [ExpectedPacketIn]
     links: list = field(default_factory=list)       # (link state after the change, may merge into the next)
+    control_optional: bool = False                  # the last write, the soft reset, may be lost with the reset
+    reset: object = None                            # ExpectedReset, for a case with a core reset
 
 
 def packet_fields(frame, decision, verdict):
@@ -150,7 +169,7 @@ def count_select(table, index, rule, clear):
     return (index & 0x3FF) | (table & 3) << 12 | int(rule) << 16 | int(clear) << 20
 
 
-def expected_trace(model, result_lines):
+def expected_trace(model, result_lines, reset_at=None):
     """Records of a case that has been run, grouped the way check_trace compares them."""
     expected = ExpectedTrace()
 
@@ -174,7 +193,11 @@ def expected_trace(model, result_lines):
                 taken_by_host = True
                 if visible[3] not in headers:
                     headers.append(visible[3])
-        expected.packets.setdefault(frame.in_port, []).append(ExpectedPacket(frame.line, choices, optional))
+        packet = ExpectedPacket(frame.line, choices, optional, frame)
+        if reset_at is not None:
+            packet.before = record_leaves_by(model, frame) < reset_at
+            packet.after = frame.time >= reset_at + RESET_SPAN
+        expected.packets.setdefault(frame.in_port, []).append(packet)
         if taken_by_host:
             headers_optional = any(alternative.visible is None or alternative.visible[0] != "packetin"
                                    for alternative in frame.alternatives)
@@ -186,10 +209,17 @@ def expected_trace(model, result_lines):
     for record in model.records:
         if record.kind in ("frame", "bad", "packetout", "link", "hostrate"):
             continue
+        if reset_at is not None and record.time > reset_at:
+            continue
         expected.writes += record_writes(record, status_of.get(id(record), COMMIT_OK))
 
-    # The testbench then takes one snapshot per flow and rule counter line of the results.
-    for line in result_lines:
+    if reset_at is not None:
+        expected.writes.append(("config", REG_CONTROL, 1, 0))
+        expected.control_optional = True
+        expected.reset = expected_reset(model, reset_at, status_of)
+
+    # The testbench then takes one snapshot per flow and rule counter line of the results, unless it reset the core.
+    for line in result_lines if reset_at is None else []:
         words = line.split()
         if words and words[0] == "flow":
             expected.writes.append(("config", REG_COUNT_SELECT,
@@ -215,6 +245,70 @@ def expected_trace(model, result_lines):
             expected.links[-1][1] = True
         expected.links.append([state, False])
     return expected
+
+
+# CORE RESET
+def record_leaves_by(model, frame):
+    """Latest time the packet record of a frame can be offered: the latest decision for a drop, the latest
+    release from its queue for a frame that is sent."""
+    latest = frame.latest
+    for decision in frame.decisions:
+        entry = model.queue_entries.get((id(frame), decision.queue))
+        if entry is not None:
+            latest = max(latest, entry.late_release)
+    return latest
+
+
+def expected_reset(model, reset_at, status_of):
+    """Write records and table states after a core reset. The testbench writes every table record applied before
+    the reset again, in case order and without counter records, and then goes on with the case."""
+    for record in model.records:
+        if record.kind in ("rule", "unrule", "quota", "link", "packetout", "hostrate"):
+            raise CaseError(f"line {record.line}: {record.kind} records are not followed across a core reset")
+    for frame in model.frames:
+        if any(decision.queue == PORT_HOST for decision in frame.decisions):
+            raise CaseError(f"line {frame.line}: packet-in frames are not followed across a core reset")
+
+    # Action profiles sit in RAM that the reset leaves alone. Everything else starts empty.
+    applied = sum(1 for transition in model.transitions if transition.start <= reset_at)
+    state = TableState()
+    state.actions = model.states[applied].actions
+    result = ExpectedReset(reset_at, [], [state], [], model)
+
+    registers = [record for record in model.records if record.kind in RESTORED + COUNTER_RECORDS]
+    again = [record for record in registers if record.time <= reset_at and record.kind in RESTORED]
+    later = [record for record in registers if record.time > reset_at]
+    for group, record in enumerate(again + later):
+        status = COMMIT_OK
+        if record.kind in RESTORED:
+            status, steps = model.write(record, result.states[-1])
+            if status_of.get(id(record), COMMIT_OK) == COMMIT_ERR_BUSY:
+                status, steps = COMMIT_ERR_BUSY, []
+            if status == COMMIT_OK:
+                result.states += steps
+        result.last_state.append(len(result.states) - 1)
+        result.writes += [entry + (group,) for entry in record_writes(record, status)]
+    return result
+
+
+def after_reset_choices(reset, frame, first, last):
+    """Packet record fields of a frame that meets the table states first to last after a core reset. The queues
+    hold fewer frames then, so a frame that the model sends surely is still sent."""
+    from .sim import decide
+    found = []
+    for decision in decide(frame, reset.states, first, last):
+        verdicts = [decision.verdict]
+        if decision.queue is not None:
+            entry = reset.model.queue_entries.get((id(frame), decision.queue))
+            if entry is None:
+                raise CaseError(f"line {frame.line}: the frame may go to queue {decision.queue} after the core "
+                                f"reset, which the queue bounds of the case do not cover")
+            verdicts = [VERDICT_FORWARD] if entry.status == "accept" else [VERDICT_FORWARD, VERDICT_QUEUE]
+        for verdict in verdicts:
+            fields = packet_fields(frame, decision, verdict)
+            if fields not in found:
+                found.append(fields)
+    return found
 
 
 # RECORD FILES
@@ -315,11 +409,73 @@ def render(expected):
     return "".join(f"{value:064x}\n" for value in values)
 
 
+def render_reset(expected, missed=0):
+    """A record file of a case with a core reset that the checker must accept. Every frame not surely taken after
+    the reset is recorded before it, and after it the first missed frames of each port meet the empty tables."""
+    reset = expected.reset
+    parts = [[], []]
+    stamp = 1000
+
+    def timed(value):
+        """Decision 5 cycles ahead of the stamp, first lane word 20 cycles ahead of the decision."""
+        return value & ~(0xFFFF_FFFF << 96) | 5 << 96 | 20
+
+    def emit(part, value, at=None):
+        nonlocal stamp
+        values = parts[part]
+        values.append(value | len(values) << 160 | (stamp if at is None else at) << 192)
+        stamp += 37
+
+    emit(0, encode(KIND_LINK, words=(0, 0, 0, 0, 0xF)))
+    for entry in expected.writes:
+        if entry[0] == "config":
+            emit(0, encode(KIND_CONFIG, words=(0, 0, 0, entry[2], entry[1])))
+        else:
+            emit(0, encode(KIND_COMMIT, words=(0, 0, 0, 0, entry[1])))
+    waiting = {}
+    for port in sorted(expected.packets):
+        entries = expected.packets[port]
+        split = next((number for number, entry in enumerate(entries) if entry.after), len(entries))
+        for port_seq, packet in enumerate(entries[:split]):
+            emit(0, packet_value(packet.choices[0], port_seq, 0, 0))
+        waiting[port] = entries[split:]
+
+    # After the reset: the missed frames first, each ahead of every write, then the writes, then the rest.
+    emit(1, encode(KIND_LINK, words=(0, 0, 0, 0, 0xF)), at=0)
+    cycle = 40
+    for port in sorted(waiting):
+        for port_seq, packet in enumerate(waiting[port][:missed]):
+            fields = after_reset_choices(reset, packet.frame, 0, 0)[0]
+            emit(1, timed(packet_value(fields, port_seq, 0, 0)), at=cycle + 25)
+            cycle += 40
+    stamp = cycle
+    for entry in reset.writes:
+        if entry[0] == "config":
+            emit(1, encode(KIND_CONFIG, words=(0, 0, 0, entry[2], entry[1])))
+        else:
+            emit(1, encode(KIND_COMMIT, words=(0, 0, 0, 0, entry[1])))
+    last = len(reset.states) - 1
+    for port in sorted(waiting):
+        for port_seq, packet in enumerate(waiting[port][missed:], missed):
+            fields = after_reset_choices(reset, packet.frame, last, last)[0]
+            emit(1, timed(packet_value(fields, port_seq, 0, 0)), at=stamp + 25)
+    return "".join(f"{value:064x}\n" for part in parts for value in part)
+
+
+def reset_time(case_text):
+    """Case time of the soft reset that the testbench makes, as tb/run.sh reads it, or None."""
+    for line in case_text.splitlines():
+        words = line.split()
+        if words[:3] == ["#", "testbench:", "reset_at"]:
+            if len(words) < 4 or not words[3].isdigit():
+                raise CaseError(f"reset_at without a time: {line!r}")
+            return int(words[3])
+    return None
+
+
 def expected_for_case(case_text):
     from .casefile import read_case
     from .sim import Model
-    if "# testbench: reset_at" in case_text:
-        raise CaseError("the case resets the core, and the model does not follow a trace across a core reset")
     model = Model(read_case(case_text))
     model.run()
-    return expected_trace(model, model.results())
+    return expected_trace(model, model.results(), reset_time(case_text))

@@ -13,7 +13,9 @@ from ofp_model.fields import ActionSet, Instr, KEY_MASK, key_select
 from ofp_model.hashing import candidates
 from ofp_model.parse import parse
 from check_trace import check  # noqa: E402
-from ofp_model.trace import KIND_GAP, encode, expected_for_case, read_records, render, tuple_digest
+from ofp_model.trace import (
+    KIND_GAP, after_reset_choices, encode, expected_for_case, read_records, render, render_reset, tuple_digest,
+)
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 CHECK = ROOT / "model" / "check_trace.py"
@@ -130,9 +132,20 @@ def test_checker_ignores_stamps_and_order_between_kinds(tmp_path):
     lines = good_lines()
     records, _ = read_records("\n".join(lines))
     moved = records[-1:] + records[:-1]
-    text = "".join(f"{(record.value & ~(0xFFFF_FFFF << 160)) ^ (0x5A5A << 192) | number << 160:064x}\n"
+    text = "".join(f"{(record.value & ~(0xFFFF_FFFF << 160)) + (0x5A5A << 192) | number << 160:064x}\n"
                    for number, record in enumerate(moved))
     assert problems_of(text) == []
+
+
+def test_checker_fails_on_stamps_out_of_order_within_one_kind(tmp_path):
+    lines = good_lines()
+    configs = [number for number, line in enumerate(lines) if line.startswith("3")]
+    first, second = configs[0], configs[1]
+    stamp = 0xFFFF_FFFF_FFFF << 192
+    lines[first], lines[second] = (f"{(int(lines[first], 16) & ~stamp) | (int(lines[second], 16) & stamp):064x}",
+                                   f"{(int(lines[second], 16) & ~stamp) | (int(lines[first], 16) & stamp):064x}")
+    problems = problems_of("\n".join(lines) + "\n")
+    assert any("is not above the stamp" in problem for problem in problems)
 
 
 def flip(line, bit):
@@ -189,6 +202,151 @@ def test_checker_fails_on_sequence_numbers_gaps_and_bad_lines(tmp_path):
     assert problems_of("")
 
 
-def test_checker_refuses_a_case_with_a_core_reset(tmp_path):
+# TRACE ACROSS A CORE RESET
+# Port 0 hits the exact entry every 2 us and port 1 misses every 10 us, with the soft reset at 120 us.
+def reset_case():
+    lines = ["# testbench: reset_at 120000"] + table_setup()
+    times = sorted([(time, 0) for time in range(50000, 200000, 2000)] +
+                   [(time, 1) for time in range(51000, 200000, 10000)])
+    for time, port in times:
+        lines += frames([time], port)
+    return "\n".join(lines) + "\n"
+
+
+def reset_lines(missed=0):
+    return render_reset(expected_for_case(reset_case()), missed).splitlines()
+
+
+def reset_problems(lines):
+    return check(reset_case(), "\n".join(lines) + "\n")[0]
+
+
+def split_at_reset(lines):
+    restart = next(number for number, line in enumerate(lines) if number and int(line[16:24], 16) == 0)
+    return lines[:restart], lines[restart:]
+
+
+def with_field(line, high, low, value):
+    mask = ((1 << (high - low + 1)) - 1) << low
+    return f"{(int(line, 16) & ~mask) | value << low:064x}"
+
+
+def packet_lines(lines, port, verdict=None):
+    found = []
+    for number, line in enumerate(lines):
+        record = read_records(line)[0][0]
+        if record.kind == 1 and record.packet_fields().in_port == port and (
+                verdict is None or record.packet_fields().verdict == verdict):
+            found.append(number)
+    return found
+
+
+def test_the_model_places_the_soft_reset_between_the_frames():
+    expected = expected_for_case(reset_case())
+    port = expected.packets[0]
+    assert [number for number, packet in enumerate(port) if not packet.before and not packet.after] == list(
+        range(31, 37))
+    assert expected.writes[-1][:3] == ("config", 0x0004, 1) and expected.control_optional
+    assert [entry[:3] for entry in expected.reset.writes] == [entry[:3] for entry in expected.writes[:-1]]
+    assert expected.reset.last_state == [1, 2, 3]
+
+
+def test_a_frame_after_the_reset_meets_the_restored_tables_or_the_empty_ones():
+    expected = expected_for_case(reset_case())
+    frame = expected.packets[0][-1].frame
+    empty = after_reset_choices(expected.reset, frame, 0, 0)
+    restored = after_reset_choices(expected.reset, frame, 3, 3)
+    assert [fields.verdict for fields in empty] == [2] and empty[0].path == 3
+    assert restored == expected.packets[0][-1].choices
+    assert after_reset_choices(expected.reset, frame, 0, 3) == empty + restored
+
+
+@pytest.mark.parametrize("missed", [0, 4])
+def test_checker_follows_a_trace_across_a_core_reset(tmp_path, missed):
+    result = run_check(tmp_path, "\n".join(reset_lines(missed)) + "\n", reset_case())
+    assert result.returncode == 0, result.stdout
+    assert "PASS trace t" in result.stdout
+
+
+def test_the_soft_reset_record_may_be_lost_with_the_reset():
+    before, after = split_at_reset(reset_lines())
+    control = next(number for number, line in enumerate(before) if line.startswith("3") and line.endswith(
+        "00000004" + "00000001" + "0" * 24))
+    assert reset_problems(renumber(before[:control] + before[control + 1:]) + after) == []
+    before[control] = with_field(before[control], 127, 96, 0)
+    assert any("register write 0004 00000000" in problem for problem in reset_problems(before + after))
+
+
+def test_reset_check_fails_without_a_restart_of_the_sequence_numbers():
+    problems = reset_problems(renumber(reset_lines()))
+    assert any("start again 0 times" in problem for problem in problems)
+
+
+def test_reset_check_fails_on_a_changed_sequence_number_after_the_reset():
+    before, after = split_at_reset(reset_lines())
+    after[5] = with_field(after[5], 191, 160, 6)
+    assert any("sequence number 6, expected 5" in problem for problem in reset_problems(before + after))
+
+
+def test_reset_check_fails_on_a_first_record_that_does_not_count_from_the_reset():
+    before, after = split_at_reset(reset_lines())
+    after[0] = with_field(after[0], 239, 192, 7)
+    assert any("not a link record of stamp 0" in problem for problem in reset_problems(before + after))
+
+
+def test_reset_check_fails_on_a_frame_placed_ahead_of_the_restore():
+    before, after = split_at_reset(reset_lines())
+    first_sent = packet_lines(after, 0, verdict=0)[0]
+    after[first_sent] = with_field(after[first_sent], 239, 192, 30)
+    problems = reset_problems(before + after)
+    assert any("port 0 packet" in problem and "differs after the reset" in problem for problem in problems)
+
+
+def test_reset_check_fails_on_a_stamp_ahead_of_the_reset():
+    before, after = split_at_reset(reset_lines(missed=4))
+    missed = packet_lines(after, 1)[0]
+    after[missed] = with_field(after[missed], 239, 192, 10)
+    assert any("before the core reset ended" in problem for problem in reset_problems(before + after))
+
+
+def test_reset_check_fails_on_a_miss_once_the_tables_are_restored():
+    before, after = split_at_reset(reset_lines())
+    last = packet_lines(after, 0)[-1]
+    after[last] = with_field(after[last], 251, 249, 2)
+    assert any("port 0 packet" in problem for problem in reset_problems(before + after))
+
+
+def test_reset_check_fails_on_a_record_dropped_after_the_reset():
+    before, after = split_at_reset(reset_lines())
+    drop = packet_lines(after, 0)[3]
+    assert any("sequence number" in problem for problem in reset_problems(before + after[:drop] + after[drop + 1:]))
+    problems = reset_problems(before + renumber(after[:drop] + after[drop + 1:]))
+    assert any("port 0 packet" in problem for problem in problems)
+
+
+def test_reset_check_fails_on_a_record_dropped_before_the_reset():
+    before, after = split_at_reset(reset_lines())
+    sure = packet_lines(before, 0)[10]
+    assert any("port 0 packet" in problem for problem in reset_problems(
+        renumber(before[:sure] + before[sure + 1:]) + after))
+
+    # Frame 32 of port 0 may lose its record at the reset, but not while frame 33 behind it in queue 2 keeps its own.
+    uncertain = packet_lines(before, 0)[32]
+    assert any("port 0 packet" in problem for problem in reset_problems(
+        renumber(before[:uncertain] + before[uncertain + 1:]) + after))
+    last = packet_lines(before, 0)[-1]
+    assert reset_problems(renumber(before[:last] + before[last + 1:]) + after) == []
+
+
+def test_reset_check_fails_on_a_missing_restore_write():
+    before, after = split_at_reset(reset_lines())
+    commit = next(number for number, line in enumerate(after) if line.startswith("2"))
+    problems = reset_problems(before + renumber(after[:commit] + after[commit + 1:]))
+    assert any("commit word 00000300, expected 00000104" in problem for problem in problems)
+    assert any("not compared, because the write records" in problem for problem in problems)
+
+
+def test_checker_refuses_a_reset_case_with_records_it_does_not_follow(tmp_path):
     result = run_check(tmp_path, "\n".join(good_lines()) + "\n", "# testbench: reset_at 5000\n" + case_text())
     assert result.returncode == 1
+    assert "not followed across a core reset" in result.stdout
