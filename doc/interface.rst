@@ -279,8 +279,9 @@ Bits         Field
 
 The first word is the one in whose cycle ``rx_valid`` and ``rx_ready`` were both high for the first time in the
 frame. On the packet-out lane it is the word after the header word. The frame's first word was therefore taken in
-cycle stamp - word 3 - [23:0]. Every frame whose first word is taken before the next core reset gives exactly one packet record, parse drops
-included, and the decisions of one lane leave the chain in the order its frames were taken.
+cycle stamp - word 3 - [23:0]. Every frame whose first word is taken gives exactly one packet record, parse drops
+included, unless a core reset comes first (see below), and the decisions of one lane leave the chain in the order
+its frames were taken.
 
 Event records. The information field is zero.
 
@@ -315,6 +316,32 @@ record, so each register write gives at most one record.
 
 A link and PAUSE record is offered at most once every 64 cycles. A change within 64 cycles of the last record
 updates the waiting record's present state in place.
+
+Records of one kind are offered in the order of their stamps, and every stamp is larger than the one before it in
+that order. Drop records count as one kind, and sent packet records as one kind per queue.
+
+Across a core reset
+~~~~~~~~~~~~~~~~~~~
+
+The trace writer sits in the core and is reset with it. The trace store is not, so every record offered before the
+reset is kept and read out as usual. Every record not yet offered is lost without a gap record, and TRACE_LOST does
+not count it. These are the decisions waiting for their verdict, the sent frames that have not started, a waiting
+drop record and the waiting event records.
+
+- The core cycle counter starts again at zero in the first cycle after the reset, so later stamps count from there.
+  The sequence number and the per-port numbers of packet records also start again at zero.
+- The writer's copy of the link and PAUSE inputs is cleared. The first record after the reset is therefore a link
+  and PAUSE record with stamp 0, whose previous state is zero and whose present state shows the inputs.
+- The CONTROL write that asks for a soft reset leaves its configuration record only when the output takes it in the
+  few cycles before the reset reaches the writer, so it can be missing when other records wait ahead of it.
+- A frame whose first word was taken before the reset gives one packet record if that record was offered before the
+  reset and none otherwise. A frame that its lane had not finished taking is offered again from its start and gives
+  its record after the reset, numbered there.
+- A packet record of a sent frame is offered at the egress start, and the reset drops a frame still being written
+  into its TX FIFO, so such a frame can have a record and never reach the wire.
+- After the reset the exact tables, the rules, the key profiles and masks and the queue shares hold their reset
+  values, and the action profiles keep theirs. Until the host writes the tables again, frames miss in table 0
+  (verdict MISS, path 3).
 
 Trace store
 ~~~~~~~~~~~
@@ -565,8 +592,7 @@ Trace comparison
 A record file holds one record a line as 64 hex digits, bits [255:0] with the most significant first, in stored
 order, and ``#`` starts a comment. ``model/check_trace.py CASE FILE`` compares such a file with the records that the
 model expects from the case, and fails on any difference, a missing or extra record, a gap record or a line that is
-not a record. A case with a core reset cannot be compared yet and fails. These fields depend only on cycle timing
-and are not compared:
+not a record. These fields depend only on cycle timing and are not compared, except where the rules below use them:
 
 - the stamp of every record
 - the order between records of different kinds, and between packet and packet-in records of different input ports
@@ -580,7 +606,31 @@ and are not compared:
 Everything else is compared. Sequence numbers must count from 0 without a gap. Packet records are compared per input
 port in the order of their per-port sequence number, register writes and commits each in the order of the case,
 packet-out records in case order and packet-in records per input port. Each link record must start from the state
-that the one before it left, and the link states must follow the case's changes. Unused bits must be zero.
+that the one before it left, and the link states must follow the case's changes. Unused bits must be zero. Records
+of one kind must keep their stamps in order, as the trace records above state.
+
+A case with a core reset (``# testbench: reset_at``) is compared in two parts, split where the sequence numbers
+start again at zero, and there must be exactly one such restart. Each part is checked as above, and the rules of a
+trace across a core reset are added:
+
+- Before the reset, the writes of the case records up to the reset time come first, then the CONTROL write of the
+  soft reset, which may be missing.
+- After the reset, the first record is the link and PAUSE record of stamp 0 from state zero, with all four links up.
+  The writes of every table record applied before the reset follow in case order, without the counter records,
+  and then those of the later records. The testbench takes no final snapshots in such a case.
+- Per input port, the records before the reset follow the case's frames from the first. A frame may have no record
+  only if the model cannot place its record surely before the reset time. Once a frame has lost its record, no later
+  frame of the port has one in the same stream (drop records, or the frames sent on one queue), and once a frame was
+  taken without a decision, no later frame of the port has one before the reset.
+- A frame that starts on the wire 4 us or more after the reset time must have its record after the reset, where the
+  per-port numbers run from zero without a gap.
+- After the reset, a packet record places its frame between the write records by its own cycles. The frame meets
+  every table state whose write records ended before its first lane word was taken, and may meet any state whose
+  write records began before its decision, but no other.
+
+Rule writes, queue shares, link changes, packet-out and packet-in are not followed across a core reset, and a case
+with a reset that has any of them fails with an error. A table state inside a key profile's six writes is not
+modelled.
 
 Board registers
 ---------------

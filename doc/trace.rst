@@ -54,6 +54,12 @@ Input                               Source and timing
 The table path of the packet record comes from the decision (``decision_t.path``), which the chain fills at each
 table's action merge.
 
+The writer is reset with the core, and the trace store is not. Records already offered therefore survive a core
+reset, and those still inside the writer are lost. No gap record is written for them, because the loss count is
+cleared with the rest of the writer, and the restart of the sequence numbers marks the place instead. The first
+record after the reset is a link and PAUSE record, because the writer's copy of those inputs starts from zero. The
+interface notes list what a trace holds across the reset, and ``model/check_trace.py`` follows it there.
+
 Lane stamps
 -----------
 

@@ -119,6 +119,15 @@ none, and the snapshots of the final counter check end the list. Packet-out and 
 and link changes the states that the link records must pass through. The fields that only cycle timing decides are
 left to the checker, which names them.
 
+A case with a `# testbench: reset_at` line gets two sets of records. Before the reset the model gives the writes up
+to the reset time and the soft reset's CONTROL write, and marks each frame whose record surely leaves before the
+reset time and each frame that surely starts on the wire after the reset has ended, 4 us after its time. After the
+reset it starts from the reset table state, with the action profiles kept, and adds one state per step of each
+table record that the testbench writes again and of each later record. The checker then places every frame after the
+reset between these states by the cycles in its own record. Rule writes, queue shares, link changes, packet-out and
+packet-in are refused in such a case.
+
 ## Not modeled
 
-Register reads, PAUSE, resets and egress stalls are not modeled. A case with a core reset has no expected trace.
+Register reads, PAUSE and egress stalls are not modeled. A core reset is followed only in the trace records, so the
+expected results of such a case assume no reset and the testbench allows for it.
