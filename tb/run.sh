@@ -35,6 +35,13 @@ finish() {
   exit $?
 }
 
+# A run that passes nothing fails, so --misses with an empty list says so and
+# stops before the build instead of reaching finish.
+no_misses() {
+  echo "$1: no listed misses, nothing to run"
+  exit 0
+}
+
 verilate() {
   local name=$1 top=$2
   shift 2
@@ -180,12 +187,10 @@ board_sources() {
 # Every record file read out of a pin case goes to model/check_trace.py, and
 # the cases in TOP_CHECK_MISSES are listed misses of that comparison. CI runs
 # such a case without the comparison, and --misses runs it with it.
-# tb_reset is one, because the model does not follow a trace across a core
-# reset.
 TOP_BACKDOOR="chain_four cuckoo_move goto_refused exact_wildcard replace_rule setfield_checksum short_frames ttl
   vlan_mpls_max vlan_mpls_min"
 TOP_TRACE_MISSES=""
-TOP_CHECK_MISSES="tb_reset"
+TOP_CHECK_MISSES=""
 
 # A pin case whose records are read out must leave its record file, and the
 # model's comparison decides it.
@@ -209,6 +214,9 @@ check_top_trace() {
 }
 
 run_top() {
+  if [ $misses -eq 1 ] && [ -z "$(echo $TOP_TRACE_MISSES $TOP_CHECK_MISSES)" ]; then
+    no_misses top
+  fi
   local core=("$root/rtl/core/ofp_pkg.sv" "$root/rtl/core/ofp_hash_pkg.sv")
   local f
   for f in "$root"/rtl/core/*.sv; do
@@ -412,6 +420,7 @@ STRESS_MISSES=""
 run_stress() {
   local tests=${STRESS_CASES:-link_loss stale_commit link_speed rx_wrap pause_headroom reset_each reset_board reset_tx sdram_power_up rate_short}
   [ $misses -eq 1 ] && tests=$STRESS_MISSES
+  [ $misses -eq 1 ] && [ -z "$tests" ] && no_misses stress
   local seeds=$seed scale=1 t s
   if [ $long -eq 1 ]; then
     seeds=$(seq "$seed" $((seed + 3)))

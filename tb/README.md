@@ -68,7 +68,7 @@ A pin case starts only once TRACE_STATUS shows the SDRAM initialised, so that no
 
 The bridge chip model drives CLKOUT at 60 MHz and its outputs 1 to 7.15 ns after each rising edge, with noise on the data bus until the new byte is valid. It reports RD#, WR#, OE# and write data that change less than 8 ns before an edge, RD# low without OE# low at the edge before, and WR# low together with RD# or OE#, as ERROR lines. It arms itself once the board has held all three strobes high at one edge, and keeps RXF# and TXE# high until then. The SDRAM model (`tb/models/ofp_sdram_model.sv`) checks the command timing and stores data. It sees CKE low until the board reset has reached the controller, unless `+sdram_power_up` is given.
 
-After every pin case whose trace is read out, `tb/run.sh` runs `model/check_trace.py` on the case and `build/tb/top.CASE.SEED.trace`, and a difference, or a missing record file, fails the case. Cases listed in `TOP_CHECK_MISSES` run without the comparison in CI, and `--misses` runs them with it. `tb_reset` is listed, because the model does not follow a trace across a core reset. Its sequence numbers are still checked by the testbench and must start again at zero after the reset.
+After every pin case whose trace is read out, `tb/run.sh` runs `model/check_trace.py` on the case and `build/tb/top.CASE.SEED.trace`, and a difference, or a missing record file, fails the case. Cases listed in `TOP_CHECK_MISSES` run without the comparison in CI, and `--misses` runs them with it. The list is empty, and `--misses` then says so and runs nothing. The comparison follows the trace of `tb_reset` across its soft reset (interface notes, Trace comparison), and the testbench also checks that its sequence numbers start again at zero after the reset.
 
 `tb/top/make_cases.py` writes the `tb_*` cases and their `.expect` files, the latter through the reference model.
 
@@ -212,7 +212,7 @@ Yosys 0.69 ships DP16KD in `cells_sim.v` only as a blackbox, which Verilator acc
 ## Known limits
 
 - The port counters are read only in pin cases without link changes, resets or USB cuts.
-- The trace of `tb_reset` is not compared with the model (`TOP_CHECK_MISSES`).
+- Frames 21 to 41 of each port of `tb_reset` lie so close to the soft reset that the model cannot place their records on one side of it, so the trace comparison accepts the loss of the last records of a stream before the reset among them.
 - With the RX FIFO's whole-frame read of commit `310e6a8`, `tb_basic` made the board send PAUSE on ports 2 and 3 with every seed, and with seed 4 frame 55 of port 3 was sent late into a burst and dropped at a full queue (runs/tb_basic-seed4). That read was taken back, and `tb_basic` then sends no PAUSE and no frame late (seed 1).
 - Only `tb_counters` has counter records and a rule delete. Where a frame's update can fall on either side of a snapshot, the model gives a range, so exact counts are checked only for the flows that pause around their reads.
 - The abort message is seen at the top level only when the third USB cut happens to catch a request between its check and its answer. The unit test of the host bridge shows both abort reasons.
