@@ -280,14 +280,17 @@ class Checker:
         reset = self.expected.reset
         choices = {}
 
-        def fits_after(record, entry):
+        def allowed(record, entry):
             span = self.state_range(record, windows)
             if span is None:
-                return False
+                return None, []
             key = (entry.line, span)
             if key not in choices:
                 choices[key] = after_reset_choices(reset, entry.frame, *span)
-            return record.packet_fields() in choices[key]
+            return span, choices[key]
+
+        def fits_after(record, entry):
+            return record.packet_fields() in allowed(record, entry)[1]
 
         # A reach is (part, records used before the reset, decisions counted there, records used after it, record
         # streams cut by the reset, decisions stopped). Drop records leave in decision order and sent frames in the
@@ -316,7 +319,7 @@ class Checker:
                     if entry.optional:
                         step.add((1, used, decided, later, cut, stopped))
             if not step:
-                self.report_across(port, before, after, reach, entry)
+                self.report_across(port, before, after, reach, entry, allowed)
                 return
             reach = step
         if not any(used == len(before) and later == len(after) for _, used, _, later, _, _ in reach):
@@ -324,17 +327,27 @@ class Checker:
             for record in before[used:] + after[later:]:
                 self.fail(f"line {record.line}: extra port {port} packet record: {record.packet_fields().text()}")
 
-    def report_across(self, port, before, after, reach, entry):
+    def report_across(self, port, before, after, reach, entry, allowed):
         part, used, _, later, _, _ = max(reach, key=lambda position: (position[0], position[1] + position[3]))
         seen = after[later] if part == 1 and later < len(after) else before[used] if used < len(before) else None
         side = "after" if part == 1 or used == len(before) else "before"
         got = seen.packet_fields().text() if seen is not None else "no record"
         where = f"line {seen.line}" if seen is not None else "end of file"
+        if side == "before" and entry.after:
+            self.fail(f"{where}: port {port} packet record before the core reset fits no frame ahead of case line "
+                      f"{entry.line}, which is surely taken after the reset\n"
+                      f"  got      {got}")
+            return
         when = ("surely taken after the core reset" if entry.after else
                 "surely recorded before the core reset" if entry.before else "taken around the core reset")
+        wanted = " or ".join(choice.text() for choice in entry.choices)
+        if side == "after" and seen is not None:
+            span, fields = allowed(seen, entry)
+            if span is not None:
+                wanted = (f"in table states {span[0]} to {span[1]} after the reset, "
+                          + " or ".join(choice.text() for choice in fields))
         self.fail(f"{where}: port {port} packet of case line {entry.line} ({when}) differs {side} the reset\n"
-                  f"  expected {' or '.join(choice.text() for choice in entry.choices)}, or after the reset an "
-                  f"outcome of the tables restored so far\n"
+                  f"  expected {wanted}\n"
                   f"  got      {got}")
 
     def across_reset(self, before, after):
