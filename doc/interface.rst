@@ -607,7 +607,8 @@ Everything else is compared. Sequence numbers must count from 0 without a gap. P
 port in the order of their per-port sequence number, register writes and commits each in the order of the case,
 packet-out records in case order and packet-in records per input port. Each link record must start from the state
 that the one before it left, and the link states must follow the case's changes. Unused bits must be zero. Records
-of one kind must keep their stamps in order, as the trace records above state.
+of one kind must keep their stamps in order, as the trace records above state, and the decision cycles (stamp -
+word 3) of one input port's packet records must rise with their per-port sequence numbers.
 
 A case with a core reset (``# testbench: reset_at``) is compared in two parts, split where the sequence numbers
 start again at zero, and there must be exactly one such restart. Each part is checked as above, and the rules of a

@@ -12,8 +12,9 @@ from ofp_model.trace import (  # noqa: E402
 )
 
 IGNORED = [
-    "the stamp [239:192] of every record, beyond the order of stamps within one kind, stamp 0 of the first record "
-    "after a core reset and, after it, the table state that a packet record's cycles place its frame in",
+    "the stamp [239:192] of every record, beyond the order of stamps within one kind and of decisions within one "
+    "port, stamp 0 of the first record after a core reset and, after it, the table state that a packet record's "
+    "cycles place its frame in",
     "the order of records of different kinds, and of packet and packet-in records of different input ports",
     "packet records: cycles from the decision to the stamp (word 3), the head cell [38:32] and the cycles from the "
     "first lane word to the decision [23:0]",
@@ -22,6 +23,11 @@ IGNORED = [
     "packet-in records: the host's stall and wait counts (word 3) and the cycles to the last word (word 2)",
     "link and PAUSE records: the PAUSE bits [11:4] and how many records the start and close changes take",
 ]
+
+
+def decided(record):
+    """Cycle in which a packet record's decision left the chain."""
+    return record.stamp - record.word(3)
 
 
 def stream(fields):
@@ -73,6 +79,20 @@ class Checker:
                 self.fail(f"line {record.line}: {KIND_NAMES[record.kind]} record stamp {record.stamp} is not "
                           f"above the stamp {before.stamp} of the one before it on line {before.line}")
             last[group] = record
+
+        # The decisions of one input port leave the chain in the order of its frames, one a cycle at most.
+        by_port = {}
+        for record in records:
+            if record.kind == KIND_PACKET:
+                by_port.setdefault(record.packet_fields().in_port, []).append(record)
+        for port, seen in by_port.items():
+            seen.sort(key=lambda record: record.bits(159, 144))
+            for earlier, later in zip(seen, seen[1:]):
+                if decided(later) <= decided(earlier):
+                    self.fail(f"line {later.line}: port {port} packet {later.bits(159, 144)} left the chain in cycle "
+                              f"{decided(later)}, not after packet {earlier.bits(159, 144)} on line {earlier.line} "
+                              f"in cycle {decided(earlier)}")
+                    break
 
     # PACKET RECORDS
     def packets(self, records):
@@ -263,8 +283,8 @@ class Checker:
     def state_range(self, record, windows):
         """Table states a frame may meet after the reset, from the cycles its record gives: every write record that
         ended before its first word was taken, and none that began after its decision."""
-        decided = record.stamp - record.word(3)
-        taken = decided - record.bits(23, 0)
+        left = decided(record)
+        taken = left - record.bits(23, 0)
         if taken < 0:
             self.fail(f"line {record.line}: first lane word in cycle {taken}, before the core reset ended")
             return None
@@ -272,7 +292,7 @@ class Checker:
         for start, end, state in windows:
             if end < taken:
                 first = state
-            if start <= decided:
+            if start <= left:
                 last = state
         return first, last
 
@@ -329,8 +349,11 @@ class Checker:
 
     def report_across(self, port, before, after, reach, entry, allowed):
         part, used, _, later, _, _ = max(reach, key=lambda position: (position[0], position[1] + position[3]))
-        seen = after[later] if part == 1 and later < len(after) else before[used] if used < len(before) else None
         side = "after" if part == 1 or used == len(before) else "before"
+        if side == "after":
+            seen = after[later] if later < len(after) else None
+        else:
+            seen = before[used]
         got = seen.packet_fields().text() if seen is not None else "no record"
         where = f"line {seen.line}" if seen is not None else "end of file"
         if side == "before" and entry.after:

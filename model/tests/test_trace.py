@@ -14,7 +14,8 @@ from ofp_model.hashing import candidates
 from ofp_model.parse import parse
 from check_trace import check  # noqa: E402
 from ofp_model.trace import (
-    KIND_GAP, after_reset_choices, encode, expected_for_case, read_records, render, render_reset, tuple_digest,
+    KIND_GAP, after_reset_choices, encode, expected_for_case, packet_value, read_records, render, render_reset,
+    tuple_digest,
 )
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
@@ -310,10 +311,28 @@ def test_reset_check_fails_on_a_stamp_ahead_of_the_reset():
 
 
 def test_reset_check_fails_on_a_miss_once_the_tables_are_restored():
+    expected = expected_for_case(reset_case())
     before, after = split_at_reset(reset_lines())
-    last = packet_lines(after, 0)[-1]
-    after[last] = with_field(after[last], 251, 249, 2)
-    assert any("port 0 packet" in problem for problem in reset_problems(before + after))
+    first = packet_lines(after, 0)[0]
+    record = read_records(after[first])[0][0]
+    missed = after_reset_choices(expected.reset, expected.packets[0][-1].frame, 0, 0)[0]
+    keep = (0xFFFF_FFFF_FFFF << 192) | (0xFFFF_FFFF << 160) | (0xFFFF_FFFF << 96) | 0xFF_FFFF
+    after[first] = f"{packet_value(missed, 0, 0, 0) & ~keep | record.value & keep:064x}"
+    problems = reset_problems(before + after)
+    assert any("port 0 packet" in problem and "in table states 3 to 3" in problem for problem in problems)
+
+    # The same record passes once its cycles put the frame ahead of every write.
+    first_write = next(number for number, line in enumerate(after) if line.startswith("3"))
+    after[first] = with_field(after[first], 239, 192, read_records(after[first_write])[0][0].stamp - 1)
+    after.insert(first_write, after.pop(first))
+    assert reset_problems(before + renumber(after)) == []
+
+
+def test_checker_fails_on_decisions_of_one_port_out_of_order():
+    before, after = split_at_reset(reset_lines())
+    second = packet_lines(after, 0)[1]
+    after[second] = with_field(after[second], 127, 96, 500)
+    assert any("port 0 packet 1 left the chain in cycle" in problem for problem in reset_problems(before + after))
 
 
 def test_reset_check_fails_on_a_record_dropped_after_the_reset():
