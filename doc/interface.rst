@@ -611,8 +611,8 @@ of one kind must keep their stamps in order, as the trace records above state, a
 word 3) of one input port's packet records must rise with their per-port sequence numbers.
 
 A case with a core reset (``# testbench: reset_at``) is compared in two parts, split where the sequence numbers
-start again at zero, and there must be exactly one such restart. Each part is checked as above, and the rules of a
-trace across a core reset are added:
+start again at zero, and there must be exactly one such restart. Each part is checked as above, with these rules
+added:
 
 - Before the reset, the writes of the case records up to the reset time come first, then the CONTROL write of the
   soft reset, which may be missing.
@@ -625,9 +625,9 @@ trace across a core reset are added:
   taken without a decision, no later frame of the port has one before the reset.
 - A frame that starts on the wire 4 us or more after the reset time must have its record after the reset, where the
   per-port numbers run from zero without a gap.
-- After the reset, a packet record places its frame between the write records by its own cycles. The frame meets
-  every table state whose write records ended before its first lane word was taken, and may meet any state whose
-  write records began before its decision, but no other.
+- After the reset, a packet record places its frame between the write records by its own cycles. The frame meets at
+  least the table state of the last case record whose writes ended before its first lane word was taken, and at
+  most that of the last case record whose writes began before its decision.
 
 Rule writes, queue shares, link changes, packet-out and packet-in are not followed across a core reset, and a case
 with a reset that has any of them fails with an error. A table state inside a key profile's six writes is not
