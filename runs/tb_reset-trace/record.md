@@ -31,16 +31,20 @@ frames those were.
 | seed 1, checker of `b58cc4b` | 684 | 136 | 336 | 8 | refused, listed miss |
 | seed 1, checker of `f4f6cb6` | 684 | 136 | 336 | 8 | pass |
 | seeds 2, 3 and 4, checker of `f4f6cb6` | 684 each | 136 | 336 | 8 | pass |
+| seeds 2 to 5 of `--long`, checker of `f7b4c91` | 684 each | 136 | 336 | 8 | pass |
 
 `tb/run.sh top` at `384d320` passed all 39 runs on seed 1, 14 of them trace comparisons. Seeds 2 to 4 were run
-with the testbench binary and the checker by hand, with the options that `tb/run.sh` gives the case.
+with the testbench binary and the checker by hand, with the options that `tb/run.sh` gives the case. `tb/run.sh top
+--long --seed 2` then passed 153 of 153 runs on seeds 2 to 5, 56 of them trace comparisons, `tb_reset` included.
+The checker changed during that run, so its 56 record files and the 14 of seed 1 were compared again with the
+checker of `f7b4c91`, which adds the order of decisions within a port, and all passed.
 
-The seed 1 record file was also changed by hand, and the checker failed each copy:
+The seed 1 record file was also changed by hand, and the checker of `f7b4c91` failed each copy:
 
 | Change | Checker output |
 |---|---|
 | stamp of the first record after the reset set to 16,770 | the first record after the core reset is not a link record of stamp 0 |
-| a sent port 0 record after the reset moved 1,000 cycles earlier, ahead of its table write | port 0 packet of case line 486 differs after the reset |
+| a sent port 0 record after the reset moved 1,000 cycles earlier, ahead of its table write | port 0 packet 76 left the chain in cycle 1691, not after packet 75, and port 0 packet of case line 486 differs after the reset |
 | sequence number 100 after the reset made 101 | sequence number 101, expected 100 |
 | one packet record after the reset left out, numbers closed up | port 3 packet of case line 341 differs after the reset |
 | the record of frame 10 of port 2 left out before the reset, numbers closed up | port 2 packet of case line 60 (surely recorded before the core reset) differs |
