@@ -475,7 +475,8 @@ First access after a reset
 
 - Core reset. A register request in the first cycle after ``rst_n`` rises is answered normally, with the reset
   values. A COMMIT written then is answered once the exact tables' valid bits are cleared, in cycle 19 after the
-  reset at the earliest, and packets are taken from cycle 18. A COUNT_SELECT written then is taken and handed off
+  reset at the earliest. The lanes take frame words from the first cycle, and the table-chain loop takes parsed
+  packets from cycle 18. A COUNT_SELECT written then is taken and handed off
   once the counter pipeline has left reset. The host bridge itself issues a waiting request in the second cycle after
   the reset.
 - USB reset. The core is not touched. The first message after the USB side returns is taken like any other.
