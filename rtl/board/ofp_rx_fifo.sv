@@ -65,7 +65,7 @@ module ofp_rx_fifo #(
 
   // RX SIDE POINTERS
   logic [PTR_W-1:0] wr_ptr, wr_commit_ptr;
-  logic [PTR_W-1:0] rd_cross_gray, rd_gray_rx, rd_seen_rx, used;
+  logic [PTR_W-1:0] rd_cross_gray, rd_gray_rx, rd_gray_held, rd_seen_rx, used;
   logic             dropping, full;
 
   ofp_sync #(.WIDTH(PTR_W)) sync_rd (.clk(clk_rx), .d(rd_cross_gray), .q(rd_gray_rx));
@@ -110,13 +110,15 @@ module ofp_rx_fifo #(
 
   // UNDONE OUTCOMES
   // Every frame outcome that the clock reset clears before it is final is
-  // counted here, the one arriving in the same clock included, so that a
-  // frame lost this way still shows in a counter.
-  logic [2:0] undone_now;
+  // counted here, so that a frame lost this way still shows in a counter. The
+  // first stage keeps loading through the clock reset, and the outcome that
+  // arrives in its first clock is counted one clock later, from a register.
+  logic [COMMIT_DELAY-1:0] stage_taken;   // an outcome in each stage
+  logic [2:0]              undone_now;
 
   always_comb begin
-    undone_now = 3'(|{refused, outcome});
-    for (int i = 0; i < COMMIT_DELAY; i++) undone_now = undone_now + 3'(|outcome_stage[i]);
+    undone_now = '0;
+    for (int i = 0; i < COMMIT_DELAY; i++) undone_now = undone_now + 3'(stage_taken[i]);
     if (!clock_lost || clear_req_rx) undone_now = '0;
   end
 
@@ -136,7 +138,10 @@ module ofp_rx_fifo #(
 
   always_ff @(posedge clk_rx) begin
     clear_ack <= clear_req_rx;
-    rd_seen_rx <= from_gray(rd_gray_rx);
+    // The synchronized copy is registered once more before its decode, so the
+    // decode starts from flops placed beside it.
+    rd_gray_held <= rd_gray_rx;
+    rd_seen_rx <= from_gray(rd_gray_held);
 
     // Full is taken from the previous clock's fill, one word early, so that
     // the write enable does not wait for the subtraction.
@@ -147,6 +152,7 @@ module ofp_rx_fifo #(
       wr_commit_ptr <= '0;
       for (int i = 0; i < COMMIT_DELAY; i++) commit_landed[i] <= '0;
       for (int i = 0; i <= COMMIT_DELAY; i++) outcome_stage[i] <= '0;
+      stage_taken <= '0;
       wr_shown <= '0;
       shown_toggle <= 1'b0;
       dropping <= 1'b0;
@@ -156,6 +162,7 @@ module ofp_rx_fifo #(
       for (int i = 1; i < COMMIT_DELAY; i++) commit_landed[i] <= commit_landed[i-1];
       outcome_stage[0] <= {refused, outcome};
       for (int i = 1; i <= COMMIT_DELAY; i++) outcome_stage[i] <= outcome_stage[i-1];
+      stage_taken <= {stage_taken[COMMIT_DELAY-2:0], |{refused, outcome}};
       if (taken_rx == shown_toggle && wr_shown != commit_final) begin
         wr_shown <= commit_final;
         shown_toggle <= !shown_toggle;
@@ -193,7 +200,8 @@ module ofp_rx_fifo #(
       if (clock_lost) begin
         wr_commit_ptr <= commit_final;
         for (int i = 0; i < COMMIT_DELAY; i++) commit_landed[i] <= commit_final;
-        for (int i = 0; i <= COMMIT_DELAY; i++) outcome_stage[i] <= '0;
+        for (int i = 1; i <= COMMIT_DELAY; i++) outcome_stage[i] <= '0;
+        stage_taken[COMMIT_DELAY-1:1] <= '0;
       end
     end
   end
