@@ -75,10 +75,12 @@ mutant() {
 failed=0
 table="$here/table_write.m"
 counter="$here/counter_pipeline.m"
+crossing="$here/rx_crossing.m"
 
 # MODELS
 check table_write "$table" "" || failed=1
 check counter_pipeline "$counter" "" || failed=1
+check rx_crossing "$crossing" "" || failed=1
 
 # EACH FIX REMOVED MUST BE CAUGHT
 while IFS='|' read -r name from to expect; do
@@ -106,6 +108,24 @@ cp_index_only|MATCH_TABLE    : true|MATCH_TABLE    : false|memories match the re
 cp_snap_after_clear|SNAP_BEFORE_CLEAR : true|SNAP_BEFORE_CLEAR : false|snapshot differs from the count
 cp_saturated_chain|CHAIN_LEAVES_GAPS : true|CHAIN_LEAVES_GAPS : false|host operation waited too long
 cp_tight_wait|GAP_EVERY + 1;|GAP_EVERY;|host operation waited too long
+EOF
+
+while IFS='|' read -r name from to expect; do
+  [ -z "$name" ] && continue
+  copy=$(mutant "$crossing" "$name" "$from" "$to") || { failed=1; continue; }
+  check "$name" "$copy" "$expect" || failed=1
+done <<'EOF'
+rx_no_toggle_wait|WAIT_TOGGLE       : true|WAIT_TOGGLE       : false|core pointer lies on a frame boundary
+rx_early_reload|WAIT_ANSWER       : true|WAIT_ANSWER       : false|core pointer lies on a frame boundary
+rx_no_undo|UNDO_PENDING      : true|UNDO_PENDING      : false|clock reset kept a stale or pending commit
+rx_late_clock_reset|WINDOW_MAX   : COMMIT_DELAY;|WINDOW_MAX   : COMMIT_DELAY + 1;|clock reset kept a stale or pending commit
+rx_late_full|FULL_EARLY        : true|FULL_EARLY        : false|RX overwrote a word the core has not released
+rx_release_at_pop|RELEASE_AT_COMMIT : true|RELEASE_AT_COMMIT : false|RX overwrote a word the core has not released
+rx_no_roll_back|ROLL_BACK_READ    : true|ROLL_BACK_READ    : false|core took a word out of order
+rx_short_board_reset|BOARD_HOLD     : 3;|BOARD_HOLD     : 2;|core took a word outside every committed frame
+rx_rx_runs_in_clear|BOARD_HOLDS_RX : true|BOARD_HOLDS_RX : false|commit does not cover exactly the frame's words
+rx_shown_provisional|SHOW_FINAL        : true|SHOW_FINAL        : false|core pointer covers only final frames
+rx_tight_rounds|ROUNDS_MAX   : 6;|ROUNDS_MAX   : 5;|final commit did not reach the core in time
 EOF
 
 if [ "$failed" -ne 0 ]; then

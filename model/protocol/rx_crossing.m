@@ -14,6 +14,7 @@ const
   WINDOW_MIN   : COMMIT_DELAY - 1;
   WINDOW_MAX   : COMMIT_DELAY;
   FINAL_AFTER  : COMMIT_DELAY + 1;   -- RX edges from a commit until nothing can undo it
+  ROUNDS_MAX   : 6;     -- core clocks that follow an RX clock, from one take to the next
 
   -- BOARD RESET, assumptions rather than fixes
   BOARD_HOLD     : 3;      -- core clocks at least, 64 on the board
@@ -26,6 +27,7 @@ const
   FULL_EARLY        : true;   -- full one word early
   RELEASE_AT_COMMIT : true;   -- read crossing follows the read commit
   ROLL_BACK_READ    : true;   -- core reset returns to the read commit
+  SHOW_FINAL        : true;   -- handshake carries the final commit, not the provisional one
 
 type
   ptr_t     : 0..PTR_MOD-1;
@@ -38,6 +40,7 @@ type
   count_t   : 0..2;
   window_t  : 0..WINDOW_MAX;
   hold_t    : 0..BOARD_HOLD;
+  rounds_t  : 0..ROUNDS_MAX;
   stage_t   : 0..WRITE_STAGES-1;
   clear_t   : enum { CLEAR_ASK, CLEAR_RELEASE, RUN };
   action_t  : enum { MAC_IDLE, MAC_WORD, MAC_LAST, MAC_ABORT };
@@ -122,6 +125,8 @@ var
   base          : ptr_t;       -- start of the oldest one
   core_word     : index_t;     -- next word the core must take
   doomed        : boolean;     -- board reset seen, RX side not cleared yet
+  rounds        : rounds_t;    -- since the core last took a pointer, while a final frame waits
+  rx_ticked     : boolean;     -- an RX clock since the last round
 
 -- REFERENCE HELPERS
 
@@ -252,6 +257,16 @@ begin
   last := d;
 end;
 
+-- A final frame that the core pointer does not cover yet.
+function final_waiting() : boolean;
+var seen : 0..DEPTH+1;
+begin
+  if clear_state != RUN | sys_core | doomed then return false; end;
+  seen := frames_before(wr_seen);
+  if seen >= queued then return false; end;
+  return frames[seen].pending = 0;
+end;
+
 -- RX CLOCK
 -- The read commit reaches the RX side as a value that only moves toward it,
 -- by any number of words at an edge. Its Gray steps are not modelled.
@@ -270,12 +285,13 @@ rule "RX clock"
 ==>
 var
   final_ptr   : ptr_t;
+  shown_next  : ptr_t;
   used        : ptr_t;
   write_now   : boolean;
   committed   : boolean;
   stale_now   : boolean;
   word        : word_t;
-  keep        : frame_t;
+  keep        : 0..DEPTH+1;
 begin
   -- COMMIT AGES
   for i : queue_t do
@@ -317,6 +333,7 @@ begin
   clear_ack := clear_req_rx;
   used := distance(rd_seen_rx, wr_ptr);
   final_ptr := landed[COMMIT_DELAY-1];
+  shown_next := SHOW_FINAL ? final_ptr : wr_commit_ptr;
 
   if clear_req_rx then
     -- CLEAR
@@ -333,10 +350,10 @@ begin
     -- COMMIT PIPELINE AND HANDSHAKE
     for i := COMMIT_DELAY-1 to 1 by -1 do landed[i] := landed[i-1]; end;
     landed[0] := wr_commit_ptr;
-    if (taken_rx = shown_toggle | !WAIT_ANSWER) & wr_shown != final_ptr then
+    if (taken_rx = shown_toggle | !WAIT_ANSWER) & wr_shown != shown_next then
       shown_before := wr_shown;
       settling := true;
-      wr_shown := final_ptr;
+      wr_shown := shown_next;
       shown_toggle := !shown_toggle;
     end;
 
@@ -431,6 +448,7 @@ begin
   sync_clock(taken_last, taken_first, taken_rx, taken_toggle, taken_late);
   sync_clock(req_last, req_first, clear_req_rx, clear_req, req_late);
   rd_seen_rx := (rd_seen_rx + released) % PTR_MOD;
+  if final_waiting() then rx_ticked := true; else undefine rounds; rx_ticked := false; end;
 end;
 end;
 end;
@@ -453,8 +471,10 @@ var
   running : boolean;
   issue   : boolean;
   word    : word_t;
+  seen_before : ptr_t;
 begin
   running := clear_state = RUN & !rst_core & !sys_core;
+  seen_before := wr_seen;
 
   if sys_core then
     -- BOARD RESET
@@ -543,6 +563,17 @@ begin
   -- SYNCHRONIZERS INTO THE CORE
   sync_clock(shown_last, shown_first, shown_core, shown_toggle, shown_late);
   sync_clock(ack_last, ack_first, clear_ack_core, clear_ack, ack_late);
+
+  -- HANDSHAKE PROGRESS
+  if !final_waiting() | wr_seen != seen_before then
+    undefine rounds;
+    rx_ticked := false;
+  elsif rx_ticked then
+    if isundefined(rounds) then rounds := 0; end;
+    if rounds = ROUNDS_MAX then error "final commit did not reach the core in time"; end;
+    rounds := rounds + 1;
+    rx_ticked := false;
+  end;
 end;
 end;
 end;
@@ -564,6 +595,8 @@ begin
   empty_queue();
   base := 0;
   core_word := 0;
+  undefine rounds;
+  rx_ticked := false;
   if window = 0 & !clock_lost then
     window := length;
     if mac_words > 0 then open_cut := true; end;
@@ -685,6 +718,8 @@ begin
   base := 0;
   core_word := 0;
   doomed := false;
+  undefine rounds;
+  rx_ticked := false;
 end;
 
 invariant "core pointer lies on a frame boundary"
