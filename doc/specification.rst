@@ -603,9 +603,9 @@ compared with this plan at each full run, and no unit is padded or trimmed to me
 Protocol models
 ---------------
 
-Two Murphi models in ``model/protocol`` check the table-write protocol and the counter pipeline, cycle by cycle, at
-the smallest size at which requests collide. ``make model`` runs them with rumur and fails if either fails, times out
-after five minutes or cannot run. It also runs copies with one fix removed each, and fails unless each copy is
+Three Murphi models in ``model/protocol`` check the table-write protocol and the counter pipeline, cycle by cycle,
+and the RX FIFO crossing, at the smallest size at which requests collide. ``make model`` runs them with rumur and
+fails if any fails, times out after five minutes or cannot run. It also runs copies with one fix removed each, and fails unless each copy is
 caught by the check that the fix serves. The run record is kept with the runs.
 
 Table writes (``table_write.m``). One table slot that is a candidate of two keys (candidate 0 of key A, read at T,
@@ -651,6 +651,51 @@ a valid word (the writer rewrites the word from its probe and refuses commits wh
 to three words and the rule interval to 10 cycles, retire moved up to one cycle after the instruction read (nothing
 reads the tables later), and packet and byte fields beside the packet count. The loop's eight contexts are cut to
 two, which is enough for a reader behind the probe and a new one to meet.
+
+RX crossing (``rx_crossing.m``). The RX FIFO of ``ofp_rx_fifo`` cut down to two words with two-bit pointers, frames
+of one or two words, a commit delay of two RX clocks and the two-stage EBR write pipeline. The RX side and the core
+side are separate rules, so the two clocks interleave freely and either one can stop. The four synchronizers of the
+final-commit and clear handshakes are modelled flop by flop, with a first flop that takes a changed input at this
+edge or the next. In the first core clock after a load the core samples each bit of ``wr_shown`` from its old or
+new value. The receiver writes, commits, aborts and meets a full FIFO, and the link reset, an RXC stop with its
+old-state edges and clock reset, the core reset and the board reset with its clear come at any time. A reference
+keeps the committed frames in order with their age since the commit, and every word in the RAM, in the write
+pipeline and in the core's output buffer carries the frame and place it was written for. The checks are:
+
+- the core takes only words of committed frames whose commit is final, and never a word of a frame that was
+  aborted, refused, undone, committed on old state after RXC returned or cut by a clear
+- words reach the lane in order, each frame once between core resets, and a frame cut by a core reset again from
+  its first word
+- the RX side never writes into a word that the core has not released by its read commit
+- the pointer the core holds lies on a frame boundary and covers only final frames
+- a clock reset undoes exactly the commits that are not final yet, and no stale commit survives it
+- progress: a waiting final commit reaches the core within six core clocks that each follow an RX clock, counted
+  from the core's previous take, and no state is stuck
+
+The model passes and found no fault in the RTL's protocol. What we had to decide for it:
+
+- A first synchronizer model let a change arrive at any later edge and lost a level that returned before it
+  arrived. It reported a board reset whose clear request never reached the RX side. A two-flop synchronizer cannot
+  lose a level that holds over two of its edges, so the model now follows the flops, and a change arrives one to
+  three receiving edges later however the clocks interleave.
+- The board reset must outlast the synchronizers. With two core clocks of board reset the core can see the
+  acknowledge of the previous clear, leave its own clear before the RX side has cleared, and take a pointer and
+  words from before the reset. Three clocks pass, and the board holds the reset for 64.
+- The board reset must also keep the RX domain in reset until its clear has settled, which the activity monitor
+  does by waiting for 128 RXC edges. Without that, a frame that the receiver began before the clear is committed
+  after it and reaches the core short.
+- Two board resets close together, with RXC stalled at the end of the first clear, can let the core leave its
+  clear a few clocks before the RX side clears again. This is harmless because the RX side cannot load a new final
+  commit in the edges before its clear, and the model checks it through the words and the pointer rather than
+  through the order of the two clears.
+- A commit is final three RX clocks after it (six in the RTL), because the clock reset loads the commit that the
+  end of the pipeline held before that clock. A clock reset one edge later than the RTL's five or six (here two or
+  three) keeps a stale frame.
+
+What it leaves out: the Gray copy of the read commit, which the model replaces by a value that moves toward the
+read commit by any number of words at an RX clock (so neither its single steps nor its jump to zero at a board
+reset are checked), frame data, outcomes and counters, XOFF, frames of three words and FIFOs deeper than two words.
+A model of four words had not finished after ten minutes on four threads, past 50 million states.
 
 Disagreements
 -------------
