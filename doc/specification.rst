@@ -672,11 +672,11 @@ pipeline and in the core's output buffer carries the frame and place it was writ
 - progress: a waiting final commit reaches the core within six core clocks that each follow an RX clock, counted
   from the core's previous take, and no state is stuck
 
-The model passes and found no fault in the RTL's protocol. What we had to decide for it:
+The model passes (see the protocol model run record) and found no fault in the RTL's protocol. What we had to decide for it:
 
 - A first synchronizer model let a change arrive at any later edge and lost a level that returned before it
   arrived. It reported a board reset whose clear request never reached the RX side. A two-flop synchronizer cannot
-  lose a level that holds over two of its edges, so the model now follows the flops, and a change arrives one to
+  lose a level that holds over two of its edges, so the model now follows the flops, and a change arrives two or
   three receiving edges later however the clocks interleave.
 - The board reset must outlast the synchronizers. With two core clocks of board reset the core can see the
   acknowledge of the previous clear, leave its own clear before the RX side has cleared, and take a pointer and
