@@ -694,8 +694,9 @@ The model passes (see the protocol model run record) and found no fault in the R
 
 What it leaves out: the Gray copy of the read commit, which the model replaces by a value that moves toward the
 read commit by any number of words at an RX clock (so neither its single steps nor its jump to zero at a board
-reset are checked), frame data, outcomes and counters, XOFF, frames of three words and FIFOs deeper than two words.
-A model of four words had not finished after ten minutes on four threads, past 50 million states.
+reset are checked), frame data, outcomes and counters, XOFF and frames of three words. The same model with four
+words and three-bit pointers passes as well, but it takes 15 minutes on four threads, so ``make model`` runs the two
+words and the four-word run is kept by hand in the run record.
 
 Disagreements
 -------------

@@ -88,8 +88,17 @@ RTL distances, probe, deletes without drain     2,434,698    47 s        pass
 ==============================================  ===========  ==========  ==============================
 
 Earlier versions of the RX crossing model had four words. With frames of one to three words it had not finished
-after ten minutes on four threads (over 45 million states), nor had it with frames of one or two words (over 50
-million), nor with a one-word output buffer as well (over 25 million after five minutes). Two words with frames of one or two words pass in under 20 s.
+after ten minutes on four threads (11.6 million states), nor had it with frames of one or two words (13.2 million),
+nor with a one-word output buffer as well (6.9 million after five minutes). Two words with frames of one or two
+words pass in under 20 s, and ``make model`` runs that size.
+
+The model of commit c6009ce with four words was run by hand outside ``make model``, with ``DEPTH`` set to 4,
+``PTR_MOD`` to 8 and ``PTR_BITS`` to 3 and the verifier built as ``run.sh`` builds it. It passes:
+
+::
+
+   No error found.
+   24573432 states, 228164872 rules fired in 923s.
 
 Its first synchronizer model let a change arrive at any later edge and dropped a level that went back before it
 arrived. That version reported a second board reset whose clear request never reached the RX side, which a two-flop
@@ -101,10 +110,11 @@ clear after the latest board reset has settled on both sides.
 ==============================================  ============  ==========  ==============================
 RX crossing model                               States        Time        Result
 ==============================================  ============  ==========  ==============================
-4 words, frames of 1 to 3                       > 45 million  > 10 min    cut down
-4 words, frames of 1 or 2                       > 50 million  > 10 min    cut down
+4 words, frames of 1 to 3                       > 11,600,000  > 10 min    cut down
+4 words, frames of 1 or 2                       > 13,200,000  > 10 min    cut down
 2 words, frames of 1 or 2, without progress     649,728       14 s        pass
 2 words, frames of 1 or 2, progress bound 6     758,664       18 s        pass
+4 words, frames of 1 or 2, progress bound 6     24,573,432    15 min      pass, by hand
 ==============================================  ============  ==========  ==============================
 
 With several threads, a copy that breaks two checks reports whichever error a thread meets first, which changed from
