@@ -690,6 +690,10 @@ The model passes (see the protocol model run record) and found no fault in the R
   clear a few clocks before the RX side clears again. This is harmless because the RX side cannot load a new final
   commit in the edges before its clear, and the model checks it through the words and the pointer rather than
   through the order of the two clears.
+- The receiver can hand over a commit in the first clock of an RX reset, because its outputs were registered
+  before it, and the FIFO keeps it. The clock reset must then still hold in that clock, so that a commit made
+  there on old state is undone. With a clock reset of a single clock the model commits a frame over the words of
+  undone ones. The RTL's clock reset holds for tens of RX clocks, and the model assumes it covers that first clock.
 - A commit is final three RX clocks after it (six in the RTL), because the clock reset loads the commit that the
   end of the pipeline held before that clock. A clock reset one edge later than the RTL's five or six (here two or
   three) keeps a stale frame.

@@ -78,6 +78,7 @@ var
 
   -- RX RESETS AND THE RECEIVER
   rst_rx        : boolean;
+  rst_rx_first  : boolean;             -- the receiver's outputs were registered before the reset
   clock_lost    : boolean;
   lost_taken    : boolean;     -- an RX edge has seen clock_lost
   link_down     : boolean;
@@ -276,7 +277,7 @@ ruleset taken_late : boolean do
 ruleset req_late : boolean do
 ruleset released : ptr_t do
 rule "RX clock"
-  (action = MAC_IDLE | !rst_rx) &
+  (action = MAC_IDLE | !rst_rx | (rst_rx_first & action = MAC_LAST)) &
   (action != MAC_WORD | mac_words < FRAME_MAX - 1) &
   (action != MAC_ABORT | mac_words > 0) &
   (!taken_late | taken_last != taken_toggle) &
@@ -301,7 +302,8 @@ begin
   end;
 
   stale_now := window > 0 | clock_lost;
-  write_now := (action = MAC_WORD | action = MAC_LAST) & !full & !dropping & !rst_rx & !clear_req_rx;
+  write_now := (action = MAC_WORD | action = MAC_LAST) & !full & !dropping & (!rst_rx | action = MAC_LAST) &
+               !clear_req_rx;
   committed := false;
 
   -- EBR WRITE PIPELINE
@@ -358,7 +360,7 @@ begin
     end;
 
     -- WRITE POINTER
-    if rst_rx | action = MAC_ABORT then
+    if (rst_rx & action != MAC_LAST) | action = MAC_ABORT then
       wr_ptr := wr_commit_ptr;
       dropping := false;
     elsif action = MAC_WORD | action = MAC_LAST then
@@ -372,7 +374,8 @@ begin
       else
         wr_ptr := (wr_ptr + 1) % PTR_MOD;
         if action = MAC_LAST then
-          if !doomed then
+          -- A commit made in a clock reset is undone below in the same clock.
+          if !doomed & !clock_lost then
             if distance(frame_end(queued), wr_ptr) != mac_words + 1 then
               error "commit does not cover exactly the frame's words";
             end;
@@ -392,7 +395,7 @@ begin
   if FULL_EARLY then full := used >= DEPTH - 1; else full := used >= DEPTH; end;
 
   -- REFERENCE, RECEIVER
-  if rst_rx then
+  if rst_rx & action != MAC_LAST then
     forget_all(queued);
     mac_words := 0;
     open_cut := false;
@@ -434,6 +437,7 @@ begin
 
   -- RESETS AND THE RETURN WINDOW
   if clock_lost then lost_taken := true; end;
+  rst_rx_first := (clock_lost | link_down) & !rst_rx;
   rst_rx := clock_lost | link_down;
   if window > 0 then
     window := window - 1;
@@ -622,8 +626,10 @@ begin
 end;
 end;
 
+-- The clock reset holds for tens of RX clocks, so it always covers the first
+-- clock of the RX reset that it causes.
 rule "clock reset ends"
-  clock_lost & lost_taken & !rx_held()
+  clock_lost & lost_taken & rst_rx & !rst_rx_first & !rx_held()
 ==>
 begin
   clock_lost := false;
@@ -677,6 +683,7 @@ begin
   for s : slot_t do mem[s] := no_word(); end;
 
   rst_rx := false;
+  rst_rx_first := false;
   clock_lost := false;
   undefine lost_taken;
   link_down := false;
