@@ -396,9 +396,10 @@ build_stress() {
     return 1
   fi
   verilator --binary --timing -j 4 --build-jobs 4 -O3 -CFLAGS -O2 -Wno-fatal -Wno-lint -Wno-style \
-    --Mdir "$out/stress" --top-module tb_stress -o stress -DOFP_SYNC_MODEL -I"$root/tb/stress" \
+    --Mdir "$out/stress" --top-module tb_stress -o stress -DOFP_SYNC_MODEL -I"$root/tb/stress" -I"$root/tb/common" \
     "$root/tb/common/tb_random_pkg.sv" "${core[@]}" "$root"/rtl/ecp5/*.sv -I"$cells" -v "$cells/cells_sim.v" \
-    "${board[@]}" "$root/tb/models/ofp_sdram_model.sv" "$root/tb/stress/tb_stress.sv" >"$out/stress.build.log" 2>&1
+    "${board[@]}" "$root/tb/models/ofp_sdram_model.sv" "$root/tb/models/ofp_usb_chip_model.sv" \
+    "$root/tb/stress/tb_stress.sv" >"$out/stress.build.log" 2>&1
   local status=$?
   if [ $status -ne 0 ] || [ ! -x "$out/stress/stress" ]; then
     grep -E '%Error' "$out/stress.build.log" | head -20
@@ -410,7 +411,7 @@ build_stress() {
 STRESS_MISSES=""
 
 run_stress() {
-  local tests=${STRESS_CASES:-link_loss stale_commit link_speed rx_wrap pause_headroom reset_each reset_board reset_tx sdram_power_up rate_short}
+  local tests=${STRESS_CASES:-link_loss stale_commit link_speed rx_wrap pause_headroom reset_each reset_board reset_tx reset_usb sdram_power_up rate_short}
   [ $misses -eq 1 ] && tests=$STRESS_MISSES
   local seeds=$seed scale=1 t s
   if [ $long -eq 1 ]; then

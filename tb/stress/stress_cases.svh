@@ -601,6 +601,299 @@ task automatic case_reset_board();
   $display("reset_board: %0d frames lost across the reset", excused_missing);
 endtask
 
+// USB RESET BY A CLKOUT STOP
+// The bridge chip model drives CLKOUT, RXF# and TXE# in case reset_usb only.
+// In every other case its clock is held stopped, so it checks nothing.
+localparam logic [15:0] HOST_DROPS      = 16'h0804;
+localparam logic [15:0] MDIO_WRITE_DATA = 16'h0814;
+localparam real USB_STOP_NS = 3000.0;
+localparam real USB_ANSWER_NS = 50000.0;
+localparam byte unsigned FIRST_TAG = 8'hF0;
+localparam int CUT_READS = 24;
+
+ofp_usb_chip_model usb (
+  .clkout(chip_clkout), .data(usb_data), .rxf_n(chip_rxf_n), .txe_n(chip_txe_n),
+  .rd_n(usb_rd_n), .wr_n(usb_wr_n), .oe_n(usb_oe_n), .siwu_n(usb_siwu_n));
+
+`include "tb_usb_host.svh"
+
+initial begin
+  chip_on = $test$plusargs("test=reset_usb");
+  if (!chip_on) usb.clock_stopped = 1'b1;
+end
+
+// The register backdoor and the packet-out forces hide the bridge's own
+// requests, so they are lifted while the host works through the pins.
+task automatic backdoor(input bit on);
+  if (on) begin
+    force dut.host_reg_req = bd_req;
+    force dut.host_reg_write = bd_write;
+    force dut.host_reg_addr = bd_addr;
+    force dut.host_reg_wdata = bd_wdata;
+    force dut.host_po_valid = po_valid;
+    force dut.host_po_data = po_data;
+    force dut.host_po_last = po_last;
+    force dut.host_po_bytes = po_bytes;
+  end else begin
+    release dut.host_reg_req;
+    release dut.host_reg_write;
+    release dut.host_reg_addr;
+    release dut.host_reg_wdata;
+    release dut.host_po_valid;
+    release dut.host_po_data;
+    release dut.host_po_last;
+    release dut.host_po_bytes;
+  end
+endtask
+
+// USB handshakes
+// A cycle after rst_usb is seen high every strobe is high and no byte enters
+// the inbound crossing. The outbound crossing is never read in the reset.
+int usb_resets = 0;
+bit rst_usb_before = 1'b0;
+
+always @(posedge dut.rst_usb) if (time_zero >= 0.0) usb_resets++;
+
+always @(negedge usb_clkout_pin)
+  if (chip_on && time_zero >= 0.0) begin
+    if (rst_usb_before && (usb_rd_n !== 1'b1 || usb_wr_n !== 1'b1 || usb_oe_n !== 1'b1))
+      error($sformatf("USB strobes RD# %b WR# %b OE# %b in the USB reset", usb_rd_n, usb_wr_n, usb_oe_n));
+    if (rst_usb_before && dut.host.in_push) error("byte pushed into the inbound crossing in the USB reset");
+    if (dut.rst_usb && dut.host.out_pop) error("outbound crossing read in the USB reset");
+    rst_usb_before = dut.rst_usb;
+  end
+
+// First access
+// A read is put into the chip in the USB clock in which the USB side leaves
+// its reset.
+bit  first_access_armed = 1'b0;
+real first_access_ns = -1.0;
+
+always @(negedge dut.host.usb.busy_reset)
+  if (first_access_armed) begin
+    first_access_armed = 1'b0;
+    first_access_ns = $realtime;
+    usb_raw_read(FIRST_TAG, REG_ID);
+  end
+
+task automatic pin_read(input logic [15:0] addr, output logic [31:0] data);
+  byte unsigned kind, status;
+  logic [15:0] dropped;
+  usb_access(1'b0, addr, 32'd0, kind, status, dropped, data);
+  if (kind != MSG_RESPONSE || status != 8'd0)
+    error($sformatf("read of %h through the pins: answer %h status %h", addr, kind, status));
+endtask
+
+task automatic pin_write(input logic [15:0] addr, input logic [31:0] data);
+  byte unsigned kind, status;
+  logic [15:0] dropped;
+  logic [31:0] unused;
+  usb_access(1'b1, addr, data, kind, status, dropped, unused);
+  if (kind != MSG_RESPONSE || status != 8'd0)
+    error($sformatf("write of %h through the pins: answer %h status %h", addr, kind, status));
+endtask
+
+// Stops CLKOUT on a falling edge, while port 1 sends a frame, and starts it
+// again after the USB reset has had time to take hold. The first read is
+// either put into the chip as the USB side leaves its reset, or, with
+// waiting set, already waits in the chip with RXF# low through the reset.
+task automatic usb_stop(input bit flush, input bit waiting, input string what);
+  int resets = usb_resets;
+  $display("USB stop at %0.0f ns: %s, port 1 %s", $realtime - time_zero, what,
+           phy_tx_ctl[1] === 1'b1 ? "sending" : "idle");
+  if (phy_tx_ctl[1] !== 1'b1) error($sformatf("%s: port 1 not sending at the stop", what));
+  usb.stop_clock(flush);
+  #(USB_STOP_NS);
+  if (waiting) begin
+    usb_raw_read(FIRST_TAG, REG_ID);
+    first_access_ns = $realtime;
+  end else first_access_armed = 1'b1;
+  usb.start_clock();
+  #(2000);
+  if (usb_resets != resets + 1)
+    error($sformatf("%s: %0d USB resets for one CLKOUT stop", what, usb_resets - resets));
+endtask
+
+// Waits on CLKOUT for the port to start a frame, 20 us at most.
+task automatic wait_port_start(input int port);
+  int edges = 0;
+  while (phy_tx_ctl[port] !== 1'b0 && edges < 1200) begin
+    @(negedge chip_clkout);
+    edges++;
+  end
+  while (phy_tx_ctl[port] !== 1'b1 && edges < 1200) begin
+    @(negedge chip_clkout);
+    edges++;
+  end
+  if (phy_tx_ctl[port] !== 1'b1) error($sformatf("port %0d starts no frame", port));
+endtask
+
+task automatic expect_first_access(input string what);
+  byte unsigned kind;
+  byte unsigned answer [$];
+  usb_raw_answer(USB_ANSWER_NS, kind, answer);
+  if (first_access_ns < 0.0) error($sformatf("%s: the USB side never left its reset", what));
+  else if (kind != MSG_RESPONSE || answer.size() != 8 || answer[0] != FIRST_TAG || answer[1] != 8'd0 ||
+           {answer[4], answer[5], answer[6], answer[7]} != ID_VALUE)
+    error($sformatf("%s: read in the first USB cycle after the reset answered %h with %0d bytes", what, kind,
+                    answer.size()));
+  else $display("%s: read in the first USB cycle after the reset answered", what);
+  first_access_ns = -1.0;
+endtask
+
+task automatic check_drops(input logic [31:0] earlier, input int added, input string what,
+                           output logic [31:0] drops);
+  pin_read(HOST_DROPS, drops);
+  if (drops != earlier + 32'(added))
+    error($sformatf("%s: HOST_DROPS went from %0d to %0d, %0d expected", what, earlier, drops, earlier + added));
+endtask
+
+task automatic case_reset_usb();
+  bytes_t frame, payload;
+  byte unsigned kind;
+  byte unsigned answer [$];
+  logic [31:0] value, drops, later;
+  longint start, discarded;
+  int cut_tag, cut_bytes, answered, aborted, next_tag;
+  bit first_answered;
+
+  usb.reseed(seed);
+  usb.old_state_edges = 4;
+  setup_tables(2);
+  all_ports(60);
+  #(10000);
+  hold[3] = 1'b1;
+  #(1000);
+  inband[3] = STATUS_DOWN;
+  wait_link_down(3);
+
+  backdoor(1'b0);
+  pin_write(MDIO_WRITE_DATA, 32'h5A5A);
+  pin_read(HOST_DROPS, drops);
+
+  // packet-out cut after 500 of its bytes, the rest lost in the chip
+  make_frame(NUM_PORTS, po_seq, 1000, KIND_PLAIN, 0, frame);
+  sent_state[frame_key(NUM_PORTS, po_seq)] = 2;
+  sent_time[frame_key(NUM_PORTS, po_seq)] = $realtime;
+  po_seq++;
+  packet_out_payload(route[NUM_PORTS], frame, payload);
+  start = usb.bytes_to_board;
+  usb.send_message(MSG_PACKET_OUT, payload);
+  do @(negedge chip_clkout);
+  while (usb.bytes_to_board < start + payload.size() && (usb.bytes_to_board < start + 500 || phy_tx_ctl[1] !== 1'b1));
+  if (usb.bytes_to_board >= start + payload.size()) error("packet-out not cut in its first bytes");
+  usb_stop(1'b1, 1'b0, $sformatf("packet-out after %0d of %0d bytes", usb.bytes_to_board - start, payload.size() + 8));
+  expect_first_access("packet-out cut");
+  check_drops(drops, 1, "packet-out cut", drops);
+
+  // register write cut after 5 to 9 of its 15 bytes, sent as port 1 starts a frame
+  wait_port_start(1);
+  start = usb.bytes_to_board;
+  usb.send_message(MSG_WRITE, '{8'hE1, MDIO_WRITE_DATA[15:8], MDIO_WRITE_DATA[7:0], 8'h00, 8'h00, 8'hC3, 8'hC3});
+  do @(negedge chip_clkout);
+  while (usb.bytes_to_board < start + 10 && !(usb.bytes_to_board >= start + 5 && phy_tx_ctl[1] === 1'b1));
+  if (usb.bytes_to_board >= start + 10) error("register write not cut within its first 9 bytes");
+  usb_stop(1'b1, 1'b0, $sformatf("register write after %0d of 15 bytes", usb.bytes_to_board - start));
+  expect_first_access("register write cut");
+  check_drops(drops, 1, "register write cut", drops);
+  pin_read(MDIO_WRITE_DATA, value);
+  if (value != 32'h5A5A) error($sformatf("MDIO_WRITE_DATA %h after its write was cut", value));
+
+  // answers to a run of reads, cut 5 to 8 bytes into one of the last ones,
+  // with the first read waiting in the chip through the reset
+  discarded = usb.bytes_discarded;
+  for (int i = 0; i < CUT_READS; i++) usb_raw_read(8'(i), REG_ID);
+  cut_bytes = 0;
+  do begin
+    @(negedge chip_clkout);
+    if (usb.waiting_to_board() == 0 && usb.from_board.size() >= 5 && usb.from_board.size() <= 8 &&
+        usb.from_board[0] == 8'hA5 && usb.from_board[1] == MSG_RESPONSE && phy_tx_ctl[1] === 1'b1) begin
+      cut_bytes = usb.from_board.size();
+      cut_tag = usb.from_board[4];
+    end
+  end while (cut_bytes == 0 && usb.received(0) < CUT_READS);
+  if (cut_bytes == 0) error("no answer caught in the middle");
+  else begin
+    usb_stop(1'b0, 1'b1, $sformatf("answer to tag %0d after %0d of 16 bytes", cut_tag, cut_bytes));
+    answered = 0;
+    aborted = 0;
+    next_tag = 0;
+    first_answered = 1'b0;
+    forever begin
+      usb_raw_answer(USB_ANSWER_NS, kind, answer);
+      if (kind == 0) break;
+      if (answer.size() != 8) begin
+        error($sformatf("answer %h of %0d bytes", kind, answer.size()));
+        continue;
+      end
+      if (answer[0] == FIRST_TAG) begin
+        if (kind != MSG_RESPONSE || answer[1] != 8'd0 || {answer[4], answer[5], answer[6], answer[7]} != ID_VALUE)
+          error("read waiting through the answer cut got a wrong answer");
+        first_answered = 1'b1;
+        break;
+      end
+      if (int'(answer[0]) < next_tag || answer[0] >= CUT_READS)
+        error($sformatf("answer with tag %0d after tag %0d", answer[0], next_tag - 1));
+      if (answer[0] == cut_tag) error($sformatf("the cut answer to tag %0d was sent again", cut_tag));
+      next_tag = int'(answer[0]) + 1;
+      if (kind == MSG_ABORT && answer[1][1]) aborted++;
+      else if (kind == MSG_RESPONSE && answer[1] == 8'd0 && {answer[4], answer[5], answer[6], answer[7]} == ID_VALUE)
+        answered++;
+      else error($sformatf("tag %0d answered %h with status %h", answer[0], kind, answer[1]));
+    end
+    if (first_access_ns < 0.0 || !first_answered)
+      error("read waiting through the answer cut not answered");
+    else $display("answer cut: read waiting through the reset answered");
+    first_access_ns = -1.0;
+    $display("answer cut: %0d of %0d reads answered, %0d aborted, %0d host bytes discarded", answered, CUT_READS,
+             aborted, usb.bytes_discarded - discarded);
+    if (answered + aborted != CUT_READS - 1)
+      error($sformatf("answer cut: %0d answers and aborts for %0d reads and one cut answer", answered + aborted,
+                      CUT_READS));
+    if (usb.bytes_discarded - discarded < cut_bytes)
+      error($sformatf("answer cut: the host discarded %0d bytes, the cut answer had %0d", usb.bytes_discarded -
+                      discarded, cut_bytes));
+    check_drops(drops, 0, "answer cut", drops);
+  end
+
+  // a whole packet-out after the cuts must leave
+  make_frame(NUM_PORTS, po_seq, 60, KIND_PLAIN, 0, frame);
+  sent_state[frame_key(NUM_PORTS, po_seq)] = 1;
+  sent_time[frame_key(NUM_PORTS, po_seq)] = $realtime;
+  po_seq++;
+  packet_out_payload(route[NUM_PORTS], frame, payload);
+  usb.send_message(MSG_PACKET_OUT, payload);
+  pin_read(HOST_DROPS, later);
+  if (later != drops) error($sformatf("HOST_DROPS %0d after a whole packet-out, %0d before", later, drops));
+  $display("USB cuts: %0d host bytes of cut messages on the first %0d edges after CLKOUT returned, %0d later",
+           usb.discarded_since_restart, usb.old_state_edges, usb.late_discards);
+  if (usb.late_discards != 0 || usb.late_spanning != 0)
+    error($sformatf("%0d bytes outside any message and %0d messages begun before a stop reached the host after the old-state edges",
+                    usb.late_discards, usb.late_spanning));
+  if (usb.violations != 0) error($sformatf("%0d pin errors at the bridge chip", usb.violations));
+
+  usb_idle();
+  backdoor(1'b1);
+  inband[3] = STATUS_1000;
+  wait_link(3);
+  hold[3] = 1'b0;
+  #(10000);
+  drain();
+  count_missing();
+  check_counters();
+  check_flow_counters();
+  if (missing_from[NUM_PORTS] != 0) error("the packet-out sent whole after the cuts never left");
+  for (int p = 0; p < NUM_PORTS; p++) begin
+    if (missing_to[p] != counter(p, TX_LINK_DISCARDS))
+      error($sformatf("port %0d: %0d frames for it missing, %0d discarded without link", p, missing_to[p],
+                      counter(p, TX_LINK_DISCARDS)));
+    if (counter(p, RX_FRAMES) != frames_sent[p])
+      error($sformatf("port %0d: RX_FRAMES %0d, %0d whole frames sent", p, counter(p, RX_FRAMES), frames_sent[p]));
+  end
+  $display("reset_usb: %0d USB resets, %0d frames left the ports", usb_resets,
+           data_frames_seen[0] + data_frames_seen[1] + data_frames_seen[2] + data_frames_seen[3]);
+endtask
+
 task automatic run_test();
   case (test_name)
     "link_loss":     case_link_loss();
@@ -611,6 +904,7 @@ task automatic run_test();
     "reset_each":    case_reset_each(1'b0);
     "reset_tx":      case_reset_each(1'b1);
     "reset_board":   case_reset_board();
+    "reset_usb":     case_reset_usb();
     "sdram_power_up": if (sdram_errors_at_reset != 0) error("SDRAM commands before the power-up wait");
     "rate64":        case_rate(64, 2, 100000 * scale);
     "rate128":       case_rate(128, 2, 100000 * scale);

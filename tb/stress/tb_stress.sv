@@ -64,6 +64,13 @@ module tb_stress;
   logic                       usb_rxf_n = 1'b1, usb_txe_n = 1'b1;
   wire                        usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n;
 
+  // The bridge chip model takes over CLKOUT, RXF# and TXE# in case reset_usb only.
+  bit                         chip_on = 1'b0;
+  wire                        chip_clkout, chip_rxf_n, chip_txe_n;
+  wire                        usb_clkout_pin = chip_on ? chip_clkout : usb_clkout;
+  wire                        usb_rxf_n_pin = chip_on ? chip_rxf_n : usb_rxf_n;
+  wire                        usb_txe_n_pin = chip_on ? chip_txe_n : usb_txe_n;
+
   ofp_board_top #(.PHY_RESET_CYCLES(64)) dut (
     .clk_25m, .btn_reset_n, .led,
     .phy0_rxc(phy_rxc[0]), .phy0_rx_ctl(phy_rx_ctl[0]), .phy0_rxd(phy_rxd[0]), .phy0_txc(phy_txc[0]),
@@ -80,7 +87,8 @@ module tb_stress;
     .phy3_reset_n(phy_reset_n[3]),
     .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_ba, .sdram_a,
     .sdram_dq, .sdram_dqm,
-    .usb_clkout, .usb_data, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n);
+    .usb_clkout(usb_clkout_pin), .usb_data, .usb_rxf_n(usb_rxf_n_pin), .usb_txe_n(usb_txe_n_pin), .usb_rd_n,
+    .usb_wr_n, .usb_oe_n, .usb_siwu_n);
 
   // The SDRAM controller issues commands in its first cycles after configuration, before the board reset
   // reaches its domain. The model's clock is held until that reset is seen, except in case sdram_power_up.
