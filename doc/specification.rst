@@ -527,10 +527,11 @@ SDRAM, planned        the controller restarts its initialization, which keeps th
                       record FIFO, where an overflow leaves a gap record.
 ====================  ========================================================================================
 
-The line-rate testbench (``tb/run.sh stress``, cases ``reset_each``, ``reset_board`` and ``reset_tx``) resets each
-domain alone in mid-traffic, with one port link-down and another transmitting, and makes an access in the first
-cycle after each reset. The USB domain is not part of these cases yet. We found one point that the table does not
-state:
+The line-rate testbench (``tb/run.sh stress``, cases ``reset_each``, ``reset_board``, ``reset_tx`` and
+``reset_usb``) resets each domain alone in mid-traffic, with one port link-down and another transmitting, and makes
+an access in the first cycle after each reset. In ``reset_usb`` CLKOUT stops in a packet-out and in a register write
+being taken in and in a read answer going out, and the accesses go through the USB pins. We found one point that
+the table does not state:
 
 - A frame cut by an RXC stop is counted as a length or FCS error when the receiver sees the frame end in the RXC
   cycles before its reset holds, and otherwise in no counter.

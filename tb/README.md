@@ -238,6 +238,7 @@ model's error count are checked against the frames seen.
 | `pause_headroom` | core held off under 1,534-byte frames, compliant and non-compliant partners, partner PAUSE |
 | `reset_each` | soft reset, PLL0 loss on the core side, each RX domain and the SDRAM, with first-cycle accesses |
 | `reset_board`, `reset_tx` | the board reset, and the TX reset alone |
+| `reset_usb` | CLKOUT stopped in a packet-out and in a register write being taken in, and in a read answer going out, with a read through the pins as each USB reset ends |
 | `rate_short` | 4,000 frames of 64 bytes at line rate |
 | `sdram_power_up` | the SDRAM model clocked from configuration, not only from the board reset |
 | `rate64`, `rate128`, `rate256`, `trace` | full-length runs of `make rates` |
@@ -246,3 +247,12 @@ model's error count are checked against the frames seen.
 picks others. In the other cases the SDRAM model's clock starts once the board reset has reached the SDRAM domain.
 `--long` runs four seeds at four times the length. Missing frames are allowed only where the case states why: frames
 for a port without link must equal its TX_LINK_DISCARDS, and frames sent around a core or board reset may be lost.
+
+In `reset_usb` the bridge chip model of the board testbench drives CLKOUT, RXF# and TXE#, and the host tasks of
+`tb/common/tb_usb_host.svh` reach the board through the pins. The backdoor forces are lifted while the pins are in
+use and put back for the final counter reads. The other cases keep RXF# and TXE# high with CLKOUT running, and the
+chip model's clock stays stopped. No frame may be lost in `reset_usb` except those for port 3, which is link-down.
+Each cut message must raise HOST_DROPS by one, the cut register write must leave MDIO_WRITE_DATA unchanged, and
+the cut answer must be the only one of the 24 reads that gets neither a response nor an abort. The host may see
+bytes of a cut outbound message only on the first four CLKOUT edges after the stop. A cycle after `rst_usb` is
+seen high, RD#, WR# and OE# must be high and no byte may enter or leave the crossings.
