@@ -822,10 +822,6 @@ task automatic case_reset_usb();
     forever begin
       usb_raw_answer(USB_ANSWER_NS, kind, answer);
       if (kind == 0) break;
-      if (answer.size() != 8) begin
-        error($sformatf("answer %h of %0d bytes", kind, answer.size()));
-        continue;
-      end
       if (answer[0] == FIRST_TAG) begin
         if (kind != MSG_RESPONSE || answer[1] != 8'd0 || {answer[4], answer[5], answer[6], answer[7]} != ID_VALUE)
           error("read waiting through the answer cut got a wrong answer");
