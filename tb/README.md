@@ -243,8 +243,7 @@ model's error count are checked against the frames seen.
 | `sdram_power_up` | the SDRAM model clocked from configuration, not only from the board reset |
 | `rate64`, `rate128`, `rate256`, `trace` | full-length runs of `make rates` |
 
-`tb/run.sh stress` runs every case but `reset_tx` and `sdram_power_up`, which are listed misses, and `STRESS_CASES`
-picks others. In the other cases the SDRAM model's clock starts once the board reset has reached the SDRAM domain.
+`tb/run.sh stress` runs every case in the table above `rate64`, and `STRESS_CASES` picks others. In the other cases the SDRAM model's clock starts once the board reset has reached the SDRAM domain.
 `--long` runs four seeds at four times the length. Missing frames are allowed only where the case states why: frames
 for a port without link must equal its TX_LINK_DISCARDS, and frames sent around a core or board reset may be lost.
 
