@@ -118,7 +118,7 @@ if [ $board -eq 1 ]; then
     ls "$root"/rtl/board/sim/*.sv)
   rm -rf "$out/stress"
   if ! verilator --binary --timing -j 4 --build-jobs 4 -O3 -CFLAGS -O2 -Wno-fatal -Wno-lint -Wno-style "${coverage[@]}" \
-      --Mdir "$out/stress" --top-module tb_stress -o stress -DOFP_SYNC_MODEL -I"$root/tb/stress" \
+      --Mdir "$out/stress" --top-module tb_stress -o stress -DOFP_SYNC_MODEL -I"$root/tb/stress" -I"$root/tb/common" \
       "$root/tb/common/tb_random_pkg.sv" "${core[@]}" "$root"/rtl/ecp5/*.sv -I"$cells" -v "$cells/cells_sim.v" \
       "${board_rtl[@]}" "$root/tb/models/ofp_sdram_model.sv" "$root/tb/stress/tb_stress.sv" \
       >"$out/stress.build.log" 2>&1; then

@@ -45,42 +45,13 @@ module tb_stress;
     if (errors <= 60) $display("ERROR %0.0f ns: %s", $realtime, text);
   endfunction
 
-  // BOARD PINS
-  logic                       clk_25m = 1'b0;
-  logic                       btn_reset_n = 1'b0;
-  wire  [7:0]                 led;
-  logic [NUM_PORTS-1:0]       phy_rxc = '0, phy_rx_ctl = '0;
-  logic [NUM_PORTS-1:0][3:0]  phy_rxd = '0;
-  wire  [NUM_PORTS-1:0]       phy_txc, phy_tx_ctl, phy_mdc, phy_reset_n;
-  wire  [NUM_PORTS-1:0][3:0]  phy_txd;
-  tri1  [NUM_PORTS-1:0]       phy_mdio;
-  wire                        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
-  wire  [1:0]                 sdram_ba;
-  wire  [12:0]                sdram_a;
-  wire  [3:0]                 sdram_dqm;
-  tri   [31:0]                sdram_dq;
+  // USB PINS
   logic                       usb_clkout = 1'b0;
   tri   [7:0]                 usb_data;
   logic                       usb_rxf_n = 1'b1, usb_txe_n = 1'b1;
   wire                        usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n;
 
-  ofp_board_top #(.PHY_RESET_CYCLES(64)) dut (
-    .clk_25m, .btn_reset_n, .led,
-    .phy0_rxc(phy_rxc[0]), .phy0_rx_ctl(phy_rx_ctl[0]), .phy0_rxd(phy_rxd[0]), .phy0_txc(phy_txc[0]),
-    .phy0_tx_ctl(phy_tx_ctl[0]), .phy0_txd(phy_txd[0]), .phy0_mdc(phy_mdc[0]), .phy0_mdio(phy_mdio[0]),
-    .phy0_reset_n(phy_reset_n[0]),
-    .phy1_rxc(phy_rxc[1]), .phy1_rx_ctl(phy_rx_ctl[1]), .phy1_rxd(phy_rxd[1]), .phy1_txc(phy_txc[1]),
-    .phy1_tx_ctl(phy_tx_ctl[1]), .phy1_txd(phy_txd[1]), .phy1_mdc(phy_mdc[1]), .phy1_mdio(phy_mdio[1]),
-    .phy1_reset_n(phy_reset_n[1]),
-    .phy2_rxc(phy_rxc[2]), .phy2_rx_ctl(phy_rx_ctl[2]), .phy2_rxd(phy_rxd[2]), .phy2_txc(phy_txc[2]),
-    .phy2_tx_ctl(phy_tx_ctl[2]), .phy2_txd(phy_txd[2]), .phy2_mdc(phy_mdc[2]), .phy2_mdio(phy_mdio[2]),
-    .phy2_reset_n(phy_reset_n[2]),
-    .phy3_rxc(phy_rxc[3]), .phy3_rx_ctl(phy_rx_ctl[3]), .phy3_rxd(phy_rxd[3]), .phy3_txc(phy_txc[3]),
-    .phy3_tx_ctl(phy_tx_ctl[3]), .phy3_txd(phy_txd[3]), .phy3_mdc(phy_mdc[3]), .phy3_mdio(phy_mdio[3]),
-    .phy3_reset_n(phy_reset_n[3]),
-    .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_ba, .sdram_a,
-    .sdram_dq, .sdram_dqm,
-    .usb_clkout, .usb_data, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n);
+  `include "tb_board.svh"
 
   // The SDRAM controller issues commands in its first cycles after configuration, before the board reset
   // reaches its domain. The model's clock is held until that reset is seen, except in case sdram_power_up.
@@ -93,72 +64,7 @@ module tb_stress;
     .clk(sdram_clk_model), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n), .cas_n(sdram_cas_n),
     .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm), .dq(sdram_dq));
 
-  // CLOCKS
-  // Edges are scheduled on absolute times, so a drift of a few ppm survives
-  // the rounding of each edge to the picosecond.
-  real osc_ppm;
-  real rx_ppm [NUM_PORTS];
-  logic clk_core = 1'b0, clk_tx = 1'b0, clk_tx90 = 1'b0, clk_sdram = 1'b0;
-
-  function automatic real scaled(input real nominal_ns, input real ppm);
-    return nominal_ns * (1.0 + ppm * 1.0e-6);
-  endfunction
-
-  initial begin
-    real next;
-    #1;
-    next = 1.0;
-    forever begin
-      #(next - $realtime);
-      clk_25m = ~clk_25m;
-      next += scaled(20.0, osc_ppm);
-    end
-  end
-
-  initial begin
-    real next;
-    #1;
-    next = 1.5;
-    forever begin
-      #(next - $realtime);
-      clk_core = ~clk_core;
-      next += scaled(10.0, osc_ppm);
-    end
-  end
-
-  initial begin
-    real next;
-    #1;
-    next = 1.25;
-    forever begin
-      #(next - $realtime);
-      clk_tx = ~clk_tx;
-      #(next + scaled(2.0, osc_ppm) - $realtime);
-      clk_tx90 = ~clk_tx90;
-      next += scaled(4.0, osc_ppm);
-    end
-  end
-
-  initial begin
-    real next;
-    #1;
-    next = 1.75;
-    forever begin
-      #(next - $realtime);
-      clk_sdram = ~clk_sdram;
-      next += scaled(5.0, osc_ppm);
-    end
-  end
-
-  // The clock model runs the PLL outputs at nominal rate, so the drifting
-  // copies are forced onto the board's clock nets.
-  initial begin
-    force dut.clk_core = clk_core;
-    force dut.clk_tx = clk_tx;
-    force dut.clk_tx90 = clk_tx90;
-    force dut.clk_sdram = clk_sdram;
-  end
-
+  // USB CLOCK, without drift
   initial begin
     real next;
     next = 3.0;
