@@ -68,14 +68,12 @@ module DP16KD #(
                         DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0};
   wire [13:0] address_a = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0};
   wire [13:0] address_b = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0};
-  reg  [17:0] out_a = 18'd0;
-  reg  [17:0] out_b = 18'd0;
   reg  [17:0] wide_low = 18'd0;          // DOA in the 36-bit mode, read by port B
 
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
-          DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = WIDE ? wide_low : out_a;
+          DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = WIDE ? wide_low : side[0].out;
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
-          DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = out_b;
+          DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = side[1].out;
 
   wire clock_a = CLKA ^ (CLKAMUX == "INV");
   wire clock_b = CLKB ^ (CLKBMUX == "INV");
@@ -120,66 +118,55 @@ module DP16KD #(
     endcase
   endfunction
 
-  // PORT A
+  // PORTS
   // Writes land as nonblocking updates, so a read on the other port at the same edge sees the old word, as
   // the RTL's memories do. The output reset is taken at the clock edge in both reset modes, which is exact
   // only while RST is tied low, as Yosys leaves it for memories without a read reset.
-  always @(posedge clock_a)
-    if (RSTA) out_a <= 18'd0;
-    else if (enable_a) begin
-      int         base;
-      reg  [17:0] old_word, new_word;
-      base = first_byte(address_a, DATA_WIDTH_A);
-      old_word = {bytes[base + 1 & 2047], bytes[base]};
-      new_word = old_word;
-      if (WIDE) begin
-        if (WEA)
-          for (int k = 0; k < 4; k++)
-            if (address_a[k]) bytes[base + k] <= k < 2 ? data_a[9 * k +: 9] : data_b[9 * (k - 2) +: 9];
-      end else if (WEA) begin
-        if (DATA_WIDTH_A == 9) begin
-          bytes[base] <= data_a[8:0];
-          new_word[8:0] = data_a[8:0];
-        end else
-          for (int k = 0; k < 2; k++)
-            if (address_a[k]) begin
-              bytes[base + k] <= data_a[9 * k +: 9];
-              new_word[9 * k +: 9] = data_a[9 * k +: 9];
-            end
-        if (WRITEMODE_A == "WRITETHROUGH") out_a <= new_word;
-        else if (WRITEMODE_A == "READBEFOREWRITE") out_a <= old_word;
-      end else
-        out_a <= DATA_WIDTH_A == 9 ? {9'd0, old_word[8:0]} : old_word;
-    end
+  wire [1:0]       clock = {clock_b, clock_a};
+  wire [1:0]       enable = {enable_b, enable_a};
+  wire [1:0]       write = {WEB, WEA};
+  wire [1:0]       reset = {RSTB, RSTA};
+  wire [1:0][13:0] address = {address_b, address_a};
+  wire [1:0][17:0] data = {data_b, data_a};
 
-  // PORT B
-  always @(posedge clock_b)
-    if (RSTB) begin
-      out_b <= 18'd0;
-      wide_low <= 18'd0;
-    end else if (enable_b) begin
-      int         base;
-      reg  [17:0] old_word, new_word;
-      base = first_byte(address_b, DATA_WIDTH_B);
-      old_word = {bytes[base + 1 & 2047], bytes[base]};
-      new_word = old_word;
-      if (WIDE) begin
-        wide_low <= old_word;
-        out_b <= {bytes[base + 3], bytes[base + 2]};
-      end else if (WEB) begin
-        if (DATA_WIDTH_B == 9) begin
-          bytes[base] <= data_b[8:0];
-          new_word[8:0] = data_b[8:0];
+  for (genvar port = 0; port < 2; port++) begin : side
+    localparam integer WIDTH = port == 0 ? DATA_WIDTH_A : DATA_WIDTH_B;
+    localparam         WRITEMODE = port == 0 ? WRITEMODE_A : WRITEMODE_B;
+    reg [17:0] out = 18'd0;
+
+    always @(posedge clock[port])
+      if (reset[port]) begin
+        out <= 18'd0;
+        if (port == 1) wide_low <= 18'd0;
+      end else if (enable[port]) begin
+        int         base;
+        reg  [17:0] old_word, new_word;
+        base = first_byte(address[port], WIDTH);
+        old_word = {bytes[base + 1 & 2047], bytes[base]};
+        new_word = old_word;
+        if (WIDE) begin
+          if (port == 0 && write[port])
+            for (int k = 0; k < 4; k++)
+              if (address[port][k]) bytes[base + k] <= k < 2 ? data[0][9 * k +: 9] : data[1][9 * (k - 2) +: 9];
+          if (port == 1) begin
+            wide_low <= old_word;
+            out <= {bytes[base + 3], bytes[base + 2]};
+          end
+        end else if (write[port]) begin
+          if (WIDTH == 9) begin
+            bytes[base] <= data[port][8:0];
+            new_word[8:0] = data[port][8:0];
+          end else
+            for (int k = 0; k < 2; k++)
+              if (address[port][k]) begin
+                bytes[base + k] <= data[port][9 * k +: 9];
+                new_word[9 * k +: 9] = data[port][9 * k +: 9];
+              end
+          if (WRITEMODE == "WRITETHROUGH") out <= new_word;
+          else if (WRITEMODE == "READBEFOREWRITE") out <= old_word;
         end else
-          for (int k = 0; k < 2; k++)
-            if (address_b[k]) begin
-              bytes[base + k] <= data_b[9 * k +: 9];
-              new_word[9 * k +: 9] = data_b[9 * k +: 9];
-            end
-        if (WRITEMODE_B == "WRITETHROUGH") out_b <= new_word;
-        else if (WRITEMODE_B == "READBEFOREWRITE") out_b <= old_word;
-      end else
-        out_b <= DATA_WIDTH_B == 9 ? {9'd0, old_word[8:0]} : old_word;
-    end
+          out <= WIDTH == 9 ? {9'd0, old_word[8:0]} : old_word;
+      end
+  end
 
 endmodule
