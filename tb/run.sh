@@ -302,8 +302,7 @@ run_xcheck() {
 # Unit benches for lines that the board testbench does not reach.
 run_cover() {
   local bench sources f
-  for bench in "tx_mac board/ofp_crc32 board/ofp_tx_mac" "mdio board/ofp_sync board/ofp_mdio" \
-      "board_regs core/ofp_pkg board/ofp_sync board/ofp_board_regs"; do
+  for bench in "tx_mac board/ofp_crc32 board/ofp_tx_mac" "mdio board/ofp_sync board/ofp_mdio"; do
     set -- $bench
     local name=$1
     shift

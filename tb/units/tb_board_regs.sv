@@ -88,6 +88,7 @@ module tb_board_regs;
   int unsigned core_requests = 0, store_requests = 0;
 
   always @(posedge clk) begin
+    if (core_req && core_addr[15:11] == 5'b00001) error($sformatf("board address %h reached the core", core_addr));
     if (core_req) begin
       core_requests++;
       if (host_req !== 1'b1 || core_write !== host_write || core_addr !== host_addr || core_wdata !== host_wdata)
@@ -332,6 +333,17 @@ module tb_board_regs;
     repeat (2) @(posedge clk);
     expect_read(HOST_STATUS, 32'd0, "HOST_STATUS with the USB side down");
     if (total < 32'h0001_0000) error("HOST_DROPS never wrapped its 16-bit source");
+
+    // a wrap within one step of the count
+    @(negedge clk);
+    drop_count = 16'hFFF0;
+    repeat (3) @(posedge clk);
+    expect_read(HOST_DROPS, {total[31:16], 16'hFFF0}, "HOST_DROPS at 0xFFF0");
+    @(negedge clk);
+    drop_count = 16'h0003;
+    total = {total[31:16] + 16'd1, 16'h0003};
+    repeat (3) @(posedge clk);
+    expect_read(HOST_DROPS, total, "HOST_DROPS after a wrap in one step");
     drops_total = total;
   endtask
 
@@ -365,6 +377,7 @@ module tb_board_regs;
     wait (!mdio_busy);
     repeat (2) @(posedge clk);
     expect_read(MDIO_STATUS, {16'h1000 + 16'(mdio_frames), 16'd2}, "MDIO_STATUS after an unanswered read");
+    expect_read(MDIO_COMMAND, {1'b0, command[30:0]}, "MDIO_COMMAND after the read");
 
     // start clear leaves the command stored without a frame
     frames = mdio_frames;
@@ -418,6 +431,15 @@ module tb_board_regs;
       if (latency != 4 || rdata != {outside[i], ~outside[i]} || failed != (outside[i][15:12] == 4'hF))
         error($sformatf("core answer to %h changed: after %0d cycles, data %h, error %b", outside[i], latency,
                         rdata, failed));
+    end
+    begin
+      logic [31:0] rdata;
+      bit failed;
+      int latency;
+      access(1'b1, 16'hF008, 32'd0, rdata, failed, latency);
+      checks++;
+      if (latency != 4 || !failed) error($sformatf("core error on a write not passed back: after %0d cycles, error %b",
+                                                   latency, failed));
     end
     for (int i = 0; i < 4; i++) begin
       logic [31:0] rdata;

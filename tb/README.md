@@ -35,7 +35,7 @@ The run also fails if a lane is ready while `rst_n` is low, or if an egress lane
 
 ## Board testbench
 
-`tb/top/tb_top.sv` drives `ofp_board_top` built with `rtl/ecp5`, the simulation models in `rtl/board/sim` and `-DOFP_SYNC_MODEL`. Each RXC and the oscillator are off nominal by up to 100 ppm, chosen per seed. The simulation clock model runs its outputs at nominal rate, so the testbench forces `clk_core`, `clk_tx`, `clk_tx90` and `clk_sdram` from the drifting oscillator.
+`tb/top/tb_top.sv` drives `ofp_board_top` built with `rtl/ecp5`, the simulation models in `rtl/board/sim` and `-DOFP_SYNC_MODEL`. Each RXC and the oscillator are off nominal by up to 100 ppm, chosen per seed. The simulation clock model runs its outputs at nominal rate, so the testbench forces `clk_core`, `clk_tx`, `clk_tx90`, `clk_sdram` and `clk_sdram_capture` from the drifting oscillator. The board pins, the board instance and every drifting clock except the capture clock are in `tb/common/tb_board.svh`, which the line-rate testbench includes as well.
 
 The PHY models send each case frame with preamble and FCS at its time (a wrong FCS for `bad` records), send in-band status between frames and honour PAUSE frames from the board. A link loss cuts the frame on the wire, sends link-down status, and in half of the cases (by seed) also stops RXC. Frames due while the link is down are lost. On the transmit side every frame is checked for its preamble, SFD, FCS, TX_ER and length.
 
@@ -126,10 +126,10 @@ The readout model offers whole records only, as the trace store does, and every 
 | counters | all ten counters of each port at their addresses, each valid only with its own domain's valid bit |
 | counter steps | a counter stepping every core cycle through carries and the wrap, and every read gives a value it held in the 7 cycles before `reg_req` |
 | port status | link, PAUSE, XOFF and the in-band nibble of each port |
-| host | HOST_STATUS, and HOST_DROPS widened across wraps of the bridge's 16-bit count |
-| mdio | MDIO_WRITE_DATA and MDIO_COMMAND fields reach the master, busy in MDIO_COMMAND [31] and MDIO_STATUS, refused writes while busy, a read that no PHY answers, a command without start |
+| host | HOST_STATUS, and HOST_DROPS widened across wraps of the bridge's 16-bit count, one of them from 0xFFF0 to 0x0003 in a single step |
+| mdio | MDIO_WRITE_DATA and MDIO_COMMAND fields reach the master, busy in MDIO_COMMAND [31] and MDIO_STATUS and cleared after the frame, refused writes while busy, a read that no PHY answers, a command without start |
 | errors | unnamed addresses, addresses off a word and writes to read-only registers get `reg_error` with zero data and change nothing |
-| forwarding | requests outside the range reach the core in their own cycle unchanged and its answer comes back unchanged, and the trace store range goes to the store alone |
+| forwarding | requests outside the range reach the core in their own cycle unchanged and its answer comes back unchanged (a core error on a write too), the trace store range goes to the store alone, and no board address reaches the core in any case |
 | core reset | a request during the core reset is not answered, one in the first cycle after it is, and the registers keep their contents |
 
 Every board answer must come exactly two cycles after `reg_req`, with `reg_ack` for one cycle.
@@ -183,7 +183,6 @@ The unit benches in `tb/cover` check what the board testbench never reaches:
 | Bench | Checks |
 |---|---|
 | `tb_tx_mac.sv` | padding of frames from 20 to 64 bytes, FCS, the 12-byte gap, XOFF, its refresh and XON with their address, type, opcode and quanta, our PAUSE sent while the partner holds us, and the discard of stored frames without link |
-| `tb_board_regs.sv` | HOST_STATUS, HOST_DROPS across a wrap of the bridge's count, PORT_STATUS and every port counter with its valid flag, the MDIO command registers with and without start and while busy, every error case, the answer two cycles after the request, routing to the core and the trace store, and no answer during a core reset |
 | `tb_mdio.sv` | clause 22 writes and reads against a PHY model on three buses, the turnaround, `no_answer` on a bus or address without a PHY, and MDC only on the selected bus at 20 core clocks |
 
 ## Netlist smoke test
@@ -221,7 +220,8 @@ Yosys 0.69 ships DP16KD in `cells_sim.v` only as a blackbox, which Verilator acc
 ## Line-rate board testbench
 
 `tb/stress/tb_stress.sv` drives `ofp_board_top` like the board testbench, with four PHY models that send at line
-rate on drifting RXCs. Each frame carries its input port, a sequence number, its length and its kind, and the rest of
+rate on drifting RXCs. It forces no capture clock, so `clk_sdram_capture` keeps the clock model's nominal rate while
+`clk_sdram` drifts. Each frame carries its input port, a sequence number, its length and its kind, and the rest of
 its bytes follows from these. The transmit-side checker rebuilds every frame from its header, so loss, reordering,
 duplication and corruption show without a model of each frame. Tables are written through the register backdoor,
 forced on the host master's side of the board register block, so that core registers pass through unchanged and the
