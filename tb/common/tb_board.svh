@@ -1,4 +1,5 @@
-// Board pins, the board instance dut and its drifting clocks, for a testbench that declares its own USB pins.
+// Board pins, the board instance dut, its drifting clocks and the frame check on the wire, for a testbench that
+// declares its own USB pins and error function.
 
   // BOARD PINS
   logic                       clk_25m = 1'b0;
@@ -91,3 +92,42 @@
     force dut.clk_tx90 = clk_tx90;
     force dut.clk_sdram = clk_sdram;
   end
+
+  // FRAMES ON THE WIRE
+  typedef byte unsigned bytes_t [$];
+
+  function automatic logic [31:0] crc32(input bytes_t data, input int length);
+    logic [31:0] crc = '1;
+    for (int i = 0; i < length; i++) begin
+      crc ^= {24'd0, data[i]};
+      for (int b = 0; b < 8; b++) crc = crc[0] ? (crc >> 1) ^ 32'hEDB8_8320 : crc >> 1;
+    end
+    return ~crc;
+  endfunction
+
+  // Preamble, SFD, length and FCS of a frame that the board sent, and the frame without them
+  function automatic bit frame_on_wire(input int port, input bytes_t line_bytes, output bytes_t data);
+    logic [31:0] fcs;
+    data = {};
+    for (int i = 0; i < 7; i++)
+      if (i >= line_bytes.size() || line_bytes[i] != 8'h55) begin
+        error($sformatf("port %0d: bad preamble byte %0d", port, i));
+        return 1'b0;
+      end
+    if (line_bytes.size() < 8 || line_bytes[7] != 8'hD5) begin
+      error($sformatf("port %0d: no SFD", port));
+      return 1'b0;
+    end
+    if (line_bytes.size() < 8 + 64 || line_bytes.size() > 8 + MAX_TX_FRAME + 4) begin
+      error($sformatf("port %0d: frame of %0d bytes on the wire", port, line_bytes.size() - 8));
+      return 1'b0;
+    end
+    for (int i = 8; i < line_bytes.size() - 4; i++) data.push_back(line_bytes[i]);
+    fcs = crc32(data, data.size());
+    for (int b = 0; b < 4; b++)
+      if (line_bytes[line_bytes.size() - 4 + b] != fcs[8 * b +: 8]) begin
+        error($sformatf("port %0d: bad FCS on a %0d-byte frame", port, data.size()));
+        return 1'b0;
+      end
+    return 1'b1;
+  endfunction

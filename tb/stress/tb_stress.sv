@@ -236,17 +236,6 @@ module tb_stress;
   // FRAMES
   // A data frame carries its input port, sequence number, length and kind,
   // and the rest of it follows from those, so the checker can rebuild it.
-  typedef byte unsigned bytes_t [$];
-
-  function automatic logic [31:0] crc32(input bytes_t data, input int length);
-    logic [31:0] crc = '1;
-    for (int i = 0; i < length; i++) begin
-      crc ^= {24'd0, data[i]};
-      for (int b = 0; b < 8; b++) crc = crc[0] ? (crc >> 1) ^ 32'hEDB8_8320 : crc >> 1;
-    end
-    return ~crc;
-  endfunction
-
   function automatic void make_frame(input int port, input int seq, input int length, input byte unsigned kind,
                                      input int prefix, ref bytes_t data);
     logic [31:0] state, fcs;
@@ -538,33 +527,13 @@ module tb_stress;
       for (int i = 8; i < line_bytes.size() - 4; i++) data.push_back(line_bytes[i]);
       fcs = crc32(data, data.size());
       for (int b = 0; b < 4; b++) if (line_bytes[line_bytes.size() - 4 + b] != fcs[8 * b +: 8]) whole = 1'b0;
-      data.delete();
     end
     if (!whole && start >= tx_cut_from && start <= tx_cut_to) begin
       cut_on_wire[port]++;
       $display("port %0d: frame of %0d wire bytes cut by the TX reset", port, line_bytes.size());
       return;
     end
-    for (int i = 0; i < 7; i++)
-      if (i >= line_bytes.size() || line_bytes[i] != 8'h55) begin
-        error($sformatf("port %0d: bad preamble byte %0d", port, i));
-        return;
-      end
-    if (line_bytes.size() < 8 || line_bytes[7] != 8'hD5) begin
-      error($sformatf("port %0d: no SFD", port));
-      return;
-    end
-    if (line_bytes.size() < 8 + 64 || line_bytes.size() > 8 + MAX_TX_FRAME + 4) begin
-      error($sformatf("port %0d: frame of %0d bytes on the wire", port, line_bytes.size() - 8));
-      return;
-    end
-    for (int i = 8; i < line_bytes.size() - 4; i++) data.push_back(line_bytes[i]);
-    fcs = crc32(data, data.size());
-    for (int b = 0; b < 4; b++)
-      if (line_bytes[line_bytes.size() - 4 + b] != fcs[8 * b +: 8]) begin
-        error($sformatf("port %0d: bad FCS on a %0d-byte frame", port, data.size()));
-        return;
-      end
+    if (!frame_on_wire(port, line_bytes, data)) return;
 
     // PAUSE from the board, which the partner obeys when told to
     if ({data[0], data[1], data[2], data[3], data[4], data[5]} == 48'h0180_C200_0001 &&

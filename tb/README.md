@@ -35,7 +35,7 @@ The run also fails if a lane is ready while `rst_n` is low, or if an egress lane
 
 ## Board testbench
 
-`tb/top/tb_top.sv` drives `ofp_board_top` built with `rtl/ecp5`, the simulation models in `rtl/board/sim` and `-DOFP_SYNC_MODEL`. Each RXC and the oscillator are off nominal by up to 100 ppm, chosen per seed. The simulation clock model runs its outputs at nominal rate, so the testbench forces `clk_core`, `clk_tx`, `clk_tx90`, `clk_sdram` and `clk_sdram_capture` from the drifting oscillator. The board pins, the board instance and every drifting clock except the capture clock are in `tb/common/tb_board.svh`, which the line-rate testbench includes as well.
+`tb/top/tb_top.sv` drives `ofp_board_top` built with `rtl/ecp5`, the simulation models in `rtl/board/sim` and `-DOFP_SYNC_MODEL`. Each RXC and the oscillator are off nominal by up to 100 ppm, chosen per seed. The simulation clock model runs its outputs at nominal rate, so the testbench forces `clk_core`, `clk_tx`, `clk_tx90`, `clk_sdram` and `clk_sdram_capture` from the drifting oscillator. The board pins, the board instance, every drifting clock except the capture clock and the check of preamble, SFD, length and FCS on each transmitted frame are in `tb/common/tb_board.svh`, which the line-rate testbench includes as well.
 
 The PHY models send each case frame with preamble and FCS at its time (a wrong FCS for `bad` records), send in-band status between frames and honour PAUSE frames from the board. A link loss cuts the frame on the wire, sends link-down status, and in half of the cases (by seed) also stops RXC. Frames due while the link is down are lost. On the transmit side every frame is checked for its preamble, SFD, FCS, TX_ER and length.
 
