@@ -1,7 +1,7 @@
-// Board pins, the board instance dut, its drifting clocks and the frame check on the wire, for a testbench that
-// declares its own USB pins and error function.
+// Board pins and instance, drifting clocks and the frame check on the wire, shared by the board testbenches.
 
   // BOARD PINS
+  // The including testbench declares the USB pins and error() first.
   logic                       clk_25m = 1'b0;
   logic                       btn_reset_n = 1'b0;
   wire  [7:0]                 led;
