@@ -453,6 +453,7 @@ module tb_board_regs;
         error($sformatf("trace store request %h went to the core or not to the store", addr));
       if (rdata != {16'h5709, addr} || failed != (addr[7:0] > 8'h08))
         error($sformatf("trace store answer to %h changed: data %h, error %b", addr, rdata, failed));
+      if (latency != 2) error($sformatf("trace store answer to %h after %0d cycles", addr, latency));
     end
   endtask
 

@@ -129,7 +129,7 @@ The readout model offers whole records only, as the trace store does, and every 
 | host | HOST_STATUS, and HOST_DROPS widened across wraps of the bridge's 16-bit count, one of them from 0xFFF0 to 0x0003 in a single step |
 | mdio | MDIO_WRITE_DATA and MDIO_COMMAND fields reach the master, busy in MDIO_COMMAND [31] and MDIO_STATUS and cleared after the frame, refused writes while busy, a read that no PHY answers, a command without start |
 | errors | unnamed addresses, addresses off a word and writes to read-only registers get `reg_error` with zero data and change nothing |
-| forwarding | requests outside the range reach the core in their own cycle unchanged and its answer comes back unchanged (a core error on a write too), the trace store range goes to the store alone, and no board address reaches the core in any case |
+| forwarding | requests outside the range reach the core in their own cycle unchanged and its answer comes back unchanged (a core error on a write too), the trace store range goes to the store alone and its answer comes back in the same cycle, and no board address reaches the core in any case |
 | core reset | a request during the core reset is not answered, one in the first cycle after it is, and the registers keep their contents |
 
 Every board answer must come exactly two cycles after `reg_req`, with `reg_ack` for one cycle.
