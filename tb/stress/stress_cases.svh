@@ -654,7 +654,7 @@ bit rst_usb_before = 1'b0;
 
 always @(posedge dut.rst_usb) if (time_zero >= 0.0) usb_resets++;
 
-always @(negedge usb_clkout_pin)
+always @(negedge usb_clkout)
   if (chip_on && time_zero >= 0.0) begin
     if (rst_usb_before && (usb_rd_n !== 1'b1 || usb_wr_n !== 1'b1 || usb_oe_n !== 1'b1))
       error($sformatf("USB strobes RD# %b WR# %b OE# %b in the USB reset", usb_rd_n, usb_wr_n, usb_oe_n));

@@ -45,50 +45,19 @@ module tb_stress;
     if (errors <= 60) $display("ERROR %0.0f ns: %s", $realtime, text);
   endfunction
 
-  // BOARD PINS
-  logic                       clk_25m = 1'b0;
-  logic                       btn_reset_n = 1'b0;
-  wire  [7:0]                 led;
-  logic [NUM_PORTS-1:0]       phy_rxc = '0, phy_rx_ctl = '0;
-  logic [NUM_PORTS-1:0][3:0]  phy_rxd = '0;
-  wire  [NUM_PORTS-1:0]       phy_txc, phy_tx_ctl, phy_mdc, phy_reset_n;
-  wire  [NUM_PORTS-1:0][3:0]  phy_txd;
-  tri1  [NUM_PORTS-1:0]       phy_mdio;
-  wire                        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
-  wire  [1:0]                 sdram_ba;
-  wire  [12:0]                sdram_a;
-  wire  [3:0]                 sdram_dqm;
-  tri   [31:0]                sdram_dq;
-  logic                       usb_clkout = 1'b0;
-  tri   [7:0]                 usb_data;
-  logic                       usb_rxf_n = 1'b1, usb_txe_n = 1'b1;
-  wire                        usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n;
-
+  // USB PINS
   // The bridge chip model takes over CLKOUT, RXF# and TXE# in case reset_usb only.
+  logic                       idle_clkout = 1'b0;
+  logic                       idle_rxf_n = 1'b1, idle_txe_n = 1'b1;
   bit                         chip_on = 1'b0;
   wire                        chip_clkout, chip_rxf_n, chip_txe_n;
-  wire                        usb_clkout_pin = chip_on ? chip_clkout : usb_clkout;
-  wire                        usb_rxf_n_pin = chip_on ? chip_rxf_n : usb_rxf_n;
-  wire                        usb_txe_n_pin = chip_on ? chip_txe_n : usb_txe_n;
+  wire                        usb_clkout = chip_on ? chip_clkout : idle_clkout;
+  wire                        usb_rxf_n = chip_on ? chip_rxf_n : idle_rxf_n;
+  wire                        usb_txe_n = chip_on ? chip_txe_n : idle_txe_n;
+  tri   [7:0]                 usb_data;
+  wire                        usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n;
 
-  ofp_board_top #(.PHY_RESET_CYCLES(64)) dut (
-    .clk_25m, .btn_reset_n, .led,
-    .phy0_rxc(phy_rxc[0]), .phy0_rx_ctl(phy_rx_ctl[0]), .phy0_rxd(phy_rxd[0]), .phy0_txc(phy_txc[0]),
-    .phy0_tx_ctl(phy_tx_ctl[0]), .phy0_txd(phy_txd[0]), .phy0_mdc(phy_mdc[0]), .phy0_mdio(phy_mdio[0]),
-    .phy0_reset_n(phy_reset_n[0]),
-    .phy1_rxc(phy_rxc[1]), .phy1_rx_ctl(phy_rx_ctl[1]), .phy1_rxd(phy_rxd[1]), .phy1_txc(phy_txc[1]),
-    .phy1_tx_ctl(phy_tx_ctl[1]), .phy1_txd(phy_txd[1]), .phy1_mdc(phy_mdc[1]), .phy1_mdio(phy_mdio[1]),
-    .phy1_reset_n(phy_reset_n[1]),
-    .phy2_rxc(phy_rxc[2]), .phy2_rx_ctl(phy_rx_ctl[2]), .phy2_rxd(phy_rxd[2]), .phy2_txc(phy_txc[2]),
-    .phy2_tx_ctl(phy_tx_ctl[2]), .phy2_txd(phy_txd[2]), .phy2_mdc(phy_mdc[2]), .phy2_mdio(phy_mdio[2]),
-    .phy2_reset_n(phy_reset_n[2]),
-    .phy3_rxc(phy_rxc[3]), .phy3_rx_ctl(phy_rx_ctl[3]), .phy3_rxd(phy_rxd[3]), .phy3_txc(phy_txc[3]),
-    .phy3_tx_ctl(phy_tx_ctl[3]), .phy3_txd(phy_txd[3]), .phy3_mdc(phy_mdc[3]), .phy3_mdio(phy_mdio[3]),
-    .phy3_reset_n(phy_reset_n[3]),
-    .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_ba, .sdram_a,
-    .sdram_dq, .sdram_dqm,
-    .usb_clkout(usb_clkout_pin), .usb_data, .usb_rxf_n(usb_rxf_n_pin), .usb_txe_n(usb_txe_n_pin), .usb_rd_n,
-    .usb_wr_n, .usb_oe_n, .usb_siwu_n);
+  `include "tb_board.svh"
 
   // The SDRAM controller issues commands in its first cycles after configuration, before the board reset
   // reaches its domain. The model's clock is held until that reset is seen, except in case sdram_power_up.
@@ -101,78 +70,13 @@ module tb_stress;
     .clk(sdram_clk_model), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n), .cas_n(sdram_cas_n),
     .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm), .dq(sdram_dq));
 
-  // CLOCKS
-  // Edges are scheduled on absolute times, so a drift of a few ppm survives
-  // the rounding of each edge to the picosecond.
-  real osc_ppm;
-  real rx_ppm [NUM_PORTS];
-  logic clk_core = 1'b0, clk_tx = 1'b0, clk_tx90 = 1'b0, clk_sdram = 1'b0;
-
-  function automatic real scaled(input real nominal_ns, input real ppm);
-    return nominal_ns * (1.0 + ppm * 1.0e-6);
-  endfunction
-
-  initial begin
-    real next;
-    #1;
-    next = 1.0;
-    forever begin
-      #(next - $realtime);
-      clk_25m = ~clk_25m;
-      next += scaled(20.0, osc_ppm);
-    end
-  end
-
-  initial begin
-    real next;
-    #1;
-    next = 1.5;
-    forever begin
-      #(next - $realtime);
-      clk_core = ~clk_core;
-      next += scaled(10.0, osc_ppm);
-    end
-  end
-
-  initial begin
-    real next;
-    #1;
-    next = 1.25;
-    forever begin
-      #(next - $realtime);
-      clk_tx = ~clk_tx;
-      #(next + scaled(2.0, osc_ppm) - $realtime);
-      clk_tx90 = ~clk_tx90;
-      next += scaled(4.0, osc_ppm);
-    end
-  end
-
-  initial begin
-    real next;
-    #1;
-    next = 1.75;
-    forever begin
-      #(next - $realtime);
-      clk_sdram = ~clk_sdram;
-      next += scaled(5.0, osc_ppm);
-    end
-  end
-
-  // The clock model runs the PLL outputs at nominal rate, so the drifting
-  // copies are forced onto the board's clock nets.
-  initial begin
-    force dut.clk_core = clk_core;
-    force dut.clk_tx = clk_tx;
-    force dut.clk_tx90 = clk_tx90;
-    force dut.clk_sdram = clk_sdram;
-  end
-
+  // USB CLOCK, without drift
   initial begin
     real next;
     next = 3.0;
     forever begin
       #(next - $realtime);
-      usb_clkout = ~usb_clkout;
+      idle_clkout = ~idle_clkout;
       next += 8.333;
     end
   end
@@ -338,17 +242,6 @@ module tb_stress;
   // FRAMES
   // A data frame carries its input port, sequence number, length and kind,
   // and the rest of it follows from those, so the checker can rebuild it.
-  typedef byte unsigned bytes_t [$];
-
-  function automatic logic [31:0] crc32(input bytes_t data, input int length);
-    logic [31:0] crc = '1;
-    for (int i = 0; i < length; i++) begin
-      crc ^= {24'd0, data[i]};
-      for (int b = 0; b < 8; b++) crc = crc[0] ? (crc >> 1) ^ 32'hEDB8_8320 : crc >> 1;
-    end
-    return ~crc;
-  endfunction
-
   function automatic void make_frame(input int port, input int seq, input int length, input byte unsigned kind,
                                      input int prefix, ref bytes_t data);
     logic [31:0] state, fcs;
@@ -640,33 +533,13 @@ module tb_stress;
       for (int i = 8; i < line_bytes.size() - 4; i++) data.push_back(line_bytes[i]);
       fcs = crc32(data, data.size());
       for (int b = 0; b < 4; b++) if (line_bytes[line_bytes.size() - 4 + b] != fcs[8 * b +: 8]) whole = 1'b0;
-      data.delete();
     end
     if (!whole && start >= tx_cut_from && start <= tx_cut_to) begin
       cut_on_wire[port]++;
       $display("port %0d: frame of %0d wire bytes cut by the TX reset", port, line_bytes.size());
       return;
     end
-    for (int i = 0; i < 7; i++)
-      if (i >= line_bytes.size() || line_bytes[i] != 8'h55) begin
-        error($sformatf("port %0d: bad preamble byte %0d", port, i));
-        return;
-      end
-    if (line_bytes.size() < 8 || line_bytes[7] != 8'hD5) begin
-      error($sformatf("port %0d: no SFD", port));
-      return;
-    end
-    if (line_bytes.size() < 8 + 64 || line_bytes.size() > 8 + MAX_TX_FRAME + 4) begin
-      error($sformatf("port %0d: frame of %0d bytes on the wire", port, line_bytes.size() - 8));
-      return;
-    end
-    for (int i = 8; i < line_bytes.size() - 4; i++) data.push_back(line_bytes[i]);
-    fcs = crc32(data, data.size());
-    for (int b = 0; b < 4; b++)
-      if (line_bytes[line_bytes.size() - 4 + b] != fcs[8 * b +: 8]) begin
-        error($sformatf("port %0d: bad FCS on a %0d-byte frame", port, data.size()));
-        return;
-      end
+    if (!frame_on_wire(port, line_bytes, data)) return;
 
     // PAUSE from the board, which the partner obeys when told to
     if ({data[0], data[1], data[2], data[3], data[4], data[5]} == 48'h0180_C200_0001 &&
