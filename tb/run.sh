@@ -354,6 +354,7 @@ run_units() {
         "$out/host_bridge/host_bridge" +seed="$s" +only="$cases"
     done
   fi
+  run_rx_fifo
   [ $misses -eq 1 ] && return
 
   if ! verilate board_regs tb_board_regs -j 4 --build-jobs 4 "$root/rtl/core/ofp_pkg.sv" \
@@ -379,6 +380,33 @@ run_units() {
         "$out/trace_store/trace_store" +seed="$s"
     done
   fi
+}
+
+# RX FIFO ALONE
+# Built with the synchronizer model, which the seed drives through +verilator+seed.
+# link_reset_commit: a link reset sampled with a commit loses the frame,
+# although its outcome is given as final and the MAC does not count it as cut.
+# final_before_stop: a commit that is final in the last RX clock before RXC
+# stops reaches the core only after RXC returns, not within 200 ns.
+RX_FIFO_MISSES="link_reset_commit,final_before_stop"
+RX_FIFO_CASES="traffic,xoff,core_reset,link_reset,clock_loss,board_reset"
+
+run_rx_fifo() {
+  local cases=$RX_FIFO_CASES s
+  [ $misses -eq 1 ] && cases=$RX_FIFO_MISSES
+  if [ -z "$cases" ]; then
+    echo "units rx_fifo: no listed misses"
+    return
+  fi
+  if ! verilate rx_fifo tb_rx_fifo -j 4 --build-jobs 4 -DOFP_SYNC_MODEL "$root/tb/common/tb_random_pkg.sv" \
+      "$root/rtl/board/ofp_sync.sv" "$root/rtl/board/ofp_rx_fifo.sv" "$root/tb/units/tb_rx_fifo.sv"; then
+    fail "units rx_fifo: build failed, see build/tb/rx_fifo.build.log"
+    return
+  fi
+  for s in $seeds; do
+    simulate "units rx_fifo seed $s" 300 "$out/rx_fifo.$s.log" rx_fifo \
+      "$out/rx_fifo/rx_fifo" +seed="$s" +verilator+seed+"$s" +only="$cases"
+  done
 }
 
 # LINE-RATE BOARD TESTBENCH
