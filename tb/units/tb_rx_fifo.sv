@@ -25,9 +25,19 @@ module tb_rx_fifo;
   tb_random rng;
   int unsigned errors = 0;
 
+  int unsigned error_kinds [string];
+
+  // Errors are also counted by their text with the numbers taken out, so
+  // that the summary names every kind of failure past the first 40 lines.
   function automatic void error(input string text);
+    string kind = "";
     errors++;
     if (errors <= 40) $display("ERROR %0.1f ns: %s", $realtime, text);
+    for (int i = 0; i < text.len() && text.substr(i, i + 10) != ", which is"; i++)
+      if (text[i] < "0" || text[i] > "9") kind = {kind, text.substr(i, i)};
+      else if (kind.len() == 0 || kind[kind.len() - 1] != "N") kind = {kind, "N"};
+    if (error_kinds.exists(kind)) error_kinds[kind]++;
+    else error_kinds[kind] = 1;
   endfunction
 
   // CLOCKS
@@ -1140,6 +1150,7 @@ module tb_rx_fifo;
     if (first_offer_max != 0)
       $display("first offer after a core reset in cycle %0d to %0d after it", first_offer_min, first_offer_max);
     $display("XOFF rose %0d times and fell %0d times", xoff_rises, xoff_falls);
+    foreach (error_kinds[kind]) $display("%0d errors of the kind: %s", error_kinds[kind], kind);
     if (errors == 0) $display("PASS rx_fifo %s seed %0d", only == "" ? "all" : only, seed);
     else $display("FAIL rx_fifo %s seed %0d: %0d errors", only == "" ? "all" : only, seed, errors);
     $finish;
