@@ -27,15 +27,31 @@ module tb_rx_fifo;
 
   int unsigned error_kinds [string];
 
+  function automatic bit hex_word(input string token);
+    foreach (token[i])
+      if (!(token[i] >= "0" && token[i] <= "9" || token[i] >= "a" && token[i] <= "f")) return 1'b0;
+    return 1'b1;
+  endfunction
+
   // Errors are also counted by their text with the numbers taken out, so
   // that the summary names every kind of failure past the first 40 lines.
   function automatic void error(input string text);
-    string kind = "";
+    string kind = "", token = "";
+    bit    numeric = 1'b0;
     errors++;
     if (errors <= 40) $display("ERROR %0.1f ns: %s", $realtime, text);
-    for (int i = 0; i < text.len() && text.substr(i, i + 10) != ", which is"; i++)
-      if (text[i] < "0" || text[i] > "9") kind = {kind, text.substr(i, i)};
-      else if (kind.len() == 0 || kind[kind.len() - 1] != "N") kind = {kind, "N"};
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == " " || text[i] == "," || text[i] == ":" || text[i] == "(" || text[i] == ")") begin
+        if (token.len() == 8 && hex_word(token)) numeric = 1'b1;
+        kind = {kind, numeric ? "N" : token, i == text.len() ? "" : text.substr(i, i)};
+        token = "";
+        numeric = 1'b0;
+        if (text.substr(i, i + 9) == ", which is") break;
+      end else begin
+        token = {token, text.substr(i, i)};
+        if (text[i] >= "0" && text[i] <= "9") numeric = 1'b1;
+      end
+    end
     if (error_kinds.exists(kind)) error_kinds[kind]++;
     else error_kinds[kind] = 1;
   endfunction
@@ -99,7 +115,7 @@ module tb_rx_fifo;
     .outcomes_undone, .xoff, .clk_core, .sys_core, .rst_core, .rx_valid, .rx_ready, .rx_data, .rx_last, .rx_bytes);
 
   // FRAMES
-  typedef enum int {WRITING, CUT, PENDING, KEPT, REFUSED, ABORTED, UNDONE, CLEARED, DELIVERED} fate_t;
+  typedef enum int {WRITING, CUT, PENDING, KEPT, REFUSED, ABORTED, UNDONE, CLEARED, DELIVERED, MISSING} fate_t;
 
   typedef struct {
     int                   words;
@@ -305,8 +321,10 @@ module tb_rx_fifo;
   endtask
 
   // OUTCOMES
+  // A commit becomes final on the fifth edge after the one that samples it,
+  // so a clock reset sampled on that fifth edge still finds it provisional.
   function automatic bit in_clock_reset_window(input longint taken);
-    return taken >= lost_edge - (FINAL_EDGES - 1) && taken <= lost_end;
+    return taken >= lost_edge - FINAL_EDGES && taken <= lost_end;
   endfunction
 
   function automatic void outcome_seen(input logic [OUTCOME_W:0] seen);
@@ -324,8 +342,9 @@ module tb_rx_fifo;
     delay = int'(rx_edge - frames[serial].taken_edge);
     if (delay < final_delay_min) final_delay_min = delay;
     if (delay > final_delay_max) final_delay_max = delay;
-    if (delay < FINAL_EDGES || delay > FINAL_EDGES + 2)
-      error($sformatf("frame %0d: outcome_final %0d RX clocks after its commit or abort", serial, delay));
+    if (delay != FINAL_EDGES + 1)
+      error($sformatf("frame %0d: outcome_final seen %0d RX clocks after its commit or abort, not %0d", serial, delay,
+                      FINAL_EDGES + 1));
     if (seen[OUTCOME_W-1:0] != frames[serial].outcome)
       error($sformatf("frame %0d: outcome_final %b, expected flags %b", serial, seen, frames[serial].outcome));
     if (seen[OUTCOME_W] && !frames[serial].good)
@@ -353,7 +372,7 @@ module tb_rx_fifo;
 
   function automatic void outcome_undone(input int serial);
     if (frames[serial].board) return;
-    if (!(frames[serial].taken_edge >= lost_edge - FINAL_EDGES && rx_edge - 30 <= lost_end && clock_reset_seen))
+    if (!(in_clock_reset_window(frames[serial].taken_edge) && rx_edge - 30 <= lost_end && clock_reset_seen))
       error($sformatf("frame %0d (commit or abort sampled in RX clock %0d) undone, clock_lost last sampled in %0d",
                       serial, frames[serial].taken_edge, lost_edge));
     if (!frames[serial].good) return;
@@ -616,6 +635,7 @@ module tb_rx_fifo;
       return;
     end
     stray_reported = 1'b0;
+    if (frame_word(core_serial, 0) != {rx_last, rx_bytes, 1'b0, rx_data}) skip_lost_frames();
     if (frames[core_serial].final_time == 0) begin
       error($sformatf("frame %0d offered before its commit was final", core_serial));
       return;
@@ -643,6 +663,27 @@ module tb_rx_fifo;
         if (frame_word(serial, index) == {rx_last, rx_bytes, 1'b0, data})
           return $sformatf(", which is word %0d of frame %0d (%s)", index, serial, frames[serial].fate.name());
     return "";
+  endfunction
+
+  // A first word that starts a later frame of the queue means that the
+  // frames before it were lost. They are reported once and the check goes
+  // on with the later frame, so that one loss does not fail every word after it.
+  function automatic void skip_lost_frames();
+    for (int i = 1; i < deliver_q.size(); i++) begin
+      int later = deliver_q[i];
+      if ((frames[later].fate == PENDING || frames[later].fate == KEPT) &&
+          frame_word(later, 0) == {rx_last, rx_bytes, 1'b0, rx_data}) begin
+        error($sformatf("frames %0d to %0d never offered (first %s), the lane went on with frame %0d", core_serial,
+                        deliver_q[i-1], frames[core_serial].fate.name(), later));
+        for (int j = 0; j < i; j++) begin
+          int lost = deliver_q.pop_front();
+          if (frames[lost].fate == KEPT) held_kept -= frames[lost].words;
+          frames[lost].fate = MISSING;
+        end
+        core_serial = later;
+        return;
+      end
+    end
   endfunction
 
   function automatic void take_word();
@@ -1014,11 +1055,11 @@ module tb_rx_fifo;
     drain("link_reset_commit");
   endtask
 
-  task automatic stop_rxc(input int low_ns, input int high_ns);
+  task automatic stop_rxc(input int low_ns, input int high_ns, input int lost_on = 0);
     rx_running = 1'b0;
     rx_stop_time = $realtime;
     wait_time(low_ns, high_ns);
-    clock_request = rng.range(5, 6);
+    clock_request = lost_on != 0 ? lost_on : rng.range(5, 6);
     clock_hold = rng.range(130, 300);
     link_after = rng.range(5, 40);
     rx_return_time = $realtime;
@@ -1029,21 +1070,31 @@ module tb_rx_fifo;
 
   // RXC stops inside a frame or 0 to 9 edges after a commit, returns after
   // 0.3 to 3 us, and clock_lost is first sampled on its fifth or sixth edge.
+  // Every fourth stop puts the clock reset four to seven edges after the one
+  // that sampled a commit, across the edge on which the commit becomes final.
   task automatic case_clock_loss();
+    int after [4] = '{0, 1, 1, 2};
+    int lost_on [4] = '{5, 5, 6, 6};
     ready_wander = 1'b1;
     abort_percent = 15;
     mac_budget = 250;
-    for (int i = 0; i < 12 && mac_budget > 0; i++) begin
-      wait_time(2000, 15000);
+    for (int i = 0; i < 16 && mac_budget > 0; i++) begin
+      int pick = (i / 4) % 4;
+      wait_time(2000, 12000);
       stale_enable = i % 2;
-      if (i % 3 == 2) begin
-        int after = rng.range(0, 9);
+      if (i % 4 == 3) begin
         wait_commit_set();
-        while (rx_edge < last_taken_edge - 1 + after) rx_settle();
+        while (rx_edge < last_taken_edge - 1 + after[pick]) rx_settle();
+        stop_rxc(300, 3000, lost_on[pick]);
+      end else if (i % 4 == 2) begin
+        int edges = rng.range(0, 9);
+        wait_commit_set();
+        while (rx_edge < last_taken_edge - 1 + edges) rx_settle();
+        stop_rxc(300, 3000);
       end else begin
         wait_mac_mid_frame();
+        stop_rxc(300, 3000);
       end
-      stop_rxc(300, 3000);
     end
     stale_enable = 1'b0;
     wait_mac_done();
@@ -1075,14 +1126,20 @@ module tb_rx_fifo;
     ready_percent = 60;
     abort_percent = 15;
     for (int i = 0; i < 4; i++) begin
-      int delivered_before;
+      int first;
+      realtime start;
       mac_budget = 1000;
       wait_time(20000, 40000);
       wait_core_mid_frame();
       board_reset(i % 2);
-      delivered_before = delivered;
-      wait_time(20000, 40000);
-      if (delivered == delivered_before) error("no frame delivered in the 20 us after a board reset");
+
+      // the frame written from the first cycle after the RX reset
+      first = mac_serial;
+      start = $realtime;
+      while (frames[first].fate != DELIVERED && $realtime - start < 50us) core_settle();
+      if (frames[first].fate != DELIVERED)
+        error($sformatf("frame %0d, begun in the first RX clock after a board reset, not delivered in 50 us", first));
+      wait_time(5000, 20000);
     end
     mac_budget = 0;
     wait_mac_done();
