@@ -191,7 +191,7 @@ module tb_rx_fifo;
   int        mac_serial = -1, mac_index = 0, mac_wait = 0, mac_gap = 0;
   int        abort_percent = 15;
   int        idle_percent = 5;
-  bit        stale_enable = 1'b0; // commit the partial frame on a returning edge of RXC
+  int        stale_mode = 0;      // commit the partial frame on a returning edge of RXC: 1 any, 2 the clock_lost one
   int        planned_words [$];   // lengths of the next frames, all committed
   longint    last_taken_edge = -100;
   bit        last_taken_good = 1'b0;
@@ -311,7 +311,8 @@ module tb_rx_fifo;
         start_frame(1'b0);
         mac_act();
       end
-    end else if ((rx_phase == RX_CLOCK_WAIT || rx_phase == RX_CLOCK_EDGE) && stale_enable && rng.chance(30)) begin
+    end else if (stale_mode == 1 && (rx_phase == RX_CLOCK_WAIT || rx_phase == RX_CLOCK_EDGE) && rng.chance(30) ||
+                 stale_mode == 2 && rx_phase == RX_CLOCK_EDGE) begin
       mac_stale_commit();
     end else if (mac_wait > 0) begin
       mac_wait--;
@@ -641,9 +642,9 @@ module tb_rx_fifo;
       return;
     end
 
-    // offer latency, not bounded across a reset
+    // Offer latency. It is not judged after a reset, nor across an RXC stop
+    // unless the case asks for it.
     start = frames[core_serial].final_time > previous_done ? frames[core_serial].final_time : previous_done;
-    // The bound is judged across an RXC stop only where a case asks for it.
     if (rx_return_time > start && !bound_across_stops) begin
       latency_across_stops++;
     end else if (reset_end < start) begin
@@ -1081,7 +1082,7 @@ module tb_rx_fifo;
     for (int i = 0; i < 16 && mac_budget > 0; i++) begin
       int pick = (i / 4) % 4;
       wait_time(2000, 12000);
-      stale_enable = i % 2;
+      stale_mode = i % 3;
       if (i % 4 == 3) begin
         wait_commit_set();
         while (rx_edge < last_taken_edge - 1 + after[pick]) rx_settle();
@@ -1096,7 +1097,7 @@ module tb_rx_fifo;
         stop_rxc(300, 3000);
       end
     end
-    stale_enable = 1'b0;
+    stale_mode = 0;
     wait_mac_done();
     drain("clock_loss");
   endtask

@@ -8,10 +8,11 @@ We check the slice at three levels: the TCAM wrapper against a behavioral TCAM, 
 | `tb/run.sh exact` | `ofp_core` built with `rtl/asic` and with `rtl/ecp5` on one stimulus | one seed, 300,000 cycles | 8 seeds, 2,000,000 cycles |
 | `tb/run.sh top` | `ofp_board_top` on every case in `tests/cases`, each pin case's record file through `model/check_trace.py`, then the four-state run | one seed | 4 seeds |
 | `tb/run.sh units` | the host bridge, the board registers and the trace store alone (`tb/units/`) | one seed | 4 seeds |
+| `tb/run.sh units` | `ofp_rx_fifo` alone under the synchronizer model, with every reset (`tb/units/tb_rx_fifo.sv`) | one seed, 9 ms simulated | 4 seeds |
 | `tb/run.sh xcheck` | the four-state run alone | 39 us after reset | same |
 | `tb/run.sh cover` | unit benches in `tb/cover` for lines the other benches miss | all cases | same |
 
-`--misses` runs only the listed misses of `top` and `units`, which CI leaves out. The host bridge has none at present. `--seed N` sets the first seed. The seed also picks the clock drift in the board testbench and the choices of the synchronizer model (`+verilator+seed`).
+`--misses` runs only the listed misses of `top` and `units`, which CI leaves out. The host bridge has none at present, and the RX FIFO has two. `--seed N` sets the first seed. The seed also picks the clock drift in the board testbench and the choices of the synchronizer model (`+verilator+seed`).
 
 ## TCAM check
 
@@ -144,6 +145,34 @@ Every board answer must come exactly two cycles after `reg_req`, with `reg_ack` 
 | in order | 40 records come back whole, in order and unchanged, TRACE_STATUS counts them and falls to zero, TRACE_LOST stays zero |
 | during readout | 100 records offered while the readout runs come back the same way |
 | full ring | 248 records without readout: TRACE_STATUS stops at 64, the ring, the record FIFO and the crossing keep 208, and the 40 lost are counted in TRACE_LOST and in one gap record that carries the stamp and number of the first lost record |
+
+## RX FIFO unit test
+
+`tb/units/tb_rx_fifo.sv` drives `ofp_rx_fifo` alone, built with `-DOFP_SYNC_MODEL`. RXC runs at 125 MHz and `clk_core` at 50 MHz, each wandering within 100 ppm of nominal, and RXC can stop between two edges. A MAC model writes one word every four RX clocks and the last word of a frame one to four clocks after the one before it. Frames are 64 to 1,538 bytes long, and 15% of them are aborted after any number of their words. The core side drives `rx_ready` at random, with a duty of 20 to 100% that changes every 2 to 20 us. Each data word is a hash of its frame and word number, so a misplaced word is named in the log.
+
+The expectations follow the speed bridge and reset rules of the specification and the port counter rules of the interface notes. These hold in every case:
+
+- Every word taken is the next word of the oldest committed frame whose outcome was given as final without the overflow flag, with `rx_last` and `rx_bytes` as written. Aborted, refused, cut and undone frames never appear, and every kept frame arrives by the end of the case.
+- Once a frame's first word is offered, `rx_valid` is high in every cycle with `rx_ready` high until its last word is taken, and a word not taken stays on the lane unchanged.
+- A frame's first word is offered at most 200 ns after the later of its final edge and the last word of the frame before it. The final edge is the fifth after the one that samples the commit. Offers after a core reset or across an RXC stop are not timed.
+- `outcome_final` gives the flags of each commit or abort unchanged on the sixth edge after the one that samples it. The overflow flag comes only with a commit, and only when the FIFO could have held 2,046 words or more while the frame was written. An outcome with no flags (a MAC control frame other than PAUSE) is never counted in `outcomes_undone`.
+- XOFF may rise only while the FIFO may hold 1,024 words and must be high while final frames not yet taken hold 1,025. It may fall only at 512 words or fewer and must be low at 511 or fewer. A frame taken by the core may still count as held for 12 us, because the read commit crosses back one step per core clock at most.
+
+| Case | Checks |
+|---|---|
+| traffic | 300 frames under the rules above |
+| xoff | fills of exactly 1,023 and 1,025 words with nothing read give XOFF low and high, drains a frame at a time with a 14 us pause after each give high at 640 and 513 words and low at 511, then a full FIFO refuses frames and reads at 45% cycle XOFF |
+| core_reset | 28 core resets of 1 to 40 cycles, most inside a frame: nothing is offered during the reset, the frame in hand comes again from its first word, and `rx_ready` is high in the first cycle after it |
+| link_reset | 16 link resets with RXC running, inside a frame or one to six edges after a commit: only the partial frame is lost, commits not yet final stay, and a frame written from the first RX clock after the reset arrives |
+| clock_loss | 16 RXC stops of 0.3 to 3 us, inside a frame or up to nine edges after a commit, with `clock_lost` first sampled on the fifth or sixth returning edge and `rst_rx` one edge later. The MAC runs on its old state until then, and in a third of the stops it commits its partial frame on a returning edge, in another third on the edge that samples `clock_lost`. A commit sampled five or fewer edges before `clock_lost` is undone and counted in `outcomes_undone`, and one sampled six or more edges before is kept. Every fourth stop puts `clock_lost` four to seven edges after a commit |
+| board_reset | four board resets inside a frame on both sides, two of them with RXC stopped through the reset: nothing committed before the reset is offered after it, and the frame begun in the first RX clock after the RX reset arrives |
+
+Two cases are listed misses, which `--misses` runs:
+
+- `link_reset_commit`: a link reset first sampled in the edge that samples a commit loses the frame, although `outcome_final` gives it as kept, so RX_FRAMES counts a frame that never reaches the core and RX_LINK_DROPS does not count it. The board's link reset follows the in-band status, which changes only after several idle bytes, and we have not checked whether the board can produce this case.
+- `final_before_stop`: a commit that becomes final on the last RX edge before RXC stops is offered only after RXC returns, 1 to 3 us later in this case, not within 200 ns. If RXC does not return, the frame stays in the FIFO.
+
+On the RX FIFO of commit b58cc4b, seeds 1 to 12 of the six CI cases passed, with the latest offer 128 ns after its final edge, and both misses failed on seeds 1 to 4. Each check was seen to fail once on a build-folder copy of the RTL with one planted fault. The gap check also fails on the RX FIFO of the commit before the handshake, which offers words with gaps.
 
 ## Four-state run
 
