@@ -391,12 +391,11 @@ run_units() {
 
 # RX FIFO ALONE
 # Built with the synchronizer model, which the seed drives through +verilator+seed.
-# link_reset_commit: a link reset sampled with a commit loses the frame,
-# although its outcome is given as final and the MAC does not count it as cut.
-# final_before_stop: a commit that is final in the last RX clock before RXC
-# stops reaches the core only after RXC returns, not within 200 ns.
-RX_FIFO_MISSES="link_reset_commit,final_before_stop"
-RX_FIFO_CASES="traffic,xoff,core_reset,link_reset,clock_loss,board_reset"
+# final_before_stop is a listed miss: a commit that is final in the last RX
+# clock before RXC stops reaches the core only after RXC returns, not within
+# the stated bound, because the handshake runs on RXC.
+RX_FIFO_MISSES="final_before_stop"
+RX_FIFO_CASES="traffic,xoff,core_reset,link_reset,link_reset_commit,clock_loss,board_reset"
 
 run_rx_fifo() {
   local cases=$RX_FIFO_CASES s

@@ -164,15 +164,15 @@ The expectations follow the speed bridge and reset rules of the specification an
 | xoff | fills of exactly 1,023 and 1,025 words with nothing read give XOFF low and high, drains a frame at a time with a 14 us pause after each give high at 640 and 513 words and low at 511, then a full FIFO refuses frames and reads at 45% cycle XOFF |
 | core_reset | 28 core resets of 1 to 40 cycles, most inside a frame: nothing is offered during the reset, the frame in hand comes again from its first word, and `rx_ready` is high in the first cycle after it |
 | link_reset | 16 link resets with RXC running, inside a frame or one to six edges after a commit: only the partial frame is lost, commits not yet final stay, and a frame written from the first RX clock after the reset arrives |
+| link_reset_commit | a link reset first sampled in the edge that samples a commit: the frame is kept, offered and counted as received |
 | clock_loss | 16 RXC stops of 0.3 to 3 us, inside a frame or up to nine edges after a commit, with `clock_lost` first sampled on the fifth or sixth returning edge and `rst_rx` one edge later. The MAC runs on its old state until then, and in a third of the stops it commits its partial frame on a returning edge, in another third on the edge that samples `clock_lost`. A commit sampled five or fewer edges before `clock_lost` is undone and counted in `outcomes_undone`, and one sampled six or more edges before is kept. Every fourth stop puts `clock_lost` four to seven edges after a commit |
 | board_reset | four board resets inside a frame on both sides, two of them with RXC stopped through the reset: nothing committed before the reset is offered after it, and the frame begun in the first RX clock after the RX reset arrives |
 
-Two cases are listed misses, which `--misses` runs:
+One case is a listed miss, which `--misses` runs:
 
-- `link_reset_commit`: a link reset first sampled in the edge that samples a commit loses the frame, although `outcome_final` gives it as kept, so RX_FRAMES counts a frame that never reaches the core and RX_LINK_DROPS does not count it. The board's link reset follows the in-band status, which changes only after several idle bytes, and we have not checked whether the board can produce this case.
 - `final_before_stop`: a commit that becomes final on the last RX edge before RXC stops is offered only after RXC returns, 1 to 3 us later in this case, not within 200 ns. If RXC does not return, the frame stays in the FIFO.
 
-On the RX FIFO of commit b58cc4b, seeds 1 to 12 of the six CI cases passed, with the latest offer 128 ns after its final edge, and both misses failed on seeds 1 to 4. Each check was seen to fail once on a build-folder copy of the RTL with one planted fault. The gap check also fails on the RX FIFO of the commit before the handshake, which offers words with gaps.
+On the RX FIFO of commit b58cc4b, seeds 1 to 12 of the six other cases passed, with the latest offer 128 ns after its final edge, and `link_reset_commit` and `final_before_stop` failed on seeds 1 to 4. The RX FIFO that keeps a commit in the first clock of a link reset passes `link_reset_commit` and the other six cases on seed 1, with the latest of 1,108 offers 127.9 ns after its final edge. Each check was seen to fail once on a build-folder copy of the RTL with one planted fault. The gap check also fails on the RX FIFO of the commit before the handshake, which offers words with gaps.
 
 ## Four-state run
 
