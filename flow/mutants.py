@@ -25,6 +25,7 @@ TARGETS = {
     "rtl/board/ofp_host_rx.sv": "tb/run.sh units",
     "rtl/board/ofp_trace_store.sv": "tb/run.sh units",
     "rtl/board/ofp_rx_mac.sv": 'STRESS_CASES="link_loss stale_commit rx_wrap" tb/run.sh stress',
+    "rtl/board/ofp_rx_fifo.sv": "tb/run.sh units",
 }
 COPIED = ["rtl", "tb", "model", "tests", "constraints", "flow", "Makefile"]
 
