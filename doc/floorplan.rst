@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The placer is left free except for 58 of the 160 block RAMs and 33 registers of the SDRAM read path, which
+The placer is left free except for 58 of the 160 block RAMs and 96 cells at the SDRAM DQ pads, which
 ``flow/floorplan.py`` fixes before placement (nextpnr ``--pre-place``). No region or net is constrained. The script
 stops the run when the netlist lacks one of the named cells or when two of them would share a site, so a renamed
 memory or register cannot silently drop out of the plan.
@@ -24,12 +24,13 @@ Port 2 TX, RX     2, 4  46   105-120  as above
 Port 3 TX, RX     2, 4  46   96-116   as above
 ================  ====  ===  =======  ===========================================================
 
-==============================  ====  ===  ========================================================
-Registers                       Bits  Row  Column
-==============================  ====  ===  ========================================================
-DQ capture (``capture_first``)  32    2    that of its own DQ pad, slice A to D by the pad's letter
-DQ drive enable (``oe_pin``)    1     3    the middle of the DQ pads (34)
-==============================  ====  ===  ========================================================
+======================================  ====  ===  ===========================================================
+DQ pin cells                            Bits  Row  Column
+======================================  ====  ===  ===========================================================
+Read capture (``capture_first``)        32    2    that of its own pad, FF0 of the slice with the pad's letter
+Drive enable (``dq_enable[i].oe_pin``)  32    3    the same, FF0
+Tristate inverter (``$invert_T``)       32    3    the same, K0, beside its enable register
+======================================  ====  ===  ===========================================================
 
 The exact columns are in the script. Every other RAM (exact tables, counters, packet buffer, action profiles,
 parser staging, host bridge and trace store) is placed freely.
@@ -69,11 +70,17 @@ so each port's six EBRs are placed within 28 columns of its pins.
 We did not constrain the exact tables, the counters or the packet buffer. They are read by the table-chain loop
 at 50 MHz, which had more than 30% margin on every seed, and fixing them would only take freedom from the placer.
 
-The SDRAM registers are fixed because nextpnr times neither the route from a DQ pad to its first capture register
-nor the one from the drive enable register to the 32 pads, so the placer saw no cost in pulling them towards the
+The SDRAM cells are fixed because nextpnr times neither the route from a DQ pad to its first capture register
+nor the one from a drive enable register to its pad, so the placer saw no cost in pulling them towards the
 controller. In the first run with the RAM floorplan (commit 98b4309) every seed put the 32 capture registers
 between X 52 and 69 and the enable at X 66 to 69, while the DQ pads run from X 4 to 65. The I/O timing notes give
 3.7 ns for the pad-to-capture route and 2.75 ns for the enable.
+
+Each DQ pin has its own falling-edge enable register. nextpnr puts an inverter (``sdram_dq[i]$tr_io$invert_T``)
+between it and the pad, because the pad's tristate input is active low. The script follows each enable register's
+output through that inverter to its pad and places both in one slice of row 3, so it stops the run when any other
+cell sits on that path. Every flip-flop of a logic tile shares one clock and its inversion, so these tiles can take
+only other falling-edge ``clk_sdram`` registers, and the capture tiles of row 2 only ``clk_sdram_capture`` ones.
 
 Placement
 ---------

@@ -13,13 +13,13 @@ PORT_COLUMNS = {
     3: {"tx": (116, 114), "rx": (102, 100, 98, 96)},
 }
 
-# SDRAM read capture: nextpnr times neither the route from a DQ pad to its first capture register nor the one from
-# the drive enable register to the pads, and the placer pulled both towards the controller, up to 60 columns from
-# the farthest pad. Each capture register therefore goes in the logic row under its own pad, and the drive enable
-# register, which serves all 32 pads, under the middle of them.
+# SDRAM DQ pins: nextpnr times neither the route from a DQ pad to its first capture register nor the one from a
+# drive enable register to its pad, and the placer pulled both towards the controller, up to 60 columns from the
+# farthest pad. Each capture register therefore goes in the logic row under its own pad, and each pin's falling-edge
+# enable register, with the inverter that nextpnr puts in front of the pad's tristate input, in the row below that.
 CAPTURE_ROW = 2
-CAPTURE_FLOPS = {"A": "SLICEA.FF0", "B": "SLICEB.FF0", "C": "SLICEC.FF0", "D": "SLICED.FF0"}
 ENABLE_ROW = 3
+SLICE_LETTERS = "ABCD"
 
 
 def ebr_sites():
@@ -64,33 +64,57 @@ for name, (x, y) in sorted(cells.items()):
     ctx.bindBel(sites[(x, y)], ctx.cells[name], STRENGTH_USER)
 print(f"floorplan: {len(cells)} block RAMs fixed")
 
-capture = {}
-enable = None
+# SDRAM REGISTERS
+def pad_site(cell, name):
+    site = ""
+    for key, value in cell.attrs:
+        if key == "BEL":
+            site = str(value)
+    if not cell.name.startswith("sdram_dq[") or site[-1:] not in SLICE_LETTERS or "/PIO" not in site:
+        raise RuntimeError(f"{name} does not reach a placed DQ pad ({cell.name} {site})")
+    return int(site.split("/")[0][1:]), site[-1]
+
+
+# The user list's iterator cannot be used in list(), only in a plain loop.
+def only_user(cell, port):
+    users = []
+    net = cell.ports[port].net
+    if net is not None:
+        for user in net.users:
+            users.append(user)
+    if len(users) != 1:
+        raise RuntimeError(f"{cell.name}.{port} drives {len(users)} inputs, expected one")
+    return users[0]
+
+
+def output_port(cell):
+    outputs = []
+    for port, info in cell.ports:
+        if str(info.type) == "PortType.PORT_OUT" and info.net is not None:
+            outputs.append(str(port))
+    if len(outputs) != 1:
+        raise RuntimeError(f"{cell.name} has outputs {outputs}, expected one")
+    return outputs[0]
+
+
+bindings = {}
+enables = 0
 for name, cell in ctx.cells:
     if name.startswith("sdram_phy.capture_first"):
-        pad = cell.ports["M"].net.driver.cell
-        site = ""
-        for key, value in pad.attrs:
-            if key == "BEL":
-                site = str(value)
-        if not pad.name.startswith("sdram_dq[") or not site.endswith(tuple(f"/PIO{letter}" for letter in CAPTURE_FLOPS)):
-            raise RuntimeError(f"{name} is not fed by a placed DQ pad ({pad.name} {site})")
-        x = int(site.split("/")[0][1:])
-        capture[name] = f"X{x}/Y{CAPTURE_ROW}/{CAPTURE_FLOPS[site[-1]]}"
-    elif name.startswith("sdram_phy.oe_pin"):
-        enable = name
-if len(capture) != 32 or enable is None:
-    raise RuntimeError(f"floorplan found {len(capture)} DQ capture registers and enable {enable}, expected 32 and one")
-for name, bel in sorted(capture.items()):
+        x, letter = pad_site(cell.ports["M"].net.driver.cell, name)
+        bindings[name] = f"X{x}/Y{CAPTURE_ROW}/SLICE{letter}.FF0"
+    elif name.startswith("sdram_phy.dq_enable[") and ".oe_pin" in name:
+        inverter = only_user(cell, "Q")
+        pad = only_user(inverter.cell, output_port(inverter.cell))
+        if str(pad.port) != "T":
+            raise RuntimeError(f"{name} reaches {pad.cell.name}.{pad.port}, expected a tristate input")
+        x, letter = pad_site(pad.cell, name)
+        bindings[name] = f"X{x}/Y{ENABLE_ROW}/SLICE{letter}.FF0"
+        bindings[inverter.cell.name] = f"X{x}/Y{ENABLE_ROW}/SLICE{letter}.K0"
+        enables += 1
+captures = len(bindings) - 2 * enables
+if captures != 32 or enables != 32:
+    raise RuntimeError(f"floorplan found {captures} DQ capture registers and {enables} drive enables, expected 32 each")
+for name, bel in sorted(bindings.items()):
     ctx.bindBel(bel, ctx.cells[name], STRENGTH_USER)
-
-columns = [int(bel.split("/")[0][1:]) for bel in capture.values()]
-middle = (min(columns) + max(columns)) / 2
-logic_columns = []
-for bel in ctx.getBels():
-    loc = ctx.getBelLocation(bel)
-    if loc.y == ENABLE_ROW and ctx.getBelType(bel) == "TRELLIS_FF":
-        logic_columns.append(loc.x)
-column = min(logic_columns, key=lambda x: abs(x - middle))
-ctx.bindBel(f"X{column}/Y{ENABLE_ROW}/SLICEA.FF0", ctx.cells[enable], STRENGTH_USER)
-print(f"floorplan: 32 DQ capture registers under their pads, drive enable at column {column}")
+print("floorplan: 32 DQ capture registers and 32 drive enables under their pads")

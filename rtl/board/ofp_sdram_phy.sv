@@ -40,24 +40,29 @@ module ofp_sdram_phy (
   // give the same setup and hold margin.
   logic [OUT_W-1:0] now_value, last_value, pin_value;
   logic [31:0]      dq_pin;
-  logic             oe_last, oe_pin;
 
   assign now_value = {sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n, sd_ba, sd_a, sd_dqm, sd_dq_out};
 
-  always_ff @(posedge clk) begin
-    last_value <= now_value;
-    oe_last    <= sd_dq_oe;
-  end
+  always_ff @(posedge clk) last_value <= now_value;
 
   ofp_ddr_out #(.WIDTH(OUT_W)) output_cells (.clk, .rise(last_value), .fall(now_value), .pin(pin_value));
 
   assign {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm, dq_pin} =
          pin_value;
 
-  // The drive enable follows the data through a falling-edge register.
-  always_ff @(negedge clk) oe_pin <= oe_last;
+  // DQ DRIVE ENABLE
+  // The enable follows the data through a falling-edge register, one per pin, which the floorplan puts in the
+  // logic row under its own pad. It cannot go in the pad's I/O tile, because that tile clocks its tristate
+  // register with the same clock and inversion as the ODDRX1F, and nextpnr packs a falling-edge one there as a
+  // rising-edge register without a warning. The keep attributes stop Yosys from merging the 32 pairs into one.
+  for (genvar i = 0; i < 32; i++) begin : dq_enable
+    logic oe_last, oe_pin;
 
-  assign sdram_dq = oe_pin ? dq_pin : 32'bz;
+    (* keep *) always_ff @(posedge clk) oe_last <= sd_dq_oe;
+    (* keep *) always_ff @(negedge clk) oe_pin <= oe_last;
+
+    assign sdram_dq[i] = oe_pin ? dq_pin[i] : 1'bz;
+  end
 
   // READ CAPTURE
   // The DQ pins' I/O cells already hold the output register on clk, and one cell takes only one clock, so the read
