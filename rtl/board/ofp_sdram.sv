@@ -202,6 +202,8 @@ module ofp_sdram #(
       ready          <= 1'b0;
       sd_cke         <= 1'b0;
       sd_dqm         <= 4'hF;
+      sd_ba          <= '0;
+      sd_a           <= '0;
       since_write    <= 8'hFF;
       since_read     <= 8'hFF;
       since_activate <= 4'hF;
