@@ -162,6 +162,16 @@ release-timing: synth
 	$(PYTHON) flow/capture_bound.py $(BUILD)/pnr-$(SEED)/routed.sdf | tee $(BUILD)/pnr-$(SEED)/capture.txt
 	ecppack --compress $(BUILD)/pnr-$(SEED)/$(TOP).config $(BUILD)/$(TOP).bit
 
+# SDRAM DQ DRIVE ENABLE, outside CI
+# The enable and write data of every DQ pin in the routed delays of one seed, against the write budget of the
+# I/O timing notes. It fails on a late pin and on a pin it cannot find.
+.PHONY: dq-drive dq-drive-test
+dq-drive:
+	$(PYTHON) flow/dq_drive_bound.py $(PNR)/routed.sdf | tee $(PNR)/dq_drive.txt
+
+dq-drive-test:
+	$(PYTHON) -m pytest -q flow/test_dq_drive_bound.py
+
 # FLOW SELF-TESTS
 flow-test:
 	$(PYTHON) -m pytest -q flow/test_pnr_summary.py
