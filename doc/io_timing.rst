@@ -14,8 +14,8 @@ Interface           Result                      What closes it
 ==================  ==========================  ========================================================
 RGMII receive       met, 0.58                   DELAYG on RXD and RX_CTL, confirm the centred figures
 RGMII transmit      met, 0.2                    confirm two skews, PHY transmit delay off
-SDR SDRAM           read met, 0.05; drive       per-pin enable registers in the I/O tiles
-                    enable not met, -2.01
+SDR SDRAM           read met, 1.93; drive       DQ cells under their pads, confirm the enable time
+                    enable met, 0.73
 USB FIFO inputs     met, 1.0                    I/O registers, ``TXE#`` on the falling edge
 USB FIFO outputs    met, 1.57                   I/O registers, confirm the output tCO
 ==================  ==========================  ========================================================
@@ -161,8 +161,8 @@ SDR SDRAM
 The controller (``ofp_sdram``) runs at 100 MHz with CAS latency 2, and its command timing is described in the trace
 capture notes. Every SDRAM output, the clock included, leaves an ODDRX1F on ``clk_sdram`` in ``ofp_sdram_phy``. The
 clock pin rises with ``clk_sdram``, and every other output changes at the falling edge, so the SDRAM samples in the
-middle of a 10 ns window. The DQ output enable follows the data through a fabric register on the falling edge,
-one net for all 32 pins.
+middle of a 10 ns window. The output enable of each DQ pin follows the data through its own falling-edge
+register in the logic row under the pad.
 
 Read data is captured by two fabric registers on ``clk_sdram_capture``, which runs 6 ns (216 degrees) behind
 ``clk_sdram``, and then registered once on ``clk_sdram``. A DQ pin's I/O cell already holds its output DDR register
@@ -190,9 +190,9 @@ Board skew, SDRAM clock to the other lines            0.2         assumed; confi
 IOLOGIC clock to the SDRAM clock at the SDRAM pin     4.0         assumed, as in the clock and reset plan
 DQ input buffer                                       1.0         assumed, LVCMOS33 buffer in, FPGA figures above
 Skew and phase error of the two PLL1 nets             0.3         assumed, primary clock skew and PLL jitter above
-Pad to first capture register, routed                 0.86-3.65   ``flow/capture_bound.py``, run 98b4309, seed 2
-Capture register to ``clk_sdram`` register, routed    0.90-1.13   the same
-DQ output enable register to the pads, routed         4.76        ``flow/cdc_delays.py --io``, the same run
+Pad to first capture register, routed                 0.86-1.18   ``flow/capture_bound.py``, run 4b789cc, seed 2
+Capture register to ``clk_sdram`` register, routed    0.90-1.43   the same
+DQ output enable register to its pad, routed          1.65-2.02   ``flow/dq_drive_bound.py``, the same run
 ====================================================  ==========  ======================================================
 
 Commands, addresses, DQM and write data change at the falling edge of ``clk_sdram`` and are sampled at the next
@@ -220,25 +220,32 @@ Check                                         Available  Needed  Margin  Result
 ============================================  =========  ======  ======  =======
 Command and write data setup at the SDRAM     4.25       1.5     2.75    met
 Command and write data hold at the SDRAM      4.25       0.8     3.45    met
-Read data, pad to first capture register      3.7        3.65    0.05    met
+Read data, pad to first capture register      3.7        1.18    2.52    met
 Read data hold at the first capture register  2.2        0.27    1.93    met
-Capture register to ``clk_sdram`` register    3.5        1.13    2.37    met
-DQ drive enable on for the first write word   2.75       4.76    -2.01   not met
+Capture register to ``clk_sdram`` register    3.5        1.43    2.07    met
+DQ drive enable on for the first write word   2.75       2.02    0.73    met
 ============================================  =========  ======  ======  =======
 
-The routed figures are those of seed 2 of run 98b4309. The read capture passes its routed check, the pad route
-only by 0.05 ns, because the placer put all 32 capture registers beside the controller, up to 60 columns from their
-pads.
+The routed figures are those of seed 2 of run 4b789cc (runs/dq-enable-4b789cc). The floorplan holds every capture
+register under its own pad, so the pad route takes at most 1.18 ns where run 98b4309 needed 3.65 ns.
 
-The drive enable does not meet its budget. It switches at the same falling edge as the first write word, which
-leaves its ODDRX1F in the I/O tile, while the enable leaves one fabric register and reaches the farthest of the 32
-pads through a routed net and the inverter of each pad. We take the buffer's enable time as equal to its output
-time (assumed), so the enable may arrive no later than the 2.75 ns of setup margin after the data. It arrives
-4.76 ns after its clock edge, so the first word of a write burst can reach the SDRAM undriven. The floorplan now
-fixes the capture registers under their pads and the enable register under the middle of the pads, which shortens
-the farthest enable route to about half, but no routed run has measured it. One enable register per DQ pin would
-shorten it further, and in the I/O tile would remove it, if the tile can hold it beside the output DDR register,
-which we have not checked. Either needs a change in ``ofp_sdram_phy``.
+The drive enable switches at the same falling edge as the first write word, which leaves its ODDRX1F in the I/O
+tile. We take the buffer's enable time as equal to its output time (assumed), so the enable may reach its pad up
+to the 2.75 ns of setup margin after that edge. Each DQ pin has its own pair of enable registers, and the
+floorplan places the falling-edge one in the logic row under the pad, in one slice with the inverter that nextpnr
+puts in front of the pad's active-low tristate input. The enables reach their pads 1.65 to 2.02 ns after their
+edge (1.65 to 1.97 ns on seed 3), against 2.48 to 3.79 ns for the single enable register of the release 1.0 run.
+The register pair itself is a half-period path that nextpnr times (0.89 to 1.55 ns against 5 ns).
+
+The enable register cannot go in the pad's I/O tile. That tile's tristate register shares the output clock and its
+inversion with the ODDRX1F, so it could only switch on the rising edge, which would drive the bus half a period
+before the first word and release it half a period after the last. nextpnr accepts a falling-edge register beside
+an ODDRX1F, but packs it as a rising-edge one without a warning.
+
+``flow/dq_drive_bound.py`` (``make dq-drive``) reads the SDF of the routing call. It fails when an enable reaches its
+pad later than 2.75 ns after its edge, when an enable register is not a falling-edge register, when the write data
+does not come from the ODDRX1F of the pin's own tile, or when it does not find all 32 pins. Its self-test
+(``make dq-drive-test``) feeds it made-up SDF files with each of these faults.
 
 The controller leaves CAS latency + 9 clocks between a read and the next write, so the bus turnaround itself is
 not tight.
@@ -316,7 +323,5 @@ These changes are needed to close the budgets.
   straps can.
 - Board top and host bridge: one output enable per USB data pin, so that the enables can sit in the I/O tiles.
 - CLKOUT duty cycle: the falling-edge ``TXE#`` register assumes 50 %, to be confirmed in the chip's data sheet.
-- SDRAM: the DQ drive enable must reach its pads within 2.75 ns of the data, through one register per pin, and
-  the floorplan of the capture registers must be measured by a routed run.
 - Every assumed figure above is confirmed in its document, in particular the ECP5 pin figures, on which the RGMII
   and USB results rest.
