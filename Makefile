@@ -160,6 +160,7 @@ release-timing: synth
 	[ $$(wc -w <<< "$$passed") -ge 2 ] || { echo "no second seed meets every clock"; exit 1; }
 	$(PYTHON) flow/cdc_delays.py $(BUILD)/pnr-$(SEED)/routed.sdf | tee $(BUILD)/pnr-$(SEED)/cdc.txt
 	$(PYTHON) flow/capture_bound.py $(BUILD)/pnr-$(SEED)/routed.sdf | tee $(BUILD)/pnr-$(SEED)/capture.txt
+	$(PYTHON) flow/dq_drive_bound.py $(BUILD)/pnr-$(SEED)/routed.sdf | tee $(BUILD)/pnr-$(SEED)/dq_drive.txt
 	ecppack --compress $(BUILD)/pnr-$(SEED)/$(TOP).config $(BUILD)/$(TOP).bit
 
 # SDRAM DQ DRIVE ENABLE, outside CI
@@ -174,7 +175,7 @@ dq-drive-test:
 
 # FLOW SELF-TESTS
 flow-test:
-	$(PYTHON) -m pytest -q flow/test_pnr_summary.py
+	$(PYTHON) -m pytest -q flow/test_pnr_summary.py flow/test_dq_drive_bound.py
 
 # PROTOCOL MODELS, outside CI
 model:
