@@ -582,7 +582,7 @@ module tb_rx_fifo;
   bit          last_valid = 1'b0, last_ready = 1'b0, last_reset = 1'b1;
   logic [34:0] last_word = '0;
   realtime     last_edge_time = 0, previous_done = 0, reset_end = 0;
-  realtime     rx_stop_time = -1ms, rx_return_time = -1ms;
+  realtime     rx_return_time = -1ms;
   bit          bound_across_stops = 1'b0;
   int unsigned latency_across_stops = 0;
   bit          stray_reported = 1'b0;
@@ -879,7 +879,6 @@ module tb_rx_fifo;
     if (stop_rxc) begin
       rx_settle();
       rx_running = 1'b0;
-      rx_stop_time = $realtime;
       wait_time(300, 1000);
     end
     board_request = rng.range(20, 60);
@@ -1058,7 +1057,6 @@ module tb_rx_fifo;
 
   task automatic stop_rxc(input int low_ns, input int high_ns, input int lost_on = 0);
     rx_running = 1'b0;
-    rx_stop_time = $realtime;
     wait_time(low_ns, high_ns);
     clock_request = lost_on != 0 ? lost_on : rng.range(5, 6);
     clock_hold = rng.range(130, 300);
@@ -1157,6 +1155,10 @@ module tb_rx_fifo;
     return 1'b0;
   endfunction
 
+  localparam string CASES [8] = '{"traffic", "xoff", "core_reset", "link_reset", "link_reset_commit", "clock_loss",
+                                   "final_before_stop", "board_reset"};
+  int cases_run = 0;
+
   task automatic run_case(input string name);
     int unsigned errors_at_start = errors;
     realtime start = $realtime;
@@ -1169,7 +1171,7 @@ module tb_rx_fifo;
       "clock_loss": case_clock_loss();
       "final_before_stop": case_final_before_stop();
       "board_reset": case_board_reset();
-      default: error({"unknown case ", name});
+      default: ;
     endcase
     $display("case %s: %0d errors, %0.1f us, %0d frames delivered so far", name, errors - errors_at_start,
              ($realtime - start) / 1000.0, delivered);
@@ -1189,14 +1191,11 @@ module tb_rx_fifo;
     while (rx_phase != RX_UP || core_phase != CORE_UP) core_settle();
     drain("power-up");
 
-    if (selected("traffic")) run_case("traffic");
-    if (selected("xoff")) run_case("xoff");
-    if (selected("core_reset")) run_case("core_reset");
-    if (selected("link_reset")) run_case("link_reset");
-    if (selected("link_reset_commit")) run_case("link_reset_commit");
-    if (selected("clock_loss")) run_case("clock_loss");
-    if (selected("final_before_stop")) run_case("final_before_stop");
-    if (selected("board_reset")) run_case("board_reset");
+    foreach (CASES[i]) if (selected(CASES[i])) begin
+      run_case(CASES[i]);
+      cases_run++;
+    end
+    if (cases_run == 0) error({"+only names no case: ", only});
 
     $display("%0d frames delivered, %0d aborted, %0d refused, %0d undone, %0d cut, %0d cleared, %0d stale commits",
              delivered, aborted, refused, undone, cut, cleared, stale_commits);

@@ -172,7 +172,7 @@ Two cases are listed misses, which `--misses` runs:
 - `link_reset_commit`: a link reset first sampled in the edge that samples a commit loses the frame, although `outcome_final` gives it as kept, so RX_FRAMES counts a frame that never reaches the core and RX_LINK_DROPS does not count it. The board's link reset follows the in-band status, which changes only after several idle bytes, and we have not checked whether the board can produce this case.
 - `final_before_stop`: a commit that becomes final on the last RX edge before RXC stops is offered only after RXC returns, 1 to 3 us later in this case, not within 200 ns. If RXC does not return, the frame stays in the FIFO.
 
-On the RX FIFO of commit b58cc4b, seeds 1 to 12 of the six CI cases passed, with the latest offer 128 ns after its final edge, and both misses failed on seeds 1 to 4. Each check was seen to fail once on a build-folder copy of the RTL with one planted fault. The gap check also fails on the RX FIFO of the commit before the handshake, which offers words with gaps.
+On the RX FIFO of commit b58cc4b, seeds 1 to 12 of the six CI cases passed, with the latest offer 128 ns after its final edge, and both misses failed on seeds 1 to 4. Each check was seen to fail once on a build-folder copy of the RTL with one planted fault, except the gap check, which was seen to fail on the RX FIFO of the commit before the handshake, because it offers words with gaps.
 
 ## Four-state run
 
