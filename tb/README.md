@@ -172,7 +172,7 @@ One case is a listed miss, which `--misses` runs:
 
 - `final_before_stop`: a commit that becomes final on the last RX edge before RXC stops is offered only after RXC returns, 1 to 3 us later in this case, not within 200 ns. If RXC does not return, the frame stays in the FIFO.
 
-On the RX FIFO of commit b58cc4b, seeds 1 to 12 of the six other cases passed, with the latest offer 128 ns after its final edge, and `link_reset_commit` and `final_before_stop` failed on seeds 1 to 4. The RX FIFO that keeps a commit in the first clock of a link reset passes `link_reset_commit` and the other six cases on seed 1, with the latest of 1,108 offers 127.9 ns after its final edge. Each check was seen to fail once on a build-folder copy of the RTL with one planted fault. The gap check also fails on the RX FIFO of the commit before the handshake, which offers words with gaps.
+On the RX FIFO of commit b58cc4b, seeds 1 to 12 of the six other cases passed, with the latest offer 128 ns after its final edge, and `link_reset_commit` and `final_before_stop` failed on seeds 1 to 4. The RX FIFO that keeps a commit in the first clock of a link reset passes `link_reset_commit` and the other six cases on seed 1, with the latest of 1,108 offers 127.9 ns after its final edge. Each check was seen to fail once on a build-folder copy of the RTL with one planted fault, except the gap check, which was seen to fail on the RX FIFO of the commit before the handshake, because it offers words with gaps.
 
 ## Four-state run
 
