@@ -122,24 +122,29 @@ Timing and implementation:
   stages, which the placer puts in the middle of the die. In the first release run, of commit `5147b8f`, seeds 3 and
   4 missed `phy0_rxc` (118.25 and 123.76 MHz) on the count of outcomes that an RXC loss undoes, beside it.
   Registering the MAC's outcome flags and the clear where the stages sit is the next fix. No run has tried it.
-- The SDRAM DQ drive enable reaches its farthest pad 3.79 ns after its edge on the release seed (2.48 to 3.79 ns),
-  against the 2.75 ns that the write data leaves (doc/io_timing.rst), so the first word of a write burst can reach
-  the SDRAM late. It needs one enable register per DQ pin under its pad, or in the I/O tile.
+- The SDRAM DQ drive-enable budget assumes that the output buffer's enable time equals its output time, and nextpnr
+  gives the pad's tristate input no buffer delay. The data side of `flow/dq_drive_bound.py` is mainly structural,
+  because the ODDRX1F's clock-to-output is not in nextpnr's SDF, so only the fixed 0.10 ns from the I/O logic to the
+  pad is measured.
+- nextpnr packs a falling-edge tristate register beside an ODDRX1F as a rising-edge one without a warning, so each DQ
+  enable register sits in a logic tile under its pad instead of in the pad's I/O tile. The logic tiles in rows 2 and
+  3 above the DQ pads then take only flip-flops of their own clock and edge.
 - clk_tx's worst path is the TX FIFO's EBR read (6.66 ns, 5.05 ns of it inside the EBR), because Yosys 0.69 never
   uses the EBR output register and its DP16KD simulation model is an empty blackbox, so an instantiated DP16KD with
   its output register could not be verified here. Out of context the TX path closes at 148 MHz against 167.
 - clk_core's worst path is in the parser (14.56 ns on seed 2), not in the table-chain loop, with 37% margin.
 - nextpnr reports hold only as violations and gives the ECP5 global clock network no delay, so I/O hold is decided by
   the budgets in doc/io_timing.rst, whose ECP5 pin figures are assumed rather than taken from the data sheet.
-- The floorplan fixes 58 EBRs and 33 SDRAM registers by cell name, so a renamed memory or register stops placement
-  with an error (doc/floorplan.rst).
+- The floorplan fixes 58 EBRs and 96 SDRAM DQ cells (32 capture registers, 32 drive-enable registers and nextpnr's
+  32 tristate inverters) by cell name, so a renamed memory or register stops placement with an error
+  (doc/floorplan.rst).
 - The USB data bus's output enable is one net for eight pins, so it cannot sit in the I/O tiles. That the USB strobe
   registers keep their configured-high value after nextpnr packs them into I/O tiles is assumed.
 - The image uses 161 EBRs against the plan's 164 and 48,493 LUTs against the estimate of 49,000. The egress side uses
   about 8,600 LUT4s, above its share of the estimates, and the board registers have no row in the estimate table.
 - Departures from the plan's figures, derived in the specification: a table step takes 18 cycles, not about 12, the
-  statistics block takes 25 M updates/s for all tables together, the RX crossing pointer steps once every third RX
-  clock, and the SDRAM uses 57 pins. A12 is unused on the 32 MB part, so one pin could be freed.
+  statistics block takes 25 M updates/s for all tables together, the RX FIFO's final commit crosses whole under a
+  handshake instead of as a Gray copy, and the SDRAM uses 57 pins. A12 is unused on the 32 MB part, so one pin could be freed.
 - The host bridge chip's timing figures, the MDIO output delay and pull-ups, the PHY's 2 ns RXC delay, the SDRAM
   figures and every board trace delay are assumed.
 
@@ -155,27 +160,33 @@ Function:
   core testbench's stream).
 - TRACE_LOST does not count the records lost in an SDRAM reset. The host adds the SDRAM gap records' counts, and that
   gap record names the newest lost record, because the first is lost with the array.
-- A trace does not reproduce stalls inside a packet-in frame, gaps inside a packet-out frame, or a frame whose RXC
-  stopped while it was crossing, which reaches its lane split in time.
-- The SDRAM address and bank pins are unknown until the first MODE command, because the controller resets neither.
-  The SDRAM ignores them until then.
-- The RX FIFO offers each word to the core as its crossing copy covers it, so a frame taken at the PHYs reaches its
-  lane with gaps that no trace record gives, and the board-level trace replay fails (7,995 of 8,118 records differ,
-  runs/replay). A core side that waited for a frame boundary of the copy replayed every record, but held full-size
-  frames up to 9 us and made the board send PAUSE at line rate (runs/tb_basic-seed4), so it was taken back. A
-  crossing count of committed frames with their end pointers would give whole frames without the wait.
+- A trace does not reproduce stalls inside a packet-in frame or gaps inside a packet-out frame.
+- The RX FIFO's handshake runs on RXC, so a commit that becomes final on the last RX edge before RXC stops reaches
+  the core only when RXC returns, not within the specification's 150 ns, and never if RXC stays stopped (listed miss
+  `final_before_stop`, `tb/run.sh units --misses`).
 
 Verification:
 
-- `model/check_trace.py` does not follow a core reset, so the trace of `tb_reset` is not compared with the model
-  (listed miss, `make known-misses`).
+- Around the soft reset of `tb_reset` the trace comparison cannot place the records of frames 21 to 41 of each port
+  on one side of the reset, so it accepts the loss of the last records of a stream there. The checker refuses a
+  reset case with rule writes, queue shares, link changes, packet-out or packet-in, which the model does not follow
+  across a reset.
 - The reference model gives a slow host's packet-in drops only as a range from zero, so `tb_hostrate` asks for at
   least one drop through a testbench option.
 - Ten hand-written model cases still run on the register-bus backdoor, because their table records come faster than
   the bridge carries them.
-- The line-rate cases do not reset the USB domain (`tb_usb_cut` does, through the pins), and offer a packet-out in
-  the first cycle only after core resets. The rate runs used seed 1 only, and no `--long` variant was run.
+- The line-rate cases offer a packet-out in the first cycle only after core resets, and do not check the order of
+  packet-out frames. `reset_usb` cuts only register answers going out (always the last of its 24 reads), never a
+  packet-in or trace readout message, and sees no abort. Its RX_FRAMES, answer-order and chip pin-error checks were
+  not seen to fail on a planted fault. The rate runs used seed 1 only, and no `--long` variant was run.
+- The synchronizer model can take a bit late that changed during an RXC stop, long before the first returning edge,
+  where the hardware has settled. It is pessimistic, so it can only give false failures.
+- The RX crossing model runs in `make model` at two words with frames of one or two words. The four-word run passed
+  only by hand (15 minutes), and frames of three words are not modelled. It replaces the Gray copy of the read
+  commit by a value that only moves toward the read commit. It assumes a board reset of at least three core clocks,
+  an RX domain held in reset until the clear has settled, and a clock reset that covers the first clock of the RX
+  reset it causes, all properties of the RTL that no model checks. Deadlock detection cannot fire in the protocol
+  models, because a clock rule is always enabled, so stalls are caught only by their wait and progress bounds.
 - The netlist smoke test runs only `tb_basic` on seed 1 with the core kept as its own module, with its own DP16KD
   model, which covers only the modes the netlist uses.
 - The board-level replay capture holds no packet-out, packet-in or link loss.
-- The board registers have two unit benches (tb/units and tb/cover) that overlap.
