@@ -76,14 +76,10 @@ module tb_xcheck;
     end
   endfunction
 
-  // The SDRAM samples the bank and address pins only with the commands that use them.
-  function automatic address_unknown(input [3:0] command, input [1:0] bank, input [12:0] address);
+  // The controller resets its bank and address registers, so these pins are known in every cycle after reset.
+  function automatic address_unknown(input [1:0] bank, input [12:0] address);
     begin
-      case (command)
-        4'b0011, 4'b0101, 4'b0100, 4'b0000: address_unknown = ^{bank, address} === 1'bx;
-        4'b0010: address_unknown = address[10] === 1'bx || (address[10] === 1'b0 && ^bank === 1'bx);
-        default: address_unknown = 1'b0;
-      endcase
+      address_unknown = ^{bank, address} === 1'bx;
     end
   endfunction
 
@@ -106,7 +102,7 @@ module tb_xcheck;
         $display("ERROR %0t: TXC %b TX_CTL %b MDC %b MDIO %b PHY reset %b bridge strobes %b LEDs %b SDRAM %b %b %b %b",
                  $time, txc, tx_ctl, mdc, mdio, phy_reset_n, {usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n}, led,
                  sdram_clk, sdram_cke, sdram_command, sdram_dqm);
-      if (address_unknown(sdram_command, sdram_ba, sdram_a))
+      if (address_unknown(sdram_ba, sdram_a))
         $display("ERROR %0t: SDRAM command %b with bank %b address %b", $time, sdram_command, sdram_ba, sdram_a);
       if (has_x(sdram_dq) || has_x({24'd0, usb_data}))
         $display("ERROR %0t: SDRAM DQ %b, USB data %b", $time, sdram_dq, usb_data);
@@ -137,7 +133,7 @@ module tb_xcheck;
     repeat (30000) begin
       #1.3;
       samples = samples + 1;
-      unknown_now = ^pins === 1'bx || ^handshakes === 1'bx || address_unknown(sdram_command, sdram_ba, sdram_a) ||
+      unknown_now = ^pins === 1'bx || ^handshakes === 1'bx || address_unknown(sdram_ba, sdram_a) ||
                     has_x(sdram_dq) || has_x({24'd0, usb_data});
       for (port = 0; port < 4; port = port + 1)
         if (data_unknown(tx_ctl[port], txd[port])) unknown_now = 1'b1;
