@@ -180,13 +180,13 @@ On the RX FIFO of commit b58cc4b, seeds 1 to 12 of the six other cases passed, w
 
 - TXC, TX_CTL, MDC, MDIO, the PHY resets, the bridge strobes and the LEDs
 - SDRAM clock, CKE, CS#, RAS#, CAS#, WE# and DQM
-- the SDRAM bank and address pins with the commands that sample them (all of them with ACTIVE, READ, WRITE and MODE, A10 with PRECHARGE and the bank too when A10 is low)
+- the SDRAM bank and address pins, in every cycle
 - any x bit on the SDRAM DQ and USB data buses, which float at z while nobody drives them, and TXD while TX_CTL is high
 - the core's handshakes: `rx_valid`, `rx_ready`, `tx_valid`, `tx_ready`, `po_valid`, `po_ready`, `pi_valid`, `pi_ready`, `reg_req`, `reg_ack`, `trace_valid`, `soft_reset_req`, `link_up`, `pause_rx`, `pause_tx` and `rst_n`
 
 The window starts 5 us after the core's reset ends and lasts 39 us. The SDRAM's power-up wait is cut to 2,000 cycles with a `defparam`, so the initialization commands and the first refreshes fall inside the window, and the run fails if no MODE command was seen. `tb/run.sh xcheck` runs it alone, and `tb/run.sh top` runs it after the cases.
 
-The SDRAM address and bank pins are x until the first MODE command, because the controller resets neither. The SDRAM ignores them under NOP, REFRESH and PRECHARGE with A10 high, so the check follows the commands. A netlist that Yosys elaborates from the RTL (`proc`) showed these pins as known, because its multiplexers resolve an x select, so the run no longer falls back to one.
+The controller resets its bank and address registers, so those pins are known from reset on. The controller of the commit before that change fails the run. A netlist that Yosys elaborates from the RTL (`proc`) showed these pins as known, because its multiplexers resolve an x select, so the run does not fall back to one.
 
 Icarus 13 rejects some SystemVerilog that the other tools take, and the RTL avoids these forms:
 
