@@ -22,12 +22,13 @@ findings.
        once (0 to 16 flips two bits, 100 to 117 three), and a 1,536-word FIFO wraps with three bits changing. A
        sample taken mid-change lets the core read uncommitted or rolled-back words as a frame.
      - critical
-     - RX FIFO of 2,048 words (8 KB, four EBRs). The pointer that crosses is a Gray copy stepping one word per RX
-       clock toward the commit. Every multi-bit crossing is a one-step Gray code or a handshake.
+     - RX FIFO of 2,048 words (8 KB, four EBRs). Every multi-bit crossing is a one-step Gray code or a handshake.
+       The RX commit first crossed as a Gray copy stepping one word at a time and now crosses whole under a
+       handshake (R22).
      - ``tb/run.sh top``, every case, with ``ofp_sync`` taking the old or new value of each changing bit at random.
-       ``tb/run.sh stress``, case ``rx_wrap`` (frame lengths chosen to cross the wrap on every port). Crossing
-       list and routed delays in the clock domain crossing notes, checked on the release seed by
-       ``flow/cdc_delays.py``.
+       ``tb/run.sh stress``, case ``rx_wrap`` (frame lengths chosen to cross the wrap on every port).
+       ``tb/run.sh units``, RX FIFO bench. ``make model``, RX crossing model and its copies. Crossing list and
+       routed delays in the clock domain crossing notes, checked on the release seed by ``flow/cdc_delays.py``.
    * - R2
      - Header staging of 72 bits per cycle needs 7 to 8 cycles for a 64-byte frame against 8.4 available (95 %), and
        15 cycles for a 128-byte header against 14.8 at 128-byte line rate.
