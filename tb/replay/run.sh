@@ -120,7 +120,8 @@ if [ $board -eq 1 ]; then
   if ! verilator --binary --timing -j 4 --build-jobs 4 -O3 -CFLAGS -O2 -Wno-fatal -Wno-lint -Wno-style "${coverage[@]}" \
       --Mdir "$out/stress" --top-module tb_stress -o stress -DOFP_SYNC_MODEL -I"$root/tb/stress" -I"$root/tb/common" \
       "$root/tb/common/tb_random_pkg.sv" "${core[@]}" "$root"/rtl/ecp5/*.sv -I"$cells" -v "$cells/cells_sim.v" \
-      "${board_rtl[@]}" "$root/tb/models/ofp_sdram_model.sv" "$root/tb/stress/tb_stress.sv" \
+      "${board_rtl[@]}" "$root/tb/models/ofp_sdram_model.sv" "$root/tb/models/ofp_usb_chip_model.sv" \
+      "$root/tb/stress/tb_stress.sv" \
       >"$out/stress.build.log" 2>&1; then
     grep -E '%Error' "$out/stress.build.log" | head -10
     fail "board capture: build failed, see build/replay/stress.build.log"
