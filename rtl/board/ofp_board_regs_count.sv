@@ -17,13 +17,15 @@ module ofp_board_regs_count #(
   logic [31:0] count;
   logic [3:0]  backlog;
   logic [1:0]  phase;
-  logic        step;
+  logic        step, step_taken;
   logic [EVENT_W-1:0] event_held;
 
   assign step = phase == '0 && backlog != '0;
 
   // The counters sit beside the register read mux, often across the die
-  // from their port, so the event is registered before it meets any logic.
+  // from their port, so the event is registered before it meets any logic,
+  // and the step is registered again before the count's carry chain, so the
+  // long route never lies on a path with logic at both ends.
   always_ff @(posedge clk) event_held <= clear ? '0 : event_pulse;
 
   always_ff @(posedge clk)
@@ -31,11 +33,13 @@ module ofp_board_regs_count #(
       count <= '0;
       backlog <= '0;
       phase <= '0;
+      step_taken <= 1'b0;
       gray <= '0;
     end else begin
       phase <= phase == 2'(STEP_CYCLES - 1) ? '0 : phase + 1'b1;
       backlog <= backlog + 4'(event_held) - 4'(step);
-      count <= count + 32'(step);
+      step_taken <= step;
+      count <= count + 32'(step_taken);
       gray <= count ^ (count >> 1);
     end
 
