@@ -703,7 +703,7 @@ because a snapshot would wait forever on a port whose RXC has stopped. An event 
 third source clock (24 ns at 125 MHz, longer than the core's 20 ns period), so the Gray copy never changes more than
 one bit between two core edges. Every bit passes a two-flop synchronizer, and a read takes all 32 bits from the
 synchronizer outputs at one edge, so a read returns a value that the counter really held and is never torn. Under
-the highest event rate of the MACs (one event every third RXC cycle) that value is at most 140 ns older than
+the highest event rate of the MACs (one event every third RXC cycle) that value is at most 148 ns older than
 ``reg_req``.
 
 Only the board reset clears the counters. For each port and each of its two domains, the core side asks for the
@@ -734,7 +734,7 @@ Both kinds are counted on the port's RXC in the cycles after the reset takes hol
 that reset. The reset only takes hold on an RXC edge, so a frame cut by a stopped RXC is counted once RXC runs
 again, and not while it stays stopped. One reset can give several events at once (a cut frame and up to six undone
 outcomes). They enter the count one per three RXC cycles like every other event, so all of them are in the count
-24 RXC cycles after the reset takes hold, and a read returns them from then on within the 140 ns above. A clock
+24 RXC cycles after the reset takes hold, and a read returns them from then on within the 148 ns above. A clock
 reset lasts longer than that, so the count is complete before the port rejoins.
 
 The in-band nibble is taken on RXC once five idle bytes in a row agree, so it changes at most once in five RXC
