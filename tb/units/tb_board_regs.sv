@@ -248,7 +248,7 @@ module tb_board_regs;
   endtask
 
   // A counter stepping once a core cycle through carries and the wrap. Every
-  // read must give a value the counter held, at most 140 ns before reg_req.
+  // read must give a value the counter held, at most 148 ns before reg_req.
   task automatic case_counter_steps();
     logic [31:0] history [longint];
     logic [31:0] starts [4] = '{32'h0000_0FF0, 32'h7FFF_FFC0, 32'hFFFF_FFC0, 32'h00FF_FFE0};
