@@ -101,4 +101,9 @@ PASS board replay asic
 8 passed, 0 failed
 ```
 
+The first release run of the handshake, on `8618730`, failed to build the board capture, because the line-rate
+testbench had gained the bridge chip model for `reset_usb` and the replay's own build line lacked it. Commit
+`7ff3b49` adds it, and `make replay` there passes all eight items, the board replay with the same 8,118 records on
+both builds.
+
 Not run: a board-level capture with packet-out, packet-in or a link loss, and the board replay at other seeds.
