@@ -1,5 +1,84 @@
 # Line coverage
 
+## Release 1.1
+
+`make coverage` on a clean clone of commit `aab8429`, the RTL of release 1.1: 59 data files from tcam, exact, core,
+top (39 runs), cover, store, units (the RX FIFO bench included) and the trace replay with its board-level capture,
+which runs the line-rate testbench's trace case, every bench passing. The line-rate cases of `tb/run.sh stress` ran
+and passed but add no data, because their build has no coverage hook. The data files were merged with
+`verilator_coverage`: 99.0% of the RTL's lines (3,490 of 3,526), every file at 92.5% or more. The run took 38
+minutes beside the release's four seeds.
+
+| File | Lines hit | Lines | Coverage | Excluded |
+|---|---|---|---|---|
+| rtl/asic/ofp_clock_gate.sv | 2 | 2 | 100.0% |  |
+| rtl/asic/ofp_sram_1r1w.sv | 7 | 7 | 100.0% |  |
+| rtl/asic/ofp_tcam.sv | 34 | 34 | 100.0% |  |
+| rtl/board/ofp_board_regs.sv | 67 | 67 | 100.0% |  |
+| rtl/board/ofp_board_regs_clear.sv | 12 | 12 | 100.0% |  |
+| rtl/board/ofp_board_regs_count.sv | 14 | 14 | 100.0% |  |
+| rtl/board/ofp_board_top.sv | 17 | 17 | 100.0% |  |
+| rtl/board/ofp_clock_monitor.sv | 16 | 16 | 100.0% |  |
+| rtl/board/ofp_crc32.sv | 4 | 4 | 100.0% |  |
+| rtl/board/ofp_host_bridge.sv | 16 | 16 | 100.0% |  |
+| rtl/board/ofp_host_cdc.sv | 32 | 32 | 100.0% |  |
+| rtl/board/ofp_host_master.sv | 39 | 39 | 100.0% |  |
+| rtl/board/ofp_host_rx.sv | 105 | 107 | 98.1% |  |
+| rtl/board/ofp_host_store.sv | 35 | 35 | 100.0% |  |
+| rtl/board/ofp_host_tx.sv | 86 | 93 | 92.5% |  |
+| rtl/board/ofp_host_usb.sv | 83 | 83 | 100.0% |  |
+| rtl/board/ofp_inband_status.sv | 13 | 13 | 100.0% |  |
+| rtl/board/ofp_mdio.sv | 39 | 39 | 100.0% |  |
+| rtl/board/ofp_port.sv | 46 | 46 | 100.0% |  |
+| rtl/board/ofp_reset_sync.sv | 2 | 2 | 100.0% |  |
+| rtl/board/ofp_resets.sv | 22 | 22 | 100.0% |  |
+| rtl/board/ofp_rx_fifo.sv | 116 | 119 | 97.5% |  |
+| rtl/board/ofp_rx_mac.sv | 134 | 140 | 95.7% |  |
+| rtl/board/ofp_sdram.sv | 154 | 156 | 98.7% |  |
+| rtl/board/ofp_sdram_phy.sv | 9 | 9 | 100.0% |  |
+| rtl/board/ofp_sync.sv | 9 | 9 | 100.0% |  |
+| rtl/board/ofp_trace_store.sv | 227 | 227 | 100.0% |  |
+| rtl/board/ofp_tx_fifo.sv | 54 | 54 | 100.0% |  |
+| rtl/board/ofp_tx_mac.sv | 136 | 136 | 100.0% | 20 |
+| rtl/core/ofp_chain.sv | 174 | 174 | 100.0% |  |
+| rtl/core/ofp_chain_table.sv | 5 | 5 | 100.0% |  |
+| rtl/core/ofp_chain_writer.sv | 260 | 262 | 99.2% |  |
+| rtl/core/ofp_clock_div2.sv | 2 | 2 | 100.0% |  |
+| rtl/core/ofp_core.sv | 49 | 51 | 96.1% |  |
+| rtl/core/ofp_egress.sv | 46 | 49 | 93.9% |  |
+| rtl/core/ofp_egress_lane.sv | 149 | 150 | 99.3% |  |
+| rtl/core/ofp_ingress.sv | 136 | 136 | 100.0% |  |
+| rtl/core/ofp_ingress_lane.sv | 59 | 59 | 100.0% |  |
+| rtl/core/ofp_parser.sv | 157 | 157 | 100.0% |  |
+| rtl/core/ofp_pktbuf.sv | 72 | 72 | 100.0% |  |
+| rtl/core/ofp_queue.sv | 60 | 60 | 100.0% |  |
+| rtl/core/ofp_retire.sv | 243 | 246 | 98.8% |  |
+| rtl/core/ofp_stats.sv | 96 | 98 | 98.0% |  |
+| rtl/core/ofp_trace.sv | 40 | 40 | 100.0% |  |
+| rtl/core/ofp_trace_lanes.sv | 32 | 32 | 100.0% |  |
+| rtl/core/ofp_trace_records.sv | 257 | 260 | 98.8% |  |
+| rtl/ecp5/ofp_sram_1r1w.sv | 11 | 11 | 100.0% |  |
+| rtl/ecp5/ofp_tcam.sv | 73 | 73 | 100.0% |  |
+| rtl/ecp5/ofp_tcam_slice.sv | 39 | 39 | 100.0% |  |
+| total | 3490 | 3526 | 99.0% | |
+
+Lines not reached, and why:
+
+| File | Lines | What they handle |
+|---|---|---|
+| rtl/board/ofp_rx_fifo.sv | 285-287 | the output buffer holding two words while one leaves and one arrives |
+| rtl/board/ofp_rx_mac.sv | 132, 154-155 | RX_ER on the first byte of a frame and the skip to its end |
+| rtl/board/ofp_rx_mac.sv | 244-246 | state machine `default`, unreachable |
+| rtl/board/ofp_host_rx.sv | 153-154 | an inbound message cut by a USB reset in the deframer's own clock |
+| rtl/board/ofp_host_tx.sv | 193-194, 217, 220-221 | a packet-in message finished with zero bytes and a wrong CRC after a core reset |
+| rtl/board/ofp_host_tx.sv | 234-235 | state machine `default`, unreachable |
+| rtl/board/ofp_sdram.sv | 302, 328 | `default` branches of the action and state cases, unreachable |
+| rtl/core | as below | the same lines and reasons as the run of `0e97808` |
+
+The RX FIFO's XOFF and full-FIFO lines and the port's PAUSE timer load, which release 1.0 did not reach, are now
+reached by the RX FIFO bench and the board-level capture. The two exclusions of `ofp_tx_mac.sv` have their reasons in
+tb/cover/exclusions.txt.
+
 ## Release 1.0
 
 `make coverage` on a clean clone of commit `2aa5dda`, whose RTL is that of release 1.0 (`4cc1902`): 56 data files from
