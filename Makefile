@@ -88,6 +88,7 @@ tb-replay:
 known-misses:
 	tb/run.sh top --misses
 	tb/run.sh stress --misses
+	tb/run.sh units --misses
 
 # PLANTED FAULTS
 mutants:

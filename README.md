@@ -23,11 +23,11 @@ checks, synthesizes the whole design with `synth_ecp5` and packs it with nextpnr
 
 | Target | What it does |
 |---|---|
-| `make release` | every full-size item from a clean checkout, each into `build/release/ITEM.log`: the four seeds with the crossing and read-capture checks and the bitstream (`release-timing`), the four-state run, the netlist smoke test, the trace replay, the rate runs, line coverage and the protocol models |
+| `make release` | every full-size item from a clean checkout, each into `build/release/ITEM.log`: the four seeds with the crossing, read-capture and DQ drive-enable checks and the bitstream (`release-timing`), the four-state run, the netlist smoke test, the trace replay, the rate runs, line coverage and the protocol models |
 | `make pnr SEED=n` | placement and routing of the whole design on one seed, summary in build/pnr-n/ |
 | `make seeds` | four seeds side by side |
 | `make rates`, `make replay`, `make coverage`, `make netlist-smoke`, `make xcheck`, `make model` | single release items |
-| `make known-misses` | the listed misses of the board and line-rate testbenches |
+| `make known-misses` | the listed misses of the board, line-rate and unit testbenches, which fail while they are listed |
 | `make lint`, `make model-test`, `make tb-short`, `make synth`, `make pack` | single CI stages |
 
 The build folder is `build/`. Each stage reruns only when the content of its inputs changes. The bitstream is
@@ -51,12 +51,11 @@ written to build/ and is never committed.
 
 ## Status
 
-Release 1.0 is commit `4cc1902`. Its full-size figures come from `make release` on a clean clone of that commit, and
-the rate runs and line coverage from clean clones of `2aa5dda`, which changes only the release recipe and the
-coverage script (runs/release-1.0/record.md). The commits after `4cc1902` change no RTL, constraint or synthesis
-setting. The test results are those of `.ci/run` on a clean clone with an empty HOME, which reruns every one of
-these checks on each landing. The last such run before landing, on commit `d420b0d`, passed in 27 minutes 53
-seconds while the release run loaded the machine, and an earlier one in 20 minutes 49 seconds.
+Release 1.1 is commit `aab8429`. Its full-size figures come from `make release-timing` on a clean clone of that
+commit and from the other release items on clean clones of it or of later commits that change no RTL, constraint or
+synthesis setting, each named in runs/release-1.1/record.md. The test results are those of `.ci/run` on a clean
+clone with an empty HOME, which reruns every one of these checks on each landing. The last such run before landing,
+on commit `CICOMMIT`, passed in CITIME while the release runs loaded the machine.
 
 ### Met
 
@@ -66,49 +65,54 @@ seconds while the release run loaded the machine, and an earlier one in 20 minut
   four RGMII ports with their speed bridges, the USB FIFO host bridge, board registers with per-cause port counters
   and an MDIO master, the trace record writer, and the trace store with its SDR SDRAM controller (32 MB part).
 - Timing, release run: all four seeds meet every clock with no hold violation reported, with no allow-fail or
-  allow-unconstrained option. Committed seed 2: clk_core 68.67 MHz, clk_tx 150.04, the four RX clocks 131.63 to
-  153.42, clk_sdram 112.63, usb_clkout 105.22. The lowest figures over the four seeds are clk_core 62.76, clk_tx
-  141.42, RX 129.13, clk_sdram 112.47 and usb_clkout 102.89. 48,493 LUTs (58%) and 161 EBRs (77%) of the LFE5U-85F.
-- Every clock crossing is listed, synchronized and bounded in the routed delays of the release seed: 2,592 crossing
-  paths in 52 groups, none unlisted, missing or over its bound (`flow/cdc_delays.py`). The SDRAM read capture is
-  bounded in the routed delays too: pad to capture register 1.12 ns against 3.70, capture register to `clk_sdram`
-  1.42 ns against 3.50 (`flow/capture_bound.py`).
-- The bitstream packs with `ecppack` from the routed committed seed (1.5 MB, not committed).
+  allow-unconstrained option. Committed seed 2: clk_core 68.33 MHz, clk_tx 152.14, the four RX clocks 148.79 to 167.39, clk_sdram 115.79,
+  usb_clkout 104.41. The lowest figures over the four seeds are clk_core 64.69, clk_tx 147.69, RX 129.12, clk_sdram
+  109.13 and usb_clkout 99.88. 48,445 LUTs (58%) and 161 EBRs (77%) of the LFE5U-85F.
+- Every clock crossing is listed, synchronized and bounded in the routed delays of the release seed: 2,600 crossing
+  paths in 54 groups, none unlisted, missing or over its bound (`flow/cdc_delays.py`). The SDRAM read capture is
+  bounded in the routed delays too: pad to capture register 1.05 ns against 3.70, capture register to `clk_sdram`
+  1.59 ns against 3.50 (`flow/capture_bound.py`). Every SDRAM DQ drive enable reaches its pad 1.65 to 1.97 ns after
+  its edge, against the 2.75 ns budget (`flow/dq_drive_bound.py`).
+- The bitstream packs with `ecppack` from the routed committed seed (not committed).
 - Rate runs in Verilator on the board top with the trace on and the SDRAM model: 64-byte frames through two tables
   at 1.4881 Mpps per port (5.942 Mpps on four ports), 128-byte frames at 0.8446 (3.375), and 256-byte frames through
   four tables at 0.4529 (1.810), 100,000 frames each with no loss (runs/rates).
-- Line coverage of the RTL over every testbench but the line-rate one: 98.8% of lines, every file at 91.9% or more,
-  with each line not reached named (runs/coverage).
+- Line coverage of the RTL: 99.0% of lines, every file at 92.5% or more, with each line not reached named
+  (runs/coverage).
 - The netlist smoke test passes: `tb_basic` on the synthesized netlist with behavioural models of EHXPLLL, DELAYG,
   IDDRX1F, ODDRX1F and DP16KD (runs/netlist-smoke).
-- The four-state run reads the RTL in Icarus and shows no unknown control output after reset (`tb/run.sh xcheck`).
-- Trace replay at the core level: a capture of four lanes at line rate behind PAUSE stalls (59,091 records) drives
-  both builds of the core and reproduces every record, stamps included (`make replay`, runs/replay). At the board,
-  four ports of 64-byte frames at line rate behind the partners' PAUSE store 8,118 records with none lost, at
-  153.2 MB/s of SDRAM writes. Their replay fails (known issues).
+- The four-state run reads the RTL in Icarus and shows no unknown control output, SDRAM address or bank pin after
+  reset (`tb/run.sh xcheck`).
+- Trace replay: a core-level capture of four lanes at line rate behind PAUSE stalls (59,091 records) and a
+  board-level capture of four ports of 64-byte frames at line rate behind the partners' PAUSE (8,118 records, none
+  lost, 153.2 MB/s of SDRAM writes) each drive both builds of the core and reproduce every record, stamps included
+  (`make replay`, runs/replay). The RX FIFO crosses its final commit whole under a handshake, so every frame reaches
+  its core lane whole.
 - The board testbench reaches the host side through the USB FIFO pins with a pin model of the bridge chip at its
   timing and a host that takes at most 40 MB/s. Table writes and deletes, rule writes and deletes, counter reads and
   clears, board registers, packet-out, packet-in and trace readout all go through the pins, and every pin case's
-  trace records are compared with the reference model's (`tb/run.sh top`, 38 runs). Counters and last-hit times are
-  checked against the model. `tb_usb_cut` stops CLKOUT mid packet-out and mid read, and `tb_hostrate` fills the
-  packet-in buffer behind a slow host.
+  trace records are compared with the reference model's, `tb_reset` across its core reset included (`tb/run.sh
+  top`, 39 runs). Counters and last-hit times are checked against the model. `tb_usb_cut` stops CLKOUT mid
+  packet-out and mid read, and `tb_hostrate` fills the packet-in buffer behind a slow host.
 - The line-rate board testbench shows link loss on each port at full rate (RXC stopped and in-band with RXC running),
   a stale frame never committed after RXC returns, each domain's reset alone in mid-traffic with an access in the
-  first cycle after, PAUSE headroom with no drop, RX FIFO wraps under the random synchronizer model, and a 100 Mb/s
-  link counted as down (`tb/run.sh stress`).
+  first cycle after, the USB domain included (`reset_usb`), PAUSE headroom with no drop, RX FIFO wraps under the
+  random synchronizer model, and a 100 Mb/s link counted as down (`tb/run.sh stress`).
 - The ASIC build and the mapped build give identical boundary traces, trace records included, over 300,000 cycles
   with exact and wildcard writes racing lookups (`tb/run.sh exact`). The TCAM wrapper matches a behavioural TCAM
   (`tb/run.sh tcam`). The directed core cases show the ordering rules on both builds, `drain_cycle` included
   (`tb/run.sh core`).
-- Unit benches of the host bridge, the board registers, the trace store, the MDIO master and the TX MAC, each
-  self-checking (`tb/run.sh units`, `tb/run.sh cover`, `tb/run.sh store`).
-- The reference model passes its 66 unit tests, and regenerating the cases is byte-identical. Both protocol models
-  pass (`make model`).
+- Unit benches of the host bridge, the board registers, the trace store, the RX FIFO, the MDIO master and the TX
+  MAC, each self-checking (`tb/run.sh units`, `tb/run.sh cover`, `tb/run.sh store`).
+- The reference model passes its 82 unit tests, and regenerating the cases is byte-identical. The three protocol
+  models (table writes, counter pipeline, RX crossing) pass, and each copy with one fix removed is caught (`make
+  model`).
 - Every top-level port has a LOCATE and an IO_TYPE in its planned bank. The mapped design holds no asynchronous reset
   and no latch, and every reset is asserted from configuration.
-- The six planted faults of tests/mutants.tsv (TCAM, SRAM wrapper, LPF, host bridge, trace store, RX MAC) are each
-  caught by their check (`make mutants`).
-- The review table names a test or run for every row (doc/design_review.rst).
+- The seven planted faults of tests/mutants.tsv (TCAM, SRAM wrapper, LPF, host bridge, trace store, RX MAC, RX FIFO)
+  are each caught by their check (`make mutants`).
+- The review table names a test or run for every row, the rows of the RX crossing's review included
+  (doc/design_review.rst).
 
 ### Open
 
@@ -118,10 +122,10 @@ The known issues below are the open items, in one list.
 
 Timing and implementation:
 
-- `phy0_rxc` has 5% margin on the committed seed (131.63 MHz). Its worst path is the clear of the RX FIFO's outcome
-  stages, which the placer puts in the middle of the die. In the first release run, of commit `5147b8f`, seeds 3 and
-  4 missed `phy0_rxc` (118.25 and 123.76 MHz) on the count of outcomes that an RXC loss undoes, beside it.
-  Registering the MAC's outcome flags and the clear where the stages sit is the next fix. No run has tried it.
+- The RX clocks' margin varies with the seed, because the port counters count in their port's clock beside the
+  register read mux, across the die from ports 0 and 1. The first run of release 1.1 (`8618730`) missed `phy0_rxc`
+  and `phy1_rxc` on three seeds on one such counter (runs/release-1.1). With its step registered the lowest RX
+  figure over the four release seeds is 129.12 MHz (`phy1_rxc`, seed 3).
 - The SDRAM DQ drive-enable budget assumes that the output buffer's enable time equals its output time, and nextpnr
   gives the pad's tristate input no buffer delay. The data side of `flow/dq_drive_bound.py` is mainly structural,
   because the ODDRX1F's clock-to-output is not in nextpnr's SDF, so only the fixed 0.10 ns from the I/O logic to the
@@ -129,10 +133,11 @@ Timing and implementation:
 - nextpnr packs a falling-edge tristate register beside an ODDRX1F as a rising-edge one without a warning, so each DQ
   enable register sits in a logic tile under its pad instead of in the pad's I/O tile. The logic tiles in rows 2 and
   3 above the DQ pads then take only flip-flops of their own clock and edge.
-- clk_tx's worst path is the TX FIFO's EBR read (6.66 ns, 5.05 ns of it inside the EBR), because Yosys 0.69 never
+- clk_tx's worst path is the TX FIFO's EBR read (6.58 ns on seed 2, 5.05 ns of it inside the EBR), because Yosys 0.69 never
   uses the EBR output register and its DP16KD simulation model is an empty blackbox, so an instantiated DP16KD with
   its output register could not be verified here. Out of context the TX path closes at 148 MHz against 167.
-- clk_core's worst path is in the parser (14.56 ns on seed 2), not in the table-chain loop, with 37% margin.
+- clk_core's worst path is in an egress lane's edit window (14.64 ns on seed 2), not in the table-chain loop, with
+  37% margin.
 - nextpnr reports hold only as violations and gives the ECP5 global clock network no delay, so I/O hold is decided by
   the budgets in doc/io_timing.rst, whose ECP5 pin figures are assumed rather than taken from the data sheet.
 - The floorplan fixes 58 EBRs and 96 SDRAM DQ cells (32 capture registers, 32 drive-enable registers and nextpnr's
