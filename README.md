@@ -145,7 +145,7 @@ Timing and implementation:
   (doc/floorplan.rst).
 - The USB data bus's output enable is one net for eight pins, so it cannot sit in the I/O tiles. That the USB strobe
   registers keep their configured-high value after nextpnr packs them into I/O tiles is assumed.
-- The image uses 161 EBRs against the plan's 164 and 48,493 LUTs against the estimate of 49,000. The egress side uses
+- The image uses 161 EBRs against the plan's 164 and 48,445 LUTs against the estimate of 49,000. The egress side uses
   about 8,600 LUT4s, above its share of the estimates, and the board registers have no row in the estimate table.
 - Departures from the plan's figures, derived in the specification: a table step takes 18 cycles, not about 12, the
   statistics block takes 25 M updates/s for all tables together, the RX FIFO's final commit crosses whole under a
