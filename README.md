@@ -55,7 +55,8 @@ Release 1.1 is commit `aab8429`. Its full-size figures come from `make release-t
 commit and from the other release items on clean clones of it or of later commits that change no RTL, constraint or
 synthesis setting, each named in runs/release-1.1/record.md. The test results are those of `.ci/run` on a clean
 clone with an empty HOME, which reruns every one of these checks on each landing. The last such run before landing,
-on commit `CICOMMIT`, passed in CITIME while the release runs loaded the machine.
+on commit `1c2fb90`, passed in 25 minutes 49 seconds, and one on `51d9fe1` in 33 minutes 6 seconds while the
+release runs loaded the machine.
 
 ### Met
 
