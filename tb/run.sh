@@ -404,7 +404,8 @@ run_rx_fifo() {
     echo "units rx_fifo: no listed misses"
     return
   fi
-  if ! verilate rx_fifo tb_rx_fifo -j 4 --build-jobs 4 -DOFP_SYNC_MODEL "$root/tb/common/tb_random_pkg.sv" \
+  if ! verilate rx_fifo tb_rx_fifo -j 4 --build-jobs 4 -DOFP_SYNC_MODEL -I"$root/tb/common" \
+      "$root/tb/common/tb_random_pkg.sv" \
       "$root/rtl/board/ofp_sync.sv" "$root/rtl/board/ofp_rx_fifo.sv" "$root/tb/units/tb_rx_fifo.sv"; then
     fail "units rx_fifo: build failed, see build/tb/rx_fifo.build.log"
     return

@@ -233,6 +233,20 @@ begin
   undefine frames[queued];
 end;
 
+-- The core side's pointers and output buffer, as the board reset and the
+-- start leave them.
+procedure clear_core_side();
+begin
+  taken_toggle := false;
+  wr_seen := 0;
+  rd_ptr := 0;
+  rd_taken := 0;
+  rd_commit_ptr := 0;
+  out_count := 0;
+  out_word[0] := no_word();
+  out_word[1] := no_word();
+end;
+
 procedure empty_queue();
 begin
   forget_all(0);
@@ -484,14 +498,7 @@ begin
     -- BOARD RESET
     clear_state := CLEAR_ASK;
     clear_req := true;
-    taken_toggle := false;
-    wr_seen := 0;
-    rd_ptr := 0;
-    rd_taken := 0;
-    rd_commit_ptr := 0;
-    out_count := 0;
-    out_word[0] := no_word();
-    out_word[1] := no_word();
+    clear_core_side();
     if board_hold < BOARD_HOLD then board_hold := board_hold + 1; end;
   else
     -- TAKE THE FINAL COMMIT
@@ -696,14 +703,7 @@ begin
   rst_core := false;
   clear_state := RUN;
   clear_req := false;
-  taken_toggle := false;
-  wr_seen := 0;
-  rd_ptr := 0;
-  rd_taken := 0;
-  rd_commit_ptr := 0;
-  out_count := 0;
-  out_word[0] := no_word();
-  out_word[1] := no_word();
+  clear_core_side();
 
   shown_last := false;
   shown_first := false;

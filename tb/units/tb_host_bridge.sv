@@ -503,14 +503,7 @@ module tb_host_bridge;
   endtask
 
   // RUN
-  // +only= takes a comma-separated list of cases
-  function automatic bit selected(input string name);
-    string list = {",", only, ","};
-    string key = {",", name, ","};
-    if (only == "") return 1'b1;
-    for (int i = 0; i + key.len() <= list.len(); i++) if (list.substr(i, i + key.len() - 1) == key) return 1'b1;
-    return 1'b0;
-  endfunction
+  `include "tb_case_list.svh"
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;

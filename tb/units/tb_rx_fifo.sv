@@ -1026,12 +1026,17 @@ module tb_rx_fifo;
         wait_commit_set();
         while (rx_edge < last_taken_edge + after - 2) rx_settle();
       end
-      link_request = (i % 5 == 4) ? 1 : rng.range(2, 300);
-      rx_settle();
-      while (rx_phase != RX_UP) rx_settle();
+      reset_link((i % 5 == 4) ? 1 : rng.range(2, 300));
     end
     wait_mac_done();
     drain("link_reset");
+  endtask
+
+  // A link reset held for the given RX edges, with RXC running.
+  task automatic reset_link(input int edges);
+    link_request = edges;
+    rx_settle();
+    while (rx_phase != RX_UP) rx_settle();
   endtask
 
   // A link reset first sampled in the edge that samples a commit. The MAC
@@ -1046,9 +1051,7 @@ module tb_rx_fifo;
       start = $realtime;
       while (!(mac_in_frame && frames[mac_serial].good && mac_index == frames[mac_serial].words - 1 &&
                mac_wait == 0) && $realtime - start < 100us) rx_settle();
-      link_request = rng.range(2, 300);
-      rx_settle();
-      while (rx_phase != RX_UP) rx_settle();
+      reset_link(rng.range(2, 300));
     end
     abort_percent = 15;
     wait_mac_done();
@@ -1146,14 +1149,7 @@ module tb_rx_fifo;
   endtask
 
   // RUN
-  // +only= takes a comma-separated list of cases
-  function automatic bit selected(input string name);
-    string list = {",", only, ","};
-    string key = {",", name, ","};
-    if (only == "") return 1'b1;
-    for (int i = 0; i + key.len() <= list.len(); i++) if (list.substr(i, i + key.len() - 1) == key) return 1'b1;
-    return 1'b0;
-  endfunction
+  `include "tb_case_list.svh"
 
   localparam string CASES [8] = '{"traffic", "xoff", "core_reset", "link_reset", "link_reset_commit", "clock_loss",
                                    "final_before_stop", "board_reset"};
