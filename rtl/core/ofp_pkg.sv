@@ -11,7 +11,7 @@ package ofp_pkg;
   localparam int TABLE_W      = 2;
   localparam int KEY_W        = 144;
   localparam int TCAM_KEY_W   = KEY_W + TABLE_W;
-  localparam int NUM_RULES    = 64;
+  localparam int NUM_RULES    = 72;
   localparam int RULE_BITS    = 72;           // rule columns per slice word
   localparam int RULE_W       = $clog2(NUM_RULES);
   localparam int NUM_SLICES   = 17;
@@ -139,6 +139,10 @@ package ofp_pkg;
   } field_e;
 
   typedef struct packed {
+    logic        set_dscp;        // own slot, beside the general set-field
+    logic [5:0]  ip_dscp;
+    logic        set_ecn;
+    logic [1:0]  ip_ecn;
     logic [47:0] field_value;     // right-aligned
     logic [3:0]  field_id;
     logic        set_field;
@@ -152,7 +156,7 @@ package ofp_pkg;
     logic        drop;
     logic [2:0]  out_port;
     logic        output_valid;
-  } action_set_t;                 // 80 bits, profile bits [79:0]
+  } action_set_t;                 // 90 bits, profile bits [89:0]
 
   localparam int ACTION_SET_W = $bits(action_set_t);
 
@@ -177,6 +181,14 @@ package ofp_pkg;
       r.set_field = 1'b1;
       r.field_id = add.field_id;
       r.field_value = add.field_value;
+    end
+    if (add.set_dscp) begin
+      r.set_dscp = 1'b1;
+      r.ip_dscp = add.ip_dscp;
+    end
+    if (add.set_ecn) begin
+      r.set_ecn = 1'b1;
+      r.ip_ecn = add.ip_ecn;
     end
     return r;
   endfunction
@@ -232,11 +244,14 @@ package ofp_pkg;
     logic [15:0] delta;            // one's complement sum of ~m and m' terms
   } csum_t;
 
+  // The frame's cells and its last input and output words follow from length and total, so the lane derives
+  // them and the TOS byte fits in the three rows.
   typedef struct packed {
-    logic [3:0]       cells;       // buffer cells of the frame
+    logic [7:0]       spare;
     logic [LEN_W-1:0] total;       // edited length, padded
-    logic [8:0]       in_last;     // last input word
-    logic [8:0]       out_last;    // last output word
+    logic             tos_valid;
+    logic [7:0]       tos;         // new TOS byte
+    logic [4:0]       tos_half;    // input halfword of version, IHL and TOS, TOS in its low byte
     patch_t [3:0]     patch;
     csum_t            l4_csum;
     csum_t            ip_csum;
@@ -261,7 +276,7 @@ package ofp_pkg;
   localparam logic [15:0] REG_STATUS       = 16'h0008;   // link [3:0], paused [7:4], xoff [11:8]
   localparam logic [15:0] REG_CYCLE_LO     = 16'h0010;   // read latches CYCLE_HI
   localparam logic [15:0] REG_CYCLE_HI     = 16'h0014;
-  localparam logic [31:0] ID_VALUE         = 32'h0F50_0001;
+  localparam logic [31:0] ID_VALUE         = 32'h0F50_0002;
 
   localparam logic [15:0] REG_TABLE_BASE   = 16'h0100;   // + table * 0x20
   localparam logic [15:0] REG_TABLE_PROFILE = 16'h0000;  // key profile [1:0]
