@@ -4,9 +4,9 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=$root/build/tb
-cells=$(yosys-config --datdir 2>/dev/null)/ecp5
 mkdir -p "$out"
 export TMPDIR=${TMPDIR:-/tmp}
+source "$root/tb/common/sim.sh"
 
 check=${1:-}
 shift || true
@@ -22,12 +22,6 @@ while [ $# -gt 0 ]; do
   esac
   shift
 done
-
-passed=0
-failed=0
-
-pass() { echo "PASS $1"; passed=$((passed + 1)); }
-fail() { echo "FAIL $1"; failed=$((failed + 1)); }
 
 finish() {
   echo "$passed passed, $failed failed"
@@ -45,20 +39,14 @@ no_misses() {
 verilate() {
   local name=$1 top=$2
   shift 2
-  rm -rf "$out/$name"
   if ! command -v verilator >/dev/null; then
     echo "verilator not found"
     return 1
   fi
   local coverage=()
   [ -n "${OFP_COVERAGE:-}" ] && coverage=(--coverage-line)
-  verilator --binary --timing -j "${TB_JOBS:-8}" --build-jobs "${TB_JOBS:-8}" -O2 -Wno-fatal -Wno-lint -Wno-style \
-    "${coverage[@]}" --Mdir "$out/$name" --top-module "$top" -o "$name" "$@" >"$out/$name.build.log" 2>&1
-  local status=$?
-  if [ $status -ne 0 ] || [ ! -x "$out/$name/$name" ]; then
-    grep -E '%Error' "$out/$name.build.log" | head -20
-    return 1
-  fi
+  build_model "$name" --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style "${coverage[@]}" --top-module "$top" \
+    -o "$name" "$@"
 }
 
 # Runs one simulation and passes it only on its own PASS line.
@@ -94,25 +82,35 @@ run_tcam() {
     seeds=$seed
     writes=160
   fi
+  local -A builds=()
   for build in ecp5 asic; do
     if [ ! -f "$root/rtl/$build/ofp_tcam.sv" ]; then
       fail "tcam $build: rtl/$build/ofp_tcam.sv is not there yet"
       continue
     fi
-    local extra=()
-    [ $build = ecp5 ] && extra=(-I"$cells" -v "$cells/cells_sim.v")
-    if ! verilate "tcam_$build" tb_tcam \
-        "$root/rtl/core/ofp_pkg.sv" "$root/tb/common/tb_random_pkg.sv" \
-        -y "$root/rtl/$build" -y "$root/rtl/core" "${extra[@]}" \
-        "$root/rtl/$build/ofp_tcam.sv" "$root/tb/tcam/tb_tcam.sv"; then
-      fail "tcam $build: build failed, see build/tb/tcam_$build.build.log"
-      continue
-    fi
+    spawn build_tcam $build
+    builds[$build]=$spawn_number
+  done
+  for build in ecp5 asic; do
+    [ -n "${builds[$build]:-}" ] && await "${builds[$build]}" || continue
     for s in $seeds; do
-      simulate "tcam $build seed $s" 1800 "$out/tcam_$build.$s.log" tcam \
+      spawn simulate "tcam $build seed $s" 1800 "$out/tcam_$build.$s.log" tcam \
         "$out/tcam_$build/tcam_$build" +seed="$s" +writes=$writes
     done
   done
+  collect
+}
+
+build_tcam() {
+  local build=$1 extra=()
+  [ $build = ecp5 ] && extra=(-I"$cells" -v "$cells/cells_sim.v")
+  if ! verilate "tcam_$build" tb_tcam \
+      "$root/rtl/core/ofp_pkg.sv" "$root/tb/common/tb_random_pkg.sv" \
+      -y "$root/rtl/$build" -y "$root/rtl/core" "${extra[@]}" \
+      "$root/rtl/$build/ofp_tcam.sv" "$root/tb/tcam/tb_tcam.sv"; then
+    fail "tcam $build: build failed, see build/tb/tcam_$build.build.log"
+    return 1
+  fi
 }
 
 # EXACTNESS, ASIC BUILD AGAINST MAPPED BUILD
@@ -125,37 +123,31 @@ run_exact() {
     seeds=$seed
     cycles=300000
   fi
-  local core=("$root/rtl/core/ofp_pkg.sv" "$root/rtl/core/ofp_hash_pkg.sv")
-  for f in "$root"/rtl/core/*.sv; do
-    case $f in *_pkg.sv) ;; *) core+=("$f") ;; esac
+  local -A builds=()
+  for build in asic ecp5; do
+    if ! ls "$root"/rtl/$build/*.sv >/dev/null 2>&1; then
+      fail "exact $build: rtl/$build holds no wrappers yet"
+    else
+      spawn build_exact $build
+      builds[$build]=$spawn_number
+    fi
   done
   local built=()
   for build in asic ecp5; do
-    local extra=()
-    [ $build = ecp5 ] && extra=(-I"$cells" -v "$cells/cells_sim.v")
-    if ! ls "$root"/rtl/$build/*.sv >/dev/null 2>&1; then
-      fail "exact $build: rtl/$build holds no wrappers yet"
-    elif ! verilate "exact_$build" tb_exact "$root/tb/common/tb_random_pkg.sv" "${core[@]}" \
-        "$root"/rtl/$build/*.sv "${extra[@]}" "$root/tb/exact/tb_exact.sv"; then
-      fail "exact $build: build failed, see build/tb/exact_$build.build.log"
-    else
-      built+=($build)
-    fi
+    [ -n "${builds[$build]:-}" ] && await "${builds[$build]}" && built+=($build)
   done
   if [ ${#built[@]} -ne 2 ]; then
+    collect
     fail "exact: both builds are needed for a comparison"
     return
   fi
   for s in $seeds; do
     for build in asic ecp5; do
-      simulate "exact $build stimulus seed $s" 3600 "$out/exact_$build.$s.log" exact \
-        "$out/exact_$build/exact_$build" +seed="$s" +cycles=$cycles +trace="$out/exact_$build.$s.trace"
-      if grep -q "^FAIL reset gate" "$out/exact_$build.$s.log"; then
-        fail "exact $build reset gate seed $s"
-      elif grep -q "^PASS reset gate" "$out/exact_$build.$s.log"; then
-        pass "exact $build reset gate seed $s"
-      fi
+      spawn exact_stimulus $build "$s" $cycles
     done
+  done
+  collect
+  for s in $seeds; do
     if python3 "$root/tb/exact/compare.py" "$out/exact_asic.$s.trace" "$out/exact_ecp5.$s.trace" $cycles; then
       pass "exact trace seed $s"
       rm -f "$out/exact_asic.$s.trace" "$out/exact_ecp5.$s.trace"
@@ -165,18 +157,29 @@ run_exact() {
   done
 }
 
-# BOARD TESTBENCH ON THE CASES, AND THE FOUR-STATE RUN
-board_sources() {
-  local f
-  for f in "$root"/rtl/board/*.sv; do
-    case $(basename "$f") in
-      ofp_clocks.sv | ofp_ddr_in.sv | ofp_ddr_out.sv) ;;
-      *) echo "$f" ;;
-    esac
-  done
-  ls "$root"/rtl/board/sim/*.sv
+build_exact() {
+  local build=$1 extra=() core
+  mapfile -t core < <(core_sources)
+  [ $build = ecp5 ] && extra=(-I"$cells" -v "$cells/cells_sim.v")
+  if ! verilate "exact_$build" tb_exact "$root/tb/common/tb_random_pkg.sv" "${core[@]}" \
+      "$root"/rtl/$build/*.sv "${extra[@]}" "$root/tb/exact/tb_exact.sv"; then
+    fail "exact $build: build failed, see build/tb/exact_$build.build.log"
+    return 1
+  fi
 }
 
+exact_stimulus() {
+  local build=$1 s=$2 cycles=$3
+  simulate "exact $build stimulus seed $s" 3600 "$out/exact_$build.$s.log" exact \
+    "$out/exact_$build/exact_$build" +seed="$s" +cycles=$cycles +trace="$out/exact_$build.$s.trace"
+  if grep -q "^FAIL reset gate" "$out/exact_$build.$s.log"; then
+    fail "exact $build reset gate seed $s"
+  elif grep -q "^PASS reset gate" "$out/exact_$build.$s.log"; then
+    pass "exact $build reset gate seed $s"
+  fi
+}
+
+# BOARD TESTBENCH ON THE CASES, AND THE FOUR-STATE RUN
 # Host traffic goes through the bridge chip model's pins, except in the cases
 # below, whose table records follow each other faster than the bridge can
 # carry the writes (an exact entry takes nine messages, 3.6 us of answers at
@@ -213,29 +216,24 @@ check_top_trace() {
   fi
 }
 
+# The board is built while the four-state run goes, and the cases then run side by side.
 run_top() {
   if [ $misses -eq 1 ] && [ -z "$(echo $TOP_TRACE_MISSES $TOP_CHECK_MISSES)" ]; then
     no_misses top
   fi
-  local core=("$root/rtl/core/ofp_pkg.sv" "$root/rtl/core/ofp_hash_pkg.sv")
-  local f
-  for f in "$root"/rtl/core/*.sv; do
-    case $f in *_pkg.sv) ;; *) core+=("$f") ;; esac
-  done
-  local board
-  mapfile -t board < <(board_sources)
-
+  local build=
   if [ ! -f "$root/rtl/board/ofp_board_top.sv" ]; then
     fail "top: rtl/board/ofp_board_top.sv is not there yet"
-  elif ! verilate top tb_top -j 4 --build-jobs 4 -DOFP_SYNC_MODEL -I"$root/tb/common" \
-      "$root/tb/common/tb_random_pkg.sv" "${core[@]}" "$root"/rtl/ecp5/*.sv -I"$cells" -v "$cells/cells_sim.v" \
-      "${board[@]}" "$root/tb/models/ofp_usb_chip_model.sv" "$root/tb/models/ofp_sdram_model.sv" \
-      "$root/tb/top/tb_top.sv"; then
-    fail "top: build failed, see build/tb/top.build.log"
   else
+    spawn build_top
+    build=$spawn_number
+  fi
+  [ $misses -eq 0 ] && spawn run_xcheck
+
+  if [ -n "$build" ] && await $build; then
     local seeds=$seed
     [ $long -eq 1 ] && seeds=$(seq "$seed" $((seed + 3)))
-    local case_file name expect s extra
+    local case_file name expect s extra f
     for case_file in "$root"/tests/cases/*.case; do
       name=$(basename "$case_file" .case)
       expect=${case_file%.case}.expect
@@ -259,18 +257,34 @@ run_top() {
       case " $TOP_TRACE_MISSES " in *" $name "*) [ $misses -eq 0 ] && extra+=(+no_trace) ;; esac
       extra+=(+sdram_power_up)
       for s in $seeds; do
-        rm -f "$out/top.$name.$s.trace"
-        simulate "top $name seed $s ($via)" 600 "$out/top.$name.$s.log" top \
-          "$out/top/top" +seed="$s" +verilator+seed+"$s" +case="$case_file" +expect="$expect" \
-          +trace_file="$out/top.$name.$s.trace" "${extra[@]}"
-        check_top_trace "$name" "$s" "$case_file" "$via" "${extra[*]}"
+        spawn top_case "$name" "$s" "$case_file" "$expect" "$via" "${extra[@]}"
       done
     done
   fi
+  collect
+}
 
-  [ $misses -eq 1 ] && return
+build_top() {
+  local core board
+  mapfile -t core < <(core_sources)
+  mapfile -t board < <(board_sources)
+  if ! verilate top tb_top -DOFP_SYNC_MODEL -I"$root/tb/common" \
+      "$root/tb/common/tb_random_pkg.sv" "${core[@]}" "$root"/rtl/ecp5/*.sv -I"$cells" -v "$cells/cells_sim.v" \
+      "${board[@]}" "$root/tb/models/ofp_usb_chip_model.sv" "$root/tb/models/ofp_sdram_model.sv" \
+      "$root/tb/top/tb_top.sv"; then
+    fail "top: build failed, see build/tb/top.build.log"
+    return 1
+  fi
+}
 
-  run_xcheck
+top_case() {
+  local name=$1 s=$2 case_file=$3 expect=$4 via=$5
+  shift 5
+  rm -f "$out/top.$name.$s.trace"
+  simulate "top $name seed $s ($via)" 600 "$out/top.$name.$s.log" top \
+    "$out/top/top" +seed="$s" +verilator+seed+"$s" +case="$case_file" +expect="$expect" \
+    +trace_file="$out/top.$name.$s.trace" "$@"
+  check_top_trace "$name" "$s" "$case_file" "$via" "$*"
 }
 
 # FOUR-STATE RUN
@@ -309,19 +323,22 @@ run_xcheck() {
 # COVERAGE TESTBENCHES
 # Unit benches for lines that the board testbench does not reach.
 run_cover() {
-  local bench sources f
+  local bench
   for bench in "tx_mac board/ofp_crc32 board/ofp_tx_mac" "mdio board/ofp_sync board/ofp_mdio"; do
-    set -- $bench
-    local name=$1
-    shift
-    sources=()
-    for f in "$@"; do sources+=("$root/rtl/$f.sv"); done
-    if ! verilate "cover_$name" "tb_$name" "${sources[@]}" "$root/tb/cover/tb_$name.sv"; then
-      fail "cover $name: build failed, see build/tb/cover_$name.build.log"
-    else
-      simulate "cover $name" 300 "$out/cover_$name.log" "cover $name" "$out/cover_$name/cover_$name"
-    fi
+    spawn cover_bench $bench
   done
+  collect
+}
+
+cover_bench() {
+  local name=$1 sources=() f
+  shift
+  for f in "$@"; do sources+=("$root/rtl/$f.sv"); done
+  if ! verilate "cover_$name" "tb_$name" "${sources[@]}" "$root/tb/cover/tb_$name.sv"; then
+    fail "cover $name: build failed, see build/tb/cover_$name.build.log"
+  else
+    simulate "cover $name" 300 "$out/cover_$name.log" "cover $name" "$out/cover_$name/cover_$name"
+  fi
 }
 
 # TRACE STORE ACROSS AN SDRAM RESET
@@ -341,15 +358,26 @@ run_store() {
 HOST_BRIDGE_MISSES=""
 HOST_BRIDGE_CASES="first_stray,registers,drops,packet_out,packet_in,trace,rate,core_reset,cut_packet_out,cut_read,trace_records,cut_outbound"
 
+# The four benches build and run side by side.
 run_units() {
-  local seeds=$seed s cases
+  local seeds=$seed
   [ $long -eq 1 ] && seeds=$(seq "$seed" $((seed + 3)))
-  cases=$HOST_BRIDGE_CASES
+  spawn units_host_bridge
+  spawn run_rx_fifo
+  if [ $misses -eq 0 ]; then
+    spawn units_board_regs
+    spawn units_trace_store
+  fi
+  collect
+}
+
+units_host_bridge() {
+  local s cases=$HOST_BRIDGE_CASES
   [ $misses -eq 1 ] && cases=$HOST_BRIDGE_MISSES
   local host=("$root"/rtl/board/ofp_host_*.sv)
   if [ -z "$cases" ]; then
     echo "units host_bridge: no listed misses"
-  elif ! verilate host_bridge tb_host_bridge -j 4 --build-jobs 4 -I"$root/tb/common" \
+  elif ! verilate host_bridge tb_host_bridge -I"$root/tb/common" \
       "$root/tb/common/tb_random_pkg.sv" "$root/rtl/core/ofp_pkg.sv" "$root/rtl/ecp5/ofp_sram_1r1w.sv" \
       "${host[@]}" "$root"/rtl/board/{ofp_crc32,ofp_sync,ofp_reset_sync,ofp_resets,ofp_clock_monitor}.sv \
       "$root/rtl/board/sim/ofp_ddr_in.sv" "$root/tb/models/ofp_usb_chip_model.sv" \
@@ -361,10 +389,11 @@ run_units() {
         "$out/host_bridge/host_bridge" +seed="$s" +only="$cases"
     done
   fi
-  run_rx_fifo
-  [ $misses -eq 1 ] && return
+}
 
-  if ! verilate board_regs tb_board_regs -j 4 --build-jobs 4 "$root/rtl/core/ofp_pkg.sv" \
+units_board_regs() {
+  local s
+  if ! verilate board_regs tb_board_regs "$root/rtl/core/ofp_pkg.sv" \
       "$root/tb/common/tb_random_pkg.sv" "$root/rtl/board/ofp_sync.sv" "$root/rtl/board/ofp_board_regs.sv" \
       "$root/tb/units/tb_board_regs.sv"; then
     fail "units board_regs: build failed, see build/tb/board_regs.build.log"
@@ -374,8 +403,11 @@ run_units() {
         "$out/board_regs/board_regs" +seed="$s"
     done
   fi
+}
 
-  if ! verilate trace_store tb_trace_store -j 4 --build-jobs 4 "$root/rtl/core/ofp_pkg.sv" \
+units_trace_store() {
+  local s
+  if ! verilate trace_store tb_trace_store "$root/rtl/core/ofp_pkg.sv" \
       "$root/tb/common/tb_random_pkg.sv" "$root/rtl/board/ofp_sync.sv" "$root/rtl/ecp5/ofp_sram_1r1w.sv" \
       -I"$cells" -v "$cells/cells_sim.v" "$root/rtl/board/ofp_sdram.sv" "$root/rtl/board/ofp_sdram_phy.sv" \
       "$root"/rtl/board/sim/{ofp_ddr_in,ofp_ddr_out}.sv "$root/rtl/board/ofp_trace_store.sv" \
@@ -404,7 +436,7 @@ run_rx_fifo() {
     echo "units rx_fifo: no listed misses"
     return
   fi
-  if ! verilate rx_fifo tb_rx_fifo -j 4 --build-jobs 4 -DOFP_SYNC_MODEL -I"$root/tb/common" \
+  if ! verilate rx_fifo tb_rx_fifo -DOFP_SYNC_MODEL -I"$root/tb/common" \
       "$root/tb/common/tb_random_pkg.sv" \
       "$root/rtl/board/ofp_sync.sv" "$root/rtl/board/ofp_rx_fifo.sv" "$root/tb/units/tb_rx_fifo.sv"; then
     fail "units rx_fifo: build failed, see build/tb/rx_fifo.build.log"
@@ -417,30 +449,7 @@ run_rx_fifo() {
 }
 
 # LINE-RATE BOARD TESTBENCH
-# Built with -O3 and at most four jobs, because the rate runs simulate tens of milliseconds.
-build_stress() {
-  local core=("$root/rtl/core/ofp_pkg.sv" "$root/rtl/core/ofp_hash_pkg.sv")
-  local f board
-  for f in "$root"/rtl/core/*.sv; do
-    case $f in *_pkg.sv) ;; *) core+=("$f") ;; esac
-  done
-  mapfile -t board < <(board_sources)
-  rm -rf "$out/stress"
-  if ! command -v verilator >/dev/null; then
-    echo "verilator not found"
-    return 1
-  fi
-  verilator --binary --timing -j 4 --build-jobs 4 -O3 -CFLAGS -O2 -Wno-fatal -Wno-lint -Wno-style \
-    --Mdir "$out/stress" --top-module tb_stress -o stress -DOFP_SYNC_MODEL -I"$root/tb/stress" -I"$root/tb/common" \
-    "$root/tb/common/tb_random_pkg.sv" "${core[@]}" "$root"/rtl/ecp5/*.sv -I"$cells" -v "$cells/cells_sim.v" \
-    "${board[@]}" "$root/tb/models/ofp_sdram_model.sv" "$root/tb/models/ofp_usb_chip_model.sv" \
-    "$root/tb/stress/tb_stress.sv" >"$out/stress.build.log" 2>&1
-  local status=$?
-  if [ $status -ne 0 ] || [ ! -x "$out/stress/stress" ]; then
-    grep -E '%Error' "$out/stress.build.log" | head -20
-    return 1
-  fi
-}
+# The build is build_stress in tb/common/sim.sh, which the rate runs and the board-level replay share.
 
 # Cases that a fix has not reached yet are listed misses, run by --misses only.
 STRESS_MISSES=""
@@ -461,10 +470,11 @@ run_stress() {
   mkdir -p "$out/stress-runs"
   for t in $tests; do
     for s in $seeds; do
-      simulate "stress $t seed $s" 1800 "$out/stress-runs/$t.$s.log" stress \
+      spawn simulate "stress $t seed $s" 1800 "$out/stress-runs/$t.$s.log" stress \
         "$out/stress/stress" +test=$t +seed="$s" +verilator+seed+"$s" +scale=$scale +out="$out/stress-runs"
     done
   done
+  collect
 }
 
 # Full-length rate runs and the trace capture, outside CI. The figures go to runs/rates/record.md.
@@ -476,23 +486,24 @@ run_rates() {
   fi
   mkdir -p "$out/rates" "$root/runs/rates"
   for t in rate64 rate128 rate256 trace; do
-    simulate "rates $t seed $seed" 7200 "$out/rates/$t.log" stress \
+    spawn simulate "rates $t seed $seed" 7200 "$out/rates/$t.log" stress \
       "$out/stress/stress" +test=$t +seed="$seed" +verilator+seed+"$seed" +scale=1 +out="$out/rates" \
       +limit_us=400000
   done
+  collect
   python3 "$root/tb/stress/rates_record.py" "$out/rates" "$(git -C "$root" rev-parse --short HEAD)" >"$record" ||
     fail "rates: record not written"
 }
 
 case $check in
   store) run_store ;;
-  replay) exec "$root/tb/replay/run.sh" ;;
+  replay) "$root/tb/replay/run.sh"; exit ;;
   tcam) run_tcam ;;
   exact) run_exact ;;
   top) run_top ;;
   xcheck) run_xcheck ;;
   cover) run_cover ;;
-  core) exec "$root/tb/core/run.sh" ;;
+  core) "$root/tb/core/run.sh"; exit ;;
   units) run_units ;;
   stress) run_stress ;;
   rates) run_rates ;;

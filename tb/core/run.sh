@@ -4,16 +4,11 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/tbcore
-cells=$(yosys-config --datdir 2>/dev/null)/ecp5
 mkdir -p "$out"
 export TMPDIR=${TMPDIR:-/tmp}
+source "$root/tb/common/sim.sh"
 
 cases=${CORE_CASES:-"replace drain_cycle in_place rule goto counters first_cycle edits path"}
-passed=0
-failed=0
-
-pass() { echo "PASS $1"; passed=$((passed + 1)); }
-fail() { echo "FAIL $1"; failed=$((failed + 1)); }
 
 # Builds the testbench on the core sources under rtl_root with one build's cells.
 build() {
@@ -25,7 +20,6 @@ build() {
   done
   local extra=()
   [ "$cell_set" = ecp5 ] && extra=(-I"$cells" -v "$cells/cells_sim.v")
-  rm -rf "$out/$name"
   if ! command -v verilator >/dev/null; then
     echo "verilator not found"
     return 1
@@ -33,15 +27,9 @@ build() {
   # The cases are inlined into large coroutines, which the C++ compiler takes minutes to optimize.
   local coverage=()
   [ -n "${OFP_COVERAGE:-}" ] && coverage=(--coverage-line)
-  verilator --binary --timing -j "${TB_JOBS:-2}" --build-jobs "${TB_JOBS:-2}" -O2 -CFLAGS -O0 -Wno-fatal -Wno-lint \
-    -Wno-style "${coverage[@]}" --Mdir "$out/$name" --top-module tb_core -o "$name" -I"$root/tb/core" \
-    "${sources[@]}" "$rtl_root/$cell_set"/*.sv "${extra[@]}" "$root/tb/core/tb_core.sv" \
-    >"$out/$name.build.log" 2>&1
-  local status=$?
-  if [ $status -ne 0 ] || [ ! -x "$out/$name/$name" ]; then
-    grep -E '%Error' "$out/$name.build.log" | head -20
-    return 1
-  fi
+  build_model "$name" --binary --timing -O2 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style "${coverage[@]}" \
+    --top-module tb_core -o "$name" -I"$root/tb/core" "${sources[@]}" "$rtl_root/$cell_set"/*.sv "${extra[@]}" \
+    "$root/tb/core/tb_core.sv"
 }
 
 # Runs one case and passes it only on its own PASS line.
@@ -62,39 +50,40 @@ run_case() {
 }
 
 # CASES ON BOTH BUILDS
+# Both builds go side by side, and then every case of each.
 run_builds() {
-  local build_name c pids=() status
+  local build_name c
+  local -A builds=()
   for build_name in asic ecp5; do
-    build "core_$build_name" "$root/rtl" $build_name &
-    pids+=($!)
+    spawn build_cells $build_name
+    builds[$build_name]=$spawn_number
   done
-  status=(0 0)
-  wait "${pids[0]}" || status[0]=1
-  wait "${pids[1]}" || status[1]=1
-  local index=0
   for build_name in asic ecp5; do
-    if [ "${status[$index]}" -ne 0 ]; then
-      fail "core $build_name: build failed, see build/tbcore/core_$build_name.build.log"
-      index=$((index + 1))
-      continue
-    fi
-    index=$((index + 1))
+    await "${builds[$build_name]}" || continue
     for c in $cases; do
-      run_case "$out/core_$build_name/core_$build_name" "$c" "$out/core_$build_name.$c.log" &
-    done
-    for c in $cases; do
-      wait -n
-    done
-    for c in $cases; do
-      local log=$out/core_$build_name.$c.log
-      grep -E '^(ERROR|FIGURE|PASS|FAIL)|offsets seen|drain from|slot read|spacing|two cycles apart|clear against|answered in cycle|%Error' "$log" | head -30
-      if grep -q "^PASS core $c\$" "$log" && ! grep -q '^ERROR' "$log"; then
-        pass "core $build_name $c"
-      else
-        fail "core $build_name $c, see build/tbcore/core_$build_name.$c.log"
-      fi
+      spawn core_case $build_name "$c"
     done
   done
+  collect
+}
+
+build_cells() {
+  if ! build "core_$1" "$root/rtl" "$1"; then
+    fail "core $1: build failed, see build/tbcore/core_$1.build.log"
+    return 1
+  fi
+}
+
+core_case() {
+  local build_name=$1 c=$2
+  local log=$out/core_$build_name.$c.log
+  run_case "$out/core_$build_name/core_$build_name" "$c" "$log"
+  grep -E '^(ERROR|FIGURE|PASS|FAIL)|offsets seen|drain from|slot read|spacing|two cycles apart|clear against|answered in cycle|%Error' "$log" | head -30
+  if grep -q "^PASS core $c\$" "$log" && ! grep -q '^ERROR' "$log"; then
+    pass "core $build_name $c"
+  else
+    fail "core $build_name $c, see build/tbcore/core_$build_name.$c.log"
+  fi
 }
 
 # PLANTED FAULTS
@@ -113,30 +102,36 @@ faults=(
 )
 
 run_faults() {
-  local number=0 entry case_name file edit copy
+  local number=0 entry
   for entry in "${faults[@]}"; do
     number=$((number + 1))
-    IFS='|' read -r case_name file edit <<<"$entry"
-    copy=$out/fault_$number
-    rm -rf "$copy"
-    mkdir -p "$copy"
-    cp -r "$root/rtl/core" "$root/rtl/asic" "$copy/"
-    sed -i "$edit" "$copy/$file"
-    if cmp -s "$root/rtl/$file" "$copy/$file"; then
-      fail "fault $number ($file): the edit matched nothing"
-      continue
-    fi
-    if ! build "fault_${number}_sim" "$copy" asic; then
-      fail "fault $number ($file): build failed"
-      continue
-    fi
-    if run_case "$out/fault_${number}_sim/fault_${number}_sim" "$case_name" "$out/fault_$number.log"; then
-      fail "fault $number ($file, $edit): case $case_name still passes"
-    else
-      grep -m 3 '^ERROR' "$out/fault_$number.log"
-      pass "fault $number ($file, $edit) caught by case $case_name"
-    fi
+    spawn run_fault $number "$entry"
   done
+  collect
+}
+
+run_fault() {
+  local number=$1 case_name file edit copy
+  IFS='|' read -r case_name file edit <<<"$2"
+  copy=$out/fault_$number
+  rm -rf "$copy"
+  mkdir -p "$copy"
+  cp -r "$root/rtl/core" "$root/rtl/asic" "$copy/"
+  sed -i "$edit" "$copy/$file"
+  if cmp -s "$root/rtl/$file" "$copy/$file"; then
+    fail "fault $number ($file): the edit matched nothing"
+    return
+  fi
+  if ! build "fault_${number}_sim" "$copy" asic; then
+    fail "fault $number ($file): build failed"
+    return
+  fi
+  if run_case "$out/fault_${number}_sim/fault_${number}_sim" "$case_name" "$out/fault_$number.log"; then
+    fail "fault $number ($file, $edit): case $case_name still passes"
+  else
+    grep -m 3 '^ERROR' "$out/fault_$number.log"
+    pass "fault $number ($file, $edit) caught by case $case_name"
+  fi
 }
 
 case ${1:-cases} in

@@ -14,6 +14,14 @@ We check the slice at three levels: the TCAM wrapper against a behavioral TCAM, 
 
 `--misses` runs only the listed misses of `top` and `units`, which CI leaves out. The host bridge has none at present, and the RX FIFO has two. `--seed N` sets the first seed. The seed also picks the clock drift in the board testbench and the choices of the synchronizer model (`+verilator+seed`).
 
+## Builds and runs
+
+The scripts share their build and run functions in `tb/common/sim.sh`. A testbench build is kept in its folder while its content key holds. The key covers the Verilator arguments with the tree's root taken out, the Verilator and compiler versions, and the contents of every file that the arguments name or that could be included from their `-I` and `-y` folders. After a build, every file of the tree that Verilator read must be in that set, or the build fails. The line-rate board testbench has one build function (`build_stress`), which `tb/run.sh stress`, `tb/run.sh rates` and the board-level replay all call, so they share `build/tb/stress`.
+
+A group's builds go side by side, and then its runs. Each build or run beyond the first takes a token from make's jobserver and returns it when it ends, and the C++ compiles that Verilator starts draw on the same tokens, so `make ci` stays within its `JOBS`. Outside make a script starts a jobserver of its own with `TB_JOBS` tokens (all cores by default). The output of each run is held back and printed whole, in the order in which the runs were started. A background run that ends without a PASS or FAIL line and with a non-zero status fails.
+
+A planted fault's check runs in a copy of the tree with `TB_SHARED_ROOT` naming the original. A build whose key is the same in both trees, because it reads no faulty file, is then made or kept in the original's folder under a lock, and only the builds that read the faulty file are compiled in the copy.
+
 ## TCAM check
 
 The model holds 64 value and care registers and a valid bit per rule. A search returns the lowest valid rule whose cared bits equal the key, `TCAM_LATENCY` cycles later. A search in the cycle of a write sees the old rule and a search in the next cycle sees the new one. Searches are issued only when `issue_phase` is high. Rule writes are at least `RULE_WRITE_INTERVAL` cycles apart, and `write_ready` must be high by then.
