@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import os
 import pathlib
 import random
 import re
@@ -10,6 +11,7 @@ import shutil
 import subprocess
 import sys
 import tempfile
+import threading
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 TABLE = ROOT / "tests" / "mutants.tsv"
@@ -149,7 +151,51 @@ def draw(args):
     write_table(rows)
 
 
-def try_fault(row, timeout):
+# JOB SLOTS
+# A fault beyond the first takes a token from make's jobserver, as the testbench scripts do, so the checks share the
+# -j of make ci with everything else. Outside make, a jobserver of --jobs tokens is started here for the checks.
+class Slots:
+    def __init__(self, jobs):
+        self.free = threading.Lock()
+        self.fd = None
+        auth = re.findall(r"--jobserver-auth=(\S+)", os.environ.get("MAKEFLAGS", ""))
+        if auth and auth[-1].startswith("fifo:") and os.path.exists(auth[-1][5:]):
+            self.fd = os.open(auth[-1][5:], os.O_RDWR)
+        elif auth and re.fullmatch(r"\d+,\d+", auth[-1]):
+            write = auth[-1].split(",")[1]
+            if os.path.exists(f"/proc/self/fd/{write}"):
+                self.fd = os.open(f"/proc/self/fd/{write}", os.O_RDWR)
+        if self.fd is None:
+            self.folder = tempfile.TemporaryDirectory(prefix="slots-")
+            fifo = os.path.join(self.folder.name, "fifo")
+            os.mkfifo(fifo)
+            self.fd = os.open(fifo, os.O_RDWR)
+            os.write(self.fd, b"+" * (jobs - 1))
+            os.environ["MAKEFLAGS"] = f"-j{jobs} --jobserver-auth=fifo:{fifo}"
+
+    def take(self):
+        if self.free.acquire(blocking=False):
+            return None
+        return os.read(self.fd, 1)
+
+    def give(self, token):
+        if token is None:
+            self.free.release()
+        else:
+            os.write(self.fd, token)
+
+
+def try_fault(row, timeout, slots):
+    token = slots.take()
+    try:
+        return check_fault(row, timeout)
+    finally:
+        slots.give(token)
+
+
+# The check runs in a copy, with the original named in TB_SHARED_ROOT, so every testbench build that does not read
+# the faulty file is taken from the original tree and only the others are compiled with the fault.
+def check_fault(row, timeout):
     lines = (ROOT / row["file"]).read_text().splitlines()
     number = int(row["line"])
     if number > len(lines) or lines[number - 1].strip() != row["original"]:
@@ -167,9 +213,10 @@ def try_fault(row, timeout):
                 shutil.copy2(source, copy / name)
         lines[number - 1] = mutated
         (copy / row["file"]).write_text("\n".join(lines) + "\n")
+        environment = dict(os.environ, TB_SHARED_ROOT=str(ROOT))
         try:
             result = subprocess.run(row["check"], shell=True, cwd=copy, capture_output=True, text=True,
-                                    timeout=timeout)
+                                    timeout=timeout, env=environment)
         except subprocess.TimeoutExpired:
             return False, f"{row['check']} timed out after {timeout} s", ""
     where = f"{row['operator']} at {row['file']}:{number}, {row['check']}"
@@ -178,7 +225,7 @@ def try_fault(row, timeout):
     return False, f"{where}: MISSED", result.stdout[-2000:]
 
 
-# Each fault runs its check in a copy of its own, so the faults run side by side.
+# Each fault runs its check in a copy of its own, and the faults run side by side as tokens allow.
 def run(args):
     rows = read_table()
     if len(rows) < 3:
@@ -186,8 +233,9 @@ def run(args):
     if not any(row["file"].endswith(".lpf") for row in rows):
         sys.exit("no planted fault in the constraints or flow settings")
     chosen = [row for row in rows if not args.only or row["id"] in args.only]
-    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = list(pool.map(lambda row: try_fault(row, args.timeout), chosen))
+    slots = Slots(args.jobs)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(len(chosen), 1)) as pool:
+        results = list(pool.map(lambda row: try_fault(row, args.timeout, slots), chosen))
     caught = missed = 0
     for row, (was_caught, text, output) in zip(chosen, results):
         print(f"fault {row['id']}: {text}")
@@ -208,7 +256,7 @@ def main():
     run_parser = commands.add_parser("run")
     run_parser.add_argument("--only", nargs="*")
     run_parser.add_argument("--timeout", type=int, default=1800)
-    run_parser.add_argument("--jobs", type=int, default=4)
+    run_parser.add_argument("--jobs", type=int, default=os.cpu_count())
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)
