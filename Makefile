@@ -6,6 +6,7 @@ BUILD  ?= build
 SEED   ?= 2
 SEEDS  ?= 1 2 3 4
 PYTHON ?= python3
+JOBS   ?= $(shell nproc)
 
 # SOURCES
 PKG        := rtl/core/ofp_pkg.sv rtl/core/ofp_hash_pkg.sv
@@ -23,7 +24,7 @@ PNR        := $(BUILD)/pnr-$(SEED)
 
 VERILATOR_LINT := verilator --lint-only -Wall --timing -Wno-DECLFILENAME -Wno-UNUSEDPARAM
 
-.PHONY: all ci test lint check-resets model-test flow-test tb-short known-misses mutants synth pack pnr seeds release release-timing model clean FORCE
+.PHONY: all ci test lint check-resets check-pins model-test flow-test tb-short known-misses mutants synth pack pnr seeds release release-timing model clean FORCE
 all: ci
 
 # A stage reruns when the content of its inputs changes, not their dates: each stamp holds a hash of its inputs and
@@ -52,37 +53,43 @@ check-resets:
 	if [ -s $(BUILD)/resets/async.txt ]; then echo "asynchronous reset or latch:"; cat $(BUILD)/resets/async.txt; exit 1; fi
 	@echo "no asynchronous reset or latch in $$(wc -l < $(BUILD)/resets/sync.txt) flops"
 
+# PINS
+check-pins:
+	$(PYTHON) constraints/check_pins.py
+
 # MODEL AND TESTBENCHES
 model-test:
 	$(PYTHON) -m pytest -q model/tests
 
 CORE_PASSING := replace drain_cycle in_place rule goto counters first_cycle edits path
 
-# The short testbenches build and run side by side, each into its own folder, and print their logs whole.
+# The short testbenches run side by side and print their logs whole. Each one's builds and runs take tokens from
+# make's jobserver, and so does every C++ compile that Verilator starts, so the -j of make (JOBS, when called from
+# make ci) bounds all of them together. A testbench build is kept while its content key holds (tb/common/sim.sh).
 TB_SHORT := tb-tcam tb-exact tb-core tb-top tb-units tb-store tb-cover tb-stress tb-replay
 .PHONY: $(TB_SHORT)
 
 tb-short:
-	$(MAKE) --no-print-directory -j5 --output-sync=target $(TB_SHORT)
+	+$(MAKE) --no-print-directory $(if $(findstring jobserver,$(MAKEFLAGS)),,-j$(JOBS)) --output-sync=target $(TB_SHORT)
 
 tb-tcam:
-	tb/run.sh tcam
+	+tb/run.sh tcam
 tb-exact:
-	tb/run.sh exact
+	+tb/run.sh exact
 tb-core:
-	CORE_CASES="$(CORE_PASSING)" tb/run.sh core
+	+CORE_CASES="$(CORE_PASSING)" tb/run.sh core
 tb-top:
-	tb/run.sh top
+	+tb/run.sh top
 tb-units:
-	tb/run.sh units
+	+tb/run.sh units
 tb-store:
-	tb/run.sh store
+	+tb/run.sh store
 tb-cover:
-	tb/run.sh cover
+	+tb/run.sh cover
 tb-stress:
-	tb/run.sh stress
+	+tb/run.sh stress
 tb-replay:
-	tb/replay/run.sh --core-only
+	+tb/replay/run.sh --core-only
 
 # Listed misses, outside CI (README, known issues)
 known-misses:
@@ -91,8 +98,9 @@ known-misses:
 	tb/run.sh units --misses
 
 # PLANTED FAULTS
+# Every fault's check runs in a copy of the tree and takes the builds without the faulty file from this one.
 mutants:
-	$(PYTHON) flow/mutants.py run
+	+$(PYTHON) flow/mutants.py run
 
 # SYNTHESIS AND PACKING
 $(BUILD)/synth/inputs.sha: $(CORE) $(ECP5) $(BOARD) Makefile FORCE
@@ -182,7 +190,48 @@ flow-test:
 model:
 	model/protocol/run.sh
 
-ci: lint check-resets model-test flow-test tb-short mutants synth pack
+# CONTINUOUS INTEGRATION
+# The stages run side by side under one jobserver of JOBS tokens, and each goes on when another fails. Each stage's
+# log is kept in build/ci/STAGE.log and printed whole when the stage ends. The summary then gives every stage's
+# start, time and result, and a stage that did not run counts as failed. Synthesis comes first in the list, because
+# it and packing after it are the longest chain.
+CI_STAGES := synth pack tb-short mutants lint check-resets check-pins model-test flow-test
+CI_RUNS   := $(addprefix ci-,$(CI_STAGES))
+.PHONY: $(CI_RUNS)
+
+ci:
+	@rm -rf $(BUILD)/ci
+	@mkdir -p $(BUILD)/ci
+	@date +%s > $(BUILD)/ci/start
+	+@status=0; $(MAKE) --no-print-directory -k -j$(JOBS) --output-sync=recurse $(CI_RUNS) || status=$$?; \
+	start=$$(cat $(BUILD)/ci/start); \
+	echo "== summary, $(JOBS) jobs, load $$(cut -d' ' -f1-3 /proc/loadavg) at the end"; \
+	printf '%-14s %-8s %7s %7s\n' stage result start time; \
+	for stage in $(CI_STAGES); do \
+	  if [ -f $(BUILD)/ci/$$stage.result ]; then \
+	    read code begin end < $(BUILD)/ci/$$stage.result; \
+	    [ "$$code" = 0 ] && result=passed || { result=FAILED; status=1; }; \
+	    printf '%-14s %-8s %4d:%02d %4d:%02d\n' $$stage $$result $$(( (begin - start) / 60 )) \
+	      $$(( (begin - start) % 60 )) $$(( (end - begin) / 60 )) $$(( (end - begin) % 60 )); \
+	  else \
+	    printf '%-14s %-8s\n' $$stage "NOT RUN"; status=1; \
+	  fi; \
+	done; \
+	now=$$(date +%s); \
+	printf '%-14s %-8s %7s %4d:%02d\n' total "" "" $$(( (now - start) / 60 )) $$(( (now - start) % 60 )); \
+	exit $$status
+
+$(CI_RUNS): ci-%:
+	+@begin=$$(date +%s); code=0; \
+	$(MAKE) --no-print-directory $* > $(BUILD)/ci/$*.log 2>&1 || code=$$?; \
+	echo "$$code $$begin $$(date +%s)" > $(BUILD)/ci/$*.result; \
+	echo "== $* (status $$code, $$(( $$(date +%s) - begin )) s)"; \
+	cat $(BUILD)/ci/$*.log; \
+	exit $$code
+
+# Packing reads the synthesized netlist, so it waits for synthesis.
+ci-pack: ci-synth
+
 test: ci
 
 clean:
