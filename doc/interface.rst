@@ -73,7 +73,7 @@ The addresses and fields are those of ``rtl/core/ofp_pkg.sv``.
 ==========================  ======  ===  ============================================================
 Register                    Offset  R/W  Fields
 ==========================  ======  ===  ============================================================
-ID                          0x0000  R    0x0F500001
+ID                          0x0000  R    0x0F500002 (release 1 read 0x0F500001)
 CONTROL                     0x0004  RW   soft reset [0]
 STATUS                      0x0008  R    link [3:0], paused [7:4], XOFF sent [11:8]
 CYCLE_LO, CYCLE_HI          0x0010  R    48-bit core cycle count, reading LO latches HI
@@ -83,9 +83,10 @@ STAGE_KEY0..4               0x0200  RW   exact key, or wildcard rule value
 STAGE_MASK0..4              0x0214  RW   wildcard care mask, table tag in MASK4 [17:16]
 STAGE_INSTR_LO, _HI         0x0228  RW   36-bit instruction, bits [35:32] in HI
 STAGE_PROFILE0..4           0x0230  RW   144-bit action profile
-COMMIT                      0x0244  W    op [2:0], table [5:4], index [17:8]
+COMMIT                      0x0244  W    op [2:0], table [5:4], index [17:8] (slot, rule 0 to 71, profile)
 COMMIT_STATUS               0x0248  R    busy [0], error [7:4], commits accepted [31:16]
-COUNT_SELECT                0x0300  W    index [9:0], table [13:12], wildcard [16], clear [20]
+COUNT_SELECT                0x0300  W    index [9:0] (rule 0 to 71 with wildcard), table [13:12], wildcard [16],
+                                         clear [20]
 COUNT_STATUS                0x0304  R    snapshot done [0]
 COUNT_PKT_LO, _HI           0x0308  R    40-bit packet count of the snapshot
 COUNT_BYTE_LO, _HI          0x0310  R    48-bit byte count of the snapshot
@@ -94,6 +95,37 @@ LOOKUP, MATCH (t)           0x0400  R    + 0x10 per table, 48-bit counts, LO lat
 DROP (v)                    0x0500  R    + 4 per verdict, 32-bit drop counts
 QUEUE (q)                   0x0600  RW   + 0x10 per queue, QUOTA, DEPTH, DROPS, FRAMES
 ==========================  ======  ===  ============================================================
+
+A COMMIT of a rule write or delete with a rule number of 72 or more gets error ``COMMIT_ERR_INDEX`` (3) in
+COMMIT_STATUS and changes nothing. A COUNT_SELECT with wildcard set and an index of 72 or more gets ``reg_error``
+and changes nothing.
+
+The instruction word (STAGE_INSTR) holds goto valid [35], goto table [34:33], clear-actions [32], write-actions
+[31], the profile index [30:22], the counter index [21:12] of an exact entry, and zero in [11:0]. The action profile
+(STAGE_PROFILE, bit 0 in bit 0 of STAGE_PROFILE0) holds the write-actions below, and bits [143:90] are zero.
+
+==========  ===========================================================================
+Bits        Field
+==========  ===========================================================================
+[89]        set DSCP
+[88:83]     DSCP value
+[82]        set ECN
+[81:80]     ECN value
+[79:32]     set-field value, right-aligned
+[31:28]     set-field type (``field_e``: 0 ETH_DST, 1 ETH_SRC, 2 VLAN_VID, 3 VLAN_PCP,
+            4 MPLS_LABEL, 5 MPLS_TC, 6 IP_SRC, 7 IP_DST, 8 L4_SRC, 9 L4_DST)
+[27]        set-field
+[26]        decrement IPv4 TTL
+[25]        decrement MPLS TTL
+[24]        push MPLS
+[23:8]      EtherType after a pop of the bottom label
+[7]         pop MPLS
+[6]         push VLAN
+[5]         pop VLAN
+[4]         drop
+[3:1]       output port
+[0]         output
+==========  ===========================================================================
 
 Host messages
 -------------
@@ -263,6 +295,7 @@ Bits         Field
 [240]        the last hit was a table-miss entry
 [239:192]    stamp: the egress start cycle of a sent frame, or the cycle a dropped frame's verdict was known
 [159:144]    sequence number of the frame among the decisions of its input port
+[140:139]    ECN value of the action set
 [138:128]    length in core bytes, as received
 [127:96]     cycles from the decision leaving the chain to the stamp, modulo 2^32
 [95:64]      tuple digest: the ten 32-bit slices of the zero-padded tuple, slice k rotated left by k, XORed
@@ -271,6 +304,9 @@ Bits         Field
 [59]         drop action
 [58:48]      pop VLAN, push VLAN, pop MPLS, push MPLS, decrement MPLS TTL, decrement IPv4 TTL, set-field,
              field id [51:48]
+[47]         set DSCP
+[46:41]      DSCP value of the action set
+[40]         set ECN
 [38:32]      head cell
 [31:24]      table path, two bits per table with table 0 in [25:24]: 0 not looked up, 1 exact hit, 2 wildcard
              hit, 3 miss

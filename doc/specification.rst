@@ -101,14 +101,15 @@ edited, and a model test checks that its rows match the generator.
 Wildcard rules
 --------------
 
-The 64 wildcard rules are shared by all four tables and tagged by table. A search key is the 146-bit
-``{table, key}``. The lowest matching rule index wins. A rule with no care bit in its 144-bit key part is a
-table-miss entry, and a packet-in frame whose last hit was one carries reason 0.
+The 72 wildcard rules are shared by all four tables and tagged by table. A search key is the 146-bit
+``{table, key}``. The lowest matching rule index wins, so rules 64 to 71, which release 2 added, are the lowest
+priorities. A rule with no care bit in its 144-bit key part is a table-miss entry, and a packet-in frame whose last
+hit was one carries reason 0. The rule number is 7 bits wherever it appears.
 
 The mapped TCAM has 17 slices. Slice s is addressed by key bits [9s+8:9s] (the top slice padded with zeros) and holds
-512 words of 72 bits in two EBRs, one bit per rule. Growth to 72 rules needs no more EBRs. A search is one read of
-all 34 EBRs, an AND of the 17 words with the rule valid vector, and a priority encode in groups of eight. A match
-comes ``TCAM_LATENCY`` (5) cycles after the search in both builds.
+512 words of 72 bits in two EBRs, one bit per rule, so the 72 rules use every column. A search is one read of all
+34 EBRs, an AND of the 17 words with the 72-bit rule valid vector, and a 72-to-7 priority encode in nine groups of
+eight, registered at T+5. A match comes ``TCAM_LATENCY`` (5) cycles after the search in both builds.
 
 A rule write rewrites its bit in all 512 words of all 17 slices by read-modify-write. Sweep reads go out only in
 cycles with ``issue_phase`` low, one word every two cycles, and each write-back follows its read by two cycles, which
@@ -175,8 +176,9 @@ Instructions and action profiles
 
 An instruction word (36 bits) holds goto valid, goto table, clear-actions, write-actions, a 9-bit profile index, a
 10-bit counter index and 12 spare bits. The counter index lets a cuckoo move keep its counters. Exact instructions sit
-in 1K x 36 per table, and the 64 rule instructions in distributed RAM beside a table-miss flag. The 512 action
-profiles of 144 bits sit in one SRAM of four EBRs, and the low 80 bits hold the write-actions of one profile.
+in 1K x 36 per table, and the 72 rule instructions in distributed RAM beside a table-miss flag. The 512 action
+profiles of 144 bits sit in one SRAM of four EBRs. Bits [79:0] hold the write-actions of release 1 and bits [89:80]
+the DSCP and ECN slot. The layout is in the interface notes.
 
 Action set
 ----------
@@ -196,16 +198,76 @@ The action set is executed at retire in the order of "OpenFlow Switch Specificat
   updated by the method of RFC 1624 (HC' = ~(~HC + ~m + m')).
 - A TTL of 0 or 1 met by either decrement gives verdict TTL, a counted drop. This takes precedence over a drop
   action and over a missing output.
-- Set-field writes one field. VLAN fields act on the outer tag, label fields on the top label, and each is a no-op
-  without that header. IP source and destination update the IPv4 checksum and the TCP or UDP checksum, and L4 ports
+- Set-field writes one field from the general slot. VLAN fields act on the outer tag, label fields on the top
+  label, and each is a no-op without that header. IP source and destination update the IPv4 checksum and the TCP or UDP checksum, and L4 ports
   update the L4 checksum (TCP or UDP only). No checksum is recomputed over the payload. A received UDP checksum of
   zero means that the sender computed none, so it stays zero. An update that gives a UDP checksum of zero sends
   0xFFFF instead, as RFC 768 requires. A TCP result of zero is sent as zero.
+- Set DSCP and set ECN write the TOS byte, byte 1 of the IPv4 header, wherever the parser found that header (behind
+  up to two tags and three labels, for any IHL). The new byte holds the set DSCP or the old one in [7:2] and the set
+  ECN or the old one in [1:0]. Without an IPv4 header both are no-ops.
+- The IPv4 header checksum takes one RFC 1624 update for all of its changes together: the TTL terms, the address
+  terms of a set-field of IP source or destination, and the TOS terms ~{0x00, TOS} and {0x00, TOS'}. The TOS terms
+  are added whenever set DSCP or set ECN acts, also when the byte keeps its value. The TCP and UDP checksums do not
+  cover the TOS byte and are not touched by it.
 - Output to port 0 to 3 enqueues to that port, output to port 4 to the host queue. Ports 5 to 7, no output, or the
   drop action give verdict DROP.
 
 The edits (offsets, inserted words, new field values and checksum deltas) go into the frame's descriptor, and the
-egress lane applies them while it streams the frame.
+egress lane applies them while it streams the frame. A packet-in frame gets the same edits in the host lane.
+
+Merging
+~~~~~~~
+
+Write-actions merges a profile into the set field by field (``merge_actions``). An output replaces the earlier
+output, the pop, push and decrement flags accumulate, and a pop MPLS brings its EtherType. The set-fields follow
+these rules:
+
+- The DSCP and ECN slot holds one DSCP and one ECN. A later set DSCP replaces an earlier one, and a later set ECN
+  replaces an earlier one. Neither touches the other or the general slot, as "OpenFlow Switch Specification 1.3",
+  section 5.10, requires for set-fields of different types.
+- The general slot holds one field of any other type, so a later set-field replaces an earlier one of any type. If
+  table 0 sets VLAN_VID and table 1 then sets IP_DST, only IP_DST is applied. Section 5.10 would keep both, and this
+  departure is listed in the known issues.
+
+Egress descriptor
+~~~~~~~~~~~~~~~~~
+
+Retire writes each frame's edits as a descriptor of three rows of 144 bits into the queue unit's descriptor RAM.
+Every edit has a fixed place, so the descriptor carries any legal action set.
+
+===========================================  ======  ==============================================================
+Field                                        Bits    Filled by
+===========================================  ======  ==============================================================
+``patch[0]``                                 69      the EtherType of a push MPLS or of a pop of the bottom label,
+                                                     or the TTL of a label already in the frame
+``patch[1]``, ``patch[2]``                   138     the general set-field, up to six bytes over two input words
+``patch[3]``                                 69      the IPv4 TTL
+``tos_valid``, ``tos``, ``tos_half``         14      set DSCP and set ECN, the new byte and the input halfword that
+                                                     holds it
+``ip_csum``, ``l4_csum``                     48      the joined IPv4 header update, and the TCP or UDP update of an
+                                                     address or port
+``vlan_tci``, ``ins_vlan``                   17      push VLAN
+``mpls_label``, ``mpls_half``, ``ins_mpls``  38      push MPLS, with the place of the new label
+``del_vlan``, ``del_mpls``                   2       pop VLAN, pop MPLS
+``length``, ``total``                        22      the received and the edited length
+``reason``, ``in_port``, ``table_id``        7       the packet-in header word
+``spare``                                    8       zero
+===========================================  ======  ==============================================================
+
+The two users of ``patch[0]`` exclude each other. A push takes the decrement of a label into the new label, and a pop
+of the bottom label leaves no label to decrement. The worst set of edits is therefore pop and push VLAN, pop and push
+MPLS, both TTL decrements, a set-field of IP source, set DSCP and set ECN on a frame that has a tag and two labels.
+It uses every field above, and none of them twice. Push MPLS, set IP_SRC and the IPv4 TTL decrement on an untagged
+frame already fill the four patches, and set DSCP and ECN add only the TOS field.
+
+The TOS byte shares no byte with a patch or a checksum field, so it cannot use a fifth patch, and it gets the compact
+field instead. Its 14 bits come from three fields of release 1 that follow from the lengths: the frame's cells
+((``length`` + 255) / 256), its last input word ((``length`` - 1) / 4) and its last output word ((``total`` - 1) /
+4), 22 bits in all. The egress lane derives them in its preparation cycle, which it already spent on the frame
+geometry, so the lane's turnaround and the queue loader's three row reads are unchanged. ``tos_half`` is the IPv4
+offset divided by two, and the TOS is the low byte of that halfword. The offset is always even, because it is the
+EtherType offset (12, 16 or 20) plus 2 and four bytes for each label.
 
 Table writes
 ------------
@@ -225,6 +287,7 @@ The host stages a key, mask, instruction and profile in registers and then write
     earliest. COMMIT_STATUS.busy is high while it waits, and any commit in that time gets ``COMMIT_ERR_BUSY``.
 
 - ``COMMIT_EXACT_DELETE`` clears the valid bit at T+6 of its probe.
+- A rule write or delete with a rule number of 72 or more gets ``COMMIT_ERR_INDEX`` and changes nothing.
 - ``COMMIT_RULE_WRITE`` issues the TCAM write in the second cycle after the COMMIT write. The rule's instruction word
   is written 7 cycles after the TCAM write, the distance from a search to its rule instruction read, so the first
   search that sees the new rule is also the first that reads its instruction. Rule writes and deletes closer than
@@ -244,9 +307,10 @@ Counters
 --------
 
 Per-flow counters are 40-bit packets, 48-bit bytes and a 32-bit last hit, 120 bits in 1K x 126 per table (seven
-DP16KD at 1K x 18). The 64 rule counters are in distributed RAM, and per-table lookup and match counters are 48-bit
-registers in the table writer. The statistics block (``ofp_stats``) runs on the divide-by-two clock in the ASIC
-build and on clock enables in the mapped build. Its inputs change only at edges that end cycles with ``phase`` low.
+DP16KD at 1K x 18). The 72 rule counters are in distributed RAM, in an array of exactly 72 words, because one of
+the next power of two (128 words) would add 56 words that no rule number reaches. Per-table lookup and match
+counters are 48-bit registers in the table writer. The statistics block (``ofp_stats``) runs on the divide-by-two
+clock in the ASIC build and on clock enables in the mapped build. Its inputs change only at edges that end cycles with ``phase`` low.
 
 The loop offers at most one update every second cycle, always in a cycle with ``phase`` high, and it cannot be
 held off. The block takes one operation per divided cycle through a hand-off register that changes only at the end
@@ -710,6 +774,9 @@ Disagreements
 
 These points differ between the RTL, this note and the plan. This note states what the documents require.
 
+- The general set-field slot holds one field, so a later set-field of another type replaces an earlier one, where
+  "OpenFlow Switch Specification 1.3", section 5.10, keeps one field of each type. DSCP and ECN follow section 5.10
+  in a slot of their own (Merging).
 - The plan puts a table step at about 12 cycles. The RTL takes 18. The contexts and not the issue slots therefore
   limit the loop, as the rate table shows. Both required cases still fit.
 - The plan gives 25 M counter updates per second per table. The RTL's counter block takes one operation per divided

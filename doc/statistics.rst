@@ -4,7 +4,7 @@ Flow counters
 ``ofp_stats`` keeps a packet count, a byte count and a last-hit time for every exact entry of the four tables and for
 every wildcard rule. An entry is 120 bits: 40 bits of packets, 48 bits of bytes and 32 bits of last hit, which is core
 cycle [41:10] when the update was offered. Each table's 1,024 entries sit in one ``ofp_sram_1r1w`` of 1K x 120,
-which is seven EBRs in 1K x 18 mode, 28 EBRs for the four tables. The 64 rule counters are in distributed RAM.
+which is seven EBRs in 1K x 18 mode, 28 EBRs for the four tables. The 72 rule counters are in distributed RAM, 72 words deep.
 
 Every counter change is a read-modify-write in one pipeline. Updates from the loop, host snapshots and host clears
 are all operations of that pipeline, so their order on one entry is the order in which they enter it.
@@ -105,7 +105,7 @@ Reset does not touch the counter memories. They are zero after configuration and
 reset. Operations still in the pipeline when ``rst_n`` falls are dropped, except an update whose write cycle is the
 first reset cycle. An update offered in the five cycles before the first reset cycle can therefore be lost. After reset COUNT_STATUS
 reads 0 and the snapshot registers read zero. The host clears a counter with a COUNT_SELECT write that has clear [20]
-set, one entry per operation, so clearing everything takes 4,160 operations (4 x 1,024 flow entries and 64 rules).
+set, one entry per operation, so clearing everything takes 4,168 operations (4 x 1,024 flow entries and 72 rules).
 
 Limits
 ------

@@ -14,11 +14,12 @@ decision order, so the writer keeps the fields of each decision in a four-entry 
 (``dec_valid`` and ``dec_ready``) and the verdict. Retire holds at most two decisions in that interval.
 
 - A dropped packet's record is complete at the verdict and waits in one register.
-- A forwarded packet's fields (108 bits) go into a 128-entry pending store (three EBRs through ``ofp_sram_1r1w``)
-  indexed by the frame's head cell. Each of the five queues keeps the order of its cells in a linked list of 128
+- A forwarded packet's fields (142 bits, with the DSCP and ECN slot of the action set) go into a 128-entry pending
+  store (four EBRs of 36 bits through ``ofp_sram_1r1w``, so 2 of its 144 bits are unused) indexed by the frame's
+  head cell. Each of the five queues keeps the order of its cells in a linked list of 128
   entries. An egress start on queue q takes the oldest cell of q, reads its entry and completes the record with the
   start cycle. Every queued frame holds at least one buffer cell until it has started, so 128 entries always suffice.
-  The lookup path (8 bits) sits beside the store in LUT RAM, which keeps the store at three EBRs of 36 bits.
+  The lookup path (8 bits) sits beside the store in LUT RAM, which keeps the store at four EBRs.
 - A head cell is reused only after its frame has started and given its cells back, which takes far longer than the
   walk from the start to the pending read. A lane starts its next frame at least 20 cycles after its last, and the
   walk must pair a start before then. ``ofp_trace_records`` asserts in simulation that no start waits more than 12
