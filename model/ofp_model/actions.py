@@ -1,6 +1,6 @@
 from dataclasses import dataclass
 
-from .checksum import rfc1624_update, update_for_field
+from .checksum import joined_update, update_for_field
 from .fields import (
     FIELD_ETH_DST, FIELD_ETH_SRC, FIELD_VLAN_VID, FIELD_VLAN_PCP, FIELD_MPLS_LABEL, FIELD_MPLS_TC,
     FIELD_IP_SRC, FIELD_IP_DST, FIELD_L4_SRC, FIELD_L4_DST, L4_TCP, L4_UDP, MIN_FRAME, PORT_HOST,
@@ -117,7 +117,7 @@ def dec_mpls_ttl(frame, layout):
     return True
 
 
-def dec_ipv4_ttl(frame, layout):
+def dec_ipv4_ttl(frame, layout, ip_terms):
     if not layout.l3_off:
         return True
     ttl_off = layout.l3_off + 8
@@ -125,8 +125,7 @@ def dec_ipv4_ttl(frame, layout):
         return False
     old_word = read16(frame, ttl_off)
     frame[ttl_off] -= 1
-    checksum = read16(frame, layout.l3_off + 10)
-    write16(frame, layout.l3_off + 10, rfc1624_update(checksum, old_word, read16(frame, ttl_off)))
+    ip_terms += [~old_word & 0xFFFF, read16(frame, ttl_off)]
     return True
 
 
@@ -153,7 +152,7 @@ def update_l4_checksum(frame, layout, old_value, new_value, width):
     write16(frame, offset, checksum)
 
 
-def set_field(frame, layout, field_id, value):
+def set_field(frame, layout, field_id, value, ip_terms):
     if field_id in (FIELD_ETH_DST, FIELD_ETH_SRC):
         offset = 0 if field_id == FIELD_ETH_DST else 6
         frame[offset:offset + 6] = (value & 0xFFFF_FFFF_FFFF).to_bytes(6, "big")
@@ -183,8 +182,7 @@ def set_field(frame, layout, field_id, value):
         old = read32(frame, offset)
         new = value & 0xFFFF_FFFF
         write32(frame, offset, new)
-        checksum = read16(frame, layout.l3_off + 10)
-        write16(frame, layout.l3_off + 10, update_for_field(checksum, old, new, 32))
+        ip_terms += [~old >> 16 & 0xFFFF, ~old & 0xFFFF, new >> 16, new & 0xFFFF]
         update_l4_checksum(frame, layout, old, new, 32)
     elif field_id in (FIELD_L4_SRC, FIELD_L4_DST):
         if layout.l4_kind not in (L4_TCP, L4_UDP):
@@ -194,6 +192,20 @@ def set_field(frame, layout, field_id, value):
         new = value & 0xFFFF
         write16(frame, offset, new)
         update_l4_checksum(frame, layout, old, new, 16)
+
+
+def set_tos(frame, layout, actions, ip_terms):
+    if not layout.l3_off:
+        return
+    offset = layout.l3_off + 1
+    old = frame[offset]
+    dscp = actions.ip_dscp if actions.set_dscp else old >> 2
+    ecn = actions.ip_ecn if actions.set_ecn else old & 3
+    frame[offset] = dscp << 2 | ecn
+
+    # The terms go in even when the byte keeps its value, as in the retire unit, so a checksum of 0xFFFF
+    # still leaves as zero.
+    ip_terms += [~old & 0xFFFF, frame[offset]]
 
 
 POP_VLAN, POP_MPLS, PUSH_MPLS, PUSH_VLAN, DEC_TTL, SET_FIELD, OUTPUT = range(7)
@@ -208,6 +220,7 @@ def execute(frame, parsed, actions):
     tup = parsed.tuple
     layout = Layout(vlan_count=tup.vlan_count, type_off=parsed.type_off, mpls_count=tup.mpls_count,
                     l3_off=parsed.l3_off, l4_off=parsed.l4_off, l4_kind=tup.l4_kind)
+    ip_terms = []
 
     for step in EXECUTION_ORDER:
         if step == POP_VLAN and actions.pop_vlan:
@@ -221,11 +234,17 @@ def execute(frame, parsed, actions):
         elif step == DEC_TTL:
             if actions.dec_mpls_ttl and not dec_mpls_ttl(data, layout):
                 return Result(VERDICT_TTL, None, bytes(data))
-            if actions.dec_nw_ttl and not dec_ipv4_ttl(data, layout):
+            if actions.dec_nw_ttl and not dec_ipv4_ttl(data, layout, ip_terms):
                 return Result(VERDICT_TTL, None, bytes(data))
-        elif step == SET_FIELD and actions.set_field:
-            set_field(data, layout, actions.field_id, actions.field_value)
+        elif step == SET_FIELD:
+            if actions.set_field:
+                set_field(data, layout, actions.field_id, actions.field_value, ip_terms)
+            if actions.set_dscp or actions.set_ecn:
+                set_tos(data, layout, actions, ip_terms)
         elif step == OUTPUT:
+            if ip_terms:
+                checksum_off = layout.l3_off + 10
+                write16(data, checksum_off, joined_update(read16(data, checksum_off), ip_terms))
             if actions.drop or not actions.output_valid or actions.out_port > PORT_HOST:
                 return Result(VERDICT_DROP, None, bytes(data))
 

@@ -23,9 +23,23 @@ def update_for_field(checksum, old_value, new_value, width):
     return checksum
 
 
+def joined_update(checksum, terms):
+    """One update from all ~m and m' terms of a frame's edits, as the retire unit folds their sum into one delta and
+    the egress lane adds it to ~HC."""
+    return ~ones_add(~checksum & 0xFFFF, ones_sum(terms)) & 0xFFFF
+
+
 def full_checksum(data):
     """Internet checksum of a byte string, the checksum field already zero."""
     if len(data) % 2:
         data = bytes(data) + b"\x00"
     words = [(data[index] << 8) | data[index + 1] for index in range(0, len(data), 2)]
     return ~ones_sum(words) & 0xFFFF
+
+
+def ipv4_header_checksum(frame, l3_off):
+    """Header checksum of the IPv4 header at l3_off computed from scratch over its IHL words, whatever its
+    checksum field holds."""
+    header = bytearray(frame[l3_off:l3_off + 4 * (frame[l3_off] & 0xF)])
+    header[10:12] = b"\x00\x00"
+    return full_checksum(header)

@@ -99,12 +99,15 @@ class Instr:
                      reserved=word & 0xFFF)
 
 
-# ACTION SET, profile bits [79:0]
+# ACTION SET, profile bits [89:0]
 ACTION_LAYOUT = [
+    ("set_dscp", 1), ("ip_dscp", 6), ("set_ecn", 1), ("ip_ecn", 2),
     ("field_value", 48), ("field_id", 4), ("set_field", 1), ("dec_nw_ttl", 1), ("dec_mpls_ttl", 1),
     ("push_mpls", 1), ("pop_mpls_type", 16), ("pop_mpls", 1), ("push_vlan", 1), ("pop_vlan", 1),
     ("drop", 1), ("out_port", 3), ("output_valid", 1),
 ]
+ACTION_BITS = sum(width for _, width in ACTION_LAYOUT)
+ACTION_MASK = (1 << ACTION_BITS) - 1
 
 FIELD_ETH_DST, FIELD_ETH_SRC, FIELD_VLAN_VID, FIELD_VLAN_PCP, FIELD_MPLS_LABEL = 0, 1, 2, 3, 4
 FIELD_MPLS_TC, FIELD_IP_SRC, FIELD_IP_DST, FIELD_L4_SRC, FIELD_L4_DST = 5, 6, 7, 8, 9
@@ -112,6 +115,10 @@ FIELD_MPLS_TC, FIELD_IP_SRC, FIELD_IP_DST, FIELD_L4_SRC, FIELD_L4_DST = 5, 6, 7,
 
 @dataclass(frozen=True)
 class ActionSet:
+    set_dscp: int = 0
+    ip_dscp: int = 0
+    set_ecn: int = 0
+    ip_ecn: int = 0
     field_value: int = 0
     field_id: int = 0
     set_field: int = 0
@@ -132,14 +139,15 @@ class ActionSet:
     @staticmethod
     def decode(word):
         values = {}
-        shift = sum(width for _, width in ACTION_LAYOUT)
+        shift = ACTION_BITS
         for name, width in ACTION_LAYOUT:
             shift -= width
             values[name] = (word >> shift) & ((1 << width) - 1)
         return ActionSet(**values)
 
     def merge(self, add):
-        """merge_actions of ofp_pkg: later writes override, flags accumulate."""
+        """merge_actions of ofp_pkg: later writes override, flags accumulate. DSCP and ECN have slots of their
+        own beside the general set-field."""
         values = {item.name: getattr(self, item.name) for item in dataclass_fields(self)}
         if add.output_valid:
             values["output_valid"] = 1
@@ -154,6 +162,12 @@ class ActionSet:
             values["set_field"] = 1
             values["field_id"] = add.field_id
             values["field_value"] = add.field_value
+        if add.set_dscp:
+            values["set_dscp"] = 1
+            values["ip_dscp"] = add.ip_dscp
+        if add.set_ecn:
+            values["set_ecn"] = 1
+            values["ip_ecn"] = add.ip_ecn
         return ActionSet(**values)
 
 

@@ -7,8 +7,8 @@ from . import tables
 from .actions import execute
 from .casefile import CaseError, format_count, read_case, COUNTER_RECORDS
 from .fields import (
-    ActionSet, Instr, key_select, CELL_BYTES, COMMIT_OK, COMMIT_ERR_BUSY, MAX_RX_FRAME, MIN_FRAME, NUM_QUEUES,
-    NUM_TABLES, NUM_VERDICTS, PORT_HOST, PORT_TABLE, VERDICT_FORWARD, VERDICT_PARSE, VERDICT_MISS, VERDICT_GOTO,
+    ActionSet, Instr, key_select, ACTION_MASK, CELL_BYTES, COMMIT_OK, COMMIT_ERR_BUSY, MAX_RX_FRAME, MIN_FRAME,
+    NUM_QUEUES, NUM_TABLES, NUM_VERDICTS, PORT_HOST, PORT_TABLE, VERDICT_FORWARD, VERDICT_PARSE, VERDICT_MISS, VERDICT_GOTO,
     VERDICT_QUEUE, VERDICT_HOST,
 )
 from .parse import parse
@@ -26,7 +26,6 @@ COUNT_SPAN = 4000           # a counter read or clear is handed off within this 
 HIT_SLACK = 400             # last counter update after the latest decision time
 CYCLE_NS = 20
 DRIFT = 1e-4                # core clock from the oscillator, 100 ppm either way
-ACTION_MASK = (1 << 80) - 1
 STATUS_NAMES = {0: "ok", 1: "busy", 2: "goto", 3: "index", 4: "op"}
 
 
