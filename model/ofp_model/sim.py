@@ -8,8 +8,8 @@ from .actions import execute
 from .casefile import CaseError, format_count, read_case, COUNTER_RECORDS
 from .fields import (
     ActionSet, Instr, key_select, ACTION_MASK, CELL_BYTES, COMMIT_OK, COMMIT_ERR_BUSY, MAX_RX_FRAME, MIN_FRAME,
-    NUM_QUEUES, NUM_TABLES, NUM_VERDICTS, PORT_HOST, PORT_TABLE, VERDICT_FORWARD, VERDICT_PARSE, VERDICT_MISS, VERDICT_GOTO,
-    VERDICT_QUEUE, VERDICT_HOST,
+    NUM_QUEUES, NUM_RULES, NUM_TABLES, NUM_VERDICTS, PORT_HOST, PORT_TABLE, VERDICT_FORWARD, VERDICT_PARSE,
+    VERDICT_MISS, VERDICT_GOTO, VERDICT_QUEUE, VERDICT_HOST,
 )
 from .parse import parse
 
@@ -27,6 +27,8 @@ HIT_SLACK = 400             # last counter update after the latest decision time
 CYCLE_NS = 20
 DRIFT = 1e-4                # core clock from the oscillator, 100 ppm either way
 STATUS_NAMES = {0: "ok", 1: "busy", 2: "goto", 3: "index", 4: "op"}
+INDEX_LIMIT = 1024          # the 10-bit index of COMMIT and COUNT_SELECT
+COMMIT_INDEX = {"exact": 1, "delete": 1, "rule": 0, "unrule": 0, "action": 0}
 
 
 def phy_window(time, length):
@@ -263,11 +265,14 @@ class Model:
         self.commits = []
         self.host_rates = [(0, HOST_MBPS)]
         self.counter_ops = []
+        self.refused_counts = []    # counter records answered with reg_error
         self.queue_entries = {}     # (frame id, queue) -> Entry
 
     def write(self, record, state=None):
         state = self.states[-1] if state is None else state
         kind, args = record.kind, record.args
+        if kind in COMMIT_INDEX and not 0 <= args[COMMIT_INDEX[kind]] < INDEX_LIMIT:
+            raise CaseError(f"line {record.line}: index {args[COMMIT_INDEX[kind]]} does not fit the COMMIT word")
         if kind == "profile":
             table, profile, mask = args
             self.check_table(record, table)
@@ -319,7 +324,11 @@ class Model:
                 self.host_rates.append((record.time, record.args[0]))
                 continue
             if record.kind in COUNTER_RECORDS:
-                self.counter_ops.append(self.counter_op(record))
+                op = self.counter_op(record)
+                if op is None:
+                    self.refused_counts.append(record)
+                else:
+                    self.counter_ops.append(op)
                 continue
 
             if record.time <= busy_until:
@@ -345,15 +354,18 @@ class Model:
 
     @staticmethod
     def counter_op(record):
+        """The operation of a counter record, or None for a rule number that the core refuses."""
         if record.kind.startswith("flow"):
             table, index = record.args
-            if not 0 <= table < NUM_TABLES or not 0 <= index < 1024:
+            if not 0 <= table < NUM_TABLES or not 0 <= index < INDEX_LIMIT:
                 raise CaseError(f"line {record.line}: no flow counter {table} {index}")
             key = ("flow", table, index)
         else:
             index = record.args[0]
-            if not 0 <= index < 64:
-                raise CaseError(f"line {record.line}: no rule counter {index}")
+            if not 0 <= index < INDEX_LIMIT:
+                raise CaseError(f"line {record.line}: rule counter {index} does not fit COUNT_SELECT")
+            if index >= NUM_RULES:
+                return None
             key = ("rule", index)
         return CounterOp(record, key, record.kind.endswith("clear"), record.time, record.time + COUNT_SPAN)
 
@@ -492,6 +504,8 @@ class Model:
         for record, status in self.commits:
             if status != COMMIT_OK:
                 lines.append(f"# line {record.line} {record.kind} refused: {STATUS_NAMES[status]}")
+        for record in self.refused_counts:
+            lines.append(f"# line {record.line} {record.kind} refused: reg_error")
 
         order = sorted(self.frames, key=lambda frame: (frame.earliest, frame.in_port, frame.seq))
         for frame in order:
