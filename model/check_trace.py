@@ -98,8 +98,8 @@ class Checker:
     def packets(self, records):
         by_port = {}
         for record in records:
-            self.zero(record, 143, 139, "bits")
-            self.zero(record, 47, 39, "bits")
+            self.zero(record, 143, 141, "bits")
+            self.zero(record, 39, 39, "bits")
             by_port.setdefault(record.packet_fields().in_port, []).append(record)
         for port in sorted(set(by_port) | set(self.expected.packets)):
             seen = sorted(by_port.get(port, []), key=lambda record: record.bits(159, 144))
@@ -269,8 +269,8 @@ class Checker:
         the reset may have lost it, and a frame not surely taken after the reset may be lost whole. After the
         reset a frame meets the table states that the write records around its own cycles allow."""
         for record in before + after:
-            self.zero(record, 143, 139, "bits")
-            self.zero(record, 47, 39, "bits")
+            self.zero(record, 143, 141, "bits")
+            self.zero(record, 39, 39, "bits")
         first_part, second_part = {}, {}
         for part, records in ((first_part, before), (second_part, after)):
             for record in records:

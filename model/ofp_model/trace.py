@@ -60,12 +60,16 @@ class PacketFields:
     drop: int
     edits: int
     path: int
+    set_dscp: int
+    ip_dscp: int
+    set_ecn: int
+    ip_ecn: int
 
     def text(self):
         return (f"verdict {self.verdict} queue {self.queue} in_port {self.in_port} table {self.last_table} "
                 f"miss_entry {self.miss_entry} length {self.length} digest {self.digest:08x} "
                 f"output {self.output_valid}:{self.out_port} drop {self.drop} edits {self.edits:03x} "
-                f"path {self.path:02x}")
+                f"dscp {self.set_dscp}:{self.ip_dscp} ecn {self.set_ecn}:{self.ip_ecn} path {self.path:02x}")
 
 
 @dataclass
@@ -115,7 +119,9 @@ def packet_fields(frame, decision, verdict):
     return PacketFields(verdict=verdict, queue=queue, in_port=frame.in_port, last_table=decision.last_table,
                         miss_entry=int(decision.miss_entry), length=len(frame.data),
                         digest=tuple_digest(parsed.tuple), output_valid=actions.output_valid,
-                        out_port=actions.out_port, drop=actions.drop, edits=edit_bits(actions), path=decision.path)
+                        out_port=actions.out_port, drop=actions.drop, edits=edit_bits(actions), path=decision.path,
+                        set_dscp=actions.set_dscp, ip_dscp=actions.ip_dscp, set_ecn=actions.set_ecn,
+                        ip_ecn=actions.ip_ecn)
 
 
 def wide_words(value, count=5):
@@ -344,7 +350,9 @@ class Record:
         return PacketFields(verdict=info >> 9, queue=(info >> 6) & 7, in_port=(info >> 3) & 7,
                             last_table=(info >> 1) & 3, miss_entry=info & 1, length=self.bits(138, 128),
                             digest=self.word(2), output_valid=self.bits(63, 63), out_port=self.bits(62, 60),
-                            drop=self.bits(59, 59), edits=self.bits(58, 48), path=self.bits(31, 24))
+                            drop=self.bits(59, 59), edits=self.bits(58, 48), path=self.bits(31, 24),
+                            set_dscp=self.bits(47, 47), ip_dscp=self.bits(46, 41), set_ecn=self.bits(40, 40),
+                            ip_ecn=self.bits(140, 139))
 
 
 def read_records(text):
@@ -373,8 +381,9 @@ def encode(kind, info=0, stamp=0, serial=0, words=(0, 0, 0, 0, 0)):
 def packet_value(fields, port_seq, serial, stamp):
     info = fields.verdict << 9 | fields.queue << 6 | fields.in_port << 3 | fields.last_table << 1 | fields.miss_entry
     words = [fields.path << 24,
-             fields.output_valid << 31 | fields.out_port << 28 | fields.drop << 27 | fields.edits << 16,
-             fields.digest, 100, port_seq << 16 | fields.length]
+             fields.output_valid << 31 | fields.out_port << 28 | fields.drop << 27 | fields.edits << 16
+             | fields.set_dscp << 15 | fields.ip_dscp << 9 | fields.set_ecn << 8,
+             fields.digest, 100, port_seq << 16 | fields.ip_ecn << 11 | fields.length]
     return encode(KIND_PACKET, info, stamp, serial, words)
 
 

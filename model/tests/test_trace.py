@@ -154,7 +154,7 @@ def flip(line, bit):
 
 
 @pytest.mark.parametrize("bit, what", [(130, "length"), (250, "verdict"), (64, "digest"), (62, "out_port"),
-                                       (24, "path"), (40, "unused")])
+                                       (24, "path"), (39, "unused")])
 def test_checker_fails_on_a_changed_packet_field(tmp_path, bit, what):
     lines = good_lines()
     index = next(number for number, line in enumerate(lines) if line.startswith("1"))
