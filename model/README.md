@@ -23,7 +23,11 @@ temporary folder and compares it byte for byte with the committed files.
 Each write record makes a new table state. The writer refuses a goto that is not higher and a slot that is not one of
 the key's four candidates, as the loop's writer does, and a refused record leaves a comment line in the results.
 Writing a valid slot with another key passes through an empty slot, so a racing frame can miss there. Rule writes
-closer than 1,088 cycles are refused as busy.
+closer than 1,088 cycles are refused as busy, and a rule write or delete of rule 72 or more is refused as index and
+leaves no commit record. A counter record of rule 72 or more is refused with `reg_error`, so it takes no snapshot
+and clears nothing, and the results give it a comment line (`# line 12 ruleread refused: reg_error`). Its
+COUNT_SELECT write still gives a configuration record. An index that the 10-bit field of COMMIT or COUNT_SELECT
+cannot carry is an error of the case.
 
 A frame meets one state per table it visits, never an older one than at the table before. When a write lands inside
 a frame's lookup window, the model runs the frame against every such sequence of states. If the outcomes differ it
@@ -75,6 +79,11 @@ unit does the same where it has the point:
 - A packet-out to ports 0 to 3 is forwarded as it is, even with a contradictory header, and counts only DROP(0).
   Any other packet-out port runs the frame through table 0, as port 7 does.
 - IPv4 counts as present when the parser found it, also behind labels and after a pop that changes the EtherType.
+- DSCP and ECN each have a slot of their own in the action set, so a later DSCP replaces only an earlier DSCP and a
+  later ECN only an earlier ECN, while the general set-field still keeps only the last field of any type. Set DSCP
+  and set ECN write the TOS byte of the IPv4 header and are no-ops without it. The header checksum takes one update
+  of all its terms (TOS, TTL and address), and the TOS terms go in whenever the byte is written, even when it keeps
+  its value. A header checksum of 0xFFFF therefore leaves as zero, as it does from the egress lane.
 - Within the TTL step a TTL of 0 or 1 ends the frame with verdict TTL, ahead of the drop action and the output check.
 - A pushed VLAN tag copies PCP and VID from the old outer tag and clears DEI.
 - A UDP checksum update that comes out as zero is sent as 0xFFFF (RFC 768), and an incoming zero UDP checksum stays
@@ -113,11 +122,11 @@ the latest latest update of the frames that may hit it, in core cycles at 20 ns 
 ## Trace records
 
 The model gives each frame that reaches the core one packet record per outcome: verdict, queue, ports, last table,
-table-miss flag, length, tuple digest, action bits and table path. Register records give the configuration and
-commit records of the writes the testbench makes for them (the interface notes list them), refused commits give
-none, and the snapshots of the final counter check end the list. Packet-out and packet-in frames give their records,
-and link changes the states that the link records must pass through. The fields that only cycle timing decides are
-left to the checker, which names them.
+table-miss flag, length, tuple digest, action bits, the DSCP and ECN slot of the action set and table path. Register
+records give the configuration and commit records of the writes the testbench makes for them (the interface notes
+list them), refused commits give none, and the snapshots of the final counter check end the list. Packet-out and
+packet-in frames give their records, and link changes the states that the link records must pass through. The fields
+that only cycle timing decides are left to the checker, which names them.
 
 A case with a `# testbench: reset_at` line gets two sets of records. Before the reset the model gives the writes up
 to the reset time and the soft reset's CONTROL write, and marks each frame whose record surely leaves before the
