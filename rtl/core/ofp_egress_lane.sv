@@ -57,8 +57,34 @@ module ofp_egress_lane
   state_e state;
 
   logic [DESCRIPTOR_W-1:0] desc_bits;
-  descriptor_t  desc;
+  /* verilator lint_off UNUSEDSIGNAL */
+  descriptor_t  desc;                      // spare bits unused
+  /* verilator lint_on UNUSEDSIGNAL */
   assign desc = desc_bits;
+
+  // FRAME LENGTHS
+  logic [3:0] cells;
+  logic [8:0] in_last, out_last_word;
+
+  always_ff @(posedge clk)
+    if (state == S_PREP) begin
+      cells         <= 4'(({1'b0, desc.length} + 12'd255) >> 8);
+      in_last       <= 9'((desc.length - 11'd1) >> 2);
+      out_last_word <= 9'((desc.total - 11'd1) >> 2);
+    end
+
+  // TOS BYTE
+  // The byte goes into its input word before the patches and checksums, so it stays off the window's path.
+  logic [3:0] tos_word;
+  logic [3:0] tos_bytes;                   // byte lanes of tos_word, none without an edit
+  logic [7:0] tos_value;
+
+  always_ff @(posedge clk)
+    if (state == S_PREP) begin
+      tos_word  <= desc.tos_half[4:1];
+      tos_bytes <= desc.tos_valid ? (desc.tos_half[0] ? 4'b0001 : 4'b0100) : 4'b0000;
+      tos_value <= desc.tos;
+    end
 
   // FRAME GEOMETRY
   // Output halfword j comes from input halfword j minus the shift of its region, or from an inserted word.
@@ -118,7 +144,7 @@ module ofp_egress_lane
       end
       reserved <= reserved + {1'b0, rd_grant} - {1'b0, frame_pop};
     end
-    if (rd_grant && last_read) frame_cells <= desc.cells;
+    if (rd_grant && last_read) frame_cells <= cells;
     if (load_start) rd_addr <= {load_cell, 4'd0};
     else if (rd_grant) rd_addr <= cell_end ? {cell_after, 4'd0} : rd_addr + 11'd1;
     if (next_valid) cell_after <= next_cell;
@@ -146,7 +172,7 @@ module ofp_egress_lane
   logic        in_beyond, in_ready;
   logic [31:0] in_word;
 
-  assign in_beyond = in_index > desc.in_last;
+  assign in_beyond = in_index > in_last;
   assign in_ready  = in_beyond || fifo_count != 2'd0;
 
   always_comb begin
@@ -154,8 +180,11 @@ module ofp_egress_lane
     logic [127:0] head_word;
     head_word = fifo_rd ? fifo[1] : fifo[0];
     in_word = head_word[{~in_index[1:0], 5'd0} +: 32];
+    if (in_index == {5'd0, tos_word})
+      for (int b = 0; b < 4; b++)
+        if (tos_bytes[b]) in_word[8 * b +: 8] = tos_value;
     keep = 4'b1111;
-    if (in_index == desc.in_last && desc.length[1:0] != 2'd0)
+    if (in_index == in_last && desc.length[1:0] != 2'd0)
       keep = 4'b1111 << (3'd4 - {1'b0, desc.length[1:0]});
     for (int b = 0; b < 4; b++)
       if (!keep[b]) in_word[8 * b +: 8] = 8'd0;
@@ -178,7 +207,7 @@ module ofp_egress_lane
   assign send_header = HOST && state == S_SEND && !header_done && out_free;
   assign emit        = state == S_SEND && fill == 3'd4 && in_ready && out_free && (header_done || !HOST);
   assign step        = emit || ((state == S_WAIT || state == S_SEND) && fill != 3'd4 && in_ready);
-  assign frame_pop   = step && !in_beyond && (in_index[1:0] == 2'd3 || in_index == desc.in_last);
+  assign frame_pop   = step && !in_beyond && (in_index[1:0] == 2'd3 || in_index == in_last);
 
   // The IPv4 and L4 checksum fields never share a word, so one update unit serves both.
   always_comb begin
@@ -262,15 +291,15 @@ module ofp_egress_lane
         out_bytes <= 2'd0;
       end else if (emit) begin
         out_data  <= composed;
-        out_last  <= out_index == desc.out_last;
-        out_bytes <= (out_index == desc.out_last) ? desc.total[1:0] : 2'd0;
+        out_last  <= out_index == out_last_word;
+        out_bytes <= (out_index == out_last_word) ? desc.total[1:0] : 2'd0;
       end
     end
   end
 
   // CONTROL
   logic space_ok;
-  assign space_ok = HOST || ({2'd0, desc.out_last} < out_space);
+  assign space_ok = HOST || ({2'd0, out_last_word} < out_space);
   assign start    = state == S_WAIT && !out_valid && space_ok;
   assign idle     = state == S_IDLE;
 
@@ -283,7 +312,7 @@ module ofp_egress_lane
         S_LOAD: if (load_valid && load_row == 2'd2) state <= S_PREP;
         S_PREP: state <= S_WAIT;
         S_WAIT: if (start) state <= S_SEND;
-        S_SEND: if (emit && out_index == desc.out_last) state <= S_IDLE;
+        S_SEND: if (emit && out_index == out_last_word) state <= S_IDLE;
         default: state <= S_IDLE;
       endcase
     end

@@ -81,12 +81,15 @@ module ofp_retire
   logic [15:0] new_tci;
   logic [31:0] new_label;
   patch_t [3:0] patches;
-  logic [5:0][15:0] ip_terms;
+  logic [7:0][15:0] ip_terms;
   logic [3:0][15:0] l4_terms;
   logic        ip_csum_valid, l4_csum_valid, l4_udp;
   logic [5:0]  ip_csum_half, l4_csum_half;
+  logic        tos_valid;
+  logic [7:0]  tos;
+  logic [4:0]  tos_half;
 
-  logic [18:0] ip_sum;
+  logic [18:0] ip_sum;                         // eight terms of 16 bits
   logic [17:0] l4_sum;
 
   // STAGE B STATE
@@ -131,7 +134,7 @@ module ofp_retire
   logic [15:0] x_tci;
   logic [31:0] x_label;
   patch_t [3:0] x_patch;
-  logic [5:0][15:0] x_ip_terms;
+  logic [7:0][15:0] x_ip_terms;
   logic [3:0][15:0] x_l4_terms;
   logic        x_l4_present, x_ip_set, x_l4_set;
   logic [63:0] x_field_value, x_field_mask, x_shifted_value, x_shifted_mask;
@@ -139,6 +142,8 @@ module ofp_retire
   logic        x_field_patch;
   logic [7:0]  x_ip_ttl_next;
   logic [15:0] x_old_port, x_new_port;
+  logic        x_tos_edit;
+  logic [7:0]  x_old_tos, x_new_tos;
 
   always_comb begin
     x_top_ttl   = del_mpls ? second_ttl : tup.mpls_ttl;
@@ -176,6 +181,16 @@ module ofp_retire
         x_ip_terms[0] = ~{tup.ip_ttl, tup.ip_proto};
         x_ip_terms[1] = {x_ip_ttl_next, tup.ip_proto};
       end
+    end
+
+    // DSCP and ECN
+    // The TOS terms leave out the version and IHL byte, which cancels in the one's complement sum.
+    x_tos_edit = (act.set_dscp || act.set_ecn) && tup.ipv4_valid;
+    x_old_tos  = {tup.ip_dscp, tup.ip_ecn};
+    x_new_tos  = {act.set_dscp ? act.ip_dscp : tup.ip_dscp, act.set_ecn ? act.ip_ecn : tup.ip_ecn};
+    if (x_tos_edit) begin
+      x_ip_terms[6] = ~{8'h00, x_old_tos};
+      x_ip_terms[7] = {8'h00, x_new_tos};
     end
 
     // set-field
@@ -326,16 +341,19 @@ module ofp_retire
       patches       <= x_patch;
       ip_terms      <= x_ip_terms;
       l4_terms      <= x_l4_terms;
-      ip_csum_valid <= x_ip_set || (x_ip_dec && !x_expired);
+      ip_csum_valid <= x_ip_set || (x_ip_dec && !x_expired) || x_tos_edit;
       ip_csum_half  <= ofs.l3_off[6:1] + 6'd5;
       l4_csum_valid <= (x_ip_set || x_l4_set) && x_l4_present;
       l4_udp        <= tup.l4_kind == L4_UDP;
       l4_csum_half  <= ofs.l4_off[6:1] + ((tup.l4_kind == L4_UDP) ? 6'd3 : 6'd8);
+      tos_valid     <= x_tos_edit;
+      tos           <= x_new_tos;
+      tos_half      <= ofs.l3_off[5:1];
     end
 
     if (a_state == A_SUM) begin
-      ip_sum <= 19'(ip_terms[0]) + 19'(ip_terms[1]) + 19'(ip_terms[2])
-              + 19'(ip_terms[3]) + 19'(ip_terms[4]) + 19'(ip_terms[5]);
+      ip_sum <= 19'(ip_terms[0]) + 19'(ip_terms[1]) + 19'(ip_terms[2]) + 19'(ip_terms[3])
+              + 19'(ip_terms[4]) + 19'(ip_terms[5]) + 19'(ip_terms[6]) + 19'(ip_terms[7]);
       l4_sum <= 18'(l4_terms[0]) + 18'(l4_terms[1]) + 18'(l4_terms[2]) + 18'(l4_terms[3]);
     end
   end
@@ -375,6 +393,9 @@ module ofp_retire
     f_desc.l4_csum.half      = l4_csum_half;
     f_desc.l4_csum.delta     = f_l4_delta;
     f_desc.patch      = patches;
+    f_desc.tos_valid  = tos_valid;
+    f_desc.tos        = tos;
+    f_desc.tos_half   = tos_half;
 
     if (d.verdict != VERDICT_FORWARD) f_verdict = d.verdict;
     else if (ttl_expired) f_verdict = VERDICT_TTL;
@@ -385,10 +406,7 @@ module ofp_retire
     f_grown = d.meta.length + {8'd0, ins_vlan, 2'b00} + {8'd0, ins_mpls, 2'b00}
             - {8'd0, del_vlan, 2'b00} - {8'd0, del_mpls, 2'b00};
     f_total = (f_grown < LEN_W'(MIN_FRAME)) ? LEN_W'(MIN_FRAME) : f_grown;
-    f_desc.cells    = f_cells;
     f_desc.total    = f_total;
-    f_desc.in_last  = 9'((d.meta.length - 11'd1) >> 2);
-    f_desc.out_last = 9'((f_total - 11'd1) >> 2);
   end
 
   // STAGE B
