@@ -64,7 +64,11 @@ module ofp_trace_records
     logic [23:0]      waited;        // first lane word to decision
     logic [31:0]      digest;
     logic [10:0]      edits;         // pop_vlan .. field_id
-  } pending_t;
+    logic             set_dscp;
+    logic [5:0]       ip_dscp;
+    logic             set_ecn;
+    logic [1:0]       ip_ecn;
+  } pending_t;                       // 142 bits
 
   localparam int PENDING_W = $bits(pending_t);
 
@@ -108,10 +112,10 @@ module ofp_trace_records
     r.kind       = TRACE_PACKET;
     r.info       = {v, queue, f.in_port, f.last_table, f.miss_entry};
     r.stamp      = stamp;
-    r.payload[4] = {f.port_seq, 5'd0, f.length};
+    r.payload[4] = {f.port_seq, 3'd0, f.ip_ecn, f.length};
     r.payload[3] = stamp[31:0] - f.decided;
     r.payload[2] = f.digest;
-    r.payload[1] = {output_valid, out_port, drop, f.edits, 9'd0, head};
+    r.payload[1] = {output_valid, out_port, drop, f.edits, f.set_dscp, f.ip_dscp, f.set_ecn, 1'b0, head};
     r.payload[0] = {path, f.waited};
     return r;
   endfunction
@@ -141,6 +145,10 @@ module ofp_trace_records
     dec_entry.fields.edits      = {dec.actions.pop_vlan, dec.actions.push_vlan, dec.actions.pop_mpls,
                                    dec.actions.push_mpls, dec.actions.dec_mpls_ttl, dec.actions.dec_nw_ttl,
                                    dec.actions.set_field, dec.actions.field_id};
+    dec_entry.fields.set_dscp   = dec.actions.set_dscp;
+    dec_entry.fields.ip_dscp    = dec.actions.ip_dscp;
+    dec_entry.fields.set_ecn    = dec.actions.set_ecn;
+    dec_entry.fields.ip_ecn     = dec.actions.ip_ecn;
     dec_entry.path              = dec.path;
     dec_entry.head_cell         = dec.meta.head_cell;
     dec_entry.out_port          = dec.actions.out_port;
@@ -200,7 +208,7 @@ module ofp_trace_records
     .we(forward), .waddr(decided_head.head_cell), .wdata(decided_head.fields),
     .re(pend_re), .raddr(pend_raddr), .rdata(pend_rdata));
 
-  // The path sits beside the store in LUT RAM, because 116 bits would take a fourth EBR. A cell is never written
+  // The path sits beside the store in LUT RAM, because 150 bits would take a fifth EBR. A cell is never written
   // and walked in the same cycle, so the read needs no bypass.
   (* ram_style = "distributed" *) logic [7:0] pend_path [NUM_CELLS];
   logic [SRAM_LATENCY-1:0][7:0]  pend_path_d;
