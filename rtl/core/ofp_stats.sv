@@ -19,7 +19,6 @@ module ofp_stats
 );
 
   localparam int RULE_IDX_W = $clog2(NUM_RULES);
-  localparam int RULE_DEPTH = 2 ** RULE_IDX_W;
 
   typedef struct packed {
     logic [31:0] last_hit;
@@ -190,12 +189,14 @@ module ofp_stats
   end
 
   // Rule counters in distributed RAM on the divided clock. The bypass gives
-  // a read meeting a write the new value, as the SRAM wrapper does.
-  (* ram_style = "distributed" *) counter_t rule_counters [RULE_DEPTH];
+  // a read meeting a write the new value, as the SRAM wrapper does. The array
+  // has NUM_RULES words, not a power of two, because words above it would be
+  // RAM slices that no rule number reaches.
+  (* ram_style = "distributed" *) counter_t rule_counters [NUM_RULES];
   logic                    rule_write;
   logic [RULE_IDX_W-1:0]   rule_read_index, rule_write_index;
 
-  initial for (int i = 0; i < RULE_DEPTH; i++) rule_counters[i] = '0;
+  initial for (int i = 0; i < NUM_RULES; i++) rule_counters[i] = '0;
 
   assign rule_write       = stage2.valid && stage2.is_rule;
   assign rule_write_index = stage2.index[RULE_IDX_W-1:0];

@@ -32,7 +32,7 @@ module ofp_tcam_slice
   // only the start, the rule number and the phase have to reach it.
   localparam int MEMBER_W = 3;
   localparam int MEMBERS  = 2 ** MEMBER_W;
-  localparam int GROUPS   = 2 ** (RULE_W - MEMBER_W);
+  localparam int GROUPS   = (NUM_RULES + MEMBERS - 1) / MEMBERS;
 
   logic              reading;
   logic [FRAG_W-1:0] read_addr;
