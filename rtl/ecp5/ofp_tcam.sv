@@ -121,23 +121,23 @@ module ofp_tcam
   // Stage 1 holds the rule state of the search cycle. Stage 3 holds the AND
   // of each group of four slices, taken beside them.
   logic                  stage1_valid, stage2_valid, stage3_valid, stage4_valid;
-  logic [NUM_RULES-1:0]  stage1_ram_rules, stage2_ram_rules, stage3_ram_rules;   // valid rules taken from the arrays
-  logic [NUM_RULES-1:0]  stage1_new_rules, stage2_new_rules, stage3_new_rules;   // valid rule under sweep
+  logic [NUM_RULES-1:0]  stage1_rules, stage2_rules, stage3_rules;   // valid rules
+  logic [NUM_RULES-1:0]  stage1_sweep, stage2_sweep, stage3_sweep;   // rule under sweep, one-hot
   logic [NUM_QUADS-1:0][NUM_RULES-1:0] stage3_quad_rules;
   logic [NUM_QUADS-1:0]  stage3_quad_new_match;
   logic [NUM_GROUPS-1:0] stage4_group_hit;
   logic [NUM_GROUPS-1:0][GROUP_W-1:0] stage4_group_index;
 
   always_ff @(posedge clk) begin
-    stage1_valid     <= rst_n && search_valid;
-    stage1_ram_rules <= rule_valid & ~sweep_select;
-    stage1_new_rules <= rule_valid & sweep_select;
-    stage2_valid     <= rst_n && stage1_valid;
-    stage2_ram_rules <= stage1_ram_rules;
-    stage2_new_rules <= stage1_new_rules;
-    stage3_valid     <= rst_n && stage2_valid;
-    stage3_ram_rules <= stage2_ram_rules;
-    stage3_new_rules <= stage2_new_rules;
+    stage1_valid <= rst_n && search_valid;
+    stage1_rules <= rule_valid;
+    stage1_sweep <= sweep_select;
+    stage2_valid <= rst_n && stage1_valid;
+    stage2_rules <= stage1_rules;
+    stage2_sweep <= stage1_sweep;
+    stage3_valid <= rst_n && stage2_valid;
+    stage3_rules <= stage2_rules;
+    stage3_sweep <= stage2_sweep;
   end
 
   // partial AND by quad
@@ -165,12 +165,14 @@ module ofp_tcam
   end
 
   // quads, valid vector and the rule under sweep
-  logic [NUM_RULES-1:0] vector;
+  // The valid and sweep vectors are applied here, in one LUT level with the
+  // quads, rather than combined at stage 1, which saves two LUTs per rule.
+  logic [NUM_RULES-1:0] quads_and, vector;
 
   always_comb begin
-    vector = stage3_ram_rules;
-    for (int i = 0; i < NUM_QUADS; i++) vector &= stage3_quad_rules[i];
-    if (&stage3_quad_new_match) vector |= stage3_new_rules;
+    quads_and = '1;
+    for (int i = 0; i < NUM_QUADS; i++) quads_and &= stage3_quad_rules[i];
+    vector = stage3_rules & (stage3_sweep & {NUM_RULES{&stage3_quad_new_match}} | ~stage3_sweep & quads_and);
   end
 
   // priority encode, lowest index wins, groups of eight first
