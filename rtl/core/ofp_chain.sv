@@ -139,7 +139,8 @@ module ofp_chain
   logic [KEY_W-1:0]       key_a, key_b, key_c;
   logic [3:0][HASH_W-1:0] hash_now;
   logic [3:0]             candidate_hit_now;
-  logic [INSTR_W:0]       rule_mem [NUM_RULES];
+  // Yosys would put the 72 rule words into two EBRs without the attribute.
+  (* ram_style = "distributed" *) logic [INSTR_W:0] rule_mem [NUM_RULES];
   instr_t                 instr_now, instr_r;
   logic [SLOT_W-1:0]      hit_slot;
 
