@@ -160,7 +160,7 @@ module ofp_stats
   end
 
   // COUNTER MEMORIES
-  // The flow counter SRAMs run on the core clock and are accessed only in
+  // The counter SRAMs run on the core clock and are accessed only in
   // phase-1 cycles, so their data reaches the divided domain one divided
   // cycle after the read and changes only at the end of phase-0 cycles.
   operation_t stage1, stage2;
@@ -188,26 +188,17 @@ module ofp_stats
     assign table_data[table_number] = read_data;
   end
 
-  // Rule counters in distributed RAM on the divided clock. The bypass gives
-  // a read meeting a write the new value, as the SRAM wrapper does. The array
-  // has NUM_RULES words, not a power of two, because words above it would be
-  // RAM slices that no rule number reaches.
-  (* ram_style = "distributed" *) counter_t rule_counters [NUM_RULES];
-  logic                    rule_write;
-  logic [RULE_IDX_W-1:0]   rule_read_index, rule_write_index;
-
-  initial for (int i = 0; i < NUM_RULES; i++) rule_counters[i] = '0;
-
-  assign rule_write       = stage2.valid && stage2.is_rule;
-  assign rule_write_index = stage2.index[RULE_IDX_W-1:0];
-  assign rule_read_index  = hand.index[RULE_IDX_W-1:0];
-
-  always_ff @(posedge dclk)
-    if (ce) begin
-      if (rule_write) rule_counters[rule_write_index] <= result;
-      rule_data <= (rule_write && rule_write_index == rule_read_index) ? result
-                                                                      : rule_counters[rule_read_index];
-    end
+  // Rule counters, in a memory of their own beside the table counters and
+  // accessed the same way.
+  ofp_sram_1r1w #(.WIDTH(COUNTER_W), .DEPTH(NUM_RULES)) u_rule_counters (
+    .clk   (clk),
+    .we    (phase && stage2.valid && stage2.is_rule),
+    .waddr (stage2.index[RULE_IDX_W-1:0]),
+    .wdata (result),
+    .re    (phase && hand.valid && hand.is_rule),
+    .raddr (hand.index[RULE_IDX_W-1:0]),
+    .rdata (rule_data)
+  );
 
   // PIPELINE, divided clock
   // An operation reads its entry at the end of its hand-off cycle and writes
