@@ -182,6 +182,12 @@ flow-test:
 model:
 	model/protocol/run.sh
 
+# CELLS PER UNIT, outside CI
+# The board top synthesized with its hierarchy kept, each instance counted in its unit of the requirements.
+.PHONY: unit-stats
+unit-stats:
+	flow/unit_stats.sh $(BUILD)/units
+
 ci: lint check-resets model-test flow-test tb-short mutants synth pack
 test: ci
 
