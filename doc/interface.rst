@@ -98,7 +98,9 @@ QUEUE (q)                   0x0600  RW   + 0x10 per queue, QUOTA, DEPTH, DROPS, 
 
 A COMMIT of a rule write or delete with a rule number of 72 or more gets error ``COMMIT_ERR_INDEX`` (3) in
 COMMIT_STATUS and changes nothing. A COUNT_SELECT with wildcard set and an index of 72 or more gets ``reg_error``
-and changes nothing.
+and changes nothing. A commit that several checks refuse gets the first of ``COMMIT_ERR_OP``, ``COMMIT_ERR_BUSY``,
+``COMMIT_ERR_INDEX`` and ``COMMIT_ERR_GOTO``, so a rule number of 72 written inside ``RULE_WRITE_INTERVAL`` gets
+``COMMIT_ERR_BUSY``.
 
 The instruction word (STAGE_INSTR) holds goto valid [35], goto table [34:33], clear-actions [32], write-actions
 [31], the profile index [30:22], the counter index [21:12] of an exact entry, and zero in [11:0]. The action profile
