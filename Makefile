@@ -190,6 +190,12 @@ flow-test:
 model:
 	model/protocol/run.sh
 
+# CELLS PER UNIT, outside CI
+# The board top synthesized with its hierarchy kept, each instance counted in its unit of the requirements.
+.PHONY: unit-stats
+unit-stats:
+	flow/unit_stats.sh $(BUILD)/units
+
 # CONTINUOUS INTEGRATION
 # The stages run side by side under one jobserver of JOBS tokens, and each goes on when another fails. Each stage's
 # log is kept in build/ci/STAGE.log and printed whole when the stage ends. The summary then gives every stage's
