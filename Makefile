@@ -66,6 +66,8 @@ CORE_PASSING := replace drain_cycle in_place rule goto counters first_cycle edit
 # The short testbenches run side by side and print their logs whole. Each one's builds and runs take tokens from
 # make's jobserver, and so does every C++ compile that Verilator starts, so the -j of make (JOBS, when called from
 # make ci) bounds all of them together. A testbench build is kept while its content key holds (tb/common/sim.sh).
+# The recipes are not marked with + because make then would not hold their output back. The scripts find the
+# jobserver's named pipe in MAKEFLAGS all the same, which is make's default since 4.4.
 TB_SHORT := tb-tcam tb-exact tb-core tb-top tb-units tb-store tb-cover tb-stress tb-replay
 .PHONY: $(TB_SHORT)
 
@@ -73,23 +75,23 @@ tb-short:
 	+$(MAKE) --no-print-directory $(if $(findstring jobserver,$(MAKEFLAGS)),,-j$(JOBS)) --output-sync=target $(TB_SHORT)
 
 tb-tcam:
-	+tb/run.sh tcam
+	tb/run.sh tcam
 tb-exact:
-	+tb/run.sh exact
+	tb/run.sh exact
 tb-core:
-	+CORE_CASES="$(CORE_PASSING)" tb/run.sh core
+	CORE_CASES="$(CORE_PASSING)" tb/run.sh core
 tb-top:
-	+tb/run.sh top
+	tb/run.sh top
 tb-units:
-	+tb/run.sh units
+	tb/run.sh units
 tb-store:
-	+tb/run.sh store
+	tb/run.sh store
 tb-cover:
-	+tb/run.sh cover
+	tb/run.sh cover
 tb-stress:
-	+tb/run.sh stress
+	tb/run.sh stress
 tb-replay:
-	+tb/replay/run.sh --core-only
+	tb/replay/run.sh --core-only
 
 # Listed misses, outside CI (README, known issues)
 known-misses:
@@ -100,7 +102,7 @@ known-misses:
 # PLANTED FAULTS
 # Every fault's check runs in a copy of the tree and takes the builds without the faulty file from this one.
 mutants:
-	+$(PYTHON) flow/mutants.py run
+	$(PYTHON) flow/mutants.py run
 
 # SYNTHESIS AND PACKING
 $(BUILD)/synth/inputs.sha: $(CORE) $(ECP5) $(BOARD) Makefile FORCE
