@@ -12,6 +12,11 @@ module tb_exact;
   localparam int FIFO_WORDS = 1024;      // 4 KB TX FIFO
   localparam int ACK_LIMIT = 4000;
   localparam int MAX_FRAME_BYTES = MAX_RX_FRAME;
+  localparam int TAIL_FIRST = 64;        // first of the lowest-priority rules
+  localparam int TAIL_RULES = NUM_RULES - TAIL_FIRST;
+  localparam int RACE_WINDOW = 64;       // cycles around a rule commit in which a hit on the rule races it
+  localparam int MARK_AT = 40;           // marker offset from the IPv4 header, behind a 20-byte TCP header
+  localparam logic [31:0] MARK = 32'hC0DE_7051;
 
   // RUN OPTIONS
   longint unsigned seed = 1;
@@ -146,6 +151,10 @@ module tb_exact;
   // FRAME GENERATOR
   typedef byte unsigned frame_t [$];
 
+  // IPv4 headers of marked frames as sent, by marker serial
+  logic [159:0] sent_header [int unsigned];
+  logic [31:0]  frame_serial = 0;
+
   function automatic void put16(ref frame_t f, input logic [15:0] value);
     f.push_back(value[15:8]);
     f.push_back(value[7:0]);
@@ -164,6 +173,7 @@ module tb_exact;
     int unsigned kind = rng.below(100);
     logic [15:0] checksum_sum;
     logic [31:0] sum;
+    int mark_at = -1;
 
     if (rng.chance(5)) dst = {rng.word()[15:0], rng.word()};
     length = rng.chance(70) ? rng.range(MIN_FRAME, 128) :
@@ -212,12 +222,25 @@ module tb_exact;
 
       put16(f, rng.word()[15:0]);
       put16(f, rng.chance(85) ? l4_pool[rng.below(POOL)] : rng.word()[15:0]);
+      if (length >= l3 + MARK_AT + 8) mark_at = int'(l3);
     end else if (kind >= 15) begin
       put16(f, rng.chance(50) ? 16'h88B5 : rng.word()[15:0]);
     end
 
     while (f.size() < length) f.push_back(8'(rng.below(256)));
     while (f.size() > MAX_FRAME_BYTES) void'(f.pop_back());
+
+    // The marker lies past every field that an action edits, so the frame can be found again at egress.
+    if (mark_at >= 0 && mark_at + MARK_AT + 8 <= f.size()) begin
+      logic [159:0] header;
+      for (int b = 0; b < 4; b++) begin
+        f[mark_at + MARK_AT + b] = MARK[31 - 8*b -: 8];
+        f[mark_at + MARK_AT + 4 + b] = frame_serial[31 - 8*b -: 8];
+      end
+      for (int b = 0; b < 20; b++) header[159 - 8*b -: 8] = f[mark_at + b];
+      sent_header[frame_serial] = header;
+      frame_serial++;
+    end
     return f;
   endfunction
 
@@ -262,8 +285,31 @@ module tb_exact;
   int unsigned words_in = 0, frames_in = 0, frames_out = 0, packet_ins = 0, acks = 0, errors_seen = 0;
   int unsigned traces = 0, errors = 0, reset_accepts = 0;
 
+  // RULES 64 TO 71
+  // Hits are taken from the counter update that a wildcard hit offers, so they are the lookups that the rule decided.
+  int unsigned tail_hits = 0, tail_race_hits = 0, tail_writes = 0, tail_deletes = 0;
+  int unsigned tail_hits_by_rule [TAIL_RULES];
+  int          tail_miss_table [TAIL_RULES];    // table of the table-miss rule last planned there, or -1
+  longint      tail_last_hit [TAIL_RULES];
+  longint      tail_last_commit [TAIL_RULES];
+  longint      last_rule_accept = -1;
+
+  // REFUSED RULE NUMBERS
+  int unsigned refused_index = 0, refused_busy = 0, accepts_after_refusal = 0;
+  int unsigned base_accepted = 0, base_epoch = 0;
+  bit          base_valid = 1'b0, accept_due = 1'b0;
+  int          refuse_watch = 0;       // -1 until the refused commit's answer, then the cycles left after it
+
+  // TOS EDITS SEEN AT EGRESS
+  byte unsigned egress_bytes [NUM_PORTS+1][$];
+  int unsigned marked_out = 0, tos_edits = 0, dscp_only = 0, ecn_only = 0, dscp_and_ecn = 0;
+  int unsigned tos_with_ttl = 0, tos_with_address = 0;
+  int unsigned tos_decisions = 0, tos_decisions_chained = 0;
+
   // HOST OPERATIONS
-  typedef enum int {OP_WRITE, OP_READ, OP_POLL, OP_IDLE} op_kind_e;
+  // OP_BASE, OP_REFUSE, OP_STATUS and OP_ACCEPT check a refused rule number, below.
+  typedef enum int {OP_WRITE, OP_READ, OP_POLL, OP_IDLE, OP_RULE_GAP, OP_BASE, OP_REFUSE, OP_STATUS,
+                    OP_ACCEPT} op_kind_e;
   typedef struct {
     op_kind_e    kind;
     logic [15:0] addr;
@@ -337,28 +383,65 @@ module tb_exact;
     push_read(REG_COMMIT_STATUS);
   endtask
 
-  task automatic plan_rule_write(input int index);
+  function automatic int tail_rule();
+    return TAIL_FIRST + int'(rng.below(TAIL_RULES));
+  endfunction
+
+  // Half of the commits to rules 64 to 71 go to the one hit last, so that they meet lookups that hit it.
+  function automatic int hot_tail_rule();
+    int hot = -1;
+    for (int t = 0; t < TAIL_RULES; t++)
+      if (tail_last_hit[t] >= 0 && (hot < 0 || tail_last_hit[t] > tail_last_hit[hot])) hot = t;
+    return hot < 0 || rng.chance(50) ? tail_rule() : TAIL_FIRST + hot;
+  endfunction
+
+  // Table-miss rules sit mostly among rules 64 to 71, so that those are hit by every lookup that misses above them.
+  // A rewrite of a table-miss rule there often keeps its table and shape, so that lookups hit it on both sides.
+  task automatic plan_rule_write(input int index, input op_kind_e commit_kind = OP_WRITE);
     int table_id = int'(rng.below(NUM_TABLES));
     int entry = int'(rng.below(POOL));
-    logic [KEY_W-1:0] value = pool_key(table_id, entry);
-    logic [KEY_W-1:0] care = table_mask[table_id];
-    instr_t instr = random_instr(table_id);
+    logic [KEY_W-1:0] value;
+    logic [KEY_W-1:0] care;
+    instr_t instr;
     int unsigned shape = rng.below(100);
     logic [KEY_W-1:0] noise;
-    if (shape < 20) care = '0;
-    else if (shape < 60) begin
+    bit keep_miss = index >= TAIL_FIRST && index < NUM_RULES && tail_miss_table[index - TAIL_FIRST] >= 0 &&
+                    rng.chance(60);
+    if (keep_miss) table_id = tail_miss_table[index - TAIL_FIRST];
+    value = pool_key(table_id, entry);
+    care = table_mask[table_id];
+    instr = random_instr(table_id);
+    if (keep_miss || rng.chance(index >= TAIL_FIRST ? 45 : 4)) care = '0;
+    if (index >= TAIL_FIRST && index < NUM_RULES) tail_miss_table[index - TAIL_FIRST] = care == '0 ? table_id : -1;
+    else if (shape < 50) begin
       for (int b = 0; b < KEY_W; b++) if (rng.chance(15)) care[b] = 1'b0;
-    end else if (shape < 70) care = care | (rng.chance(50) ? {KEY_W{1'b1}} : '0);
+    end else if (shape < 62) care = care | (rng.chance(50) ? {KEY_W{1'b1}} : '0);
     for (int w = 0; w < 4; w++) noise[32*w +: 32] = rng.word();
     noise[143:128] = rng.word()[15:0];
     value = value | (noise & ~care);
     instr.counter = '0;
+    if (commit_kind == OP_ACCEPT && instr.goto_valid && int'(instr.goto_table) <= table_id) instr.goto_valid = 1'b0;
     stage_words(REG_STAGE_KEY0, value, 32'd0);
     stage_words(REG_STAGE_MASK0, care, {14'd0, 2'(table_id), 16'd0});
     push_write(REG_STAGE_INSTR_LO, instr[31:0]);
     push_write(REG_STAGE_INSTR_HI, {28'd0, instr[35:32]});
-    push_write(REG_COMMIT, commit_word(COMMIT_RULE_WRITE, table_id, index));
+    host_ops.push_back('{commit_kind, REG_COMMIT, commit_word(COMMIT_RULE_WRITE, table_id, index)});
     push_read(REG_COMMIT_STATUS);
+  endtask
+
+  // A rule number of 72 or more must be refused and change nothing. The refusal is checked once the rule-write
+  // interval has passed, so that the answer must be COMMIT_ERR_INDEX, and a rule write right after it must be
+  // accepted, because the refused one must not have started the interval.
+  task automatic plan_refused_rule();
+    int index = rng.chance(50) ? int'(rng.range(NUM_RULES, 127)) : int'(rng.range(128, TABLE_SLOTS - 1));
+    commit_op_e op = rng.chance(70) ? COMMIT_RULE_WRITE : COMMIT_RULE_DELETE;
+    logic [KEY_W-1:0] care = '0;
+    stage_words(REG_STAGE_MASK0, care, {14'd0, 2'(rng.below(NUM_TABLES)), 16'd0});
+    host_ops.push_back('{OP_RULE_GAP, 16'd0, 32'd0});
+    host_ops.push_back('{OP_BASE, REG_COMMIT_STATUS, 32'd0});
+    host_ops.push_back('{OP_REFUSE, REG_COMMIT, commit_word(op, int'(rng.below(NUM_TABLES)), index)});
+    host_ops.push_back('{OP_STATUS, REG_COMMIT_STATUS, 32'd0});
+    plan_rule_write(hot_tail_rule(), OP_ACCEPT);
   endtask
 
   function automatic action_set_t random_actions();
@@ -376,6 +459,10 @@ module tb_exact;
     a.set_field = rng.chance(25);
     a.field_id = 4'(rng.below(rng.chance(90) ? 10 : 16));
     a.field_value = {rng.word()[15:0], rng.word()};
+    a.set_dscp = rng.chance(35);
+    a.ip_dscp = 6'(rng.below(64));
+    a.set_ecn = rng.chance(35);
+    a.ip_ecn = 2'(rng.below(4));
     return a;
   endfunction
 
@@ -410,7 +497,7 @@ module tb_exact;
     end
     for (int p = 0; p < 24; p++) plan_profile(p);
     for (int r = 0; r < 6; r++) plan_exact_write();
-    plan_rule_write(60 + int'(rng.below(4)));
+    plan_rule_write(tail_rule());
   endtask
 
   int unsigned last_rule_commit = 0;
@@ -425,12 +512,16 @@ module tb_exact;
       push_read(REG_COMMIT_STATUS);
     end else if (pick < 560) begin
       if (cycle - last_rule_commit > RULE_WRITE_INTERVAL || rng.chance(10)) begin
-        plan_rule_write(int'(rng.below(NUM_RULES)));
+        plan_rule_write(rng.chance(40) ? hot_tail_rule() : int'(rng.below(TAIL_FIRST)));
         last_rule_commit = cycle;
       end else plan_counter_read();
     end else if (pick < 590) begin
-      push_write(REG_COMMIT, commit_word(COMMIT_RULE_DELETE, 0, int'(rng.below(NUM_RULES))));
+      push_write(REG_COMMIT, commit_word(COMMIT_RULE_DELETE, 0,
+                                          rng.chance(50) ? hot_tail_rule() : int'(rng.below(NUM_RULES))));
       push_read(REG_COMMIT_STATUS);
+    end else if (pick < 596) begin
+      plan_refused_rule();
+      last_rule_commit = cycle;
     end else if (pick < 660) plan_profile(int'(rng.below(24)));
     else if (pick < 820) plan_counter_read();
     else if (pick < 880) begin
@@ -470,6 +561,124 @@ module tb_exact;
     end
     lane_word[lane] = 0;
     lane_busy[lane] = 1'b1;
+  endtask
+
+  function automatic int unsigned reset_epoch();
+    return core_resets + soft_resets;
+  endfunction
+
+  function automatic bit header_checksum_good(input logic [159:0] header);
+    logic [31:0] sum = 0;
+    for (int h = 0; h < 10; h++) sum += {16'd0, header[159 - 16*h -: 16]};
+    sum = (sum & 32'hFFFF) + (sum >> 16);
+    sum = (sum & 32'hFFFF) + (sum >> 16);
+    return sum[15:0] == 16'hFFFF;
+  endfunction
+
+  // A marked frame that leaves must carry its IPv4 header with at most the TOS byte, the TTL, the addresses and the
+  // checksum changed, and a checksum that is still right.
+  task automatic check_egress_frame(input int lane);
+    int size = egress_bytes[lane].size();
+    logic [31:0] serial;
+    logic [159:0] sent, seen;
+    bit found = 1'b0;
+    int at = 0;
+    for (int i = MARK_AT; i + 8 <= size && !found; i++)
+      if ({egress_bytes[lane][i], egress_bytes[lane][i+1], egress_bytes[lane][i+2], egress_bytes[lane][i+3]} == MARK) begin
+        serial = {egress_bytes[lane][i+4], egress_bytes[lane][i+5], egress_bytes[lane][i+6], egress_bytes[lane][i+7]};
+        if (sent_header.exists(serial)) begin
+          found = 1'b1;
+          at = i - MARK_AT;
+        end
+      end
+    if (!found) return;
+
+    sent = sent_header[serial];
+    for (int b = 0; b < 20; b++) seen[159 - 8*b -: 8] = egress_bytes[lane][at + b];
+    marked_out++;
+    if (seen[159:152] != sent[159:152] || seen[143:96] != sent[143:96] || seen[87:80] != sent[87:80] ||
+        (seen[95:88] != sent[95:88] && seen[95:88] != sent[95:88] - 8'd1)) begin
+      $display("ERROR cycle %0d: lane %0d frame %0d left with IPv4 header %h, sent as %h", cycle - 1, lane, serial,
+               seen, sent);
+      errors++;
+    end
+    if (header_checksum_good(sent) && !header_checksum_good(seen)) begin
+      $display("ERROR cycle %0d: lane %0d frame %0d left with a wrong IPv4 checksum, header %h, sent as %h",
+               cycle - 1, lane, serial, seen, sent);
+      errors++;
+    end
+    if (seen[151:144] != sent[151:144]) begin
+      tos_edits++;
+      if (seen[151:146] == sent[151:146])      ecn_only++;
+      else if (seen[145:144] == sent[145:144]) dscp_only++;
+      else                                     dscp_and_ecn++;
+      if (seen[95:88] != sent[95:88]) tos_with_ttl++;
+      if (seen[63:0] != sent[63:0]) tos_with_address++;
+    end
+  endtask
+
+  task automatic note_commit_answer();
+    logic [2:0] op = host_current.data[2:0];
+    int index = int'(host_current.data[17:8]);
+    case (host_current.kind)
+      OP_BASE: begin
+        base_accepted = reg_rdata[31:16];
+        base_epoch = reset_epoch();
+        base_valid = 1'b1;
+      end
+      OP_REFUSE: begin
+        refuse_watch = 3;
+        if (!reg_error) begin
+          $display("ERROR cycle %0d: commit %h of rule %0d was accepted", cycle - 1, host_current.data, index);
+          errors++;
+        end
+      end
+      OP_STATUS: begin
+        accept_due = 1'b0;
+        if (base_valid && base_epoch == reset_epoch()) begin
+          if (reg_rdata[31:16] != 16'(base_accepted)) begin
+            $display("ERROR cycle %0d: a refused rule number moved the accepted commits from %0d to %0d",
+                     cycle - 1, base_accepted, reg_rdata[31:16]);
+            errors++;
+          end
+          if (reg_rdata[7:4] == COMMIT_ERR_INDEX) begin
+            refused_index++;
+            accept_due = 1'b1;
+          end else if (reg_rdata[7:4] == COMMIT_ERR_BUSY) begin
+            refused_busy++;
+          end else begin
+            $display("ERROR cycle %0d: a rule number of %0d or more gave COMMIT_STATUS %h", cycle - 1, NUM_RULES,
+                     reg_rdata);
+            errors++;
+          end
+        end
+        base_valid = 1'b0;
+      end
+      OP_ACCEPT: begin
+        if (accept_due && base_epoch == reset_epoch()) begin
+          accepts_after_refusal++;
+          if (reg_error) begin
+            $display("ERROR cycle %0d: rule write %h refused right after a refused rule number", cycle - 1,
+                     host_current.data);
+            errors++;
+          end
+        end
+        accept_due = 1'b0;
+      end
+      default: ;
+    endcase
+
+    if ((host_current.kind == OP_WRITE || host_current.kind == OP_ACCEPT) && host_current.addr == REG_COMMIT &&
+        !reg_error && (op == COMMIT_RULE_WRITE || op == COMMIT_RULE_DELETE)) begin
+      last_rule_accept = cycle - 1;
+      if (index >= TAIL_FIRST && index < NUM_RULES) begin
+        if (op == COMMIT_RULE_WRITE) tail_writes++;
+        else                         tail_deletes++;
+        if (tail_last_hit[index - TAIL_FIRST] >= 0 && cycle - 1 - tail_last_hit[index - TAIL_FIRST] < RACE_WINDOW)
+          tail_race_hits++;
+        tail_last_commit[index - TAIL_FIRST] = cycle - 1;
+      end
+    end
   endtask
 
   // CYCLE LOOP
@@ -534,9 +743,61 @@ module tb_exact;
       end
       if (pi_valid && pi_ready && pi_last) packet_ins++;
       if (trace_valid) traces++;
+
+      // egress frames, packet-in on the last lane
+      for (int lane = 0; lane <= NUM_PORTS; lane++) begin
+        bit take, last;
+        logic [31:0] data;
+        logic [1:0] bytes;
+        take = lane < NUM_PORTS ? tx_valid[lane] && tx_ready[lane] : pi_valid && pi_ready;
+        data = lane < NUM_PORTS ? tx_data[lane] : pi_data;
+        last = lane < NUM_PORTS ? tx_last[lane] : pi_last;
+        bytes = lane < NUM_PORTS ? tx_bytes[lane] : pi_bytes;
+        if (take) begin
+          for (int b = 0; b < (last && bytes != 0 ? int'(bytes) : 4); b++)
+            egress_bytes[lane].push_back(data[31 - 8*b -: 8]);
+          if (last) begin
+            check_egress_frame(lane);
+            egress_bytes[lane].delete();
+          end
+        end
+      end
+
+      // hits on rules 64 to 71, and whether a commit of the same rule was near
+      if (dut.count_valid && dut.count.is_rule && int'(dut.count.index) >= TAIL_FIRST) begin
+        int tail;
+        tail = int'(dut.count.index) - TAIL_FIRST;
+        tail_hits++;
+        tail_hits_by_rule[tail]++;
+        tail_last_hit[tail] = cycle - 1;
+        if (tail_last_commit[tail] >= 0 && cycle - 1 - tail_last_commit[tail] < RACE_WINDOW) tail_race_hits++;
+      end
+
+      if (dut.dec_valid && dut.dec_ready && (dut.dec.actions.set_dscp || dut.dec.actions.set_ecn)) begin
+        int tables_hit;
+        tables_hit = 0;
+        for (int t = 0; t < NUM_TABLES; t++)
+          if (dut.dec.path[t] == PATH_EXACT || dut.dec.path[t] == PATH_RULE) tables_hit++;
+        tos_decisions++;
+        if (tables_hit > 1) tos_decisions_chained++;
+      end
+
+      // A refused commit must leave the TCAM and the commit records alone.
+      if (refuse_watch != 0 && dut.chain.tcam.write_valid) begin
+        $display("ERROR cycle %0d: TCAM write %0d during a refused rule commit", cycle - 1, dut.chain.tcam.write_rule);
+        errors++;
+      end
+      if (refuse_watch > 0) refuse_watch--;
+      if (trace_valid && trace_data[255:252] == TRACE_COMMIT &&
+          (trace_data[130:128] == COMMIT_RULE_WRITE || trace_data[130:128] == COMMIT_RULE_DELETE) &&
+          int'(trace_data[145:136]) >= NUM_RULES) begin
+        $display("ERROR cycle %0d: commit record for rule %0d", cycle - 1, trace_data[145:136]);
+        errors++;
+      end
       if (reg_ack) begin
         acks++;
         if (reg_error) errors_seen++;
+        if (host_waiting) note_commit_answer();
         if (!host_waiting) begin
           $display("ERROR cycle %0d: reg_ack without a request", cycle - 1);
           errors++;
@@ -567,7 +828,11 @@ module tb_exact;
       rx_valid <= '0;
       po_valid <= 1'b0;
       host_waiting = 1'b0;
-      for (int lane = 0; lane <= NUM_PORTS; lane++) lane_word[lane] = 0;
+      for (int lane = 0; lane <= NUM_PORTS; lane++) begin
+        lane_word[lane] = 0;
+        egress_bytes[lane].delete();
+      end
+      refuse_watch = 0;
       for (int p = 0; p < NUM_PORTS; p++) begin
         tx_level[p] -= tx_partial[p];
         tx_partial[p] = 0;
@@ -611,10 +876,16 @@ module tb_exact;
           host_current = '{OP_READ, REG_ID, 32'd0};
         end
         if (host_current.kind == OP_IDLE) host_idle = int'(host_current.data);
-        else begin
+        else if (host_current.kind == OP_RULE_GAP) begin
+          // a few cycles beyond the interval, and past any exact overwrite's drain
+          host_idle = 64;
+          if (last_rule_accept >= 0 && last_rule_accept + RULE_WRITE_INTERVAL + 8 > cycle)
+            host_idle = int'(last_rule_accept + RULE_WRITE_INTERVAL + 8 - cycle);
+        end else begin
           if (host_current.kind != OP_POLL) poll_tries = 0;
+          if (host_current.kind == OP_REFUSE) refuse_watch = -1;
           reg_req <= 1'b1;
-          reg_write <= host_current.kind == OP_WRITE;
+          reg_write <= host_current.kind inside {OP_WRITE, OP_REFUSE, OP_ACCEPT};
           reg_addr <= host_current.addr;
           reg_wdata <= host_current.data;
           host_waiting = 1'b1;
@@ -678,6 +949,12 @@ module tb_exact;
       tx_gap_run[p] = 0;
       for (int h = 0; h < 3; h++) space_history[p][h] = FIFO_WORDS;
     end
+    for (int t = 0; t < TAIL_RULES; t++) begin
+      tail_hits_by_rule[t] = 0;
+      tail_last_hit[t] = -1;
+      tail_last_commit[t] = -1;
+      tail_miss_table[t] = -1;
+    end
     next_hard_reset = run_cycles / 3 + rng.below(run_cycles / 3);
     plan_setup();
 
@@ -691,8 +968,34 @@ module tb_exact;
              seed, acks, errors_seen, traces, core_resets, soft_resets);
     $display("FIGURE seed %0d: egress lanes offered no word in %0d of %0d cycles inside frames, at most %0d in a row",
              seed, tx_gap_cycles, tx_frame_cycles, tx_gap_longest);
+    begin
+      int unsigned tail_rules_hit = 0;
+      for (int t = 0; t < TAIL_RULES; t++) if (tail_hits_by_rule[t] != 0) tail_rules_hit++;
+      $display("seed %0d: rules %0d to %0d: %0d writes and %0d deletes accepted, %0d hits (%0d of %0d rules), %0d hits within %0d cycles of a commit of their rule",
+               seed, TAIL_FIRST, NUM_RULES - 1, tail_writes, tail_deletes, tail_hits, tail_rules_hit, TAIL_RULES,
+               tail_race_hits, RACE_WINDOW);
+    end
+    $display("seed %0d: rule numbers of %0d or more: %0d refused with COMMIT_ERR_INDEX, %0d with COMMIT_ERR_BUSY, %0d rule writes accepted right after",
+             seed, NUM_RULES, refused_index, refused_busy, accepts_after_refusal);
+    $display("seed %0d: %0d decisions set DSCP or ECN, %0d of them after hits in two tables or more",
+             seed, tos_decisions, tos_decisions_chained);
+    $display("seed %0d: %0d marked IPv4 frames left, %0d with a TOS edit (%0d DSCP only, %0d ECN only, %0d both), %0d of these with a TTL decrement, %0d with an address set",
+             seed, marked_out, tos_edits, dscp_only, ecn_only, dscp_and_ecn, tos_with_ttl, tos_with_address);
     if (frames_in == 0 || frames_out == 0 || acks == 0) begin
       $display("ERROR the run moved no traffic or no register access");
+      errors++;
+    end
+    if (tail_hits == 0 || tail_race_hits == 0) begin
+      $display("ERROR no lookup was decided by rules %0d to %0d, or none near their commits", TAIL_FIRST,
+               NUM_RULES - 1);
+      errors++;
+    end
+    if (refused_index == 0 || accepts_after_refusal == 0) begin
+      $display("ERROR no rule number of %0d or more was seen refused with COMMIT_ERR_INDEX", NUM_RULES);
+      errors++;
+    end
+    if (tos_edits == 0 || dscp_only == 0 || ecn_only == 0 || dscp_and_ecn == 0) begin
+      $display("ERROR no frame, or no frame of each kind, left with a TOS edit");
       errors++;
     end
     if (reset_accepts == 0) $display("PASS reset gate seed %0d", seed);
