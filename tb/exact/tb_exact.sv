@@ -295,7 +295,7 @@ module tb_exact;
   longint      last_rule_accept = -1;
 
   // REFUSED RULE NUMBERS
-  int unsigned refused_index = 0, refused_busy = 0, accepts_after_refusal = 0;
+  int unsigned refused_index = 0, refused_busy = 0, accepts_after_refusal = 0, refused_counter = 0;
   int unsigned base_accepted = 0, base_epoch = 0;
   bit          base_valid = 1'b0, accept_due = 1'b0;
   int          refuse_watch = 0;       // -1 until the refused commit's answer, then the cycles left after it
@@ -482,6 +482,12 @@ module tb_exact;
     select[16] = rng.chance(30);
     if (select[16]) select[9:0] = 10'(rng.below(NUM_RULES));
     select[20] = rng.chance(25);
+    if (select[16] && rng.chance(8)) begin
+      // A rule counter of 72 or more does not exist, and its select is refused.
+      select[9:0] = 10'(rng.range(NUM_RULES, TABLE_SLOTS - 1));
+      host_ops.push_back('{OP_REFUSE, REG_COUNT_SELECT, select});
+      return;
+    end
     push_write(REG_COUNT_SELECT, select);
     host_ops.push_back('{OP_POLL, REG_COUNT_STATUS, 32'd0});
     for (int w = 0; w < 5; w++) push_read(REG_COUNT_PKT_LO + 16'(4*w));
@@ -627,9 +633,11 @@ module tb_exact;
         base_valid = 1'b1;
       end
       OP_REFUSE: begin
-        refuse_watch = 3;
+        if (host_current.addr == REG_COMMIT) refuse_watch = 3;
+        else                                 refused_counter++;
         if (!reg_error) begin
-          $display("ERROR cycle %0d: commit %h of rule %0d was accepted", cycle - 1, host_current.data, index);
+          $display("ERROR cycle %0d: write %h to %h naming a rule of %0d or more was accepted", cycle - 1,
+                   host_current.data, host_current.addr, NUM_RULES);
           errors++;
         end
       end
@@ -883,7 +891,7 @@ module tb_exact;
             host_idle = int'(last_rule_accept + RULE_WRITE_INTERVAL + 8 - cycle);
         end else begin
           if (host_current.kind != OP_POLL) poll_tries = 0;
-          if (host_current.kind == OP_REFUSE) refuse_watch = -1;
+          if (host_current.kind == OP_REFUSE && host_current.addr == REG_COMMIT) refuse_watch = -1;
           reg_req <= 1'b1;
           reg_write <= host_current.kind inside {OP_WRITE, OP_REFUSE, OP_ACCEPT};
           reg_addr <= host_current.addr;
@@ -975,8 +983,8 @@ module tb_exact;
                seed, TAIL_FIRST, NUM_RULES - 1, tail_writes, tail_deletes, tail_hits, tail_rules_hit, TAIL_RULES,
                tail_race_hits, RACE_WINDOW);
     end
-    $display("seed %0d: rule numbers of %0d or more: %0d refused with COMMIT_ERR_INDEX, %0d with COMMIT_ERR_BUSY, %0d rule writes accepted right after",
-             seed, NUM_RULES, refused_index, refused_busy, accepts_after_refusal);
+    $display("seed %0d: rule numbers of %0d or more: %0d refused with COMMIT_ERR_INDEX, %0d with COMMIT_ERR_BUSY, %0d rule writes accepted right after, %0d counter selects refused",
+             seed, NUM_RULES, refused_index, refused_busy, accepts_after_refusal, refused_counter);
     $display("seed %0d: %0d decisions set DSCP or ECN, %0d of them after hits in two tables or more",
              seed, tos_decisions, tos_decisions_chained);
     $display("seed %0d: %0d marked IPv4 frames left, %0d with a TOS edit (%0d DSCP only, %0d ECN only, %0d both), %0d of these with a TTL decrement, %0d with an address set",
