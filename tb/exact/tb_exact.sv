@@ -301,7 +301,9 @@ module tb_exact;
   int          refuse_watch = 0;       // -1 until the refused commit's answer, then the cycles left after it
 
   // TOS EDITS SEEN AT EGRESS
-  byte unsigned egress_bytes [NUM_PORTS+1][$];
+  localparam int EGRESS_MAX = 2048;
+  byte unsigned egress_bytes [NUM_PORTS+1][EGRESS_MAX];
+  int           egress_size [NUM_PORTS+1];
   int unsigned marked_out = 0, tos_edits = 0, dscp_only = 0, ecn_only = 0, dscp_and_ecn = 0;
   int unsigned tos_with_ttl = 0, tos_with_address = 0;
   int unsigned tos_decisions = 0, tos_decisions_chained = 0;
@@ -584,7 +586,7 @@ module tb_exact;
   // A marked frame that leaves must carry its IPv4 header with at most the TOS byte, the TTL, the addresses and the
   // checksum changed, and a checksum that is still right.
   task automatic check_egress_frame(input int lane);
-    int size = egress_bytes[lane].size();
+    int size = egress_size[lane];
     logic [31:0] serial;
     logic [159:0] sent, seen;
     bit found = 1'b0;
@@ -763,10 +765,13 @@ module tb_exact;
         bytes = lane < NUM_PORTS ? tx_bytes[lane] : pi_bytes;
         if (take) begin
           for (int b = 0; b < (last && bytes != 0 ? int'(bytes) : 4); b++)
-            egress_bytes[lane].push_back(data[31 - 8*b -: 8]);
+            if (egress_size[lane] < EGRESS_MAX) begin
+              egress_bytes[lane][egress_size[lane]] = data[31 - 8*b -: 8];
+              egress_size[lane]++;
+            end
           if (last) begin
             check_egress_frame(lane);
-            egress_bytes[lane].delete();
+            egress_size[lane] = 0;
           end
         end
       end
@@ -838,7 +843,7 @@ module tb_exact;
       host_waiting = 1'b0;
       for (int lane = 0; lane <= NUM_PORTS; lane++) begin
         lane_word[lane] = 0;
-        egress_bytes[lane].delete();
+        egress_size[lane] = 0;
       end
       refuse_watch = 0;
       for (int p = 0; p < NUM_PORTS; p++) begin
@@ -957,6 +962,7 @@ module tb_exact;
       tx_gap_run[p] = 0;
       for (int h = 0; h < 3; h++) space_history[p][h] = FIFO_WORDS;
     end
+    for (int lane = 0; lane <= NUM_PORTS; lane++) egress_size[lane] = 0;
     for (int t = 0; t < TAIL_RULES; t++) begin
       tail_hits_by_rule[t] = 0;
       tail_last_hit[t] = -1;
