@@ -16,9 +16,22 @@ We check the slice at three levels: the TCAM wrapper against a behavioral TCAM, 
 
 ## TCAM check
 
-The model holds 64 value and care registers and a valid bit per rule. A search returns the lowest valid rule whose cared bits equal the key, `TCAM_LATENCY` cycles later. A search in the cycle of a write sees the old rule and a search in the next cycle sees the new one. Searches are issued only when `issue_phase` is high. Rule writes are at least `RULE_WRITE_INTERVAL` cycles apart, and `write_ready` must be high by then.
+The model holds 72 value and care registers and a valid bit per rule. A search returns the lowest valid rule whose cared bits equal the key, `TCAM_LATENCY` cycles later. A search in the cycle of a write sees the old rule and a search in the next cycle sees the new one. Searches are issued only when `issue_phase` is high. Rule writes are at least `RULE_WRITE_INTERVAL` cycles apart, and `write_ready` must be high by then.
 
-Rules are drawn around six base keys, so they overlap: prefix masks, masks nested inside or around an existing rule, sparse masks, exact rules, table-miss rules (tag only) and full wildcards. Wide rules mostly go to high indices, so that low rules still win. Don't-care bits of a rule carry noise. About a third of the searches around each write use keys that hit the old or the new value of the rule being written, and a few resets fall in the middle of a sweep.
+Rules are drawn around six base keys, so they overlap: prefix masks, masks nested inside or around an existing rule, sparse masks, exact rules, table-miss rules (tag only) and full wildcards. Wide rules mostly go to rules 64 to 71, the lowest priorities, so that the rules above them still win. Don't-care bits of a rule carry noise. The first 72 writes fill the bank in order. Of the later writes a third go to rules 64 to 71 and a fifth to rules 0 to 7. A rule of 64 to 71 is often nested around a lower rule or around another of 64 to 71, and lower rules are nested around them, so that they win some searches and lose others.
+
+A write is planned before the search of its cycle, so that the search can aim at it. About a third of the searches, and every search in the write's cycle and the next, use keys that hit the old or the new value of the rule being written. Half of these, and all of those in the two cycles, are picked among up to 12 such keys so that the old and the new rule give different results. A few resets fall in the middle of a sweep.
+
+The log counts what rules 64 to 71 did, and the run fails if any count below is zero, so it cannot pass without them:
+
+| Count | A search in which |
+|---|---|
+| searches won | a rule of 64 to 71 was the lowest match |
+| lost to rules below 64 | a rule of 64 to 71 matched and a rule below 64 won |
+| won over another of them | a rule of 64 to 71 won and another of 64 to 71 matched too |
+| decided by their write | the other side of a write to a rule of 64 to 71 gives another result, counted in the write's cycle, in the next cycle, in each quarter of the 1,026-cycle sweep and after it (the last is not required) |
+
+With 160 rule writes, seeds 1 to 17 each gave at least 5 searches in every required count. A run of 60 writes, which never reaches rule 64, fails on the counts. Three faults planted in copies of the mapped TCAM each failed seed 1: a group of rules 64 to 71 that wins over the lower groups (15,755 wrong results), a highest-index win inside that group (166) and a sweep of rules 64 to 71 that leaves the old column unmasked (881).
 
 ## Exactness run
 
@@ -30,9 +43,35 @@ The stimulus covers:
 - TX stalls, a TX FIFO model whose reported space lags the truth, PAUSE and link changes
 - exact writes, replacements, deletes and refused writes, a third of them rewriting the entry that a third of the traffic hits, so that commits meet lookups of the same RAM word
 - rule writes and deletes, some closer than the rule-write interval, profile writes, counter snapshots and clears, table, drop and queue counter reads
+- action profiles in which set DSCP and set ECN each appear in about a third, alone, together and beside the other actions, merged along chains of up to four tables
+- rule writes and deletes of rules 64 to 71, which hold most table-miss rules, half of them to the one hit last and often keeping its table, so that they meet lookups that hit them
+- rule numbers 72 to 1023 in rule writes, rule deletes and rule counter selects
 - core resets and soft resets, each followed by a register access in its first cycle
 
-The run also fails if a lane is ready while `rst_n` is low, or if an egress lane writes into a full TX FIFO model, which a lane that started a frame without room for all of it would do. The log gives the cycles inside frames in which a lane offered no word. Seed 1 had 29 such cycles in 19,581, never two in a row.
+Besides the trace comparison, which covers only what differs between the builds, the testbench checks these rules in both builds:
+
+- A marked IPv4 frame must leave a port or the packet-in lane with its header unchanged except for TOS, a TTL one lower at most, the addresses and the checksum, and a right checksum. The mark is 8 bytes at 40 bytes behind the IPv4 header, past every field that an action edits, and it is found again in the egress frame wherever pushes and pops have moved the header.
+- A commit of a rule number of 72 or more must get `reg_error`. It is sent once the rule-write interval has passed, so COMMIT_STATUS must then give COMMIT_ERR_INDEX with the accepted count unchanged, and a rule write sent right after it must be accepted. No TCAM write (`chain.tcam.write_valid`) may fall between that COMMIT write and the third cycle after its answer, and no commit record may name such a rule.
+- A COUNT_SELECT of a rule counter of 72 or more must get `reg_error`.
+
+The run fails unless it saw hits on rules 64 to 71 (the wildcard counter updates of `count`), hits on one of them within 64 cycles of a commit of the same rule, a refusal with COMMIT_ERR_INDEX, and frames that left with a DSCP change only, an ECN change only and both. Decisions whose action set holds DSCP or ECN and TOS edits beside a TTL decrement or an address change are counted but not required.
+
+The run also fails if a lane is ready while `rst_n` is low, or if an egress lane writes into a full TX FIFO model, which a lane that started a frame without room for all of it would do. The log gives the cycles inside frames in which a lane offered no word. Seed 1 had 79 such cycles in 55,200, never two in a row.
+
+Seed 1 at CI length gives these counts:
+
+| Count | Seed 1 |
+|---|---|
+| hits on rules 64 to 71 (rules hit) | 2,946 (8 of 8) |
+| of them within 64 cycles of a commit of their rule | 53 |
+| rule writes and deletes of rules 64 to 71 accepted | 101 and 25 |
+| rule commits refused with COMMIT_ERR_INDEX, rule writes accepted right after | 52, 52 |
+| rule counter selects refused | 67 |
+| marked IPv4 frames that left | 721 |
+| with a TOS edit (DSCP only, ECN only, both) | 460 (190, 134, 136) |
+| of these with a TTL decrement, with an address change | 162, 55 |
+
+Faults planted in copies of the RTL each failed seed 1. The trace comparison caught a mapped TCAM whose group of rules 64 to 71 wins over lower groups (first difference in cycle 26,400) and a mapped profile RAM that keeps only bits [79:0], which drops DSCP and ECN (cycle 513). The checks above caught TOS checksum terms left out of retire's update, the TOS byte written into the version byte, a rule-number check on the low 7 bits only (rules 128 and up accepted), a refusal that restarts the rule-write interval, a COUNT_SELECT that takes rule counters up to 1023, and rules 64 to 71 never written (no hits), while the traces of both builds stayed equal.
 
 ## Board testbench
 
