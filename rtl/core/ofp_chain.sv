@@ -209,7 +209,7 @@ module ofp_chain
       read_addr[0] <= step[1].hash[1];
       read_addr[1] <= step[1].hash[3];
     end
-    search_valid <= !phase && step[0].valid && !step[0].probe;
+    search_valid <= rst_n && !phase && step[0].valid && !step[0].probe;
 
     valid_addr    <= read_addr;
     valid_table   <= read_table;
