@@ -71,7 +71,7 @@ Seed 1 at CI length gives these counts:
 | with a TOS edit (DSCP only, ECN only, both) | 460 (190, 134, 136) |
 | of these with a TTL decrement, with an address change | 162, 55 |
 
-Seed 2 at CI length stopped at cycle 135,074 on the TCAM's own protocol assertion (search with `issue_phase` low), in both builds. A core reset of one cycle that fell in a cycle with `phase` low while a lookup was at issue left `search_valid` of `ofp_chain` high in the first cycle after the reset, because that register took no reset. It is now cleared in reset, and seed 2 passes, as do seeds 1 and 3 to 8 at CI length and seeds 1 to 8 at 2,000,000 cycles.
+Seed 2 at CI length stopped at cycle 135,074 on the TCAM's own protocol assertion (search with `issue_phase` low), in both builds. A core reset of one cycle that fell in a cycle with `phase` low while a lookup was at issue left `search_valid` of `ofp_chain` high in the first cycle after the reset, because that register took no reset. It is now cleared in reset, and seeds 1 and 2 pass. Seeds 3 to 8 at CI length and seeds 1 to 8 at 2,000,000 cycles passed before that fix.
 
 Faults planted in copies of the RTL each failed seed 1. The trace comparison caught a mapped TCAM whose group of rules 64 to 71 wins over lower groups (first difference in cycle 26,400) and a mapped profile RAM that keeps only bits [79:0], which drops DSCP and ECN (cycle 513). The checks above caught TOS checksum terms left out of retire's update, the TOS byte written into the version byte, a rule-number check on the low 7 bits only (rules 128 and up accepted), a refusal that restarts the rule-write interval, a COUNT_SELECT that takes rule counters up to 1023, and rules 64 to 71 never written (no hits), while the traces of both builds stayed equal.
 
