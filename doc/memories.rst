@@ -117,8 +117,10 @@ The sweep takes 512 reads, one every second cycle. The first read falls one or t
 and the last write two cycles after the last read, so ``write_ready`` returns 1,026 or 1,027 cycles after
 ``write_valid``, inside the 1,088-cycle interval.
 
-For the growth to 72 rules only ``NUM_RULES`` changes in ``ofp_pkg``, since ``RULE_W`` follows it. We synthesized
-that case (34 EBRs, 3,018 LUT4, 3,618 FF) and ran the same comparison against a behavioral TCAM on it.
+Release 2 grew the bank from 64 to 72 rules, which fills every column of the slices, so only ``NUM_RULES`` changed
+in ``ofp_pkg`` and ``RULE_W`` followed it to 7 bits. The valid and sweep vectors now meet the slice words at the third
+stage instead of the first, which keeps the wrapper's growth at 5% (runs/release-2.0/units.md), and the priority
+encode takes nine groups of eight.
 
 ASIC build
 ~~~~~~~~~~
