@@ -28,6 +28,12 @@ module ofp_stats
 
   localparam int COUNTER_W = $bits(counter_t);
 
+  // rule counter fields kept in block RAM
+  typedef struct packed {
+    logic [31:0] last_hit;
+    logic [39:0] packets;
+  } rule_block_t;
+
   typedef struct packed {
     logic              valid;
     logic              host;        // snapshot, not an update
@@ -188,17 +194,46 @@ module ofp_stats
     assign table_data[table_number] = read_data;
   end
 
-  // Rule counters, in a memory of their own beside the table counters and
-  // accessed the same way.
-  ofp_sram_1r1w #(.WIDTH(COUNTER_W), .DEPTH(NUM_RULES)) u_rule_counters (
+  // RULE COUNTERS
+  // Packets and last hit sit in two EBRs accessed like the table counters,
+  // and the bytes in distributed RAM on the divided clock. Both are read and
+  // written at the same edges, and the bytes bypass gives a read meeting a
+  // write the new value, as the wrapper does.
+  rule_block_t rule_block_data;
+  logic [47:0] rule_bytes_data;
+  logic        rule_write;
+  logic [RULE_IDX_W-1:0] rule_read_index, rule_write_index;
+
+  (* ram_style = "distributed" *) logic [47:0] rule_bytes [NUM_RULES];
+
+  initial for (int i = 0; i < NUM_RULES; i++) rule_bytes[i] = '0;
+
+  assign rule_write       = stage2.valid && stage2.is_rule;
+  assign rule_write_index = stage2.index[RULE_IDX_W-1:0];
+  assign rule_read_index  = hand.index[RULE_IDX_W-1:0];
+
+  ofp_sram_1r1w #(.WIDTH($bits(rule_block_t)), .DEPTH(NUM_RULES)) u_rule_counters (
     .clk   (clk),
-    .we    (phase && stage2.valid && stage2.is_rule),
-    .waddr (stage2.index[RULE_IDX_W-1:0]),
-    .wdata (result),
+    .we    (phase && rule_write),
+    .waddr (rule_write_index),
+    .wdata ({result.last_hit, result.packets}),
     .re    (phase && hand.valid && hand.is_rule),
-    .raddr (hand.index[RULE_IDX_W-1:0]),
-    .rdata (rule_data)
+    .raddr (rule_read_index),
+    .rdata (rule_block_data)
   );
+
+  always_ff @(posedge dclk)
+    if (ce) begin
+      if (rule_write) rule_bytes[rule_write_index] <= result.bytes;
+      rule_bytes_data <= (rule_write && rule_write_index == rule_read_index) ? result.bytes
+                                                                            : rule_bytes[rule_read_index];
+    end
+
+  always_comb begin
+    rule_data.last_hit = rule_block_data.last_hit;
+    rule_data.bytes    = rule_bytes_data;
+    rule_data.packets  = rule_block_data.packets;
+  end
 
   // PIPELINE, divided clock
   // An operation reads its entry at the end of its hand-off cycle and writes
