@@ -197,8 +197,11 @@ module ofp_stats
   // RULE COUNTERS
   // Packets and last hit sit in two EBRs accessed like the table counters,
   // and the bytes in distributed RAM on the divided clock. Both are read and
-  // written at the same edges, and the bytes bypass gives a read meeting a
+  // written at the same edges, and the byte bypass gives a read meeting a
   // write the new value, as the wrapper does.
+  // The byte write is gated by phase because the divided clock passes every
+  // edge during reset. Ungated, a first reset cycle in phase 0 would write
+  // the bytes of an update whose packets and last hit are dropped.
   rule_block_t rule_block_data;
   logic [47:0] rule_bytes_data;
   logic        rule_write;
@@ -224,9 +227,9 @@ module ofp_stats
 
   always_ff @(posedge dclk)
     if (ce) begin
-      if (rule_write) rule_bytes[rule_write_index] <= result.bytes;
-      rule_bytes_data <= (rule_write && rule_write_index == rule_read_index) ? result.bytes
-                                                                            : rule_bytes[rule_read_index];
+      if (phase && rule_write) rule_bytes[rule_write_index] <= result.bytes;
+      rule_bytes_data <= (phase && rule_write && rule_write_index == rule_read_index) ? result.bytes
+                                                                                     : rule_bytes[rule_read_index];
     end
 
   always_comb begin
