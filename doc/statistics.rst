@@ -4,7 +4,9 @@ Flow counters
 ``ofp_stats`` keeps a packet count, a byte count and a last-hit time for every exact entry of the four tables and for
 every wildcard rule. An entry is 120 bits: 40 bits of packets, 48 bits of bytes and 32 bits of last hit, which is core
 cycle [41:10] when the update was offered. Each table's 1,024 entries sit in one ``ofp_sram_1r1w`` of 1K x 120,
-which is seven EBRs in 1K x 18 mode, 28 EBRs for the four tables. The 72 rule counters are in distributed RAM, 72 words deep.
+which is seven EBRs in 1K x 18 mode, 28 EBRs for the four tables. The 72 rule counters are split in two memories.
+Their packets and last hit (72 bits) sit in an ``ofp_sram_1r1w`` of 72 x 72, two EBRs in 512 x 36 mode, and their
+byte counts in 72 words of distributed RAM. The block therefore holds 30 EBRs.
 
 Every counter change is a read-modify-write in one pipeline. Updates from the loop, host snapshots and host clears
 are all operations of that pipeline, so their order on one entry is the order in which they enter it.
@@ -21,6 +23,10 @@ core clock because the wrapper's latency is counted in its own clock cycles, and
 of the mapped build would return data one divided cycle earlier than the same wrapper on the divided clock of the
 ASIC build. With phase-1 accesses, read data arrives one divided cycle after the read in both builds and changes only
 at the end of phase-0 cycles.
+
+The rule byte RAM is shared core code on the divided clock. It is read into a register at the edge that ends the
+phase-1 cycle after hand-off, the same edge at which the SRAMs take their read address, and written at the edge that
+ends a phase-1 cycle, as the SRAMs are. Both halves of a rule counter are therefore read and written together.
 
 The divided domain leaves reset at the end of the first phase-0 cycle after ``rst_n`` rises (``rst_n`` AND its
 registered copy), so its reset also changes only at edges that the divided clock does not use.
@@ -59,8 +65,8 @@ operations are in flight when an operation reads its entry.
 
 - The operation one divided cycle ahead writes after this one's read. Stage 2 compares entries and takes that
   operation's result instead of the read data.
-- The operation two divided cycles ahead writes at the same edge as this one's read. The SRAM wrapper and the rule RAM
-  both return the written data for a read meeting a write, so the read data is already current.
+- The operation two divided cycles ahead writes at the same edge as this one's read. The SRAM wrappers and the rule
+  byte RAM all return the written data for a read meeting a write, so the read data is already current.
 
 Operations further ahead have written before the read. Every older operation is thus seen, whatever the spacing.
 
@@ -103,9 +109,14 @@ Reset
 
 Reset does not touch the counter memories. They are zero after configuration and keep their values through a core
 reset. Operations still in the pipeline when ``rst_n`` falls are dropped, except an update whose write cycle is the
-first reset cycle. An update offered in the five cycles before the first reset cycle can therefore be lost. After reset COUNT_STATUS
-reads 0 and the snapshot registers read zero. The host clears a counter with a COUNT_SELECT write that has clear [20]
-set, one entry per operation, so clearing everything takes 4,168 operations (4 x 1,024 flow entries and 72 rules).
+first reset cycle. An update offered in the five cycles before the first reset cycle can therefore be lost. After
+reset COUNT_STATUS reads 0 and the snapshot registers read zero. The host clears a counter with a COUNT_SELECT write
+that has clear [20] set, one entry per operation, so clearing everything takes 4,168 operations (4 x 1,024 flow
+entries and 72 rules).
+
+The divided clock passes every edge while ``rst_n`` is low, so the rule byte RAM writes only when ``phase`` is high,
+as the SRAMs do. Without that gate a first reset cycle in phase 0 would write the bytes of a rule update whose
+packets and last hit are dropped.
 
 Limits
 ------
@@ -126,13 +137,20 @@ Resources and timing
 --------------------
 
 The block was synthesized alone with ``synth_ecp5 -nowidelut`` and placed and routed out of context with
-``nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --freq 67``.
+``nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --freq 67`` on seeds 1 to 3.
 
-=======================  =====  =====  =====  ===========  ===============
-Unit                     LUT    FF     EBR    LUT RAM      Fmax (MHz)
-=======================  =====  =====  =====  ===========  ===============
-``ofp_stats`` (mapped)   2,530  1,755  28     120 DPR16X4  120.5
-=======================  =====  =====  =====  ===========  ===============
+=================  =====  =====  =====  ===========  ===================
+Release            LUT    FF     EBR    LUT RAM      Fmax (MHz)
+=================  =====  =====  =====  ===========  ===================
+1.1, 64 rules      2,530  1,755  28     120 DPR16X4  120.5, 117.7, 124.3
+2, 72 rules        2,085  1,829  30     60 DPR16X4   125.6, 134.3, 122.7
+=================  =====  =====  =====  ===========  ===================
 
 LUT is nextpnr's TRELLIS_COMB count, which includes the LUTs used as RAM. The divided-domain paths have two core
 cycles in the mapped build but are timed as single-cycle paths, so the figure is conservative.
+
+The rule counters are split because each unit may grow by less than a tenth over release 1.1, whose counters unit had
+2,567 LUT positions and 28 EBRs in the per-unit synthesis of the board. The whole 120-bit entry in distributed RAM
+took 2,873 LUT positions (+11.9%), and in block RAM four more EBRs (+14%). Two EBRs in 512 x 36 mode hold 72 bits a
+word, so 48 bits of each rule counter must stay in distributed RAM, which takes 60 DPR16X4 (360 LUT positions) for 72
+words. The split unit has 2,147 LUT positions (-16.4%) and 30 EBRs (+7.1%) in that synthesis.
