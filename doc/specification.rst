@@ -307,9 +307,13 @@ Counters
 --------
 
 Per-flow counters are 40-bit packets, 48-bit bytes and a 32-bit last hit, 120 bits in 1K x 126 per table (seven
-DP16KD at 1K x 18). The 72 rule counters are in distributed RAM, in an array of exactly 72 words, because one of
-the next power of two (128 words) would add 56 words that no rule number reaches. Per-table lookup and match
-counters are 48-bit registers in the table writer. The statistics block (``ofp_stats``) runs on the divide-by-two
+DP16KD at 1K x 18). The 72 rule counters hold the same fields in two memories of exactly 72 words: packets and last
+hit (72 bits) in two DP16KD of 512 x 36, and bytes (48 bits) in distributed RAM. Both have the read and write cycles
+of the flow counters. Release 1 kept its 64 rule counters whole in distributed RAM. At 72 words that grew the unit's
+LUTs by 11.9%, and a whole entry in block RAM grew its EBRs from 28 to 32, both beyond the tenth that release 2
+allows, while the split costs two EBRs (+7%) and fewer LUTs (runs/release-2.0/units.md). Every array is sized by the
+rule count and not by the next power of two, which would add 56 words that no rule number reaches. Per-table lookup
+and match counters are 48-bit registers in the table writer. The statistics block (``ofp_stats``) runs on the divide-by-two
 clock in the ASIC build and on clock enables in the mapped build. Its inputs change only at edges that end cycles with ``phase`` low.
 
 The loop offers at most one update every second cycle, always in a cycle with ``phase`` high, and it cannot be
@@ -644,7 +648,7 @@ the lanes off, the RX FIFOs fill and the bridges send PAUSE.
 Memory plan
 -----------
 
-The customer's estimate is 152 EBRs. We keep it as the estimate and plan 164 of the device's 208, because four units
+The customer's estimate is 152 EBRs. We keep it as the estimate and plan 166 of the device's 208, because five units
 need more than the estimate gives them.
 
 ==========================================  ========  ====  ===========================================
@@ -654,17 +658,18 @@ header parser                               2         4     staging, 512 x 144 b
 exact-match lookup, four tables             32        32    4 tables x 2 banks x 4 EBRs of 512 x 36
 wildcard search                             34        34    17 slices x 2 EBRs of 512 x 36
 action set                                  10        12    instructions 4 x 2, profiles 4
-flow and table counters                     28        28    4 tables x 7 EBRs of 1K x 18
+flow and table counters                     28        30    4 tables x 7 EBRs of 1K x 18, rule counters 2
 packet buffer and queues                    20        20    buffer 16, descriptors and links 4
 ports and speed bridges, four               16        24    per port RX 4, TX 2
 host bridge                                 4         4     packet-out store 2, trace readout 1, spare 1
 trace and SDRAM controller                  6         6     record FIFO 4, readout FIFO 2 (planned)
-total                                       152       164
+total                                       152       166
 ==========================================  ========  ====  ===========================================
 
 The differences are +2 for 144-bit staging (two EBRs give only 72 bits a cycle), +2 for the instruction memories
 (4 x 1K x 36 needs eight EBRs, and the counter index made them 36 bits), and +8 for the ports (8 KB RX FIFOs for the
-PAUSE headroom, 4 KB TX FIFOs for store-and-forward). 164 EBRs are 79 % of the device. The synthesis report is
+PAUSE headroom, 4 KB TX FIFOs for store-and-forward), and +2 for the 72 rule counters of release 2 (below). 166 EBRs
+are 79.8 % of the device. The synthesis report is
 compared with this plan at each full run, and no unit is padded or trimmed to meet it.
 
 Protocol models
