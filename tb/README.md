@@ -18,6 +18,8 @@ We check the slice at three levels: the TCAM wrapper against a behavioral TCAM, 
 
 The scripts share their build and run functions in `tb/common/sim.sh`. A testbench build is kept in its folder while its content key holds. The key covers the Verilator arguments with the tree's root taken out, the Verilator and compiler versions, and the contents of every file that the arguments name or that could be included from their `-I` and `-y` folders. After a build, every file of the tree that Verilator read must be in that set, or the build fails. The line-rate board testbench has one build function (`build_stress`), which `tb/run.sh stress`, `tb/run.sh rates` and the board-level replay all call, so they share `build/tb/stress`.
 
+A file of a build that holds a coroutine of more than 20,000 lines is compiled at -O0 without the precompiled header (`tb/common/large_coroutines.mk`). These are the initial processes of the board testbenches, with the tasks of every case inlined. The line-rate build's longest compile fell from 365 s to 67 s under load, and its runs take about 40% more time, the board testbench's about a quarter more. The rate runs of the release share that build and its cost.
+
 A group's builds go side by side, and then its runs. Each build or run beyond the first takes a token from make's jobserver and returns it when it ends, and the C++ compiles that Verilator starts draw on the same tokens, so `make ci` stays within its `JOBS`. Outside make a script starts a jobserver of its own with `TB_JOBS` tokens (all cores by default). The output of each run is held back and printed whole, in the order in which the runs were started. A background run that ends without a PASS or FAIL line and with a non-zero status fails.
 
 A planted fault's check runs in a copy of the tree with `TB_SHARED_ROOT` naming the original. A build whose key is the same in both trees, because it reads no faulty file, is then made or kept in the original's folder under a lock, and only the builds that read the faulty file are compiled in the copy.
