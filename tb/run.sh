@@ -192,24 +192,88 @@ TOP_BACKDOOR="chain_four cuckoo_move goto_refused exact_wildcard replace_rule se
 TOP_TRACE_MISSES=""
 TOP_CHECK_MISSES=""
 
+# The release 2 cases also run on the board top built with the ASIC build of
+# the core. Both builds name their SRAM wrapper ofp_sram_1r1w, so the
+# configuration in tb/top/tb_top_asic.sv takes it from rtl/asic for the core
+# and from rtl/ecp5 (library ecp5) for the board's three RAMs.
+TOP_ASIC_CASES="tb_tos_fields tb_tos_headers tb_rules72"
+TOP_BOARD_RAMS="host.deframer.store.ram host.framer.trace_buffer.ram trace_store.record_fifo"
+
 # A pin case whose records are read out must leave its record file, and the
 # model's comparison decides it.
 check_top_trace() {
-  local name=$1 s=$2 case_file=$3 via=$4 options=$5
+  local build=$1 name=$2 s=$3 case_file=$4 via=$5 options=$6
   [ "$via" = pins ] || return 0
   case " $options " in *" +no_trace "*) return 0 ;; esac
-  local label="top $name seed $s trace against the model"
+  local label="$build $name seed $s trace against the model"
   local listed=0
   case " $TOP_CHECK_MISSES " in *" $name "*) listed=1 ;; esac
   [ $listed -eq $misses ] || return 0
-  if [ ! -s "$out/top.$name.$s.trace" ]; then
-    fail "$label: no record file build/tb/top.$name.$s.trace"
-  elif python3 "$root/model/check_trace.py" "$case_file" "$out/top.$name.$s.trace" \
-      >"$out/top.$name.$s.check.log" 2>&1; then
+  if [ ! -s "$out/$build.$name.$s.trace" ]; then
+    fail "$label: no record file build/tb/$build.$name.$s.trace"
+  elif python3 "$root/model/check_trace.py" "$case_file" "$out/$build.$name.$s.trace" \
+      >"$out/$build.$name.$s.check.log" 2>&1; then
     pass "$label"
   else
-    grep -E '^(ERROR|FAIL)' "$out/top.$name.$s.check.log" | head -6
-    fail "$label, see build/tb/top.$name.$s.check.log"
+    grep -E '^(ERROR|FAIL)' "$out/$build.$name.$s.check.log" | head -6
+    fail "$label, see build/tb/$build.$name.$s.check.log"
+  fi
+}
+
+# Runs one case on one build (top or top_asic), every seed, with its trace comparison.
+run_top_case() {
+  local build=$1 case_file=$2
+  local name expect s f via extra=()
+  name=$(basename "$case_file" .case)
+  expect=${case_file%.case}.expect
+  if [ ! -f "$expect" ]; then
+    fail "$build $name: no expected results beside the case"
+    return
+  fi
+  f=$(sed -n 's/^# testbench: reset_at \([0-9]*\).*/\1/p' "$case_file" | head -1)
+  [ -n "$f" ] && extra+=(+reset_at="$f")
+  f=$(sed -n 's/^# testbench: usb_cut \([0-9]*\).*/\1/p' "$case_file" | head -1)
+  [ -n "$f" ] && extra+=(+usb_cut="$f")
+  f=$(sed -n 's/^# testbench: host_drops \([0-9]*\).*/\1/p' "$case_file" | head -1)
+  [ -n "$f" ] && extra+=(+host_drops="$f")
+  via=pins
+  case " $(echo $TOP_BACKDOOR) " in *" $name "*) via=backdoor; extra+=(+backdoor) ;; esac
+  case " $TOP_TRACE_MISSES $TOP_CHECK_MISSES " in
+    *" $name "*) ;;
+    *) [ $misses -eq 1 ] && return ;;
+  esac
+  case " $TOP_TRACE_MISSES " in *" $name "*) [ $misses -eq 0 ] && extra+=(+no_trace) ;; esac
+  extra+=(+sdram_power_up)
+  for s in $seeds; do
+    rm -f "$out/$build.$name.$s.trace"
+    simulate "$build $name seed $s ($via)" 600 "$out/$build.$name.$s.log" top \
+      "$out/$build/$build" +seed="$s" +verilator+seed+"$s" +case="$case_file" +expect="$expect" \
+      +trace_file="$out/$build.$name.$s.trace" "${extra[@]}"
+    check_top_trace "$build" "$name" "$s" "$case_file" "$via" "${extra[*]}"
+  done
+}
+
+# A configuration that the tool ignored would leave one wrapper for every
+# instance without an error, so the build's own signal names must show the
+# split: the ASIC macro's output latch in the core, the EBR wrapper's bypass
+# in the board.
+check_asic_split() {
+  local names ram
+  names=$(grep -ohE '[A-Za-z0-9_]*__DOT__(macro_q|bypass_data|enable_latched)\b' "$out"/top_asic/*.h | sort -u)
+  for ram in $TOP_BOARD_RAMS; do
+    if ! grep -q "dut__DOT__${ram//./__DOT__}__DOT__bypass_data" <<<"$names"; then
+      echo "top_asic: board RAM $ram is not the rtl/ecp5 wrapper"
+      return 1
+    fi
+  done
+  if grep -q 'dut__DOT__core__DOT__.*bypass_data' <<<"$names"; then
+    echo "top_asic: the core holds an rtl/ecp5 wrapper"
+    return 1
+  fi
+  if ! grep -q 'dut__DOT__core__DOT__.*macro_q' <<<"$names" ||
+      ! grep -q 'dut__DOT__core__DOT__.*enable_latched' <<<"$names"; then
+    echo "top_asic: no ASIC SRAM macro or clock gate latch in the core"
+    return 1
   fi
 }
 
@@ -224,48 +288,62 @@ run_top() {
   done
   local board
   mapfile -t board < <(board_sources)
+  local models=("$root/tb/models/ofp_usb_chip_model.sv" "$root/tb/models/ofp_sdram_model.sv")
+  seeds=$seed
+  [ $long -eq 1 ] && seeds=$(seq "$seed" $((seed + 3)))
 
+  local asic_cases=() name
+  for name in $TOP_ASIC_CASES; do
+    case " $TOP_TRACE_MISSES $TOP_CHECK_MISSES " in
+      *" $name "*) asic_cases+=("$name") ;;
+      *) [ $misses -eq 0 ] && asic_cases+=("$name") ;;
+    esac
+  done
+
+  local asic_pid="" top_built=0
   if [ ! -f "$root/rtl/board/ofp_board_top.sv" ]; then
     fail "top: rtl/board/ofp_board_top.sv is not there yet"
-  elif ! verilate top tb_top -j 4 --build-jobs 4 -DOFP_SYNC_MODEL -I"$root/tb/common" \
-      "$root/tb/common/tb_random_pkg.sv" "${core[@]}" "$root"/rtl/ecp5/*.sv -I"$cells" -v "$cells/cells_sim.v" \
-      "${board[@]}" "$root/tb/models/ofp_usb_chip_model.sv" "$root/tb/models/ofp_sdram_model.sv" \
-      "$root/tb/top/tb_top.sv"; then
-    fail "top: build failed, see build/tb/top.build.log"
   else
-    local seeds=$seed
-    [ $long -eq 1 ] && seeds=$(seq "$seed" $((seed + 3)))
-    local case_file name expect s extra
-    for case_file in "$root"/tests/cases/*.case; do
-      name=$(basename "$case_file" .case)
-      expect=${case_file%.case}.expect
-      if [ ! -f "$expect" ]; then
-        fail "top $name: no expected results beside the case"
-        continue
-      fi
-      extra=()
-      f=$(sed -n 's/^# testbench: reset_at \([0-9]*\).*/\1/p' "$case_file" | head -1)
-      [ -n "$f" ] && extra+=(+reset_at="$f")
-      f=$(sed -n 's/^# testbench: usb_cut \([0-9]*\).*/\1/p' "$case_file" | head -1)
-      [ -n "$f" ] && extra+=(+usb_cut="$f")
-      f=$(sed -n 's/^# testbench: host_drops \([0-9]*\).*/\1/p' "$case_file" | head -1)
-      [ -n "$f" ] && extra+=(+host_drops="$f")
-      via=pins
-      case " $(echo $TOP_BACKDOOR) " in *" $name "*) via=backdoor; extra+=(+backdoor) ;; esac
-      case " $TOP_TRACE_MISSES $TOP_CHECK_MISSES " in
-        *" $name "*) ;;
-        *) [ $misses -eq 1 ] && continue ;;
-      esac
-      case " $TOP_TRACE_MISSES " in *" $name "*) [ $misses -eq 0 ] && extra+=(+no_trace) ;; esac
-      extra+=(+sdram_power_up)
-      for s in $seeds; do
-        rm -f "$out/top.$name.$s.trace"
-        simulate "top $name seed $s ($via)" 600 "$out/top.$name.$s.log" top \
-          "$out/top/top" +seed="$s" +verilator+seed+"$s" +case="$case_file" +expect="$expect" \
-          +trace_file="$out/top.$name.$s.trace" "${extra[@]}"
-        check_top_trace "$name" "$s" "$case_file" "$via" "${extra[*]}"
+    if verilate top tb_top -j 4 --build-jobs 4 -DOFP_SYNC_MODEL -I"$root/tb/common" \
+        "$root/tb/common/tb_random_pkg.sv" "${core[@]}" "$root"/rtl/ecp5/*.sv -I"$cells" -v "$cells/cells_sim.v" \
+        "${board[@]}" "${models[@]}" "$root/tb/top/tb_top.sv"; then
+      top_built=1
+    else
+      fail "top: build failed, see build/tb/top.build.log"
+    fi
+
+    # The ASIC build compiles while the mapped build runs its cases.
+    if [ ${#asic_cases[@]} -gt 0 ]; then
+      verilate top_asic tb_top_asic -j 4 --build-jobs 4 -DOFP_SYNC_MODEL -I"$root/tb/common" \
+        -work ecp5 "$root/rtl/ecp5/ofp_sram_1r1w.sv" -work work \
+        "$root/tb/common/tb_random_pkg.sv" "${core[@]}" "$root"/rtl/asic/*.sv -I"$cells" -v "$cells/cells_sim.v" \
+        "${board[@]}" "${models[@]}" "$root/tb/top/tb_top.sv" "$root/tb/top/tb_top_asic.sv" >/dev/null &
+      asic_pid=$!
+    fi
+
+    local case_file
+    if [ $top_built -eq 1 ]; then
+      for case_file in "$root"/tests/cases/*.case; do
+        run_top_case top "$case_file"
       done
-    done
+    fi
+  fi
+
+  if [ -n "$asic_pid" ]; then
+    if ! wait $asic_pid; then
+      grep -E '%Error' "$out/top_asic.build.log" | head -20
+      fail "top_asic: build failed, see build/tb/top_asic.build.log"
+    elif ! check_asic_split; then
+      fail "top_asic: the build does not hold the ASIC core with the board's own RAMs"
+    else
+      for name in "${asic_cases[@]}"; do
+        if [ -f "$root/tests/cases/$name.case" ]; then
+          run_top_case top_asic "$root/tests/cases/$name.case"
+        else
+          fail "top_asic $name: no case tests/cases/$name.case"
+        fi
+      done
+    fi
   fi
 
   [ $misses -eq 1 ] && return

@@ -703,10 +703,31 @@ module tb_top;
   // TABLE WRITES
   real most_commit_late_ns = 0.0;
 
+  function automatic string commit_error_name(input logic [3:0] code);
+    case (code)
+      COMMIT_ERR_BUSY:  return "busy";
+      COMMIT_ERR_GOTO:  return "goto";
+      COMMIT_ERR_INDEX: return "index";
+      COMMIT_ERR_OP:    return "op";
+      default:          return $sformatf("code %0d", code);
+    endcase
+  endfunction
+
+  function automatic string refusal_reason(input string line);
+    int last = line.len() - 1;
+    int first;
+    while (last >= 0 && (line[last] == " " || line[last] == "\n" || line[last] == "\r")) last--;
+    first = last;
+    while (first > 0 && line[first - 1] != " ") first--;
+    return last < 0 ? "" : line.substr(first, last);
+  endfunction
+
   task automatic commit(input tb_record record, input commit_op_e op, input int table_id, input int index,
                         input bit timed);
     logic [31:0] status;
     bit refused;
+    bit listed = 1'b0;
+    string prefix, reason = "";
     while (timed && since_reset() < record.time_ns) @(negedge clk_core);
     if (timed && since_reset() > record.time_ns + COMMIT_SLACK_NS)
       error($sformatf("case line %0d: commit %0.0f ns late", record.line, since_reset() - record.time_ns));
@@ -718,17 +739,24 @@ module tb_top;
     if (refused != (status[7:4] != 4'd0))
       error($sformatf("case line %0d: COMMIT answered error %b but COMMIT_STATUS holds %0d", record.line,
                       refused, status[7:4]));
-    if (status[7:4] != 4'd0) begin
-      bit listed = 1'b0;
-      string prefix = $sformatf("# line %0d ", record.line);
-      foreach (refused_lines[i])
-        if (refused_lines[i].len() > prefix.len() && refused_lines[i].substr(0, prefix.len() - 1) == prefix)
-          listed = 1'b1;
-      if (!listed)
-        error($sformatf("case line %0d: %s refused with error %0d", record.line, record.kind, status[7:4]));
-      else $display("case line %0d: %s refused with error %0d, as expected", record.line, record.kind,
-                    status[7:4]);
-    end
+
+    // The model lists each refused record as "# line N KIND refused: REASON".
+    prefix = $sformatf("# line %0d ", record.line);
+    foreach (refused_lines[i])
+      if (refused_lines[i].len() > prefix.len() && refused_lines[i].substr(0, prefix.len() - 1) == prefix) begin
+        listed = 1'b1;
+        reason = refusal_reason(refused_lines[i]);
+      end
+    if (status[7:4] == 4'd0) begin
+      if (listed) error($sformatf("case line %0d: %s accepted, the model refuses it (%s)", record.line, record.kind,
+                                  reason));
+    end else if (!listed)
+      error($sformatf("case line %0d: %s refused with error %0d", record.line, record.kind, status[7:4]));
+    else if (reason != commit_error_name(status[7:4]))
+      error($sformatf("case line %0d: %s refused with error %0d (%s), the model gives %s", record.line,
+                      record.kind, status[7:4], commit_error_name(status[7:4]), reason));
+    else $display("case line %0d: %s refused with error %0d, as expected", record.line, record.kind,
+                  status[7:4]);
   endtask
 
   task automatic apply_record(input tb_record record, input bit timed);
