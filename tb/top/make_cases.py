@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write the testbench's own cases into tests/cases (names start with tb_)."""
 
+import argparse
 import pathlib
 import random
 import struct
@@ -34,7 +35,7 @@ def instr(goto=None, profile=None, counter=0, clear=False):
 
 
 def actions(out=None, drop=False, pop_vlan=False, push_vlan=False, dec_ttl=False, field=None, value=0,
-            pop_mpls=False, push_mpls=False, pop_type=0x0800):
+            pop_mpls=False, push_mpls=False, pop_type=0x0800, dscp=None, ecn=None, dec_mpls_ttl=False):
     word = 0
     if out is not None:
         word |= 1 | out << 1
@@ -42,6 +43,11 @@ def actions(out=None, drop=False, pop_vlan=False, push_vlan=False, dec_ttl=False
     word |= push_mpls << 24 | dec_ttl << 26
     if field is not None:
         word |= 1 << 27 | field << 28 | value << 32
+    word |= dec_mpls_ttl << 25
+    if dscp is not None:
+        word |= 1 << 89 | dscp << 83
+    if ecn is not None:
+        word |= 1 << 82 | ecn << 80
     return word
 
 
@@ -50,6 +56,8 @@ def mac(value):
 
 
 def checksum(header):
+    if len(header) % 2:
+        header += b"\x00"
     total = sum(struct.unpack(f"!{len(header) // 2}H", header))
     while total >> 16:
         total = (total & 0xFFFF) + (total >> 16)
@@ -74,6 +82,56 @@ def frame(dst, src, length=60, ip_dst=None, ttl=64, vlan=None, payload_seed=0, v
         data.append(rng.randrange(256)) if isinstance(data, bytearray) else None
         data = bytearray(data)
     return bytes(data[:max(length, len(data))])
+
+
+def ip_frame(dst, src, length=60, tos=0, ttl=64, tags=(), labels=(), options=b"", tcp=False,
+             ip_src=0x0A000001, ip_dst=0xC0A80101, payload_seed=0):
+    """IPv4 frame behind tags (tpid, tci) and labels (label, ttl), with valid IPv4 and L4 checksums."""
+    data = mac(dst) + mac(src)
+    for tpid, tci in tags:
+        data += struct.pack("!HH", tpid, tci)
+    if labels:
+        data += struct.pack("!H", 0x8847)
+        for number, (label, label_ttl) in enumerate(labels):
+            data += struct.pack("!I", label << 12 | (number == len(labels) - 1) << 8 | label_ttl)
+    else:
+        data += struct.pack("!H", 0x0800)
+    l4_bytes = 20 if tcp else 8
+    total = max(length - len(data), 20 + len(options) + l4_bytes)
+    rng = random.Random(payload_seed)
+    payload = bytes(rng.randrange(256) for _ in range(total - 20 - len(options) - l4_bytes))
+    sport, dport = 1024 + payload_seed % 4000, 443 if tcp else 53
+    header = struct.pack("!BBHHHBBH4s4s", 0x40 | 5 + len(options) // 4, tos, total, payload_seed & 0xFFFF, 0, ttl,
+                         6 if tcp else 17, 0, ip_src.to_bytes(4, "big"), ip_dst.to_bytes(4, "big")) + options
+    header = header[:10] + struct.pack("!H", checksum(header)) + header[12:]
+    if tcp:
+        segment = struct.pack("!HHIIBBHHH", sport, dport, payload_seed, 0, 5 << 4, 0x18, 4096, 0, 0) + payload
+        where = 16
+    else:
+        segment = struct.pack("!HHHH", sport, dport, 8 + len(payload), 0) + payload
+        where = 6
+    pseudo = header[12:20] + struct.pack("!BBH", 0, 6 if tcp else 17, len(segment))
+    value = checksum(pseudo + segment)
+    if not tcp and value == 0:
+        value = 0xFFFF
+    segment = segment[:where] + struct.pack("!H", value) + segment[where + 2:]
+    return data + header + segment
+
+
+def other_frame(dst, src, length=60, ether_type=0x88B5, tags=(), labels=(), payload_seed=0):
+    """A frame without IPv4, behind tags and labels, whose payload never starts with version 4."""
+    data = mac(dst) + mac(src)
+    for tpid, tci in tags:
+        data += struct.pack("!HH", tpid, tci)
+    if labels:
+        data += struct.pack("!H", 0x8847)
+        for number, (label, label_ttl) in enumerate(labels):
+            data += struct.pack("!I", label << 12 | (number == len(labels) - 1) << 8 | label_ttl)
+    else:
+        data += struct.pack("!H", ether_type)
+    rng = random.Random(payload_seed)
+    data += bytes([0x60]) + bytes(rng.randrange(256) for _ in range(max(length - len(data) - 1, 0)))
+    return data
 
 
 class Case:
@@ -328,16 +386,186 @@ def counters():
     return case.text()
 
 
+# RELEASE 2: DSCP AND ECN, 72 RULES
+FIELD_ETH_SRC, FIELD_VLAN_VID, FIELD_IP_SRC, FIELD_IP_DST = 1, 2, 6, 7
+TWO_TAGS = ((0x88A8, 3 << 13 | 100), (0x8100, 5 << 13 | 200))
+THREE_LABELS = ((1000, 64), (2000, 63), (3000, 62))
+
+
+def pin_setup(case, table_profiles, profiles, entries):
+    """Key profiles, action profiles and exact entries, one record every PIN_SPACING; gives the time after them.
+    entries: (table, destination MAC, instruction word)."""
+    time = 0
+    for table, mask in table_profiles:
+        case.add(f"profile {time} {table} 0 {mask:036x}")
+        time += PIN_SPACING
+    for index, word in enumerate(profiles):
+        case.add(f"action {time} {index} {word:036x}")
+        time += PIN_SPACING
+    for table, dst, word in entries:
+        key = dst << ETH_DST_SHIFT
+        case.add(f"exact {time} {table} {exact_slot(key)} {key:036x} {word:09x}")
+        time += PIN_SPACING
+    return time
+
+
+def send_rounds(case, start, flows, rounds, spacing=9000):
+    """Each flow's frames in turn, a round every spacing ns, the input port moving on with each frame.
+    flows: lists of frames, one list per flow."""
+    sent = 0
+    for step in range(rounds):
+        for number, frames in enumerate(flows):
+            if step < len(frames):
+                case.send(start + step * spacing + 500 * number, (number + step) % 4, frames[step])
+                sent += 1
+    return sent
+
+
+def tos_fields():
+    case = Case()
+    flow = [0x02000000D001 + n for n in range(9)]
+    src = 0x020000000B00
+    profiles = [
+        actions(out=1, dscp=46),                                        # 0 DSCP alone
+        actions(out=2, ecn=3),                                          # 1 ECN alone
+        actions(out=3, dscp=10, ecn=2),                                 # 2 both in one profile
+        actions(dscp=10, ecn=1),                                        # 3 table 0 of the two-table flows
+        actions(out=0, dscp=20),                                        # 4 a later DSCP, ECN kept
+        actions(out=1, ecn=2),                                          # 5 a later ECN, DSCP kept
+        actions(out=2, field=FIELD_IP_DST, value=0xC6336401, dscp=8),   # 6 DSCP beside an address
+        actions(ecn=3),                                                 # 7 ECN in table 0
+        actions(out=3, field=FIELD_ETH_SRC, value=0x020000EE0001),      # 8 a general field in table 1
+        actions(field=FIELD_VLAN_VID, value=0x123),                     # 9 VLAN_VID in table 0
+        actions(out=0, field=FIELD_IP_DST, value=0x0A0A0A0A),           # 10 IP_DST in table 1 replaces it
+        actions(out=HOST, dscp=46, ecn=1),                              # 11 packet-in
+    ]
+    entries = [
+        (0, flow[0], instr(profile=0, counter=1)),
+        (0, flow[1], instr(profile=1, counter=2)),
+        (0, flow[2], instr(profile=2, counter=3)),
+        (0, flow[3], instr(profile=3, goto=1, counter=4)),
+        (0, flow[4], instr(profile=3, goto=1, counter=5)),
+        (0, flow[5], instr(profile=6, counter=6)),
+        (0, flow[6], instr(profile=7, goto=1, counter=7)),
+        (0, flow[7], instr(profile=9, goto=1, counter=8)),
+        (0, flow[8], instr(profile=11, counter=9)),
+        (1, flow[3], instr(profile=4, counter=10)),
+        (1, flow[4], instr(profile=5, counter=11)),
+        (1, flow[6], instr(profile=8, counter=12)),
+        (1, flow[7], instr(profile=10, counter=13)),
+    ]
+    start = pin_setup(case, [(0, ETH_DST_MASK), (1, ETH_DST_MASK)], profiles, entries) + 10000
+    tos_values = [0x00, 0xFF, 0xB5, 0x02]
+    sizes = [60, 64, 200, 1000]
+    flows = []
+    for number, dst in enumerate(flow):
+        frames = []
+        for step in range(4):
+            seed = 3000 + 10 * number + step
+            tags = TWO_TAGS[1:] if number == 7 else ()
+            size = 300 if number == 8 and step == 3 else sizes[step]
+            frames.append(ip_frame(dst, src + number, size, tos=tos_values[(number + step) % 4], tags=tags,
+                                   tcp=step % 2 == 1, payload_seed=seed))
+        flows.append(frames)
+    send_rounds(case, start, flows, 4)
+    return case.text()
+
+
+def tos_headers():
+    case = Case()
+    flow = [0x02000000E001 + n for n in range(6)]
+    src = 0x020000000B10
+    profiles = [
+        actions(out=1, push_mpls=True, field=FIELD_IP_SRC, value=0x64400001, dec_ttl=True, dscp=46, ecn=3),
+        actions(out=2, dec_ttl=True, field=FIELD_IP_DST, value=0xAC100001, dscp=0, ecn=1),
+        actions(out=3, dscp=33, ecn=2),
+        actions(out=0, dscp=63, ecn=0),
+        actions(out=1, dscp=46, ecn=3),
+        actions(out=2, dec_ttl=True, dscp=46),
+    ]
+    entries = [(0, dst, instr(profile=number, counter=20 + number)) for number, dst in enumerate(flow)]
+    start = pin_setup(case, [(0, ETH_DST_MASK)], profiles, entries) + 10000
+    options = bytes(range(0x41, 0x41 + 40))
+    flows = [
+        # push MPLS, set IP_SRC, TTL and TOS on untagged frames, the worst edit set of one descriptor
+        [ip_frame(flow[0], src, size, tos=0xB5, ttl=40, tcp=tcp, payload_seed=4000 + size)
+         for size, tcp in ((60, False), (64, True), (128, False), (1500, True))],
+        # TTL, an address and ECN in one checksum update
+        [ip_frame(flow[1], src + 1, size, tos=tos, ttl=ttl, tcp=tcp, payload_seed=4100 + size)
+         for size, tos, ttl, tcp in ((60, 0xFC, 2, False), (90, 0x03, 255, True), (200, 0x55, 64, False))],
+        # behind two tags and three labels
+        [ip_frame(flow[2], src + 2, size, tos=tos, tags=TWO_TAGS, labels=THREE_LABELS, tcp=tcp,
+                  payload_seed=4200 + size) for size, tos, tcp in ((80, 0x00, False), (120, 0xFF, True))],
+        # IHL 15, alone and behind two tags and three labels with TCP, a header of 114 bytes
+        [ip_frame(flow[3], src + 3, 100, tos=0x01, options=options, payload_seed=4300),
+         ip_frame(flow[3], src + 3, 130, tos=0xAA, options=options, tags=TWO_TAGS, labels=THREE_LABELS, tcp=True,
+                  payload_seed=4301)],
+        # without IPv4 the edit is a no-op
+        [other_frame(flow[4], src + 4, 60, payload_seed=4400),
+         other_frame(flow[4], src + 4, 64, labels=THREE_LABELS[:2], payload_seed=4401),
+         other_frame(flow[4], src + 4, 70, ether_type=0x0806, tags=TWO_TAGS[:1], payload_seed=4402)],
+        # TTL 0 and 1 give verdict TTL before any edit, TTL 2 is sent
+        [ip_frame(flow[5], src + 5, 64, tos=0xB5, ttl=ttl, payload_seed=4500 + ttl) for ttl in (0, 1, 2)],
+    ]
+    send_rounds(case, start, flows, 4)
+    return case.text()
+
+
+def rules72():
+    case = Case()
+    case.add(f"profile 0 0 3 {IP_DST_MASK:036x}")
+    for port in range(4):
+        case.add(f"action {PIN_SPACING * (port + 1)} {port} {actions(out=port):036x}")
+    time = PIN_SPACING * 6
+    net = 0x0A010000
+    rules = [
+        (71, net, 0xFFFF0000, 1),               # lowest priority, the whole /16
+        (64, net | 0x0200, 0xFFFFFF00, 2),
+        (66, net | 0x0300, 0xFFFFFF00, 0),
+        (5, net | 0x0208, 0xFFFFFFF8, 3),
+        (72, 0x0A020000, 0xFFFF0000, 0),        # refused at commit, its frames miss
+    ]
+    for index, value, care, profile in rules:
+        time = case.rule(time, index, 0, value << IP_DST_SHIFT, care << IP_DST_SHIFT, instr(profile=profile))
+    src = 0x020000000B20
+    destinations = [net | 0x0209, net | 0x0264, net | 0x0307, net | 0x0909, 0x0A020001]
+    start = case.next_rule + 10000
+
+    # Rule 71's flow pauses around its read and its clear, so its counts are exact.
+    reads = [(start + 60000, "ruleread"), (start + 120000, "ruleclear")]
+    seed = 5000
+    for step in range(18):
+        at = start + 10000 * step
+        for number, ip_dst in enumerate(destinations):
+            if number == 3 and any(abs(at - when) < 12000 for when, _ in reads):
+                continue
+            case.send(at + 700 * number, number % 4, frame(0x02000000F001, src + number, 64 + 8 * (step % 4),
+                                                            ip_dst=ip_dst, payload_seed=seed))
+            seed += 1
+    for when, kind in reads:
+        case.add(f"{kind} {when} 71")
+    case.add(f"ruleread {start + 90000} 64")
+    case.unrule(start + 150000, 72)
+    return case.text()
+
+
 def main():
-    out = ROOT / "tests" / "cases"
-    cases = [("tb_basic", basic), ("tb_race", race), ("tb_reset", reset), ("tb_link", link), ("tb_usb_cut", usb_cut),
-             ("tb_hostrate", hostrate), ("tb_counters", counters)]
-    for name, build in cases:
+    parser = argparse.ArgumentParser(description="write the testbench cases and their expected results")
+    parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases")
+    options = parser.parse_args()
+    out = options.out
+    out.mkdir(parents=True, exist_ok=True)
+    for name, build in CASES:
         text = build()
         (out / f"{name}.case").write_text(text)
         lines = expected_lines(text)
         header = f"# expected results of {name}.case, written by the reference model"
         (out / f"{name}.expect").write_text("\n".join([header] + lines) + "\n")
+
+
+CASES = [("tb_basic", basic), ("tb_race", race), ("tb_reset", reset), ("tb_link", link), ("tb_usb_cut", usb_cut),
+         ("tb_hostrate", hostrate), ("tb_counters", counters), ("tb_tos_fields", tos_fields),
+         ("tb_tos_headers", tos_headers), ("tb_rules72", rules72)]
 
 
 if __name__ == "__main__":
