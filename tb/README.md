@@ -6,7 +6,7 @@ We check the slice at three levels: the TCAM wrapper against a behavioral TCAM, 
 |---|---|---|---|
 | `tb/run.sh tcam` | both `ofp_tcam` builds against the model in `tb/tcam/tb_tcam.sv` | one seed, 160 rule writes | 8 seeds, 2,000 rule writes |
 | `tb/run.sh exact` | `ofp_core` built with `rtl/asic` and with `rtl/ecp5` on one stimulus | one seed, 300,000 cycles | 8 seeds, 2,000,000 cycles |
-| `tb/run.sh top` | `ofp_board_top` on every case in `tests/cases`, each pin case's record file through `model/check_trace.py`, then the four-state run | one seed | 4 seeds |
+| `tb/run.sh top` | `ofp_board_top` on every case in `tests/cases`, each pin case's record file through `model/check_trace.py`, then the release 2 cases on the board top with the ASIC build of the core, then the four-state run | one seed | 4 seeds |
 | `tb/run.sh units` | the host bridge, the board registers and the trace store alone (`tb/units/`) | one seed | 4 seeds |
 | `tb/run.sh units` | `ofp_rx_fifo` alone under the synchronizer model, with every reset (`tb/units/tb_rx_fifo.sv`) | one seed, 9 ms simulated | 4 seeds |
 | `tb/run.sh xcheck` | the four-state run alone | 39 us after reset | same |
@@ -40,7 +40,7 @@ The run also fails if a lane is ready while `rst_n` is low, or if an egress lane
 
 The PHY models send each case frame with preamble and FCS at its time (a wrong FCS for `bad` records), send in-band status between frames and honour PAUSE frames from the board. A link loss cuts the frame on the wire, sends link-down status, and in half of the cases (by seed) also stops RXC. Frames due while the link is down are lost. On the transmit side every frame is checked for its preamble, SFD, FCS, TX_ER and length.
 
-The host reaches the board through the USB FIFO pins. The bridge chip model (`tb/models/ofp_usb_chip_model.sv`) sends register reads and writes and packet-out frames as messages, and collects responses, packet-in frames and trace readout from the board. Staging writes are posted without waiting for their answers, which the bridge returns in order and the testbench checks as they come. The COMMIT write is sent at the record's time and waited for. A commit more than 4 us late is an error, because the model's race windows assume it.
+The host reaches the board through the USB FIFO pins. The bridge chip model (`tb/models/ofp_usb_chip_model.sv`) sends register reads and writes and packet-out frames as messages, and collects responses, packet-in frames and trace readout from the board. Staging writes are posted without waiting for their answers, which the bridge returns in order and the testbench checks as they come. The COMMIT write is sent at the record's time and waited for. A commit more than 4 us late is an error, because the model's race windows assume it. The model lists every refused record as `# line N KIND refused: REASON`. A commit that COMMIT_STATUS shows refused must be listed there with the same reason (busy, goto, index or op), and a listed one must not be accepted.
 
 An exact entry costs nine messages, whose answers take 3.6 us at 40 MB/s, so cases whose table records are closer than that cannot keep their commit times through the pins. `tb/top/make_cases.py` spaces the table records of the `tb_*` cases 6 us apart for this reason, and every `tb_*` case runs through the pins. The log ends with the latest COMMIT write of the run, counted from its record's time. `tb/run.sh` runs the other cases whose table records are closer (its `TOP_BACKDOOR` list) with `+backdoor`, which forces `core.reg_*`, drives `core.po_*` and takes packet-in frames from `core.pi_*` at the falling edge of `clk_core`. The backdoor does not reach the board registers or the trace store.
 
@@ -82,6 +82,19 @@ After every pin case whose trace is read out, `tb/run.sh` runs `model/check_trac
 | tb_usb_cut | pins | CLKOUT stopped three times in mid-traffic, below |
 | tb_hostrate | pins | a host slowed to 4 MB/s under a burst to the packet-in queue, below |
 | tb_counters | pins | counter reads and clears in mid-traffic, of live flows and of flows paused around the read, an exact delete and a rule delete, and a read of a flow never hit |
+| tb_tos_fields | pins | DSCP alone, ECN alone and both in one profile, both from two tables with the later one replacing only its own field, DSCP beside IP_DST in one profile, ECN in table 0 beside ETH_SRC in table 1, the general slot's replacement (VLAN_VID in table 0, IP_DST in table 1) and DSCP and ECN on packet-in frames |
+| tb_tos_headers | pins | push MPLS, set IP_SRC, IPv4 TTL, DSCP and ECN on untagged UDP and TCP frames (the worst edit set of one descriptor), TTL with IP_DST and ECN in one checksum update, the TOS byte behind two tags and three labels, IHL 15 alone and in a 114-byte header, frames without IPv4, and TTL 0 and 1 dropped before any edit |
+| tb_rules72 | pins | overlapping rules 5, 64, 66 and 71, so that rules 64 to 71 lose to lower numbers, a write and a delete of rule 72 refused with the index error while its frames miss, and rule 71 read and cleared while its flow pauses around each snapshot |
+
+The frames of the three release 2 cases carry valid IPv4, TCP and UDP checksums and a different TOS byte each, so that the kept half of the byte and every checksum update show in the egress frames.
+
+## ASIC build of the board testbench
+
+`tb/run.sh top` builds the board testbench a second time (`build/tb/top_asic`) with the core's memories, TCAM and clock gate from `rtl/asic`, and runs the cases of its `TOP_ASIC_CASES` list on it with the same trace comparison. These are `tb_tos_fields`, `tb_tos_headers` and `tb_rules72`. The board top, the models in `rtl/board/sim` and the ECP5 cell models are the same as in the mapped build.
+
+Both builds name their SRAM wrapper `ofp_sram_1r1w`, and the board uses it too, for the host bridge's packet-out store and trace buffer and for the trace store's record FIFO. The configuration `tb_top_asic` (`tb/top/tb_top_asic.sv`) therefore takes the `rtl/ecp5` wrapper, compiled into a library of its own with Verilator's `-work ecp5`, for those three instances and the `rtl/asic` macro model for every other one. A configuration that Verilator ignored would leave one wrapper everywhere without an error, so after the build the script looks in the generated model for the macro's output latch in the core's RAMs, the clock gate's latch in the core and the wrapper's bypass register in each of the three board RAMs, and fails the build if the split is not there.
+
+The ASIC build compiles in the background while the mapped build runs its cases. The build takes about 3 minutes and each case about half a minute.
 
 ## USB cuts
 
@@ -242,7 +255,9 @@ Yosys 0.69 ships DP16KD in `cells_sim.v` only as a blackbox, which Verilator acc
 - The port counters are read only in pin cases without link changes, resets or USB cuts.
 - Frames 21 to 41 of each port of `tb_reset` lie so close to the soft reset that the model cannot place their records on one side of it, so the trace comparison accepts the loss of the last records of a stream before the reset among them.
 - With the RX FIFO's whole-frame read of commit `310e6a8`, `tb_basic` made the board send PAUSE on ports 2 and 3 with every seed, and with seed 4 frame 55 of port 3 was sent late into a burst and dropped at a full queue (runs/tb_basic-seed4). That read was taken back, and `tb_basic` then sends no PAUSE and no frame late (seed 1).
-- Only `tb_counters` has counter records and a rule delete. Where a frame's update can fall on either side of a snapshot, the model gives a range, so exact counts are checked only for the flows that pause around their reads.
+- The ASIC build of the board testbench runs only the three release 2 cases. The other cases reach the ASIC build of the core only through the exactness run and the core cases.
+- The release 2 cases do not combine the TOS edit with a VLAN push or pop or an MPLS pop, and set DSCP and ECN only through exact entries, never through a wildcard rule's profile.
+- Only `tb_counters` and `tb_rules72` have counter records, and only `tb_counters` has a rule delete that is accepted. Where a frame's update can fall on either side of a snapshot, the model gives a range, so exact counts are checked only for the flows that pause around their reads.
 - The abort message is seen at the top level only when the third USB cut happens to catch a request between its check and its answer. The unit test of the host bridge shows both abort reasons.
 - The reference model gives the HOST drops of a slow host only as a range from zero, so `tb_hostrate` asks for at least one drop on its own.
 
