@@ -401,6 +401,13 @@ def test_a_refused_rule_72_leaves_the_rule_below_it():
     assert f"egress 1 0 0 {frame.hex()}" in lines and "rulecount 70 2 " + str(2 * len(frame)) in lines
 
 
+def test_rule_72_inside_the_write_interval_is_busy():
+    text, frame = rule_case(71, writes=["rule 15000 72 0 0 0 0"])
+    lines = expected_lines(text)
+    assert "# line 4 rule refused: busy" in lines
+    assert f"egress 1 0 0 {frame.hex()}" in lines
+
+
 # PACKET RECORD
 def packet_records(text):
     rendered = render(expected_for_case(text))

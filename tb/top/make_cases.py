@@ -527,6 +527,10 @@ def rules72():
     ]
     for index, value, care, profile in rules:
         time = case.rule(time, index, 0, value << IP_DST_SHIFT, care << IP_DST_SHIFT, instr(profile=profile))
+        if index == 71:
+            # Rule 72 inside the rule-write interval is refused as busy, and the next write still keeps its time.
+            case.add(f"rule {time + PIN_SPACING} 72 0 {0x0A020000 << IP_DST_SHIFT:036x} "
+                     f"{0xFFFF0000 << IP_DST_SHIFT:036x} {instr(profile=0):09x}")
     src = 0x020000000B20
     destinations = [net | 0x0209, net | 0x0264, net | 0x0307, net | 0x0909, 0x0A020001]
     start = case.next_rule + 10000
