@@ -516,12 +516,13 @@ def rules72():
     case.add(f"profile 0 0 3 {IP_DST_MASK:036x}")
     for port in range(4):
         case.add(f"action {PIN_SPACING * (port + 1)} {port} {actions(out=port):036x}")
+    case.add(f"action {PIN_SPACING * 5} 4 {actions(out=0, dscp=18, ecn=1):036x}")
     time = PIN_SPACING * 6
     net = 0x0A010000
     rules = [
         (71, net, 0xFFFF0000, 1),               # lowest priority, the whole /16
         (64, net | 0x0200, 0xFFFFFF00, 2),
-        (66, net | 0x0300, 0xFFFFFF00, 0),
+        (66, net | 0x0300, 0xFFFFFF00, 4),      # DSCP and ECN through a rule's profile
         (5, net | 0x0208, 0xFFFFFFF8, 3),
         (72, 0x0A020000, 0xFFFF0000, 0),        # refused at commit, its frames miss
     ]

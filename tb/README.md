@@ -84,7 +84,7 @@ After every pin case whose trace is read out, `tb/run.sh` runs `model/check_trac
 | tb_counters | pins | counter reads and clears in mid-traffic, of live flows and of flows paused around the read, an exact delete and a rule delete, and a read of a flow never hit |
 | tb_tos_fields | pins | DSCP alone, ECN alone and both in one profile, both from two tables with the later one replacing only its own field, DSCP beside IP_DST in one profile, ECN in table 0 beside ETH_SRC in table 1, the general slot's replacement (VLAN_VID in table 0, IP_DST in table 1) and DSCP and ECN on packet-in frames |
 | tb_tos_headers | pins | push MPLS, set IP_SRC, IPv4 TTL, DSCP and ECN on untagged UDP and TCP frames (the worst edit set of one descriptor), TTL with IP_DST and ECN in one checksum update, the TOS byte behind two tags and three labels, IHL 15 alone and in a 114-byte header, frames without IPv4, and TTL 0 and 1 dropped before any edit |
-| tb_rules72 | pins | overlapping rules 5, 64, 66 and 71, so that rules 64 to 71 lose to lower numbers, a write and a delete of rule 72 refused with the index error while its frames miss, and rule 71 read and cleared while its flow pauses around each snapshot |
+| tb_rules72 | pins | overlapping rules 5, 64, 66 and 71, so that rules 64 to 71 lose to lower numbers, DSCP and ECN through rule 66's profile, a write of rule 72 inside the rule-write interval refused as busy, a write and a delete of rule 72 refused with the index error while its frames miss, and rule 71 read and cleared while its flow pauses around each snapshot |
 
 The frames of the three release 2 cases carry valid IPv4, TCP and UDP checksums and a different TOS byte each, so that the kept half of the byte and every checksum update show in the egress frames.
 
@@ -256,7 +256,7 @@ Yosys 0.69 ships DP16KD in `cells_sim.v` only as a blackbox, which Verilator acc
 - Frames 21 to 41 of each port of `tb_reset` lie so close to the soft reset that the model cannot place their records on one side of it, so the trace comparison accepts the loss of the last records of a stream before the reset among them.
 - With the RX FIFO's whole-frame read of commit `310e6a8`, `tb_basic` made the board send PAUSE on ports 2 and 3 with every seed, and with seed 4 frame 55 of port 3 was sent late into a burst and dropped at a full queue (runs/tb_basic-seed4). That read was taken back, and `tb_basic` then sends no PAUSE and no frame late (seed 1).
 - The ASIC build of the board testbench runs only the three release 2 cases. The other cases reach the ASIC build of the core only through the exactness run and the core cases.
-- The release 2 cases do not combine the TOS edit with a VLAN push or pop or an MPLS pop, and set DSCP and ECN only through exact entries, never through a wildcard rule's profile.
+- The release 2 cases do not combine the TOS edit with a VLAN push or pop or an MPLS pop.
 - Only `tb_counters` and `tb_rules72` have counter records, and only `tb_counters` has a rule delete that is accepted. Where a frame's update can fall on either side of a snapshot, the model gives a range, so exact counts are checked only for the flows that pause around their reads.
 - The abort message is seen at the top level only when the third USB cut happens to catch a request between its check and its answer. The unit test of the host bridge shows both abort reasons.
 - The reference model gives the HOST drops of a slow host only as a range from zero, so `tb_hostrate` asks for at least one drop on its own.
