@@ -46,6 +46,7 @@ def test_rules72_refuses_rule_72_and_reads_and_clears_rule_71():
     lines = results("tb_rules72")
     assert sum(line.endswith("rule refused: index") for line in lines) == 2
     assert sum(line.endswith("rule refused: busy") for line in lines) == 1
+    assert sum(line.endswith("ruleclear refused: reg_error") for line in lines) == 1
     reads = [line.split() for line in lines if line.startswith(("ruleread", "ruleclear")) and line.split()[2] == "71"]
     assert [words[0] for words in reads] == ["ruleread", "ruleclear"]
     assert all(".." not in words[3] and int(words[3]) > 0 for words in reads)

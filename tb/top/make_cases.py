@@ -549,6 +549,7 @@ def rules72():
             seed += 1
     for when, kind in reads:
         case.add(f"{kind} {when} 71")
+    case.add(f"ruleclear {start + 30000} 72")
     case.add(f"ruleread {start + 90000} 64")
     case.unrule(start + 150000, 72)
     return case.text()

@@ -804,14 +804,31 @@ module tb_top;
     tb_snapshot snapshot = new;
     real answered_ns;
     bit is_rule = record.kind inside {"ruleread", "ruleclear"};
+    bit clear = record.kind inside {"flowclear", "ruleclear"};
+    string prefix = $sformatf("# line %0d ", record.line);
+    bit listed = 1'b0;
 
     while (since_reset() < record.time_ns) @(negedge clk_core);
+
+    // A counter record that the model lists as refused must get reg_error, and it takes no snapshot.
+    foreach (refused_lines[i])
+      if (refused_lines[i].len() > prefix.len() && refused_lines[i].substr(0, prefix.len() - 1) == prefix)
+        listed = 1'b1;
+    if (listed) begin
+      logic [31:0] status;
+      bit refused;
+      reg_access(1'b1, REG_COUNT_SELECT, {11'd0, clear, 3'd0, is_rule, 2'd0, 2'(is_rule ? 0 : record.number[0]),
+                                          2'd0, 10'(record.number[is_rule ? 0 : 1])}, status, refused);
+      if (!refused) error($sformatf("case line %0d: %s accepted, the model refuses it", record.line, record.kind));
+      else $display("case line %0d: %s refused with reg_error, as expected", record.line, record.kind);
+      return;
+    end
     snapshot.kind = record.kind;
     snapshot.line = record.line;
     snapshot.time_ns = record.time_ns;
     snapshot.table_id = is_rule ? 0 : record.number[0];
     snapshot.index = is_rule ? record.number[0] : record.number[1];
-    read_snapshot(snapshot.table_id, snapshot.index, is_rule, record.kind inside {"flowclear", "ruleclear"},
+    read_snapshot(snapshot.table_id, snapshot.index, is_rule, clear,
                   snapshot.packets, snapshot.bytes, snapshot.last_hit, answered_ns);
     snapshot.late_ns = most_late_ns;
     $display("case line %0d: %s read %0d packets %0d bytes last hit %0d, COUNT_SELECT answered after %0.0f ns",

@@ -61,7 +61,7 @@ A case that carries the comment `# testbench: reset_at NS` gets a soft reset at 
 
 Counters are read through snapshots and checked against `flow`, `rulecount`, `tablecount` and `dropcount`, one snapshot per `flow` and `rulecount` line, because each COUNT_SELECT write leaves a configuration record. A `lasthit` or `rulelast` window is checked against the COUNT_LAST_HIT of the snapshot taken for the line above it. It holds core cycle [41:10], so the register x 1,024 must cover a cycle inside the window moved by C0, the core cycle at case time zero, a flow written `-` must read zero, and a window written `-..HIGH` also takes zero. The testbench counts C0 itself from the end of the core reset and checks its count against a CYCLE_LO read. A frame that the board holds back with PAUSE is sent late, and its hit with it, so the window's upper end is moved by the largest lateness of any frame of the run. Where the results give DROP(7), the host queue's DROPS must read the same.
 
-Counter records (`flowread`, `flowclear`, `ruleread`, `ruleclear`) are applied in file order with the other register records. At the record's time the testbench writes COUNT_SELECT with the record's index, table, wildcard and clear bits, waits for the answer, polls COUNT_STATUS until the snapshot is done and reads COUNT_PKT, COUNT_BYTE and COUNT_LAST_HIT. The COUNT_SELECT write must be answered within 3,640 ns of the record's time, which leaves 18 cycles for the hand-off inside the model's 4 us. Through the pins a snapshot takes about 6.5 us (seven requests), so the next register record of a case must come later than that. After the traffic has drained, each snapshot is compared with the expected record of the same kind, time and counter: packets and bytes against their bounds, and the last hit against its window, moved by the largest lateness of the frames sent before the snapshot. A snapshot without an expected record and an expected record that no snapshot took are errors. Counter records are not repeated when the tables are restored after a soft reset, and snapshots taken after it are not compared.
+Counter records (`flowread`, `flowclear`, `ruleread`, `ruleclear`) are applied in file order with the other register records. At the record's time the testbench writes COUNT_SELECT with the record's index, table, wildcard and clear bits, waits for the answer, polls COUNT_STATUS until the snapshot is done and reads COUNT_PKT, COUNT_BYTE and COUNT_LAST_HIT. A counter record that the model lists as refused (`# line N ruleclear refused: reg_error`, a rule number of 72 or more) must get `reg_error` and takes no snapshot. The COUNT_SELECT write must be answered within 3,640 ns of the record's time, which leaves 18 cycles for the hand-off inside the model's 4 us. Through the pins a snapshot takes about 6.5 us (seven requests), so the next register record of a case must come later than that. After the traffic has drained, each snapshot is compared with the expected record of the same kind, time and counter: packets and bytes against their bounds, and the last hit against its window, moved by the largest lateness of the frames sent before the snapshot. A snapshot without an expected record and an expected record that no snapshot took are errors. Counter records are not repeated when the tables are restored after a soft reset, and snapshots taken after it are not compared.
 
 In a pin case without link changes or resets, the board registers are read at the end. HOST_STATUS must show the USB side up, HOST_DROPS must be zero, and each port's status must show link, 1000 Mb/s full duplex and both counter sets valid. RX_FRAMES, RX_FCS_ERRORS, RX_RUNTS and RX_OVERSIZE must equal the good, bad-FCS, short and over-long frames that its PHY model sent, TX_FRAMES and TX_PAUSE the data and PAUSE frames that it received, and RX_PAUSE, TX_LINK_DISCARDS and RX_CODE_ERRORS must be zero.
 
@@ -84,7 +84,7 @@ After every pin case whose trace is read out, `tb/run.sh` runs `model/check_trac
 | tb_counters | pins | counter reads and clears in mid-traffic, of live flows and of flows paused around the read, an exact delete and a rule delete, and a read of a flow never hit |
 | tb_tos_fields | pins | DSCP alone, ECN alone and both in one profile, both from two tables with the later one replacing only its own field, DSCP beside IP_DST in one profile, ECN in table 0 beside ETH_SRC in table 1, the general slot's replacement (VLAN_VID in table 0, IP_DST in table 1) and DSCP and ECN on packet-in frames |
 | tb_tos_headers | pins | push MPLS, set IP_SRC, IPv4 TTL, DSCP and ECN on untagged UDP and TCP frames (the worst edit set of one descriptor), TTL with IP_DST and ECN in one checksum update, the TOS byte behind two tags and three labels, IHL 15 alone and in a 114-byte header, frames without IPv4, and TTL 0 and 1 dropped before any edit |
-| tb_rules72 | pins | overlapping rules 5, 64, 66 and 71, so that rules 64 to 71 lose to lower numbers, DSCP and ECN through rule 66's profile, a write of rule 72 inside the rule-write interval refused as busy, a write and a delete of rule 72 refused with the index error while its frames miss, and rule 71 read and cleared while its flow pauses around each snapshot |
+| tb_rules72 | pins | overlapping rules 5, 64, 66 and 71, so that rules 64 to 71 lose to lower numbers, DSCP and ECN through rule 66's profile, a write of rule 72 inside the rule-write interval refused as busy, a write and a delete of rule 72 refused with the index error while its frames miss, a clear of rule 72 refused with `reg_error`, and rule 71 read and cleared while its flow pauses around each snapshot |
 
 The frames of the three release 2 cases carry valid IPv4, TCP and UDP checksums and a different TOS byte each, so that the kept half of the byte and every checksum update show in the egress frames.
 
