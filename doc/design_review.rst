@@ -6,7 +6,8 @@ was shown with a failing case, together with the fix that went into the plan and
 Rows R15 to R19 were found later by reading the plan again, and rows R20 to R23 by the line-rate testbench, the
 board testbench and the trace replay. They went through the same treatment. The fix of R22 changes the plan's RX
 crossing, so it was reviewed the same way, by working cases through the new handshake, and rows R24 and R25 are its
-findings.
+findings. The release 2 change (DSCP and ECN set-field, 72 wildcard rules) was reviewed against the release 1
+specification in the same way, and rows R26 and R27 are its findings.
 
 .. list-table::
    :header-rows: 1
@@ -231,3 +232,26 @@ findings.
        apart, so a commit never waits for the handshake.
      - ``tb/run.sh units``, RX FIFO bench, latency from final commit to first word. ``flow/cdc_delays.py`` holds
        both toggles and the pointer to their bounds.
+   * - R26
+     - The counter block sized its rule counter array at the next power of two of the rule count. With 72 rules that
+       is 128 words of 120 bits, 240 DPR16X4 against 120 in release 1, and words 72 to 127 can never be read or
+       written. The counters unit would grow by about 30%, against the limit of a tenth.
+     - serious
+     - The array holds exactly 72 words. Had the per-unit synthesis shown a growth of 10% or more, the rule counters
+       would have moved into block RAM.
+     - ``make unit-stats``, cells per unit of release 1.1 and release 2 (runs/release-2.0/units.md): the counters
+       unit with the rule counters split takes 2,147 LUT positions against 2,567 and 30 EBRs against 28.
+       ``tb/run.sh top``, case ``tb_rules72`` on both builds: rule 71 updated, read and cleared, rule 72 refused.
+   * - R27
+     - Push MPLS, set IP_SRC and the IPv4 TTL decrement on an untagged frame take all four descriptor patches
+       (EtherType, two address words, TTL). A set DSCP needs a fifth, because the TOS byte shares a word with none of
+       them, which would grow the descriptor from three rows of 144 bits to four. The plan's recheck looked only at
+       the packet buffer's read port and missed the queue loader and the lane turnaround, where a 64-byte frame has
+       3.6 cycles of slack.
+     - minor
+     - The TOS edit is a compact field (valid, byte and halfword), and the descriptor stays at three rows because the
+       frame's cells and last input and output words are derived from the lengths in the lane's preparation cycle.
+       The specification derives the worst edit set and shows that the descriptor carries it.
+     - ``tb/run.sh top``, case ``tb_tos_headers`` on both builds: the worst edit set on UDP and TCP frames.
+       ``make rates``: four ports of 64-byte frames through two tables with the TTL, DSCP and ECN edits on every frame
+       (runs/rates).
