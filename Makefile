@@ -56,7 +56,7 @@ check-resets:
 model-test:
 	$(PYTHON) -m pytest -q model/tests
 
-CORE_PASSING := replace drain_cycle in_place rule goto counters first_cycle edits path
+CORE_PASSING := replace drain_cycle in_place rule goto counters first_cycle edits path rule_counters
 
 # The short testbenches build and run side by side, each into its own folder, and print their logs whole.
 TB_SHORT := tb-tcam tb-exact tb-core tb-top tb-units tb-store tb-cover tb-stress tb-replay

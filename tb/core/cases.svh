@@ -1007,3 +1007,320 @@
     bad[14] = 8'h55;
     path_trial(bad, 3, VERDICT_PARSE, 8'h00, "contradictory header");
   endtask
+
+  // CASE 9: RULE COUNTERS
+  // Packets and last hit of a rule counter sit in one SRAM and its bytes in distributed RAM, so every check below
+  // compares all three fields of the entry.
+  localparam int HIGH_RULE = NUM_RULES - 1;
+  localparam int LOW_RULE  = 6;
+  localparam int STAMP_EDGE = 2048;      // core cycle at which the last-hit stamp steps from 1 to 2
+
+  function automatic logic [KEY_W-1:0] type_key(logic [15:0] eth_type, logic [47:0] src = '0);
+    tuple_t t = '0;
+    t.eth_type = eth_type;
+    t.eth_src = src;
+    return key_select(2'd0, t);
+  endfunction
+
+  function automatic counter_value_t apply_rule_updates(counter_value_t start, int rule, longint from_cycle,
+                                                        longint to_cycle);
+    counter_value_t value = start;
+    foreach (updates[i]) begin
+      longint h = update_handoff(updates[i].cycle);
+      if (updates[i].count.is_rule && int'(updates[i].count.index) == rule && h > from_cycle && h < to_cycle) begin
+        value.packets += 40'd1;
+        value.bytes += 48'(updates[i].count.bytes);
+        value.last_hit = 32'(since_reset(updates[i].cycle) >> 10);
+      end
+    end
+    return value;
+  endfunction
+
+  task automatic rule_op(int rule, bit clear, output counter_value_t value);
+    counter_op(0, rule, 1'b1, clear, value);
+  endtask
+
+  task automatic write_rule(int rule, logic [KEY_W-1:0] value, logic [KEY_W-1:0] care, output longint request);
+    longint ack;
+    bit refused;
+    rule_stage(0, value, care, instruction(1, 0));
+    commit(COMMIT_RULE_WRITE, 0, rule, ack, refused);
+    request = last_req_cycle;
+    expect_true(!refused, $sformatf("rule %0d refused", rule));
+  endtask
+
+  task automatic rule_table_setup();
+    core_reset();
+    set_table(0, 0, MASK_NO_PORT);
+    set_profile(1, output_to(1));
+  endtask
+
+  // Two flows on four lanes. Frame lengths step through 16 to 24 bytes, so a lost or extra byte update shows.
+  function automatic frame_t sized_short(logic [47:0] src, int length);
+    frame_t f = make_short(DST_A, src);
+    while (f.size() < length) f.push_back(8'h5A);
+    return f;
+  endfunction
+
+  task automatic rule_flood(int count, ref longint frame_bytes);
+    frame_bytes = 0;
+    for (int n = 0; n < count; n++)
+      for (int l = 0; l < FLOW_LANES; l++) begin
+        int length = 16 + (n * FLOW_LANES + l) % 9;
+        offer(l, sized_short((n + l) % 2 ? SRC_A2 : SRC_A, length));
+        frame_bytes += length;
+      end
+  endtask
+
+  function automatic void rule_spacing(int rule, ref int histogram[int]);
+    longint last = -1;
+    foreach (updates[i])
+      if (updates[i].count.is_rule && int'(updates[i].count.index) == rule) begin
+        if (last >= 0) histogram[int'(updates[i].cycle - last)]++;
+        last = updates[i].cycle;
+      end
+  endfunction
+
+  // One rule hit by two flows, updates 2 and 4 cycles apart, with a snapshot in the middle of the stream
+  task automatic rule_spacing_trial(int rule);
+    longint request, frame_bytes;
+    counter_value_t base, middle, final_value;
+    longint base_p, middle_p, final_p;
+    int histogram[int];
+    int gaps_short = 0, hits = 0;
+    string text = "";
+
+    rule_table_setup();
+    write_rule(rule, type_key(16'h88B5), type_key(16'hFFFF), request);
+    clear_records();
+    rule_op(rule, 1'b0, base);
+    base_p = host_handoff(select_req_cycle);
+    rule_flood(40, frame_bytes);
+    wait_cycles(120);
+    rule_op(rule, 1'b0, middle);
+    middle_p = host_handoff(select_req_cycle);
+    wait_quiet();
+    rule_op(rule, 1'b0, final_value);
+    final_p = host_handoff(select_req_cycle);
+
+    compare_counter($sformatf("rule %0d snapshot under traffic", rule), middle,
+                    apply_rule_updates(base, rule, base_p, middle_p));
+    compare_counter($sformatf("rule %0d after the stream", rule), final_value,
+                    apply_rule_updates(base, rule, base_p, final_p));
+    expect_true(middle.packets > base.packets && middle.packets < final_value.packets,
+                $sformatf("rule %0d: snapshot under traffic did not fall inside the stream", rule));
+    foreach (retires[i]) if (retires[i].dec.verdict == VERDICT_FORWARD) hits++;
+    expect_true(hits == frames_offered, $sformatf("rule %0d: %0d of %0d frames hit", rule, hits, frames_offered));
+    expect_true(final_value.packets - base.packets == 40'(hits),
+                $sformatf("rule %0d: %0d hits, counter moved by %0d", rule, hits, final_value.packets - base.packets));
+    expect_true(final_value.bytes - base.bytes == 48'(frame_bytes),
+                $sformatf("rule %0d: %0d bytes offered, counter moved by %0d", rule, frame_bytes,
+                          final_value.bytes - base.bytes));
+
+    rule_spacing(rule, histogram);
+    foreach (histogram[g]) begin
+      if (g < 2) gaps_short++;
+      if (g <= 8) text = {text, $sformatf(" %0d:%0d", g, histogram[g])};
+    end
+    $display("rule %0d update spacing (cycles:count):%0s", rule, text);
+    expect_true(gaps_short == 0, $sformatf("rule %0d: two updates less than 2 cycles apart", rule));
+    expect_true(histogram.exists(2) && histogram.exists(4),
+                $sformatf("rule %0d: updates 2 and 4 cycles apart not both produced", rule));
+  endtask
+
+  // Clear of rule 71 swept over the update period of one lane and both phases
+  int rule_clear_distance[int];
+
+  task automatic rule_clear_trial(int offset);
+    longint request, clear_request, last_update;
+    counter_value_t base, cleared, final_value;
+    longint base_p, clear_p, final_p;
+
+    rule_table_setup();
+    write_rule(HIGH_RULE, type_key(16'h0800), type_key(16'hFFFF), request);
+    clear_records();
+    rule_op(HIGH_RULE, 1'b0, base);
+    base_p = host_handoff(select_req_cycle);
+    for (int n = 0; n < 10; n++) offer(0, make_frame(DST_A, SRC_A, 8'd17, 32'(n), 32'h0A00_0001, 60 + 4 * (n % 3)));
+    wait_cycles(60 + offset);
+    rule_op(HIGH_RULE, 1'b1, cleared);
+    clear_request = select_req_cycle;
+    clear_p = host_handoff(clear_request);
+    write_parity_seen[since_reset(clear_request) % 2]++;
+    wait_quiet();
+    rule_op(HIGH_RULE, 1'b0, final_value);
+    final_p = host_handoff(select_req_cycle);
+
+    compare_counter("rule 71 snapshot of the clear", cleared, apply_rule_updates(base, HIGH_RULE, base_p, clear_p));
+    compare_counter("rule 71 after the clear", final_value, apply_rule_updates('{0, 0, 0}, HIGH_RULE, clear_p, final_p));
+    expect_true(updates.size() == 10, $sformatf("%0d rule updates for 10 frames", updates.size()));
+    expect_true(cleared.packets + final_value.packets - base.packets == 40'(updates.size()),
+                "rule 71: a count was lost or counted twice across the clear");
+    last_update = -1;
+    foreach (updates[i]) if (updates[i].cycle <= clear_request) last_update = updates[i].cycle;
+    if (last_update >= 0) rule_clear_distance[int'(clear_request - last_update)]++;
+  endtask
+
+  // Carry of rule 71 between the LO and HI reads, preloaded in both rule counter memories
+  task automatic rule_carry_trial();
+    longint request;
+    counter_value_t loaded, carried;
+    logic [31:0] packets_low, packets_high, bytes_low, bytes_high;
+    logic [39:0] packets_start = {8'd0, PRELOAD_PACKETS[31:0]};
+
+    rule_table_setup();
+    write_rule(HIGH_RULE, type_key(16'h0800), type_key(16'hFFFF), request);
+    dut.stats.u_rule_counters.mem[HIGH_RULE] = {32'h0000_4321, packets_start};
+    dut.stats.rule_bytes[HIGH_RULE] = PRELOAD_BYTES;
+    rule_op(HIGH_RULE, 1'b0, loaded);
+    expect_true(loaded.packets == packets_start && loaded.bytes == PRELOAD_BYTES && loaded.last_hit == 32'h4321,
+                "preloaded rule counter reads back wrong, memory layout differs");
+
+    reg_write32(REG_COUNT_SELECT, select_word(0, HIGH_RULE, 1'b1, 1'b0));
+    do reg_read32(REG_COUNT_STATUS, packets_low); while (!packets_low[0]);
+    reg_read32(REG_COUNT_PKT_LO, packets_low);
+    reg_read32(REG_COUNT_BYTE_LO, bytes_low);
+    clear_records();
+    stream(DST_A, SRC_A, 1, 0);
+    wait_quiet();
+    expect_true(updates.size() == 4, $sformatf("%0d rule updates for 4 frames", updates.size()));
+    reg_read32(REG_COUNT_PKT_HI, packets_high);
+    reg_read32(REG_COUNT_BYTE_HI, bytes_high);
+    expect_true({packets_high[7:0], packets_low} == packets_start,
+                $sformatf("rule packet count read as %010h across a carry", {packets_high[7:0], packets_low}));
+    expect_true({bytes_high[15:0], bytes_low} == PRELOAD_BYTES,
+                $sformatf("rule byte count read as %012h across a carry", {bytes_high[15:0], bytes_low}));
+    rule_op(HIGH_RULE, 1'b0, carried);
+    expect_true(carried.packets == packets_start + 40'd4 && carried.packets[32],
+                $sformatf("rule packet count after the carry %010h", carried.packets));
+    expect_true(carried.bytes == PRELOAD_BYTES + 48'd240 && carried.bytes[32],
+                $sformatf("rule byte count after the carry %012h", carried.bytes));
+  endtask
+
+  // Core reset of a few cycles while updates of rules 6 and 71 are in the counter pipeline
+  int reset_phase_seen[2];
+  int reset_write_at_first = 0;          // an update written in the first reset cycle, which it keeps
+  int reset_stage_held = 0;              // phase-0 first reset cycle with an update due at the next edge
+  int reset_updates_lost = 0;
+  int reset_stamp_seen[2];               // entries whose last kept update has stamp 1, stamp 2
+
+  // Checks one entry read after the reset. Its packet count says how many of the rule's updates it holds, and
+  // its bytes and last hit must belong to exactly those updates.
+  task automatic check_kept_entry(int rule, counter_value_t base, counter_value_t seen, longint epoch,
+                                  longint first_reset);
+    update_t mine[$];
+    longint prefix_bytes[$];
+    int held, kept = 0, byte_match = -1;
+    counter_value_t want = base;
+
+    foreach (updates[i])
+      if (updates[i].count.is_rule && int'(updates[i].count.index) == rule) mine.push_back(updates[i]);
+    prefix_bytes.push_back(0);
+    foreach (mine[i]) prefix_bytes.push_back(prefix_bytes[i] + longint'(mine[i].count.bytes));
+
+    held = int'(seen.packets - base.packets);
+    foreach (prefix_bytes[k]) if (longint'(seen.bytes - base.bytes) == prefix_bytes[k]) byte_match = k;
+    if (held < 0 || held > mine.size()) begin
+      fail($sformatf("rule %0d after reset: %0d packets counted of %0d updates", rule, held, mine.size()));
+    end else begin
+      longint stamp = held == 0 ? longint'(base.last_hit) : (mine[held - 1].cycle - epoch) >> 10;
+      if (byte_match < 0) fail($sformatf("rule %0d torn across reset: %0d packets and bytes of no run of its updates",
+                                         rule, held));
+      else expect_true(byte_match == held, $sformatf("rule %0d torn across reset: %0d packets but bytes of %0d updates",
+                                                     rule, held, byte_match));
+      expect_true(seen.last_hit == 32'(stamp), $sformatf("rule %0d torn across reset: %0d packets, last hit %0d, expected %0d",
+                                                        rule, held, seen.last_hit, stamp));
+    end
+
+    // Kept are the updates whose write cycle is at or before the first reset cycle.
+    foreach (mine[i]) begin
+      longint offered = mine[i].cycle;
+      longint written = ((offered - epoch) % 2 == 0 ? offered : offered + 1) + 5;
+      if (written <= first_reset) begin
+        kept++;
+        want.packets += 40'd1;
+        want.bytes += 48'(mine[i].count.bytes);
+        want.last_hit = 32'((offered - epoch) >> 10);
+      end else begin
+        reset_updates_lost++;
+      end
+      if (written == first_reset) reset_write_at_first++;
+      if (written == first_reset + 1 && (first_reset - epoch) % 2 == 0) reset_stage_held++;
+    end
+    compare_counter($sformatf("rule %0d after a reset at %0d", rule, first_reset - epoch), seen, want);
+    if (kept > 0) reset_stamp_seen[want.last_hit == 32'd2]++;
+  endtask
+
+  task automatic rule_reset_trial(int offset, int length);
+    longint first_request, request, frame_bytes, epoch, first_reset;
+    counter_value_t base_high, base_low, seen_high, seen_low;
+    int late = 0;
+
+    rule_table_setup();
+    write_rule(LOW_RULE, type_key(16'h88B5, SRC_A2), type_key(16'hFFFF, '1), first_request);
+    wait_until(first_request + RULE_WRITE_INTERVAL);
+    write_rule(HIGH_RULE, type_key(16'h88B5), type_key(16'hFFFF), request);
+    rule_op(HIGH_RULE, 1'b0, base_high);
+    rule_op(LOW_RULE, 1'b0, base_low);
+
+    // The stream reaches full rate before the reset, and the stamp steps among the last updates before it.
+    epoch = release_cycle;
+    expect_true(cyc < epoch + STAMP_EDGE - 100, "rule setup ran past the start of the stream");
+    wait_until(epoch + STAMP_EDGE - 100);
+    clear_records();
+    rule_flood(30, frame_bytes);
+    first_reset = epoch + STAMP_EDGE - 4 + offset;
+    wait_until(first_reset);
+    expect_true(cyc == first_reset, $sformatf("reset placed %0d cycles late", cyc - first_reset));
+    rst_n <= 1'b0;
+    for (int l = 0; l < NUM_PORTS; l++) begin
+      lane_frames[l] = {};
+      lane_word[l] = 0;
+    end
+    repeat (length) @(negedge clk);
+    rst_n <= 1'b1;
+    release_cycle = cyc;
+    reset_phase_seen[(first_reset - epoch) % 2]++;
+
+    wait_cycles(40);
+    rule_op(HIGH_RULE, 1'b0, seen_high);
+    rule_op(LOW_RULE, 1'b0, seen_low);
+    foreach (updates[i]) if (updates[i].cycle >= first_reset + length) late++;
+    expect_true(late == 0, $sformatf("%0d counter updates after the reset", late));
+    check_kept_entry(HIGH_RULE, base_high, seen_high, epoch, first_reset);
+    check_kept_entry(LOW_RULE, base_low, seen_low, epoch, first_reset);
+  endtask
+
+  task automatic case_rule_counters();
+    string text = "";
+
+    rule_spacing_trial(HIGH_RULE);
+    rule_spacing_trial(LOW_RULE);
+
+    write_parity_seen = '{0, 0};
+    for (int offset = 0; offset < 32; offset++) rule_clear_trial(offset);
+    foreach (rule_clear_distance[d]) if (d <= 8) text = {text, $sformatf(" %0d:%0d", d, rule_clear_distance[d])};
+    $display("rule 71 clear against the last update (cycles after it:trials):%0s", text);
+    for (int d = 0; d <= 6; d++)
+      expect_true(rule_clear_distance.exists(d), $sformatf("no clear of rule 71 %0d cycles after an update", d));
+    expect_true(write_parity_seen[0] > 0 && write_parity_seen[1] > 0, "rule clears in one phase only");
+
+    rule_carry_trial();
+
+    reset_phase_seen = '{0, 0};
+    reset_stamp_seen = '{0, 0};
+    for (int length = 1; length <= 3; length++)
+      for (int offset = 0; offset < 16; offset++) rule_reset_trial(offset, length);
+    text = $sformatf("first reset cycle in phase 0 %0d, phase 1 %0d, lengths 1 to 3, ", reset_phase_seen[0],
+                     reset_phase_seen[1]);
+    text = {text, $sformatf("%0d updates written in the first reset cycle, %0d held in stage 2 by a phase-0 reset, ",
+                            reset_write_at_first, reset_stage_held)};
+    text = {text, $sformatf("%0d lost, last kept stamp 1 in %0d entries and 2 in %0d", reset_updates_lost,
+                            reset_stamp_seen[0], reset_stamp_seen[1])};
+    $display("rule counter reset against rule updates: %0s", text);
+    expect_true(reset_phase_seen[0] > 0 && reset_phase_seen[1] > 0, "rule counter resets in one phase only");
+    expect_true(reset_write_at_first > 0, "no rule update written in a first reset cycle");
+    expect_true(reset_stage_held > 0, "no rule update held in stage 2 by a phase-0 reset");
+    expect_true(reset_updates_lost > 0, "no rule update lost to a reset");
+    expect_true(reset_stamp_seen[0] > 0 && reset_stamp_seen[1] > 0, "last hit after a reset never stepped");
+  endtask

@@ -8,7 +8,7 @@ cells=$(yosys-config --datdir 2>/dev/null)/ecp5
 mkdir -p "$out"
 export TMPDIR=${TMPDIR:-/tmp}
 
-cases=${CORE_CASES:-"replace drain_cycle in_place rule goto counters first_cycle edits path"}
+cases=${CORE_CASES:-"replace drain_cycle in_place rule goto counters first_cycle edits path rule_counters"}
 passed=0
 failed=0
 
@@ -87,7 +87,7 @@ run_builds() {
     done
     for c in $cases; do
       local log=$out/core_$build_name.$c.log
-      grep -E '^(ERROR|FIGURE|PASS|FAIL)|offsets seen|drain from|slot read|spacing|two cycles apart|clear against|answered in cycle|%Error' "$log" | head -30
+      grep -E '^(ERROR|FIGURE|PASS|FAIL)|offsets seen|drain from|slot read|spacing|two cycles apart|clear against|reset against|answered in cycle|%Error' "$log" | head -30
       if grep -q "^PASS core $c\$" "$log" && ! grep -q '^ERROR' "$log"; then
         pass "core $build_name $c"
       else

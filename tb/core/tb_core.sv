@@ -589,7 +589,7 @@ module tb_core;
     void'($value$plusargs("case=%s", case_name));
     for (int l = 0; l < NUM_PORTS; l++) lane_word[l] = 0;
     if (!(case_name inside {"replace", "drain_cycle", "in_place", "rule", "goto", "counters", "first_cycle",
-                             "edits", "path"})) begin
+                             "edits", "path", "rule_counters"})) begin
       fail($sformatf("unknown case %0s", case_name));
       finish_case();
     end
@@ -672,6 +672,15 @@ module tb_core;
     if (case_name == "path") begin
       core_reset();
       case_path();
+      finish_case();
+    end
+  end
+
+  initial begin
+    #1;
+    if (case_name == "rule_counters") begin
+      core_reset();
+      case_rule_counters();
       finish_case();
     end
   end
