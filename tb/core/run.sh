@@ -110,6 +110,8 @@ faults=(
   "edits|core/ofp_egress_lane.sv|s/udp \&\& folded == '1/1'b0/"
   "drain_cycle|core/ofp_chain.sv|s/.retire_ptr(taken)/.retire_ptr(head)/"
   "path|core/ofp_trace_records.sv|s/r.payload\[0\] = {path, f.waited};/r.payload[0] = {8'd0, f.waited};/"
+  "rule_counters|core/ofp_stats.sv|s/if (phase \&\& rule_write) rule_bytes/if (rule_write) rule_bytes/"
+  "rule_counters|core/ofp_stats.sv|s/rule_bytes_data <= (phase \&\& rule_write \&\& rule_write_index == rule_read_index) ? result.bytes/rule_bytes_data <= 1'b0 ? result.bytes/"
 )
 
 run_faults() {

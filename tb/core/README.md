@@ -9,16 +9,16 @@ Besides the boundary ports, the testbench watches four points inside the core by
 | `chain.tcam.search_valid`, `search_key` | the search cycle T of each lookup |
 | `pkt_valid`, `pkt_ready`, `pkt_tuple` into the chain | arrival of a packet context |
 | `dec_valid`, `dec_ready`, `dec` out of the chain | the packet's verdict, action set and lookup path at retire |
-| `count_valid`, `count` into the statistics block | each flow counter update and its cycle |
+| `count_valid`, `count` into the statistics block | each flow and rule counter update and its cycle |
 | `chain.g_table[t].exact.key_we` | the cycle a key is written |
 
 The sequence number of each frame rides in `ip_src`, which the exact keys leave out (profile 0 with `in_port` masked, so one flow uses all four lanes). Lookups of table 0 issue in arrival order and the writer's probe raises no search, so the k-th search with a flow's key belongs to its k-th packet. The testbench checks that the counts agree before it uses the pairing. In the rule case the sequence number is part of the search key itself.
 
 ## Running
 
-`tb/run.sh core` (or `tb/core/run.sh`) builds the testbench with `rtl/asic` and with `rtl/ecp5` into `build/tbcore/` and runs every case on both builds in parallel. It prints a PASS or FAIL line per case and build and ends with `N passed, M failed`. A build failure, a time-out (300 s per case) or a missing PASS line counts as a failure. The C++ is compiled with `-O0`, because the inlined cases make one large coroutine per case that takes minutes to optimize. A run takes about 50 s.
+`tb/run.sh core` (or `tb/core/run.sh`) builds the testbench with `rtl/asic` and with `rtl/ecp5` into `build/tbcore/` and runs every case on both builds in parallel. It prints a PASS or FAIL line per case and build and ends with `N passed, M failed`. A build failure, a time-out (300 s per case) or a missing PASS line counts as a failure. The C++ is compiled with `-O0`, because the inlined cases make one large coroutine per case that takes minutes to optimize. A run of all ten cases took 109 s on a loaded machine (71 s to build, the rest in the cases), against 73 s for the nine cases before `rule_counters`. That case is the longest on both builds (10 s ASIC, 27 s mapped), mostly in its 48 reset trials, each of which waits out the rule-write interval.
 
-`tb/core/run.sh faults` copies `rtl/core` and `rtl/asic` into `build/tbcore/fault_N/`, plants one fault per copy with `sed`, builds the ASIC build and runs the case named for that fault. Each fault must make its case fail. This takes about four minutes and is not part of `tb/run.sh core`. All ten faults were caught in the last run.
+`tb/core/run.sh faults` copies `rtl/core` and `rtl/asic` into `build/tbcore/fault_N/`, plants one fault per copy with `sed`, builds the ASIC build and runs the case named for that fault. Each fault must make its case fail. This takes about four minutes and is not part of `tb/run.sh core`. All ten faults of release 1 were caught in the last run of the whole list. The two rule byte RAM faults were run alone through the same script, and each was caught. The `counters` case passes on both of them, in both builds.
 
 ## Cases
 
@@ -33,8 +33,11 @@ The sequence number of each frame rides in `ip_src`, which the exact keys leave 
 | `first_cycle` | ID, CYCLE_LO, COMMIT and COUNT_SELECT written in the first cycle after reset, and a frame on every lane in that cycle | ID and CYCLE_LO give their reset values. The COMMIT is answered in cycle 19 or later, and the frames reach the loop from cycle 18. Each frame's outcome matches its lookup cycle against the commit. The snapshot gives the count kept through the reset. |
 | `edits` | set-field of the L4 destination port on UDP frames with checksums 0x0001, 0, 0x1234 and 0xFFFF and on TCP frames with 0x0001 and 0x1234. Two contradictory headers, one refused at the IPv4 version and one at the L4 length. | Each checksum follows RFC 1624. The UDP result zero is sent as 0xFFFF, a received UDP zero stays zero, and the TCP result zero stays zero. Both contradictory headers give verdict PARSE with a tuple of `in_port` alone. |
 | `path` | one frame at a time through table 0 exact to table 2 rule to a table 3 miss, a table 0 miss, a table 0 hit that is sent, and a contradictory header | The decision's path and bits [31:24] of the frame's one packet record are E1, 03, 01 and 00 (two bits per table, table 0 lowest), with verdicts MISS, MISS, FORWARD and PARSE. |
+| `rule_counters` | rule 71 and rule 6 each hit by two flows from four lanes of 16- to 24-byte frames, with a snapshot under traffic. A clear of rule 71 swept over 32 cycles of a 15- to 17-cycle update period. A carry of rule 71 between LO and HI reads. Core resets of 1, 2 and 3 cycles, their first cycle swept over 16 cycles of a stream that updates rules 6 and 71. | Every snapshot equals the reference of `counters` in packets, bytes and last hit. The bytes moved equal the lengths of the frames offered. Spacings 2 and 4 occur on each rule. A clear neither loses nor double-counts. After a reset each entry holds exactly the updates written by the end of the first reset cycle, and its bytes and last hit belong to the same updates as its packet count. |
 
-The counter carry is set up by writing the counter memory (`stats.g_table[0].u_counters.mem`) from the testbench. The trial reads the preloaded entry back through the registers first, so a changed memory layout fails the case instead of passing it.
+The counter carry is set up by writing the counter memory (`stats.g_table[0].u_counters.mem`) from the testbench. The rule counter carry writes both rule memories, `stats.u_rule_counters.mem` for packets and last hit and `stats.rule_bytes` for bytes. Each trial reads the preloaded entry back through the registers first, so a changed memory layout fails the case instead of passing it.
+
+The reset trials of `rule_counters` start the stream about 100 cycles before core cycle 2,048, where the last-hit stamp steps from 1 to 2, and drop `rst_n` between cycles 2,044 and 2,059. Frames still on the lanes are dropped with the reset. Frame lengths change from one frame to the next, so an entry whose bytes and packets come from different updates cannot match any run of its updates.
 
 ## Results
 
@@ -51,6 +54,7 @@ Both builds gave the same results.
 | `first_cycle` | pass | pass | COMMIT answered in cycle 28 after reset |
 | `edits` | pass | pass | 4 UDP and 2 TCP checksums, 2 contradictory headers |
 | `path` | pass | pass | 4 frames, one packet record each |
+| `rule_counters` | pass | pass | spacings 2 (8 times), 4 (75), 6 (76) on each rule, clears 0 to 8 cycles after an update, 48 resets (24 starting in each phase) that lost 54 updates, 9 updates written in a first reset cycle and kept, 9 held in stage 2 by a phase-0 reset and dropped, last kept stamp 2 in 9 of 96 entries |
 
 Snapshot wait under the fullest load the loop reaches with two-table chains of 16-byte frames, over 24 write cycles: 10 to 22 cycles from the COUNT_SELECT write to done, with up to 86 % of the hand-off slots between the write and the hand-off taken by updates. The hand-off came at most 14 cycles after the write, inside the bound of 18 cycles that `ofp_stats` asserts, and a limit of 8 made the assertion fire in this case. The trace writer's walk assertion (`WALK_LIMIT`, 12 cycles) fired in this case with a limit of 1.
 
@@ -73,11 +77,13 @@ Snapshot wait under the fullest load the loop reaches with two-table chains of 1
 | UDP zero result sent as zero (`ofp_egress_lane`) | `edits` | UDP checksum 0001 became 0000, expected ffff |
 | drain ended on the ring's retire pointer (`ofp_chain`) | `drain_cycle` | new key written 3 cycles before the last decision of the drain was taken |
 | packet record path left zero (`ofp_trace_records`) | `path` | record path 00, expected e1 |
+| rule byte RAM written without the phase gate (`ofp_stats`) | `rule_counters` | after a reset at cycle 2,046, rule 6 held 8 packets with the bytes of 9 updates |
+| rule byte RAM without its bypass (`ofp_stats`) | `rule_counters` | 160 packets of rule 71 with 1,716 bytes, expected 3,193 |
 
 ## Not covered
 
 - Profile writes and TABLE_PROFILE or TABLE_MASK writes racing packets.
 - Frames offered at the real line rate of one port. The streams run the lanes as fast as the core takes them, which is denser.
 - Rule deletes racing searches, and rule replacements in tables other than 0.
-- Core resets in the middle of traffic. Only the first cycle after a reset of an idle core is tested.
-- The last-hit field is checked against the reference, but the trials are short, so it is mostly zero.
+- Core resets in the middle of traffic, except for the rule counters in `rule_counters`. Elsewhere only the first cycle after a reset of an idle core is tested. A host snapshot or clear in the pipeline at a reset is not tested.
+- The last-hit field is checked against the reference, but the trials are short, so it is mostly zero. Only the reset trials of `rule_counters` reach stamps 1 and 2.
