@@ -1089,9 +1089,11 @@
     int histogram[int];
     int gaps_short = 0, hits = 0;
     string text = "";
+    counter_value_t others[NUM_RULES];
 
     rule_table_setup();
     write_rule(rule, type_key(16'h88B5), type_key(16'hFFFF), request);
+    for (int r = 0; r < NUM_RULES; r++) if (r != rule) rule_op(r, 1'b0, others[r]);
     clear_records();
     rule_op(rule, 1'b0, base);
     base_p = host_handoff(select_req_cycle);
@@ -1102,6 +1104,14 @@
     wait_quiet();
     rule_op(rule, 1'b0, final_value);
     final_p = host_handoff(select_req_cycle);
+
+    // An index that aliases in either rule memory moves another entry.
+    for (int r = 0; r < NUM_RULES; r++)
+      if (r != rule) begin
+        counter_value_t again;
+        rule_op(r, 1'b0, again);
+        compare_counter($sformatf("rule %0d while only rule %0d was hit", r, rule), again, others[r]);
+      end
 
     compare_counter($sformatf("rule %0d snapshot under traffic", rule), middle,
                     apply_rule_updates(base, rule, base_p, middle_p));

@@ -16,7 +16,7 @@ The sequence number of each frame rides in `ip_src`, which the exact keys leave 
 
 ## Running
 
-`tb/run.sh core` (or `tb/core/run.sh`) builds the testbench with `rtl/asic` and with `rtl/ecp5` into `build/tbcore/` and runs every case on both builds in parallel. It prints a PASS or FAIL line per case and build and ends with `N passed, M failed`. A build failure, a time-out (300 s per case) or a missing PASS line counts as a failure. The C++ is compiled with `-O0`, because the inlined cases make one large coroutine per case that takes minutes to optimize. A run of all ten cases took 109 s on a loaded machine (71 s to build, the rest in the cases), against 73 s for the nine cases before `rule_counters`. That case is the longest on both builds (10 s ASIC, 27 s mapped), mostly in its 48 reset trials, each of which waits out the rule-write interval.
+`tb/run.sh core` (or `tb/core/run.sh`) builds the testbench with `rtl/asic` and with `rtl/ecp5` into `build/tbcore/` and runs every case on both builds in parallel. It prints a PASS or FAIL line per case and build and ends with `N passed, M failed`. A build failure, a time-out (300 s per case) or a missing PASS line counts as a failure. The C++ is compiled with `-O0`, because the inlined cases make one large coroutine per case that takes minutes to optimize. A run of all ten cases took 109 to 118 s on a loaded machine (about 70 s to build, the rest in the cases), against 73 s for the nine cases before `rule_counters`. That case is the longest on both builds (13 s ASIC, 30 s mapped), mostly in its 48 reset trials, each of which waits out the rule-write interval.
 
 `tb/core/run.sh faults` copies `rtl/core` and `rtl/asic` into `build/tbcore/fault_N/`, plants one fault per copy with `sed`, builds the ASIC build and runs the case named for that fault. Each fault must make its case fail. This takes about four minutes and is not part of `tb/run.sh core`. All ten faults of release 1 were caught in the last run of the whole list. The two rule byte RAM faults were run alone through the same script, and each was caught. The `counters` case passes on both of them, in both builds.
 
@@ -33,7 +33,7 @@ The sequence number of each frame rides in `ip_src`, which the exact keys leave 
 | `first_cycle` | ID, CYCLE_LO, COMMIT and COUNT_SELECT written in the first cycle after reset, and a frame on every lane in that cycle | ID and CYCLE_LO give their reset values. The COMMIT is answered in cycle 19 or later, and the frames reach the loop from cycle 18. Each frame's outcome matches its lookup cycle against the commit. The snapshot gives the count kept through the reset. |
 | `edits` | set-field of the L4 destination port on UDP frames with checksums 0x0001, 0, 0x1234 and 0xFFFF and on TCP frames with 0x0001 and 0x1234. Two contradictory headers, one refused at the IPv4 version and one at the L4 length. | Each checksum follows RFC 1624. The UDP result zero is sent as 0xFFFF, a received UDP zero stays zero, and the TCP result zero stays zero. Both contradictory headers give verdict PARSE with a tuple of `in_port` alone. |
 | `path` | one frame at a time through table 0 exact to table 2 rule to a table 3 miss, a table 0 miss, a table 0 hit that is sent, and a contradictory header | The decision's path and bits [31:24] of the frame's one packet record are E1, 03, 01 and 00 (two bits per table, table 0 lowest), with verdicts MISS, MISS, FORWARD and PARSE. |
-| `rule_counters` | rule 71 and rule 6 each hit by two flows from four lanes of 16- to 24-byte frames, with a snapshot under traffic. A clear of rule 71 swept over 32 cycles of a 15- to 17-cycle update period. A carry of rule 71 between LO and HI reads. Core resets of 1, 2 and 3 cycles, their first cycle swept over 16 cycles of a stream that updates rules 6 and 71. | Every snapshot equals the reference of `counters` in packets, bytes and last hit. The bytes moved equal the lengths of the frames offered. Spacings 2 and 4 occur on each rule. A clear neither loses nor double-counts. After a reset each entry holds exactly the updates written by the end of the first reset cycle, and its bytes and last hit belong to the same updates as its packet count. |
+| `rule_counters` | rule 71 and rule 6 each hit by two flows from four lanes of 16- to 24-byte frames, with a snapshot under traffic and the other 71 rule counters read before and after. A clear of rule 71 swept over 32 cycles of a 15- to 17-cycle update period. A carry of rule 71 between LO and HI reads. Core resets of 1, 2 and 3 cycles, their first cycle swept over 16 cycles of a stream that updates rules 6 and 71. | Every snapshot equals the reference of `counters` in packets, bytes and last hit. The bytes moved equal the lengths of the frames offered, and no other rule counter moves. Spacings 2 and 4 occur on each rule. A clear neither loses nor double-counts. After a reset each entry holds exactly the updates written by the end of the first reset cycle, and its bytes and last hit belong to the same updates as its packet count. |
 
 The counter carry is set up by writing the counter memory (`stats.g_table[0].u_counters.mem`) from the testbench. The rule counter carry writes both rule memories, `stats.u_rule_counters.mem` for packets and last hit and `stats.rule_bytes` for bytes. Each trial reads the preloaded entry back through the registers first, so a changed memory layout fails the case instead of passing it.
 
