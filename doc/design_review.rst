@@ -242,6 +242,8 @@ specification in the same way, and rows R26 and R27 are its findings.
      - ``make unit-stats``, cells per unit of release 1.1 and release 2 (runs/release-2.0/units.md): the counters
        unit with the rule counters split takes 2,147 LUT positions against 2,567 and 30 EBRs against 28.
        ``tb/run.sh top``, case ``tb_rules72`` on both builds: rule 71 updated, read and cleared, rule 72 refused.
+       ``tb/run.sh core``, case ``rule_counters`` on both builds: rules 6 and 71 updated 2 and 4 cycles apart,
+       cleared, carried and cut by core resets, each entry read whole from its two memories.
    * - R27
      - Push MPLS, set IP_SRC and the IPv4 TTL decrement on an untagged frame take all four descriptor patches
        (EtherType, two address words, TTL). A set DSCP needs a fifth, because the TOS byte shares a word with none of
