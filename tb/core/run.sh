@@ -8,7 +8,7 @@ mkdir -p "$out"
 export TMPDIR=${TMPDIR:-/tmp}
 source "$root/tb/common/sim.sh"
 
-cases=${CORE_CASES:-"replace drain_cycle in_place rule goto counters first_cycle edits path"}
+cases=${CORE_CASES:-"replace drain_cycle in_place rule goto counters first_cycle edits path rule_counters"}
 
 # Builds the testbench on the core sources under rtl_root with one build's cells.
 build() {
@@ -78,7 +78,7 @@ core_case() {
   local build_name=$1 c=$2
   local log=$out/core_$build_name.$c.log
   run_case "$out/core_$build_name/core_$build_name" "$c" "$log"
-  grep -E '^(ERROR|FIGURE|PASS|FAIL)|offsets seen|drain from|slot read|spacing|two cycles apart|clear against|answered in cycle|%Error' "$log" | head -30
+  grep -E '^(ERROR|FIGURE|PASS|FAIL)|offsets seen|drain from|slot read|spacing|two cycles apart|clear against|reset against|answered in cycle|%Error' "$log" | head -30
   if grep -q "^PASS core $c\$" "$log" && ! grep -q '^ERROR' "$log"; then
     pass "core $build_name $c"
   else
@@ -99,6 +99,8 @@ faults=(
   "edits|core/ofp_egress_lane.sv|s/udp \&\& folded == '1/1'b0/"
   "drain_cycle|core/ofp_chain.sv|s/.retire_ptr(taken)/.retire_ptr(head)/"
   "path|core/ofp_trace_records.sv|s/r.payload\[0\] = {path, f.waited};/r.payload[0] = {8'd0, f.waited};/"
+  "rule_counters|core/ofp_stats.sv|s/if (phase \&\& rule_write) rule_bytes/if (rule_write) rule_bytes/"
+  "rule_counters|core/ofp_stats.sv|s/rule_bytes_data <= (phase \&\& rule_write \&\& rule_write_index == rule_read_index) ? result.bytes/rule_bytes_data <= 1'b0 ? result.bytes/"
 )
 
 run_faults() {
