@@ -54,9 +54,25 @@ written to build/ and is never committed.
 Release 1.1 is commit `aab8429`. Its full-size figures come from `make release-timing` on a clean clone of that
 commit and from the other release items on clean clones of it or of later commits that change no RTL, constraint or
 synthesis setting, each named in runs/release-1.1/record.md. The test results are those of `.ci/run` on a clean
-clone with an empty HOME, which reruns every one of these checks on each landing. The last such run before landing,
-on commit `1c2fb90`, passed in 25 minutes 49 seconds, and one on `51d9fe1` in 33 minutes 6 seconds while the
-release runs loaded the machine.
+clone with an empty HOME, which reruns every one of these checks on each landing. Its stages run side by side, so
+its time is that of the longest chain, synthesis and then packing. The last two such runs, both on commit `e4fe02f`
+on the 15-core machine shared with other work, passed in 11 minutes 58 seconds and 10 minutes 55 seconds, at mean
+one-minute load averages of 20.7 and 16.1. The stage times below are counted from the start of `make ci`. The last
+column is commit `789d4bd`, whose stages ran one after another at a mean load of 14, with fewer board testbench
+runs than `e4fe02f` and without the ASIC build of the board top.
+
+| Stage | Run 1 | Run 2 | `789d4bd` |
+|---|---|---|---|
+| synth | 11:35 | 10:01 | 7:40 |
+| pack, after synth | 0:18 | 0:26 | 0:12 |
+| tb-short | 10:17 | 10:51 | 11:30 |
+| mutants | 10:04 | 9:44 | 9:30 |
+| lint | 0:20 | 0:14 | 0:06 |
+| check-resets | 0:37 | 0:29 | 0:11 |
+| check-pins | 0:01 | 0:00 | not in CI |
+| model-test | 0:24 | 0:17 | 0:05 |
+| flow-test | 0:05 | 0:04 | 0:02 |
+| `.ci/run` in all | 11:58 | 10:55 | 29:20 |
 
 ### Met
 
