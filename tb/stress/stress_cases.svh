@@ -253,9 +253,17 @@ task automatic case_pause_headroom();
            pause_frames_seen[0], counter(1, RX_OVERFLOW), pauses_sent[2]);
 endtask
 
+// Frames that the ports passed to the core, from the counters last read
+function automatic int core_frames();
+  int frames = 0;
+  for (int p = 0; p < NUM_PORTS; p++) frames += counter(p, RX_FRAMES) - counter(p, RX_OVERFLOW);
+  return frames;
+endfunction
+
 // RATES
-// Line rate on all four ports through chains of TABLES tables. The rate of
-// each port is taken over its middle 80 %, after the queues have settled.
+// Line rate on all four ports through chains of TABLES tables, with the TTL,
+// DSCP and ECN edits on every frame. The rate of a port is taken between its
+// first and last frame.
 task automatic case_rate(input int length, input int tables, input int total);
   int frames = total / NUM_PORTS;
   real start_ns = $realtime;
@@ -267,6 +275,9 @@ task automatic case_rate(input int length, input int tables, input int total);
   count_missing();
   check_counters();
   check_flow_counters();
+  check_table_counters(core_frames());
+  if (records_checked != port_frames_seen)
+    error($sformatf("%0d packet records of whole chains for %0d frames", records_checked, port_frames_seen));
   for (int p = 0; p < NUM_PORTS; p++) begin
     real offered, achieved;
     offered = real'(frames - 1) / (last_sent[p] - first_sent[p]) * 1000.0;
@@ -336,6 +347,7 @@ task automatic case_trace(input int total);
   $fclose(file);
   count_missing();
   check_counters();
+  check_table_counters(core_frames());
   $display("trace: %0d records stored, %0d lost, %0d gap records, %0d frames offered", stored, lost, gaps,
            next_seq[0] + next_seq[1] + next_seq[2] + next_seq[3]);
   $display("trace: SDRAM writes %0.1f MB/s over %0.1f us, %0d write bursts", real'(stored) * 32.0 /

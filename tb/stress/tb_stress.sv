@@ -13,9 +13,21 @@ module tb_stress;
   localparam int ACK_LIMIT = 20000;
   localparam real RXC_NS = 8.0;
 
-  // Frame kinds, carried in header byte 15
+  // Frame kinds
   localparam byte unsigned KIND_PLAIN  = 8'h5A;
   localparam byte unsigned KIND_PREFIX = 8'h5B;   // bytes [P, P+4) hold the FCS of bytes [0, P)
+
+  // Frame layout: Ethernet, IPv4 without options, UDP, then the frame's own fields
+  localparam int IP_AT  = 14;
+  localparam int UDP_AT = 34;
+  localparam int OWN_AT = 42;                     // in_port, kind, sequence, length, prefix
+  localparam int OWN_END = OWN_AT + 10;
+
+  // Action profile bits
+  localparam int ACT_OUTPUT   = 0;                // output valid, port in [3:1]
+  localparam int ACT_DEC_TTL  = 26;               // decrement IPv4 TTL
+  localparam int ACT_ECN      = 80;               // [81:80], set ECN at [82]
+  localparam int ACT_DSCP     = 83;               // [88:83], set DSCP at [89]
 
   // Port counter offsets in the board block
   localparam logic [15:0] PORT_BASE        = 16'h0900;
@@ -159,9 +171,35 @@ module tb_stress;
   // TABLES
   // Every table keys on in_port alone, so one exact entry per input port
   // and table makes a chain. Entries sit in the first free candidate slot.
+  // Each entry writes its own profile: table 0 decrements the IPv4 TTL and
+  // sets ECN, every table sets DSCP, and the last one outputs. The frame
+  // leaves with the DSCP of the last table, so a short or wrong chain shows.
   int  route [NUM_PORTS + 1];          // port 4 is packet-out
   int  chain_tables = 2;
   bit  slot_used [NUM_TABLES][TABLE_SLOTS];
+
+  function automatic logic [5:0] chain_dscp(input int port, input int table_id);
+    return 6'(1 + 13 * port + 5 * table_id);
+  endfunction
+
+  function automatic logic [1:0] chain_ecn(input int port);
+    return 2'(port + 1);
+  endfunction
+
+  function automatic int profile_index(input int port, input int table_id);
+    return 1 + NUM_PORTS * table_id + port;
+  endfunction
+
+  function automatic logic [KEY_W-1:0] chain_profile(input int port, input int table_id, input int tables);
+    logic [KEY_W-1:0] profile = '0;
+    profile[ACT_DSCP +: 7] = {1'b1, chain_dscp(port, table_id)};
+    if (table_id == 0) begin
+      profile[ACT_DEC_TTL] = 1'b1;
+      profile[ACT_ECN +: 3] = {1'b1, chain_ecn(port)};
+    end
+    if (table_id == tables - 1) profile[ACT_OUTPUT +: 4] = {3'(route[port]), 1'b1};
+    return profile;
+  endfunction
 
   function automatic logic [KEY_W-1:0] port_key(input int port);
     logic [KEY_W-1:0] key = '0;
@@ -198,7 +236,7 @@ module tb_stress;
     mask[KEY_W-1 -: 3] = 3'b111;
     foreach (slot_used[t, i]) slot_used[t][i] = 1'b0;
 
-    // profiles and masks
+    // key profiles and masks
     for (int t = 0; t < NUM_TABLES; t++) begin
       logic [15:0] base = REG_TABLE_BASE + 16'(32 * t);
       reg_write(base + REG_TABLE_PROFILE, 32'd0);
@@ -206,13 +244,12 @@ module tb_stress;
       reg_write(base + REG_TABLE_MASK0 + 16'd16, {16'd0, mask[143:128]});
     end
 
-    // action profiles 1 to 4 output to ports 0 to 3
-    for (int q = 0; q < NUM_PORTS; q++) begin
-      logic [KEY_W-1:0] profile = '0;
-      profile[3:0] = {3'(q), 1'b1};
-      write_staged(REG_STAGE_PROFILE0, profile);
-      commit(COMMIT_PROFILE, 0, 1 + q);
-    end
+    // action profiles, one per input port and table
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int t = 0; t < tables; t++) begin
+        write_staged(REG_STAGE_PROFILE0, chain_profile(p, t, tables));
+        commit(COMMIT_PROFILE, 0, profile_index(p, t));
+      end
 
     // one chain per input port
     for (int p = 0; p < NUM_PORTS; p++)
@@ -225,12 +262,11 @@ module tb_stress;
         end
         slot_used[t][slot] = 1'b1;
         instr.counter = SLOT_W'(p);
+        instr.write_actions = 1'b1;
+        instr.profile = PROFILE_IDX_W'(profile_index(p, t));
         if (t < tables - 1) begin
           instr.goto_valid = 1'b1;
           instr.goto_table = 2'(t + 1);
-        end else begin
-          instr.write_actions = 1'b1;
-          instr.profile = PROFILE_IDX_W'(1 + route[p]);
         end
         write_staged(REG_STAGE_KEY0, port_key(p));
         reg_write(REG_STAGE_INSTR_LO, instr[31:0]);
@@ -240,36 +276,108 @@ module tb_stress;
   endtask
 
   // FRAMES
-  // A data frame carries its input port, sequence number, length and kind,
-  // and the rest of it follows from those, so the checker can rebuild it.
+  // A data frame is IPv4 and UDP with both checksums right. It carries its
+  // input port, sequence number, length and kind behind the UDP header, and
+  // the rest of it follows from those, so the checker can rebuild it.
+  function automatic byte unsigned next_byte(ref logic [31:0] state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state[23:16];
+  endfunction
+
+  function automatic logic [15:0] ones_sum(input logic [15:0] sum, input logic [15:0] term);
+    logic [16:0] total = {1'b0, sum} + {1'b0, term};
+    return total[15:0] + {15'd0, total[16]};
+  endfunction
+
+  // The IPv4 header checksum from scratch, as the sender computes it
+  function automatic logic [15:0] ip_checksum(input bytes_t data);
+    logic [15:0] sum = '0;
+    for (int i = IP_AT; i < IP_AT + 20; i += 2)
+      if (i != IP_AT + 10) sum = ones_sum(sum, {data[i], data[i + 1]});
+    return ~sum;
+  endfunction
+
+  function automatic logic [15:0] udp_checksum(input bytes_t data);
+    logic [15:0] sum = '0;
+    for (int i = IP_AT + 12; i < IP_AT + 20; i += 2) sum = ones_sum(sum, {data[i], data[i + 1]});
+    sum = ones_sum(sum, 16'd17);
+    sum = ones_sum(sum, 16'(data.size() - UDP_AT));
+    for (int i = UDP_AT; i < data.size(); i += 2)
+      if (i != UDP_AT + 6) sum = ones_sum(sum, {data[i], i + 1 < data.size() ? data[i + 1] : 8'h00});
+    return ~sum == 16'h0000 ? 16'hFFFF : ~sum;
+  endfunction
+
+  function automatic void push_half(ref bytes_t data, input logic [15:0] value);
+    data.push_back(value[15:8]);
+    data.push_back(value[7:0]);
+  endfunction
+
   function automatic void make_frame(input int port, input int seq, input int length, input byte unsigned kind,
                                      input int prefix, ref bytes_t data);
     logic [31:0] state, fcs;
+    logic [15:0] checksum;
     data.delete();
+    state = 32'h9E37_79B9 ^ (32'(seq) * 32'd2654435761) ^ (32'(port) << 28);
+
+    // Ethernet
     for (int i = 0; i < 5; i++) data.push_back(i == 0 ? 8'h02 : 8'h00);
     data.push_back(8'hAA);
     for (int i = 0; i < 5; i++) data.push_back(i == 0 ? 8'h02 : 8'h00);
     data.push_back(8'(port));
-    data.push_back(8'h88);
-    data.push_back(8'hB5);
+    push_half(data, 16'h0800);
+
+    // IPv4, with a TOS and a TTL from 16 to 255 that change frame by frame
+    data.push_back(8'h45);
+    data.push_back(next_byte(state));
+    push_half(data, 16'(length - IP_AT));
+    push_half(data, 16'(seq));
+    push_half(data, 16'h4000);
+    data.push_back(8'(16 + next_byte(state) % 240));
+    data.push_back(8'd17);
+    push_half(data, 16'h0000);
+    data = {data, 8'd10, 8'(port), 8'(seq >> 16), 8'd1, 8'd10, 8'd200, next_byte(state), 8'd2};
+    checksum = ip_checksum(data);
+    data[IP_AT + 10] = checksum[15:8];
+    data[IP_AT + 11] = checksum[7:0];
+
+    // UDP
+    push_half(data, 16'(49152 + port));
+    push_half(data, 16'd5001);
+    push_half(data, 16'(length - UDP_AT));
+    push_half(data, 16'h0000);
+
+    // own fields, then noise
     data.push_back(8'(port));
     data.push_back(kind);
     for (int b = 3; b >= 0; b--) data.push_back(8'(seq >> (8 * b)));
-    data.push_back(8'(length >> 8));
-    data.push_back(8'(length));
-    data.push_back(8'(prefix >> 8));
-    data.push_back(8'(prefix));
-    state = 32'h9E37_79B9 ^ (32'(seq) * 32'd2654435761) ^ (32'(port) << 28);
-    while (data.size() < length) begin
-      state ^= state << 13;
-      state ^= state >> 17;
-      state ^= state << 5;
-      data.push_back(state[23:16]);
-    end
+    push_half(data, 16'(length));
+    push_half(data, 16'(prefix));
+    while (data.size() < length) data.push_back(next_byte(state));
+
+    // A prefix frame keeps a UDP checksum of zero, because its inner FCS covers the checksum field.
     if (kind == KIND_PREFIX) begin
       fcs = crc32(data, prefix);
       for (int b = 0; b < 4; b++) data[prefix + b] = fcs[8 * b +: 8];
+    end else begin
+      checksum = udp_checksum(data);
+      data[UDP_AT + 6] = checksum[15:8];
+      data[UDP_AT + 7] = checksum[7:0];
     end
+  endfunction
+
+  // The edits of the chain on a frame from an input port: the new TOS, the
+  // TTL less one and the header checksum from scratch. A packet-out frame
+  // leaves as it came.
+  function automatic void chain_edits(input int in_port, ref bytes_t data);
+    logic [15:0] checksum;
+    if (in_port >= NUM_PORTS) return;
+    data[IP_AT + 1] = {chain_dscp(in_port, chain_tables - 1), chain_ecn(in_port)};
+    data[IP_AT + 8] = data[IP_AT + 8] - 8'd1;
+    checksum = ip_checksum(data);
+    data[IP_AT + 10] = checksum[15:8];
+    data[IP_AT + 11] = checksum[7:0];
   endfunction
 
   function automatic void pause_frame(input int port, input logic [15:0] quanta, ref bytes_t data);
@@ -556,22 +664,27 @@ module tb_stress;
                       start - partner_pause_from[port]));
     end
 
-    in_port = data[14];
-    seq = {data[16], data[17], data[18], data[19]};
-    length = {data[20], data[21]};
-    prefix = {data[22], data[23]};
-    if (data.size() < 24 || {data[12], data[13]} != 16'h88B5 || in_port > NUM_PORTS ||
-        !(data[15] inside {KIND_PLAIN, KIND_PREFIX})) begin
-      if (in_port == NUM_PORTS && data.size() >= 24) ;
-      else begin
+    if (data.size() < OWN_END || {data[12], data[13]} != 16'h0800 || data[OWN_AT] > NUM_PORTS ||
+        !(data[OWN_AT + 1] inside {KIND_PLAIN, KIND_PREFIX})) begin
       error($sformatf("port %0d: frame of %0d bytes that no PHY sent", port, data.size()));
       return;
-      end
     end
-    make_frame(in_port, seq, length, data[15], prefix, expected);
+    in_port = data[OWN_AT];
+    seq = {data[OWN_AT + 2], data[OWN_AT + 3], data[OWN_AT + 4], data[OWN_AT + 5]};
+    length = {data[OWN_AT + 6], data[OWN_AT + 7]};
+    prefix = {data[OWN_AT + 8], data[OWN_AT + 9]};
+    make_frame(in_port, seq, length, data[OWN_AT + 1], prefix, expected);
+    chain_edits(in_port, expected);
     if (data.size() != expected.size() || data != expected) begin
-      error($sformatf("port %0d: corrupt frame %0d of port %0d, %0d bytes for %0d", port, seq, in_port,
-                      data.size(), length));
+      string wrong = "";
+      int shown = 0;
+      for (int i = 0; i < data.size() && i < expected.size() && shown < 6; i++)
+        if (data[i] != expected[i]) begin
+          wrong = {wrong, $sformatf(", byte %0d %02x for %02x", i, data[i], expected[i])};
+          shown++;
+        end
+      error($sformatf("port %0d: corrupt frame %0d of port %0d, %0d bytes for %0d%s", port, seq, in_port,
+                      data.size(), expected.size(), wrong));
       return;
     end
     if (route[in_port] != port) error($sformatf("port %0d: frame %0d of port %0d belongs on port %0d", port, seq,
@@ -586,6 +699,7 @@ module tb_stress;
       error($sformatf("port %0d: frame %0d of port %0d after frame %0d", port, seq, in_port,
                       last_seq[port][in_port]));
     received[frame_key(in_port, seq)] = 1'b1;
+    if (in_port < NUM_PORTS) port_frames_seen++;
     last_seq[port][in_port] = seq;
     stream_frames[port][in_port]++;
     data_frames_seen[port]++;
@@ -693,6 +807,50 @@ module tb_stress;
     end
   endtask
 
+  // PACKET RECORDS
+  // Every record of a frame from an input port that reached a queue must show
+  // an exact hit in each table of the chain and none beyond, and the chain's
+  // actions. Records are taken at the core's output, ahead of the store.
+  int records_checked = 0;
+  int port_frames_seen = 0;
+
+  function automatic void check_record(input logic [TRACE_W-1:0] record);
+    int in_port = int'(record[245:243]);
+    logic [2:0] verdict = record[251:249];
+    logic [7:0] path = '0;
+    if (in_port >= NUM_PORTS || !(verdict inside {VERDICT_FORWARD, VERDICT_QUEUE})) return;
+    for (int t = 0; t < chain_tables; t++) path[2 * t +: 2] = PATH_EXACT;
+    records_checked++;
+    if (record[31:24] != path || record[242:241] != 2'(chain_tables - 1))
+      error($sformatf("record of frame %0d of port %0d: path %b, last table %0d, for %0d tables", record[159:144],
+                      in_port, record[31:24], record[242:241], chain_tables));
+    if (record[63:59] != {1'b1, 3'(route[in_port]), 1'b0} || record[58:48] != 11'b000_0010_0000)
+      error($sformatf("record of frame %0d of port %0d: output %b port %0d drop %b, edits %b", record[159:144],
+                      in_port, record[63], record[62:60], record[59], record[58:48]));
+    if (record[47:40] != {1'b1, chain_dscp(in_port, chain_tables - 1), 1'b1} ||
+        record[140:139] != chain_ecn(in_port))
+      error($sformatf("record of frame %0d of port %0d: DSCP %b %0d, ECN %b %0d", record[159:144], in_port,
+                      record[47], record[46:41], record[40], record[140:139]));
+  endfunction
+
+  always @(posedge clk_core)
+    if (time_zero >= 0.0 && dut.trace_valid && dut.trace_data[255:252] == TRACE_PACKET) check_record(dut.trace_data);
+
+  // Lookups and matches of every table against the frames that reached the core
+  task automatic check_table_counters(input int frames);
+    for (int t = 0; t < NUM_TABLES; t++) begin
+      logic [31:0] lookups, hits, high;
+      int expected = t < chain_tables ? frames : 0;
+      reg_read(REG_TABLE_COUNT_BASE + 16'(16 * t), lookups);
+      reg_read(REG_TABLE_COUNT_BASE + 16'(16 * t + 4), high);
+      reg_read(REG_TABLE_COUNT_BASE + 16'(16 * t + 8), hits);
+      $display("table %0d: %0d lookups, %0d matches", t, lookups, hits);
+      if (lookups != 32'(expected) || hits != 32'(expected) || high != 0)
+        error($sformatf("table %0d: %0d lookups and %0d matches, %0d expected in a chain of %0d", t, lookups,
+                        hits, expected, chain_tables));
+    end
+  endtask
+
   // HANDSHAKE ASSERTIONS
   // No lane moves a word while the logic on either side of it is in reset.
   always @(posedge clk_core) begin
@@ -766,6 +924,10 @@ module tb_stress;
     start_board();
     run_test();
 
+    if (port_frames_seen > records_checked)
+      error($sformatf("%0d frames from the ports left, %0d packet records checked", port_frames_seen,
+                      records_checked));
+    $display("%0d packet records checked, %0d frames from the ports left", records_checked, port_frames_seen);
     if (sdram.errors != sdram_errors_at_reset)
       error($sformatf("SDRAM model reported %0d errors", sdram.errors - sdram_errors_at_reset));
     if (sdram_errors_at_reset != 0)
