@@ -113,7 +113,9 @@ module tb_replay;
     return (seed >>> 8) & 32'h7FFF_FFFF;
   endfunction
 
-  // Line rate of 64-byte frames: 84 bytes at 8 ns is 33.6 cycles of 20 ns.
+  // Line rate of 64-byte frames: 84 bytes at 8 ns is 33.6 cycles of 20 ns. Seven frames in eight are IPv4 and
+  // UDP with a right header checksum and any TTL, so a few expire. The eighth has no IPv4 header, so its TOS
+  // edit is a no-op.
   task automatic make_frames(input longint first, input longint last);
     for (int p = 0; p < NUM_PORTS; p++) begin
       longint at = first * 5 + p * 7;
@@ -124,9 +126,28 @@ module tb_replay;
         frame.port = p;
         for (int b = 0; b < 6; b++) frame.bytes.push_back(b == 5 ? 8'(p + 1) : 8'h02);
         for (int b = 0; b < 6; b++) frame.bytes.push_back(b == 5 ? 8'(p) : 8'h0A);
-        frame.bytes.push_back(8'h88);
-        frame.bytes.push_back(8'hB5);
-        for (int b = 14; b < 60; b++) frame.bytes.push_back(8'(b == 14 ? number : (b == 15 ? number >> 8 : next_random())));
+        if (number % 8 == 7) begin
+          frame.bytes.push_back(8'h88);
+          frame.bytes.push_back(8'hB5);
+          frame.bytes.push_back(8'(number));
+          frame.bytes.push_back(8'(number >> 8));
+        end else begin
+          logic [16:0] sum = '0;
+          frame.bytes.push_back(8'h08);
+          frame.bytes.push_back(8'h00);
+          frame.bytes.push_back(8'h45);
+          frame.bytes.push_back(8'(next_random()));
+          frame.bytes = {frame.bytes, 8'd0, 8'd46, 8'(number >> 8), 8'(number), 8'd0, 8'd0};
+          frame.bytes = {frame.bytes, 8'(next_random()), 8'd17, 8'd0, 8'd0};
+          for (int b = 0; b < 8; b++) frame.bytes.push_back(8'(next_random()));
+          for (int b = 14; b < 34; b += 2) begin
+            sum = {1'b0, sum[15:0]} + {1'b0, frame.bytes[b], frame.bytes[b + 1]};
+            sum = {1'b0, sum[15:0]} + {16'd0, sum[16]};
+          end
+          frame.bytes[24] = ~sum[15:8];
+          frame.bytes[25] = ~sum[7:0];
+        end
+        while (frame.bytes.size() < 60) frame.bytes.push_back(8'(next_random()));
         frames.push_back(frame);
         number++;
         at += 168;
@@ -166,8 +187,13 @@ module tb_replay;
     writes.push_back(write);
   endtask
 
-  // Two-table chains: a rule per input port in table 0 writes the output and goes to table 1, where a table-miss
-  // rule ends the chain. Port 3's frames go to the host.
+  // Two-table chains: a rule per input port in table 0 writes the output and a DSCP and goes to table 1, where a
+  // table-miss rule decrements the IPv4 TTL and sets ECN. Port 3's frames go to the host. Port 1's profile also
+  // sets IP_SRC, so one checksum update joins the address, TOS and TTL terms. Rules 64 to 71 are the lowest
+  // priorities of the bank, and three of the five rules sit there.
+  localparam int RULE_INDEX [NUM_PORTS + 1] = '{0, 1, 64, 67, 71};
+  int commits_planned = 0;
+
   task automatic plan_setup();
     longint at = 50;
     for (int p = 0; p <= NUM_PORTS; p++) begin
@@ -175,31 +201,61 @@ module tb_replay;
       if (p < NUM_PORTS) begin
         profile[0] = 1'b1;
         profile[3:1] = p == 3 ? 3'd4 : 3'((p + 1) % 4);
+        profile[89:83] = {1'b1, 6'(9 * p + 3)};                 // set DSCP
+        if (p % 2 == 0) profile[82:80] = {1'b1, 2'(p / 2 + 1)};  // set ECN, replaced in table 1
+        if (p == 1) profile[79:27] = {48'h0000_0A0B_0C0D, 4'd6, 1'b1};
+      end else begin
+        profile[82:80] = 3'b111;
+        profile[26] = 1'b1;
       end
       for (int w = 0; w < 5; w++) plan_write(at + w, REG_STAGE_PROFILE0 + 16'(4 * w), 32'(profile >> (32 * w)));
       plan_write(at + 10, REG_COMMIT, {14'd0, 10'(p + 1), 2'd0, 2'd0, 1'b0, COMMIT_PROFILE});
+      commits_planned++;
       at += 40;
     end
     for (int r = 0; r <= NUM_PORTS; r++) begin
       logic [143:0] value = '0, care = '0;
-      logic [35:0]  instr = '0;
+      logic [35:0]  instr;
       int           table_id = r < NUM_PORTS ? 0 : 1;
       if (r < NUM_PORTS) begin
         value[143:141] = 3'(r);
         care[143:141]  = 3'b111;
         instr = {1'b1, 2'd1, 1'b0, 1'b1, 9'(r + 1), 10'd0, 12'd0};
-      end
+      end else instr = {1'b0, 2'd0, 1'b0, 1'b1, 9'(NUM_PORTS + 1), 10'd0, 12'd0};
       for (int w = 0; w < 5; w++) plan_write(at + w, REG_STAGE_KEY0 + 16'(4 * w), 32'(value >> (32 * w)));
       for (int w = 0; w < 5; w++)
         plan_write(at + 5 + w, REG_STAGE_MASK0 + 16'(4 * w), 32'(care >> (32 * w)) | (w == 4 ? table_id << 16 : 0));
       plan_write(at + 10, REG_STAGE_INSTR_LO, instr[31:0]);
       plan_write(at + 11, REG_STAGE_INSTR_HI, {28'd0, instr[35:32]});
-      plan_write(at + 20, REG_COMMIT, {14'd0, 10'(r), 2'd0, 2'(table_id), 1'b0, COMMIT_RULE_WRITE});
+      plan_write(at + 20, REG_COMMIT, {14'd0, 10'(RULE_INDEX[r]), 2'd0, 2'(table_id), 1'b0, COMMIT_RULE_WRITE});
+      commits_planned++;
       at += 1200;
     end
     plan_write(30000, REG_QUEUE_BASE + 16'h40, 32'd6);
-    plan_write(47000, REG_COUNT_SELECT, 32'h0001_0001);
+    plan_write(47000, REG_COUNT_SELECT, {15'd0, 1'b1, 6'd0, 10'(RULE_INDEX[NUM_PORTS])});
     plan_write(62000, REG_QUEUE_BASE + 16'h10, 32'd12);
+  endtask
+
+  // The capture must hold what it was made for: every commit accepted, rule hits in both tables, and packet
+  // records with DSCP, ECN, TTL and address edits and TTL drops.
+  task automatic check_capture();
+    int commits = 0, both_rules = 0, dscp = 0, ecn = 0, address = 0, expired = 0;
+    foreach (seen[i]) begin
+      logic [255:0] r = seen[i];
+      if (r[255:252] == TRACE_COMMIT) commits++;
+      if (r[255:252] != TRACE_PACKET) continue;
+      if (r[251:249] == VERDICT_TTL) expired++;
+      if (r[251:249] != VERDICT_FORWARD) continue;
+      if (r[27:24] == {PATH_RULE, PATH_RULE}) both_rules++;
+      if (r[47]) dscp++;
+      if (r[40]) ecn++;
+      if (r[52] && r[51:48] == 4'd6) address++;
+    end
+    $display("capture: %0d commits, %0d forwarded frames hit rules in both tables, with DSCP %0d, ECN %0d, IP_SRC %0d, %0d TTL drops",
+             commits, both_rules, dscp, ecn, address, expired);
+    if (commits != commits_planned) error($sformatf("%0d commit records for %0d commits", commits, commits_planned));
+    if (both_rules == 0 || dscp == 0 || ecn == 0 || address == 0 || expired == 0)
+      error("the capture lacks rule hits, a DSCP, ECN or IP_SRC edit, or a TTL drop");
   endtask
 
   // One request at a time, issued at its cycle or as soon after as the last one is answered.
@@ -410,6 +466,7 @@ module tb_replay;
     if (writes.size() > 0) error($sformatf("%0d register writes left", writes.size()));
 
     if (capture) begin
+      check_capture();
       write_files(records_path, frames_path);
       $display("captured %0d records and %0d frames in %0d cycles", seen.size(), frames.size(), length);
       if (errors == 0) $display("PASS replay capture");
