@@ -1,10 +1,17 @@
 #!/usr/bin/env python3
-"""Write the rate-run record from the logs of `tb/run.sh rates`."""
+"""Write the rate-run record from the logs of `tb/run.sh rates`.
+
+usage: rates_record.py LOGS [COMMIT]        the whole record
+       rates_record.py --table LOGS         the rate table of one run alone, for a second seed
+"""
 import re
 import sys
 from pathlib import Path
 
 RUNS = [("rate64", 64, 2), ("rate128", 128, 2), ("rate256", 256, 4)]
+
+# Achieved Mpps per port and in total of release 1.1, from its record (commit 6cdc032, seed 1), frames without edits.
+BEFORE = {64: ("1.4881", "5.942"), 128: ("0.8446", "3.375"), 256: ("0.4529", "1.810")}
 
 
 def read(path):
@@ -14,36 +21,72 @@ def read(path):
         return ""
 
 
-def main():
-    logs = Path(sys.argv[1])
-    commit = sys.argv[2] if len(sys.argv) > 2 else "unknown"
+def rate_table(logs):
+    """The table rows of the three runs in LOGS, their seed and whether any failed."""
     failed = False
-    lines = [
-        "# Rate runs at line rate",
-        "",
-        f"Written by `make rates` (tb/stress/rates_record.py) from the logs of `tb/run.sh rates` on commit `{commit}`.",
-        "Each run offers 100,000 frames in total at line rate on all four ports, seed 1, with the trace on and the",
-        "SDRAM model connected. The rate of a port is taken between its first and last frame.",
-        "",
-        "| Frames | Tables | Port | Offered (Mpps) | Achieved (Mpps) | Result | Wall time |",
-        "|---|---|---|---|---|---|---|",
+    seeds = set()
+    rows = [
+        "| Frames | Tables | Port | Offered (Mpps) | Release 1.1 (Mpps) | Achieved (Mpps) | Result | Wall time |",
+        "|---|---|---|---|---|---|---|---|",
     ]
+    notes = []
     for name, length, tables in RUNS:
         text = read(logs / f"{name}.log")
+        seed = re.search(r"^seed (\d+): oscillator", text, re.M)
+        if seed:
+            seeds.add(seed.group(1))
         result = "PASS" if re.search(rf"^PASS stress {name}", text, re.M) else "FAIL"
         wall = re.search(r"walltime ([0-9.]+) s", text)
         wall = f"{float(wall.group(1)):.0f} s" if wall else "-"
         ports = re.findall(rf"^rate {length} bytes {tables} tables port (\d): offered ([0-9.]+) Mpps, "
-                           r"achieved ([0-9.]+) Mpps", text, re.M)
+                           r"achieved (-?[0-9.]+) Mpps", text, re.M)
         if result != "PASS" or len(ports) != 4:
             failed = True
+        before_port, before_total = BEFORE[length]
         if not ports:
-            lines.append(f"| {length} B | {tables} | - | - | - | {result}, no rate lines | {wall} |")
+            rows.append(f"| {length} B | {tables} | - | - | {before_port} | - | {result}, no rate lines | {wall} |")
         for port, offered, achieved in ports:
-            lines.append(f"| {length} B | {tables} | {port} | {offered} | {achieved} | {result} | {wall} |")
+            rows.append(f"| {length} B | {tables} | {port} | {offered} | {before_port} | {achieved} | {result} | "
+                        f"{wall} |")
         total = re.search(rf"^rate {length} bytes {tables} tables: .*", text, re.M)
         if total:
-            lines.append(f"| {length} B | {tables} | all | | {total.group(0).split(', ')[-1]} | | |")
+            rows.append(f"| {length} B | {tables} | all | | {before_total} | "
+                        f"{total.group(0).split(', ')[-1].replace(' Mpps in total', '')} | | |")
+        evidence = re.findall(r"^(table \d: .*|\d+ packet records checked.*)$", text, re.M)
+        errors = re.findall(r"^ERROR.*$", text, re.M)
+        notes.append((name, evidence, errors[:3]))
+    return rows, notes, failed, ", ".join(sorted(seeds)) or "unknown"
+
+
+def main():
+    if len(sys.argv) > 2 and sys.argv[1] == "--table":
+        rows, _, failed, seed = rate_table(Path(sys.argv[2]))
+        print(f"Seed {seed}:\n")
+        print("\n".join(rows))
+        return 1 if failed else 0
+
+    logs = Path(sys.argv[1])
+    commit = sys.argv[2] if len(sys.argv) > 2 else "unknown"
+    rows, notes, failed, seed = rate_table(logs)
+    lines = [
+        "# Rate runs at line rate",
+        "",
+        f"Written by `make rates` (tb/stress/rates_record.py) from the logs of `tb/run.sh rates` on commit `{commit}`,",
+        f"seed {seed}. Each run offers 100,000 frames in total at line rate on all four ports, with the trace on and",
+        "the SDRAM model connected. Every frame is IPv4 and UDP, and its chain decrements the IPv4 TTL and sets DSCP",
+        "and ECN. The transmit side rebuilds each frame with these edits and the header checksum computed from",
+        "scratch, and compares it byte for byte. The rate of a port is taken between its first and last frame. The",
+        "release 1.1 column is from commit `6cdc032`, seed 1, on frames without edits.",
+        "",
+    ] + rows + [""]
+    lines.append("Table counters and packet records at the end of each run:")
+    lines.append("")
+    lines.append("```")
+    for name, evidence, errors in notes:
+        lines.append(f"{name}:")
+        lines += [f"  {line}" for line in evidence] or ["  no counter lines in the log"]
+        lines += [f"  {line}" for line in errors]
+    lines.append("```")
 
     text = read(logs / "trace.log")
     stored = re.search(r"^trace: .*records stored.*", text, re.M)
@@ -54,8 +97,9 @@ def main():
         "",
         "## Trace capture",
         "",
-        "Four ports of 64-byte frames at line rate, each partner sending PAUSE so that the TX FIFOs stay full.",
-        "The stored records and the offered frames are in build/tb/rates/trace.records and trace.frames.",
+        "Four ports of 64-byte frames at line rate with the same edits, each partner sending PAUSE so that the TX",
+        "FIFOs stay full. The stored records and the offered frames are in build/tb/rates/trace.records and",
+        "trace.frames.",
         "",
         "```",
         stored.group(0) if stored else "no trace line in the log",
