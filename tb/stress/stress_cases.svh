@@ -295,7 +295,8 @@ endtask
 
 // TRACE CAPTURE
 // Partners send PAUSE often enough that the TX FIFOs stay full, so stall,
-// PAUSE and queue-drop records are stored beside the packet records.
+// PAUSE and queue-drop records are stored beside the packet records. Port 3's
+// chain meets rule 71 in table 1.
 task automatic case_trace(input int total);
   int frames = total / NUM_PORTS;
   logic [31:0] status, lost;
@@ -309,6 +310,7 @@ task automatic case_trace(input int total);
     reg_read(TRACE_STATUS, status);
   end while (!status[31] && $realtime < 400000.0);
   if (!status[31]) error("SDRAM never initialised");
+  rule_port = 3;
   setup_tables(2);
 
   path = {out_dir, "/trace.frames"};
@@ -348,6 +350,7 @@ task automatic case_trace(input int total);
   count_missing();
   check_counters();
   check_table_counters(core_frames());
+  check_rule_counter(CHAIN_RULE, counter(rule_port, RX_FRAMES) - counter(rule_port, RX_OVERFLOW));
   $display("trace: %0d records stored, %0d lost, %0d gap records, %0d frames offered", stored, lost, gaps,
            next_seq[0] + next_seq[1] + next_seq[2] + next_seq[3]);
   $display("trace: SDRAM writes %0.1f MB/s over %0.1f us, %0d write bursts", real'(stored) * 32.0 /

@@ -176,6 +176,8 @@ module tb_stress;
   // leaves with the DSCP of the last table, so a short or wrong chain shows.
   int  route [NUM_PORTS + 1];          // port 4 is packet-out
   int  chain_tables = 2;
+  int  rule_port = -1;                 // this port's chain meets rule 71 in table 1
+  localparam int CHAIN_RULE = 71;
   bit  slot_used [NUM_TABLES][TABLE_SLOTS];
 
   function automatic logic [5:0] chain_dscp(input int port, input int table_id);
@@ -230,6 +232,25 @@ module tb_stress;
     reg_write(base + 16'd16, {16'd0, value[143:128]});
   endtask
 
+  // The lowest-priority rule stands in for an exact entry, keyed and tagged alike.
+  task automatic chain_rule(input int port, input int table_id);
+    logic [KEY_W-1:0] care = '0;
+    instr_t instr = '0;
+    care[KEY_W-1 -: 3] = 3'b111;
+    instr.write_actions = 1'b1;
+    instr.profile = PROFILE_IDX_W'(profile_index(port, table_id));
+    if (table_id < chain_tables - 1) begin
+      instr.goto_valid = 1'b1;
+      instr.goto_table = 2'(table_id + 1);
+    end
+    write_staged(REG_STAGE_KEY0, port_key(port));
+    for (int w = 0; w < 4; w++) reg_write(REG_STAGE_MASK0 + 16'(4 * w), care[32 * w +: 32]);
+    reg_write(REG_STAGE_MASK0 + 16'd16, {14'd0, 2'(table_id), care[143:128]});
+    reg_write(REG_STAGE_INSTR_LO, instr[31:0]);
+    reg_write(REG_STAGE_INSTR_HI, {28'd0, instr[35:32]});
+    commit(COMMIT_RULE_WRITE, table_id, CHAIN_RULE);
+  endtask
+
   task automatic setup_tables(input int tables);
     logic [KEY_W-1:0] mask = '0;
     chain_tables = tables;
@@ -256,6 +277,10 @@ module tb_stress;
       for (int t = 0; t < tables; t++) begin
         instr_t instr = '0;
         int slot = free_slot(t, port_key(p));
+        if (p == rule_port && t == 1) begin
+          chain_rule(p, t);
+          continue;
+        end
         if (slot < 0) begin
           error($sformatf("no free slot for port %0d in table %0d", p, t));
           continue;
@@ -790,21 +815,33 @@ module tb_stress;
   endtask
 
   // The flow counter of table 0 counts every frame of the port that reached the core.
+  task automatic counter_snapshot(input logic [31:0] select, output logic [31:0] packets);
+    logic [31:0] status;
+    int polls = 0;
+    reg_write(REG_COUNT_SELECT, select);
+    do begin
+      reg_read(REG_COUNT_STATUS, status);
+      polls++;
+    end while (!status[0] && polls < 200);
+    if (!status[0]) error("counter snapshot never done");
+    reg_read(REG_COUNT_PKT_LO, packets);
+  endtask
+
   task automatic check_flow_counters();
     for (int p = 0; p < NUM_PORTS; p++) begin
-      logic [31:0] status, low_word;
-      int polls = 0;
-      reg_write(REG_COUNT_SELECT, {20'd0, 2'd0, 10'(p)});
-      do begin
-        reg_read(REG_COUNT_STATUS, status);
-        polls++;
-      end while (!status[0] && polls < 200);
-      if (!status[0]) error("counter snapshot never done");
-      reg_read(REG_COUNT_PKT_LO, low_word);
-      if (int'(low_word) != counter(p, RX_FRAMES) - counter(p, RX_OVERFLOW))
-        error($sformatf("port %0d: table 0 counts %0d packets, the port passed %0d", p, low_word,
+      logic [31:0] packets;
+      counter_snapshot({20'd0, 2'd0, 10'(p)}, packets);
+      if (int'(packets) != counter(p, RX_FRAMES) - counter(p, RX_OVERFLOW))
+        error($sformatf("port %0d: table 0 counts %0d packets, the port passed %0d", p, packets,
                         counter(p, RX_FRAMES) - counter(p, RX_OVERFLOW)));
     end
+  endtask
+
+  task automatic check_rule_counter(input int rule, input int frames);
+    logic [31:0] packets;
+    counter_snapshot({15'd0, 1'b1, 6'd0, 10'(rule)}, packets);
+    $display("rule %0d: %0d packets", rule, packets);
+    if (int'(packets) != frames) error($sformatf("rule %0d counts %0d packets for %0d frames", rule, packets, frames));
   endtask
 
   // PACKET RECORDS
@@ -819,7 +856,7 @@ module tb_stress;
     logic [2:0] verdict = record[251:249];
     logic [7:0] path = '0;
     if (in_port >= NUM_PORTS || !(verdict inside {VERDICT_FORWARD, VERDICT_QUEUE})) return;
-    for (int t = 0; t < chain_tables; t++) path[2 * t +: 2] = PATH_EXACT;
+    for (int t = 0; t < chain_tables; t++) path[2 * t +: 2] = in_port == rule_port && t == 1 ? PATH_RULE : PATH_EXACT;
     records_checked++;
     if (record[31:24] != path || record[242:241] != 2'(chain_tables - 1))
       error($sformatf("record of frame %0d of port %0d: path %b, last table %0d, for %0d tables", record[159:144],

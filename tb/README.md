@@ -249,13 +249,37 @@ Yosys 0.69 ships DP16KD in `cells_sim.v` only as a blackbox, which Verilator acc
 ## Line-rate board testbench
 
 `tb/stress/tb_stress.sv` drives `ofp_board_top` like the board testbench, with four PHY models that send at line
-rate on drifting RXCs. Each frame carries its input port, a sequence number, its length and its kind, and the rest of
-its bytes follows from these. The transmit-side checker rebuilds every frame from its header, so loss, reordering,
-duplication and corruption show without a model of each frame. Tables are written through the register backdoor,
-forced on the host master's side of the board register block, so that core registers pass through unchanged and the
-port counters can be read too. Every input port gets one exact entry per table keyed on `in_port`, and frames of
-port p leave on port p + 1 modulo 4. At the end the port counters, the flow counters of table 0 and the SDRAM
-model's error count are checked against the frames seen.
+rate on drifting RXCs. Tables are written through the register backdoor, forced on the host master's side of the
+board register block, so that core registers pass through unchanged and the port counters can be read too.
+
+Every data frame is IPv4 without options and UDP, both with correct checksums, and its TOS and TTL (16 to 255) change
+from frame to frame. Its input port, sequence number, length and kind follow the UDP header, outside the bytes that
+the chain edits, and the rest of its bytes follows from these. Every input port gets one exact entry per table keyed
+on `in_port`, and each entry writes its own action profile:
+
+| Table | Actions of the entry for input port p |
+|---|---|
+| 0 | decrement the IPv4 TTL, set ECN to (p + 1) modulo 4 |
+| every table t of the chain | set DSCP to 1 + 13p + 5t |
+| last of the chain | output to port p + 1 modulo 4 |
+
+A later DSCP replaces an earlier one, so a frame leaves with the DSCP of the last table of its chain and a chain that
+ends early or skips a table shows in the frame. The transmit-side checker rebuilds every frame from its own fields,
+writes the new TOS and the TTL less one into it, computes the IPv4 header checksum from scratch and compares the
+whole frame byte for byte. The RTL's incremental checksum update must therefore equal the full sum, and the UDP
+checksum must be left as it was. Loss, reordering, duplication and corruption show without a model of each frame.
+Packet-out frames leave unedited.
+
+Every packet record that the core offers for a frame from a port that reached a queue (verdict FORWARD or QUEUE) is
+checked at the core's output: an exact hit in each table of the chain and none beyond, the last table, the output
+port, the TTL decrement as the only other edit, set DSCP and set ECN with their values ([47:40], [140:139]). A run
+fails if fewer records were checked than frames from the ports left, and a rate case needs exactly one per frame.
+The rate and trace cases read each table's LOOKUP and MATCH counters, which must equal the frames that the ports
+passed to the core for the tables of the chain and be zero beyond it. At the end the port counters, the flow counters
+of table 0 and the SDRAM model's error count are checked against the frames seen.
+
+In the `trace` case port 3's chain meets wildcard rule 71, the lowest priority of the bank, in table 1 instead of an
+exact entry, so its records show a rule hit there and the rule's counter must equal the frames of port 3.
 
 | Case | What it does |
 |---|---|
@@ -269,7 +293,8 @@ model's error count are checked against the frames seen.
 | `reset_usb` | CLKOUT stopped in a packet-out and in a register write being taken in, and in a read answer going out, with a read through the pins as each USB reset ends |
 | `rate_short` | 4,000 frames of 64 bytes at line rate |
 | `sdram_power_up` | the SDRAM model clocked from configuration, not only from the board reset |
-| `rate64`, `rate128`, `rate256`, `trace` | full-length runs of `make rates` |
+| `rate64`, `rate128`, `rate256` | full-length runs of `make rates`: 100,000 frames of 64 and 128 bytes through two tables and of 256 bytes through four |
+| `trace` | 8,000 frames of 64 bytes behind the partners' PAUSE, records read from the SDRAM model for `make rates` and the board-level replay |
 
 `tb/run.sh stress` runs every case in the table above `rate64`, and `STRESS_CASES` picks others. In the other cases the SDRAM model's clock starts once the board reset has reached the SDRAM domain.
 `--long` runs four seeds at four times the length. Missing frames are allowed only where the case states why: frames
@@ -283,3 +308,16 @@ Each cut message must raise HOST_DROPS by one, the cut register write must leave
 the cut answer must be the only one of the 24 reads that gets neither a response nor an abort. The host may see
 bytes of a cut outbound message only on the first four CLKOUT edges after the stop. A cycle after `rst_usb` is
 seen high, RD#, WR# and OE# must be high and no byte may enter or leave the crossings.
+
+## Trace replay
+
+`tb/replay/tb_replay.sv` captures a trace of `ofp_core` on the mapped build and replays it on both builds from the
+record file and the frame bytes alone (`make replay`, record in runs/replay). The capture offers 64-byte frames at
+line rate on four lanes. Seven frames in eight are IPv4 and UDP with a correct header checksum, a random TOS and any
+TTL, so a few expire, and the eighth has no IPv4 header. Table 0 holds one rule per input port, which outputs, sets
+a DSCP of 9p + 3 and on ports 0 and 2 an ECN, and port 1's also sets IP_SRC. All four go to table 1, whose
+table-miss rule decrements the IPv4 TTL and sets ECN 3. The rules of ports 2 and 3 and the table-miss rule sit at 64,
+67 and 71, and a counter snapshot of rule 71 is taken. The capture fails unless every commit leaves its record and
+its records hold rule hits in both tables, DSCP, ECN and IP_SRC edits and TTL drops.
+
+The board-level capture is the `trace` case of the line-rate testbench above, replayed on both builds the same way.
