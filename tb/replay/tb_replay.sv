@@ -251,8 +251,9 @@ module tb_replay;
       if (r[40]) ecn++;
       if (r[52] && r[51:48] == 4'd6) address++;
     end
-    $display("capture: %0d commits, %0d forwarded frames hit rules in both tables, with DSCP %0d, ECN %0d, IP_SRC %0d, %0d TTL drops",
-             commits, both_rules, dscp, ecn, address, expired);
+    $display("capture: %0d commits, forwarded %0d with rule hits in both tables, %0d with DSCP, %0d with ECN,",
+             commits, both_rules, dscp, ecn);
+    $display("capture: %0d with IP_SRC, %0d TTL drops", address, expired);
     if (commits != commits_planned) error($sformatf("%0d commit records for %0d commits", commits, commits_planned));
     if (both_rules == 0 || dscp == 0 || ecn == 0 || address == 0 || expired == 0)
       error("the capture lacks rule hits, a DSCP, ECN or IP_SRC edit, or a TTL drop");
