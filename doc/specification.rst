@@ -631,9 +631,10 @@ Buffer writes peak at 31.1 M words/s (62 %) for 1,525-byte frames, which need 96
 lookups that hit, and the row assumes every lookup hits.
 
 We measured these cases in simulation with the line-rate testbench (``make rates``, record in runs/rates), 100,000
-frames each on four ports with drifting RXCs, the trace on and the SDRAM model connected. Every port kept line rate
-with no loss: 1.488 Mpps per port at 64 bytes through two tables, 0.845 Mpps at 128 bytes through two tables and
-0.453 Mpps at 256 bytes through four tables.
+frames each on four ports with drifting RXCs, the trace on and the SDRAM model connected. Every frame is IPv4, and
+its chain decrements the TTL and sets DSCP and ECN, so every frame carries the TOS edit and the joined checksum
+update. Every port kept line rate with no loss: 1.488 Mpps per port at 64 bytes through two tables, 0.845 Mpps at
+128 bytes through two tables and 0.453 Mpps at 256 bytes through four tables.
 
 The context rows follow from the loop timeline. A packet holds its context for about 18 n + 3 cycles. Eight
 contexts therefore carry 10.3 Mpps of two-table chains and 5.3 Mpps of four-table chains. Four-table chains of 64-byte

@@ -1,37 +1,110 @@
 # Rate runs at line rate
 
-Written by `make rates` (tb/stress/rates_record.py) from the logs of `tb/run.sh rates` on commit `6cdc032`.
-Each run offers 100,000 frames in total at line rate on all four ports, seed 1, with the trace on and the
-SDRAM model connected. The rate of a port is taken between its first and last frame.
+Written by `make rates` (tb/stress/rates_record.py) from the logs of `tb/run.sh rates` on commit `b5bcf27`,
+seed 1. Each run offers 100,000 frames in total at line rate on all four ports, with the trace on and
+the SDRAM model connected. Every frame is IPv4 and UDP, and its chain decrements the IPv4 TTL and sets DSCP
+and ECN. The transmit side rebuilds each frame with these edits and the header checksum computed from
+scratch, and compares it byte for byte. The rate of a port is taken between its first and last frame. The
+release 1.1 column is from commit `6cdc032`, seed 1, on frames without edits.
 
-| Frames | Tables | Port | Offered (Mpps) | Achieved (Mpps) | Result | Wall time |
-|---|---|---|---|---|---|---|
-| 64 B | 2 | 0 | 1.4882 | 1.4881 | PASS | 320 s |
-| 64 B | 2 | 1 | 1.4881 | 1.4881 | PASS | 320 s |
-| 64 B | 2 | 2 | 1.4881 | 1.4881 | PASS | 320 s |
-| 64 B | 2 | 3 | 1.4881 | 1.4881 | PASS | 320 s |
-| 64 B | 2 | all | | 5.942 Mpps in total | | |
-| 128 B | 2 | 0 | 0.8446 | 0.8446 | PASS | 512 s |
-| 128 B | 2 | 1 | 0.8446 | 0.8446 | PASS | 512 s |
-| 128 B | 2 | 2 | 0.8446 | 0.8446 | PASS | 512 s |
-| 128 B | 2 | 3 | 0.8446 | 0.8446 | PASS | 512 s |
-| 128 B | 2 | all | | 3.375 Mpps in total | | |
-| 256 B | 4 | 0 | 0.4529 | 0.4529 | PASS | 960 s |
-| 256 B | 4 | 1 | 0.4529 | 0.4529 | PASS | 960 s |
-| 256 B | 4 | 2 | 0.4529 | 0.4529 | PASS | 960 s |
-| 256 B | 4 | 3 | 0.4529 | 0.4529 | PASS | 960 s |
-| 256 B | 4 | all | | 1.810 Mpps in total | | |
+| Frames | Tables | Port | Offered (Mpps) | Release 1.1 (Mpps) | Achieved (Mpps) | Result | Wall time |
+|---|---|---|---|---|---|---|---|
+| 64 B | 2 | 0 | 1.4882 | 1.4881 | 1.4881 | PASS | 332 s |
+| 64 B | 2 | 1 | 1.4881 | 1.4881 | 1.4881 | PASS | 332 s |
+| 64 B | 2 | 2 | 1.4881 | 1.4881 | 1.4881 | PASS | 332 s |
+| 64 B | 2 | 3 | 1.4881 | 1.4881 | 1.4881 | PASS | 332 s |
+| 64 B | 2 | all | | 5.942 | 5.941 | | |
+| 128 B | 2 | 0 | 0.8446 | 0.8446 | 0.8446 | PASS | 375 s |
+| 128 B | 2 | 1 | 0.8446 | 0.8446 | 0.8446 | PASS | 375 s |
+| 128 B | 2 | 2 | 0.8446 | 0.8446 | 0.8446 | PASS | 375 s |
+| 128 B | 2 | 3 | 0.8446 | 0.8446 | 0.8446 | PASS | 375 s |
+| 128 B | 2 | all | | 3.375 | 3.375 | | |
+| 256 B | 4 | 0 | 0.4529 | 0.4529 | 0.4529 | PASS | 930 s |
+| 256 B | 4 | 1 | 0.4529 | 0.4529 | 0.4529 | PASS | 930 s |
+| 256 B | 4 | 2 | 0.4529 | 0.4529 | 0.4529 | PASS | 930 s |
+| 256 B | 4 | 3 | 0.4529 | 0.4529 | 0.4529 | PASS | 930 s |
+| 256 B | 4 | all | | 1.810 | 1.810 | | |
+
+Table counters and packet records at the end of each run:
+
+```
+rate64:
+  table 0: 100000 lookups, 100000 matches
+  table 1: 100000 lookups, 100000 matches
+  table 2: 0 lookups, 0 matches
+  table 3: 0 lookups, 0 matches
+  100000 packet records checked, 100000 frames from the ports left
+rate128:
+  table 0: 100000 lookups, 100000 matches
+  table 1: 100000 lookups, 100000 matches
+  table 2: 0 lookups, 0 matches
+  table 3: 0 lookups, 0 matches
+  100000 packet records checked, 100000 frames from the ports left
+rate256:
+  table 0: 100000 lookups, 100000 matches
+  table 1: 100000 lookups, 100000 matches
+  table 2: 100000 lookups, 100000 matches
+  table 3: 100000 lookups, 100000 matches
+  100000 packet records checked, 100000 frames from the ports left
+```
 
 ## Trace capture
 
-Four ports of 64-byte frames at line rate, each partner sending PAUSE so that the TX FIFOs stay full.
-The stored records and the offered frames are in build/tb/rates/trace.records and trace.frames.
+Four ports of 64-byte frames at line rate with the same edits, each partner sending PAUSE so that the TX
+FIFOs stay full. The stored records and the offered frames are in build/tb/rates/trace.records and
+trace.frames.
 
 ```
-trace: 8118 records stored, 0 lost, 0 gap records, 8000 frames offered
-trace: SDRAM writes 153.2 MB/s over 1696.0 us, 8118 write bursts
+trace: 8147 records stored, 0 lost, 0 gap records, 8000 frames offered
+trace: SDRAM writes 153.7 MB/s over 1696.0 us, 8147 write bursts
 PASS
 ```
 
 The achieved total counts the time from the table setup to the end of the drain, so it lies a little below
 the per-port figures. No frame was lost in a passing run, and every frame was checked byte for byte.
+
+## Second seed
+
+`tb/run.sh rates --seed 2` on a clean clone of the same commit `b5bcf27`. It passed all four items, with the same
+table counter and packet record lines as seed 1 and the same trace capture (8,147 records, none lost, 153.7 MB/s).
+
+| Frames | Tables | Port | Offered (Mpps) | Release 1.1 (Mpps) | Achieved (Mpps) | Result | Wall time |
+|---|---|---|---|---|---|---|---|
+| 64 B | 2 | 0 | 1.4881 | 1.4881 | 1.4879 | PASS | 331 s |
+| 64 B | 2 | 1 | 1.4881 | 1.4881 | 1.4879 | PASS | 331 s |
+| 64 B | 2 | 2 | 1.4881 | 1.4881 | 1.4879 | PASS | 331 s |
+| 64 B | 2 | 3 | 1.4881 | 1.4881 | 1.4879 | PASS | 331 s |
+| 64 B | 2 | all | | 5.942 | 5.941 | | |
+| 128 B | 2 | 0 | 0.8446 | 0.8446 | 0.8445 | PASS | 387 s |
+| 128 B | 2 | 1 | 0.8446 | 0.8446 | 0.8445 | PASS | 387 s |
+| 128 B | 2 | 2 | 0.8446 | 0.8446 | 0.8445 | PASS | 387 s |
+| 128 B | 2 | 3 | 0.8446 | 0.8446 | 0.8445 | PASS | 387 s |
+| 128 B | 2 | all | | 3.375 | 3.375 | | |
+| 256 B | 4 | 0 | 0.4529 | 0.4529 | 0.4529 | PASS | 891 s |
+| 256 B | 4 | 1 | 0.4529 | 0.4529 | 0.4529 | PASS | 891 s |
+| 256 B | 4 | 2 | 0.4529 | 0.4529 | 0.4529 | PASS | 891 s |
+| 256 B | 4 | 3 | 0.4529 | 0.4529 | 0.4529 | PASS | 891 s |
+| 256 B | 4 | all | | 1.810 | 1.810 | | |
+
+With seed 2 the oscillator runs 90.1 ppm slow and the four RXCs 5.0 to 23.9 ppm fast, so every output port sends
+about 100 ppm slower than its input port receives. The queues hold the difference, about three frames per port at
+the end of 25,000, which is why the 64-byte and 128-byte outputs read 0.0002 and 0.0001 Mpps below the offer. With
+seed 1 the largest such offset is 38 ppm (port 0 into port 1), which does not show in four decimals. The check allows 0.1 %, which covers the 200 ppm between two 100 ppm
+clocks. A run long enough to fill a queue at this offset would drop at enqueue, as any port that receives faster
+than it sends must.
+
+## Runs
+
+| Run | Command | Commit | Seed | Result |
+|---|---|---|---|---|
+| release 2, first seed | `make rates` on a clean clone | `b5bcf27` | 1 | pass, 47 min at a load of 20 to 40 on 15 cores |
+| release 2, second seed | `tb/run.sh rates --seed 2` on a clean clone | `b5bcf27` | 2 | pass, 46 min beside the first |
+| release 1.1 | `make rates` | `6cdc032` | 1 | pass, the release 1.1 column above |
+
+Commit `b5bcf27` holds the RTL of the TOS edit and of the 72-rule bank, and the testbench that sets DSCP and ECN
+and decrements the TTL on every frame. Per port the figures equal release 1.1's. The 64-byte total is 0.001 Mpps lower
+because the setup, which the total includes, now writes eight action profiles instead of four.
+
+Not run: `make rates` has no `--long` variant (`tb/run.sh rates` takes a seed but no length), so nothing longer
+than 100,000 frames was simulated, and no seed other than 1 and 2. The rate runs chain exact entries only, so a
+wildcard rule is hit only in the trace capture (rule 71 on port 3), which is not a rate run.
