@@ -1,9 +1,65 @@
 # Trace replay
 
 `make replay` (tb/replay/run.sh) captures a trace of `ofp_core` and replays it on both builds from the record file
-and the frame bytes alone. The figures below are from commit `1237dcf`.
+and the frame bytes alone. The core-level capture runs 400,000 cycles on the mapped build, and the board-level
+capture is the `trace` case of the line-rate testbench. Both builds must give every record again, stamps included.
 
-## Core level
+## Release 2
+
+We ran `make replay` on commit `5333f6d`, which holds the RTL of the TOS edit and the 72-rule bank, with seed 1 for
+the board capture. All eight items passed. The board capture and its replay on both builds were then run again by
+hand with seed 2 from the same build (`stress +test=trace +seed=2`, then `replay +mode=replay` on each build).
+
+Both captures now carry the release 2 actions:
+
+- Core level. Seven frames in eight are IPv4 with a correct header checksum and any TTL. The table 0 rules set a
+  DSCP per port and on two ports an ECN, port 1's also sets IP_SRC, and table 1's table-miss rule decrements the TTL
+  and sets ECN 3, which replaces the earlier ECN. Three of the five rules sit at 64, 67 and 71, and rule 71's
+  counter is read. The capture checks that all 10 commits left their record.
+- Board level. Every frame is IPv4 and UDP, every chain decrements the TTL and sets DSCP and ECN, and port 3's chain
+  meets rule 71 in table 1.
+
+```
+capture: 10 commits, forwarded 43240 with rule hits in both tables, 43240 with DSCP, 43240 with ECN,
+capture: 10547 with IP_SRC, 334 TTL drops
+replayed 59009 of 59009 records in 400000 cycles, 0 differ
+PASS replay ecp5
+replayed 59009 of 59009 records in 400000 cycles, 0 differ
+PASS replay asic
+rule 71: 2000 packets
+trace: 8147 records stored, 0 lost, 0 gap records, 8000 frames offered
+trace: SDRAM writes 153.7 MB/s over 1696.0 us, 8147 write bursts
+replayed 8147 of 8147 records in 94429 cycles, 0 differ
+PASS board replay ecp5
+replayed 8147 of 8147 records in 94429 cycles, 0 differ
+PASS board replay asic
+8 passed, 0 failed
+```
+
+| Capture | Release 1.1 (`aab8429`) | Release 2 (`5333f6d`) | Replay on both builds |
+|---|---|---|---|
+| core level, records | 59,091 | 59,009 | every record identical |
+| core level, packet records | 47,144 | 47,144 | |
+| core level, dropped at a full queue | 3,441 | 3,210 | |
+| core level, TTL drops | none | 334 | |
+| board level seed 1, records | 8,118 | 8,147 | every record identical, 94,429 cycles |
+| board level seed 1, forwarded and dropped at a full queue | | 380 and 7,620 | |
+| board level seed 2, records | not run | 8,147 | every record identical, 94,403 cycles |
+
+The core-level capture offers the same 47,144 frames. Its verdicts and its other records differ from release 1.1
+because frames now expire and the action sets differ, and we did not break the 82 fewer records down further. The
+board capture has 29 more configuration and commit records, which the four more action profiles and the rule write
+in place of an exact entry account for (25 register writes and 4 commits). The two replays of a file with a register write
+moved a cycle late and with the lane cycles cleared still fail, as they must.
+
+Not run: a board-level capture with packet-out, packet-in or a link loss, a board capture with a rule write racing
+its own traffic, and the core-level capture at other lengths than 400,000 cycles.
+
+## Release 1
+
+The figures below are from commit `1237dcf` and the commits that the table names.
+
+### Core level
 
 The capture runs 400,000 cycles on the mapped build. Four lanes get 64-byte frames at line rate (one every 33.6
 cycles each) through two-table chains, and each port's partner holds its TX FIFO with PAUSE for 4,000 of every
@@ -28,7 +84,7 @@ Moving one frame's lane cycle a cycle late (bits [23:0] less one) is not a usabl
 capture before `1237dcf`, that replay gave all 11,343 records again, because the frame still reached the parser in the same cycle, so
 the lane cycle of a frame is not always the only one that fits its records.
 
-## Board level
+### Board level
 
 `tb/stress` (`+test=trace`, seed 1) drives 2,000 frames of 64 bytes on each port at line rate. Every partner sends
 PAUSE every 4 us, so the TX FIFOs stay full and most frames drop at enqueue. The records are read from the SDRAM
