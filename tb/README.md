@@ -6,7 +6,7 @@ We check the slice at three levels: the TCAM wrapper against a behavioral TCAM, 
 |---|---|---|---|
 | `tb/run.sh tcam` | both `ofp_tcam` builds against the model in `tb/tcam/tb_tcam.sv` | one seed, 160 rule writes | 8 seeds, 2,000 rule writes |
 | `tb/run.sh exact` | `ofp_core` built with `rtl/asic` and with `rtl/ecp5` on one stimulus | one seed, 300,000 cycles | 8 seeds, 2,000,000 cycles |
-| `tb/run.sh top` | `ofp_board_top` on every case in `tests/cases`, each pin case's record file through `model/check_trace.py`, then the four-state run | one seed | 4 seeds |
+| `tb/run.sh top` | `ofp_board_top` on every case in `tests/cases`, each pin case's record file through `model/check_trace.py`, then the release 2 cases on the board top with the ASIC build of the core, then the four-state run | one seed | 4 seeds |
 | `tb/run.sh units` | the host bridge, the board registers and the trace store alone (`tb/units/`) | one seed | 4 seeds |
 | `tb/run.sh units` | `ofp_rx_fifo` alone under the synchronizer model, with every reset (`tb/units/tb_rx_fifo.sv`) | one seed, 9 ms simulated | 4 seeds |
 | `tb/run.sh xcheck` | the four-state run alone | 39 us after reset | same |
@@ -16,9 +16,22 @@ We check the slice at three levels: the TCAM wrapper against a behavioral TCAM, 
 
 ## TCAM check
 
-The model holds 64 value and care registers and a valid bit per rule. A search returns the lowest valid rule whose cared bits equal the key, `TCAM_LATENCY` cycles later. A search in the cycle of a write sees the old rule and a search in the next cycle sees the new one. Searches are issued only when `issue_phase` is high. Rule writes are at least `RULE_WRITE_INTERVAL` cycles apart, and `write_ready` must be high by then.
+The model holds 72 value and care registers and a valid bit per rule. A search returns the lowest valid rule whose cared bits equal the key, `TCAM_LATENCY` cycles later. A search in the cycle of a write sees the old rule and a search in the next cycle sees the new one. Searches are issued only when `issue_phase` is high. Rule writes are at least `RULE_WRITE_INTERVAL` cycles apart, and `write_ready` must be high by then.
 
-Rules are drawn around six base keys, so they overlap: prefix masks, masks nested inside or around an existing rule, sparse masks, exact rules, table-miss rules (tag only) and full wildcards. Wide rules mostly go to high indices, so that low rules still win. Don't-care bits of a rule carry noise. About a third of the searches around each write use keys that hit the old or the new value of the rule being written, and a few resets fall in the middle of a sweep.
+Rules are drawn around six base keys, so they overlap: prefix masks, masks nested inside or around an existing rule, sparse masks, exact rules, table-miss rules (tag only) and full wildcards. Wide rules mostly go to rules 64 to 71, the lowest priorities, so that the rules above them still win. Don't-care bits of a rule carry noise. The first 72 writes fill the bank in order. Of the later writes a third go to rules 64 to 71 and a fifth to rules 0 to 7. A rule of 64 to 71 is often nested around a lower rule or around another of 64 to 71, and lower rules are nested around them, so that they win some searches and lose others.
+
+A write is planned before the search of its cycle, so that the search can aim at it. About a third of the searches, and every search in the write's cycle and the next, use keys that hit the old or the new value of the rule being written. Half of these, and all of those in the two cycles, are picked among up to 12 such keys so that the old and the new rule give different results. A few resets fall in the middle of a sweep.
+
+The log counts what rules 64 to 71 did, and the run fails if any count below is zero, so it cannot pass without them:
+
+| Count | A search in which |
+|---|---|
+| searches won | a rule of 64 to 71 was the lowest match |
+| lost to rules below 64 | a rule of 64 to 71 matched and a rule below 64 won |
+| won over another of them | a rule of 64 to 71 won and another of 64 to 71 matched too |
+| decided by their write | the other side of a write to a rule of 64 to 71 gives another result, counted in the write's cycle, in the next cycle, in each quarter of the 1,026-cycle sweep and after it (the last is not required) |
+
+With 160 rule writes, seeds 1 to 17 each gave at least 5 searches in every required count. A run of 60 writes, which never reaches rule 64, fails on the counts. Three faults planted in copies of the mapped TCAM each failed seed 1: a group of rules 64 to 71 that wins over the lower groups (15,755 wrong results), a highest-index win inside that group (166) and a sweep of rules 64 to 71 that leaves the old column unmasked (881).
 
 ## Exactness run
 
@@ -30,9 +43,37 @@ The stimulus covers:
 - TX stalls, a TX FIFO model whose reported space lags the truth, PAUSE and link changes
 - exact writes, replacements, deletes and refused writes, a third of them rewriting the entry that a third of the traffic hits, so that commits meet lookups of the same RAM word
 - rule writes and deletes, some closer than the rule-write interval, profile writes, counter snapshots and clears, table, drop and queue counter reads
+- action profiles in which set DSCP and set ECN each appear in about a third, alone, together and beside the other actions, merged along chains of up to four tables
+- rule writes and deletes of rules 64 to 71, which hold most table-miss rules, half of them to the one hit last and often keeping its table, so that they meet lookups that hit them
+- rule numbers 72 to 1023 in rule writes, rule deletes and rule counter selects
 - core resets and soft resets, each followed by a register access in its first cycle
 
-The run also fails if a lane is ready while `rst_n` is low, or if an egress lane writes into a full TX FIFO model, which a lane that started a frame without room for all of it would do. The log gives the cycles inside frames in which a lane offered no word. Seed 1 had 29 such cycles in 19,581, never two in a row.
+Besides the trace comparison, which covers only what differs between the builds, the testbench checks these rules in both builds:
+
+- A marked IPv4 frame must leave a port or the packet-in lane with its header unchanged except for TOS, a TTL one lower at most, the addresses and the checksum, and a right checksum. The mark is 8 bytes at 40 bytes behind the IPv4 header, past every field that an action edits, and it is found again in the egress frame wherever pushes and pops have moved the header.
+- A commit of a rule number of 72 or more must get `reg_error`. It is sent once the rule-write interval has passed, so COMMIT_STATUS must then give COMMIT_ERR_INDEX with the accepted count unchanged, and a rule write sent right after it must be accepted. No TCAM write (`chain.tcam.write_valid`) may fall between that COMMIT write and the third cycle after its answer, and no commit record may name such a rule.
+- A COUNT_SELECT of a rule counter of 72 or more must get `reg_error`.
+
+The run fails unless it saw hits on rules 64 to 71 (the wildcard counter updates of `count`), hits on one of them within 64 cycles of a commit of the same rule, a refusal with COMMIT_ERR_INDEX, and frames that left with a DSCP change only, an ECN change only and both. Decisions whose action set holds DSCP or ECN and TOS edits beside a TTL decrement or an address change are counted but not required.
+
+The run also fails if a lane is ready while `rst_n` is low, or if an egress lane writes into a full TX FIFO model, which a lane that started a frame without room for all of it would do. The log gives the cycles inside frames in which a lane offered no word. Seed 1 had 79 such cycles in 55,200, never two in a row.
+
+Seed 1 at CI length gives these counts:
+
+| Count | Seed 1 |
+|---|---|
+| hits on rules 64 to 71 (rules hit) | 2,946 (8 of 8) |
+| of them within 64 cycles of a commit of their rule | 53 |
+| rule writes and deletes of rules 64 to 71 accepted | 101 and 25 |
+| rule commits refused with COMMIT_ERR_INDEX, rule writes accepted right after | 52, 52 |
+| rule counter selects refused | 67 |
+| marked IPv4 frames that left | 721 |
+| with a TOS edit (DSCP only, ECN only, both) | 460 (190, 134, 136) |
+| of these with a TTL decrement, with an address change | 162, 55 |
+
+Seed 2 at CI length stopped at cycle 135,074 on the TCAM's own protocol assertion (search with `issue_phase` low), in both builds. A core reset of one cycle that fell in a cycle with `phase` low while a lookup was at issue left `search_valid` of `ofp_chain` high in the first cycle after the reset, because that register took no reset. It is now cleared in reset, and seeds 1 and 2 pass. Seeds 3 to 8 at CI length and seeds 1 to 8 at 2,000,000 cycles passed before that fix.
+
+Faults planted in copies of the RTL each failed seed 1. The trace comparison caught a mapped TCAM whose group of rules 64 to 71 wins over lower groups (first difference in cycle 26,400) and a mapped profile RAM that keeps only bits [79:0], which drops DSCP and ECN (cycle 513). The checks above caught TOS checksum terms left out of retire's update, the TOS byte written into the version byte, a rule-number check on the low 7 bits only (rules 128 and up accepted), a refusal that restarts the rule-write interval, a COUNT_SELECT that takes rule counters up to 1023, and rules 64 to 71 never written (no hits), while the traces of both builds stayed equal.
 
 ## Board testbench
 
@@ -40,7 +81,7 @@ The run also fails if a lane is ready while `rst_n` is low, or if an egress lane
 
 The PHY models send each case frame with preamble and FCS at its time (a wrong FCS for `bad` records), send in-band status between frames and honour PAUSE frames from the board. A link loss cuts the frame on the wire, sends link-down status, and in half of the cases (by seed) also stops RXC. Frames due while the link is down are lost. On the transmit side every frame is checked for its preamble, SFD, FCS, TX_ER and length.
 
-The host reaches the board through the USB FIFO pins. The bridge chip model (`tb/models/ofp_usb_chip_model.sv`) sends register reads and writes and packet-out frames as messages, and collects responses, packet-in frames and trace readout from the board. Staging writes are posted without waiting for their answers, which the bridge returns in order and the testbench checks as they come. The COMMIT write is sent at the record's time and waited for. A commit more than 4 us late is an error, because the model's race windows assume it.
+The host reaches the board through the USB FIFO pins. The bridge chip model (`tb/models/ofp_usb_chip_model.sv`) sends register reads and writes and packet-out frames as messages, and collects responses, packet-in frames and trace readout from the board. Staging writes are posted without waiting for their answers, which the bridge returns in order and the testbench checks as they come. The COMMIT write is sent at the record's time and waited for. A commit more than 4 us late is an error, because the model's race windows assume it. The model lists every refused record as `# line N KIND refused: REASON`. A commit that COMMIT_STATUS shows refused must be listed there with the same reason (busy, goto, index or op), and a listed one must not be accepted.
 
 An exact entry costs nine messages, whose answers take 3.6 us at 40 MB/s, so cases whose table records are closer than that cannot keep their commit times through the pins. `tb/top/make_cases.py` spaces the table records of the `tb_*` cases 6 us apart for this reason, and every `tb_*` case runs through the pins. The log ends with the latest COMMIT write of the run, counted from its record's time. `tb/run.sh` runs the other cases whose table records are closer (its `TOP_BACKDOOR` list) with `+backdoor`, which forces `core.reg_*`, drives `core.po_*` and takes packet-in frames from `core.pi_*` at the falling edge of `clk_core`. The backdoor does not reach the board registers or the trace store.
 
@@ -61,7 +102,7 @@ A case that carries the comment `# testbench: reset_at NS` gets a soft reset at 
 
 Counters are read through snapshots and checked against `flow`, `rulecount`, `tablecount` and `dropcount`, one snapshot per `flow` and `rulecount` line, because each COUNT_SELECT write leaves a configuration record. A `lasthit` or `rulelast` window is checked against the COUNT_LAST_HIT of the snapshot taken for the line above it. It holds core cycle [41:10], so the register x 1,024 must cover a cycle inside the window moved by C0, the core cycle at case time zero, a flow written `-` must read zero, and a window written `-..HIGH` also takes zero. The testbench counts C0 itself from the end of the core reset and checks its count against a CYCLE_LO read. A frame that the board holds back with PAUSE is sent late, and its hit with it, so the window's upper end is moved by the largest lateness of any frame of the run. Where the results give DROP(7), the host queue's DROPS must read the same.
 
-Counter records (`flowread`, `flowclear`, `ruleread`, `ruleclear`) are applied in file order with the other register records. At the record's time the testbench writes COUNT_SELECT with the record's index, table, wildcard and clear bits, waits for the answer, polls COUNT_STATUS until the snapshot is done and reads COUNT_PKT, COUNT_BYTE and COUNT_LAST_HIT. The COUNT_SELECT write must be answered within 3,640 ns of the record's time, which leaves 18 cycles for the hand-off inside the model's 4 us. Through the pins a snapshot takes about 6.5 us (seven requests), so the next register record of a case must come later than that. After the traffic has drained, each snapshot is compared with the expected record of the same kind, time and counter: packets and bytes against their bounds, and the last hit against its window, moved by the largest lateness of the frames sent before the snapshot. A snapshot without an expected record and an expected record that no snapshot took are errors. Counter records are not repeated when the tables are restored after a soft reset, and snapshots taken after it are not compared.
+Counter records (`flowread`, `flowclear`, `ruleread`, `ruleclear`) are applied in file order with the other register records. At the record's time the testbench writes COUNT_SELECT with the record's index, table, wildcard and clear bits, waits for the answer, polls COUNT_STATUS until the snapshot is done and reads COUNT_PKT, COUNT_BYTE and COUNT_LAST_HIT. A counter record that the model lists as refused (`# line N ruleclear refused: reg_error`, a rule number of 72 or more) must get `reg_error` and takes no snapshot. The COUNT_SELECT write must be answered within 3,640 ns of the record's time, which leaves 18 cycles for the hand-off inside the model's 4 us. Through the pins a snapshot takes about 6.5 us (seven requests), so the next register record of a case must come later than that. After the traffic has drained, each snapshot is compared with the expected record of the same kind, time and counter: packets and bytes against their bounds, and the last hit against its window, moved by the largest lateness of the frames sent before the snapshot. A snapshot without an expected record and an expected record that no snapshot took are errors. Counter records are not repeated when the tables are restored after a soft reset, and snapshots taken after it are not compared.
 
 In a pin case without link changes or resets, the board registers are read at the end. HOST_STATUS must show the USB side up, HOST_DROPS must be zero, and each port's status must show link, 1000 Mb/s full duplex and both counter sets valid. RX_FRAMES, RX_FCS_ERRORS, RX_RUNTS and RX_OVERSIZE must equal the good, bad-FCS, short and over-long frames that its PHY model sent, TX_FRAMES and TX_PAUSE the data and PAUSE frames that it received, and RX_PAUSE, TX_LINK_DISCARDS and RX_CODE_ERRORS must be zero.
 
@@ -82,6 +123,19 @@ After every pin case whose trace is read out, `tb/run.sh` runs `model/check_trac
 | tb_usb_cut | pins | CLKOUT stopped three times in mid-traffic, below |
 | tb_hostrate | pins | a host slowed to 4 MB/s under a burst to the packet-in queue, below |
 | tb_counters | pins | counter reads and clears in mid-traffic, of live flows and of flows paused around the read, an exact delete and a rule delete, and a read of a flow never hit |
+| tb_tos_fields | pins | DSCP alone, ECN alone and both in one profile, both from two tables with the later one replacing only its own field, DSCP beside IP_DST in one profile, ECN in table 0 beside ETH_SRC in table 1, the general slot's replacement (VLAN_VID in table 0, IP_DST in table 1) and DSCP and ECN on packet-in frames |
+| tb_tos_headers | pins | push MPLS, set IP_SRC, IPv4 TTL, DSCP and ECN on untagged UDP and TCP frames (the worst edit set of one descriptor), TTL with IP_DST and ECN in one checksum update, the TOS byte behind two tags and three labels, IHL 15 alone and in a 114-byte header, frames without IPv4, and TTL 0 and 1 dropped before any edit |
+| tb_rules72 | pins | overlapping rules 5, 64, 66 and 71, so that rules 64 to 71 lose to lower numbers, DSCP and ECN through rule 66's profile, a write of rule 72 inside the rule-write interval refused as busy, a write and a delete of rule 72 refused with the index error while its frames miss, a clear of rule 72 refused with `reg_error`, and rule 71 read and cleared while its flow pauses around each snapshot |
+
+The frames of the three release 2 cases carry valid IPv4, TCP and UDP checksums and a different TOS byte each, so that the kept half of the byte and every checksum update show in the egress frames.
+
+## ASIC build of the board testbench
+
+`tb/run.sh top` builds the board testbench a second time (`build/tb/top_asic`) with the core's memories, TCAM and clock gate from `rtl/asic`, and runs the cases of its `TOP_ASIC_CASES` list on it with the same trace comparison. These are `tb_tos_fields`, `tb_tos_headers` and `tb_rules72`. The board top, the models in `rtl/board/sim` and the ECP5 cell models are the same as in the mapped build.
+
+Both builds name their SRAM wrapper `ofp_sram_1r1w`, and the board uses it too, for the host bridge's packet-out store and trace buffer and for the trace store's record FIFO. The configuration `tb_top_asic` (`tb/top/tb_top_asic.sv`) therefore takes the `rtl/ecp5` wrapper, compiled into a library of its own with Verilator's `-work ecp5`, for those three instances and the `rtl/asic` macro model for every other one. A configuration that Verilator ignored would leave one wrapper everywhere without an error, so after the build the script looks in the generated model for the macro's output latch in the core's RAMs, the clock gate's latch in the core and the wrapper's bypass register in each of the three board RAMs, and fails the build if the split is not there.
+
+The ASIC build compiles in the background while the mapped build runs its cases. The build takes about 3 minutes and each case about half a minute.
 
 ## USB cuts
 
@@ -242,7 +296,9 @@ Yosys 0.69 ships DP16KD in `cells_sim.v` only as a blackbox, which Verilator acc
 - The port counters are read only in pin cases without link changes, resets or USB cuts.
 - Frames 21 to 41 of each port of `tb_reset` lie so close to the soft reset that the model cannot place their records on one side of it, so the trace comparison accepts the loss of the last records of a stream before the reset among them.
 - With the RX FIFO's whole-frame read of commit `310e6a8`, `tb_basic` made the board send PAUSE on ports 2 and 3 with every seed, and with seed 4 frame 55 of port 3 was sent late into a burst and dropped at a full queue (runs/tb_basic-seed4). That read was taken back, and `tb_basic` then sends no PAUSE and no frame late (seed 1).
-- Only `tb_counters` has counter records and a rule delete. Where a frame's update can fall on either side of a snapshot, the model gives a range, so exact counts are checked only for the flows that pause around their reads.
+- The ASIC build of the board testbench runs only the three release 2 cases. The other cases reach the ASIC build of the core only through the exactness run and the core cases.
+- The release 2 cases do not combine the TOS edit with a VLAN push or pop or an MPLS pop.
+- Only `tb_counters` and `tb_rules72` have counter records, and only `tb_counters` has a rule delete that is accepted. Where a frame's update can fall on either side of a snapshot, the model gives a range, so exact counts are checked only for the flows that pause around their reads.
 - The abort message is seen at the top level only when the third USB cut happens to catch a request between its check and its answer. The unit test of the host bridge shows both abort reasons.
 - The reference model gives the HOST drops of a slow host only as a range from zero, so `tb_hostrate` asks for at least one drop on its own.
 
