@@ -337,6 +337,11 @@ of table 0 and the SDRAM model's error count are checked against the frames seen
 In the `trace` case port 3's chain meets wildcard rule 71, the lowest priority of the bank, in table 1 instead of an
 exact entry, so its records show a rule hit there and the rule's counter must equal the frames of port 3.
 
+Every line-rate frame sets both DSCP and ECN, so the rule that keeps the old DSCP or ECN where a profile sets only
+one is not reached at line rate, and no frame carries tags, labels or IPv4 options. The directed cases of the board
+testbench cover these. The log shows the first 60 errors only, so where every frame fails, the table counter and
+record count errors at the end are counted in the total but not printed.
+
 | Case | What it does |
 |---|---|
 | `link_loss` | 64-byte frames at line rate, each port cut mid-frame once by an RXC stop and once in-band |
