@@ -7,8 +7,11 @@ capture is the `trace` case of the line-rate testbench. Both builds must give ev
 ## Release 2
 
 We ran `make replay` on commit `5333f6d`, which holds the RTL of the TOS edit and the 72-rule bank, with seed 1 for
-the board capture. All eight items passed. The board capture and its replay on both builds were then run again by
-hand with seed 2 from the same build (`stress +test=trace +seed=2`, then `replay +mode=replay` on each build).
+the board capture, and again on `7befc6f`, which adds the later RTL changes of the release (rule counters in block
+RAM, the TCAM's vectors kept apart to stage 3, the search request cleared in core reset, the port counters' step
+register). All eight items passed on both commits with the figures below. On each commit the board capture and its
+replay on both builds were also run by hand with seed 2 from the same build (`stress +test=trace +seed=2`, then
+`replay +mode=replay` on each build).
 
 Both captures now carry the release 2 actions:
 
@@ -36,7 +39,7 @@ PASS board replay asic
 8 passed, 0 failed
 ```
 
-| Capture | Release 1.1 (`aab8429`) | Release 2 (`5333f6d`) | Replay on both builds |
+| Capture | Release 1.1 (`aab8429`) | Release 2 (`5333f6d`, `7befc6f`) | Replay on both builds |
 |---|---|---|---|
 | core level, records | 59,091 | 59,009 | every record identical |
 | core level, packet records | 47,144 | 47,144 | |
