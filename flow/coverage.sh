@@ -9,7 +9,7 @@ export TB_JOBS=${TB_JOBS:-4}
 export OFP_COVERAGE=$out/data
 
 benches=${*:-"tcam exact core top cover store units replay stress"}
-core_cases=${CORE_CASES:-"replace drain_cycle in_place rule goto counters first_cycle edits path"}
+core_cases=${CORE_CASES:-"replace drain_cycle in_place rule goto counters first_cycle edits path rule_counters"}
 
 cd "$root"
 rm -rf "$out"
