@@ -2,8 +2,8 @@
 
 Pre-silicon prototype of the switch ASIC's OpenFlow match-action slice on an LFE5U-85F (grade 7, CABGA554). The slice
 parses Ethernet, VLAN, MPLS, IPv4 and TCP, UDP or ICMP headers, walks up to four chained lookup tables of 1K exact
-entries each with a shared bank of 64 wildcard rules, accumulates and executes an OpenFlow 1.3 action set, keeps flow and
-table counters, and buffers and queues frames for four RGMII gigabit ports and the host. The core runs on one 50 MHz
+entries each with a shared bank of 72 wildcard rules, accumulates and executes an OpenFlow 1.3 action set with
+set-field of IP DSCP and ECN among its actions, keeps flow and table counters, and buffers and queues frames for four RGMII gigabit ports and the host. The core runs on one 50 MHz
 clock and is written once in SystemVerilog for two builds: the ASIC build (rtl/asic, behavioral SRAM and TCAM macros,
 clock gates) and the mapped build (rtl/ecp5, block RAM wrappers and the RAM-slice TCAM).
 
@@ -14,10 +14,13 @@ make ci
 ```
 
 `.ci/run` installs what CI needs and calls it. `make ci` lints both builds and the board top, checks the reset
-structure, runs the reference model's and the flow scripts' unit tests, runs the short testbenches side by side
-(TCAM check, exactness run, directed core cases, board testbench with the four-state run, host bridge, board
-register and trace store benches, cover benches, line-rate cases, core-level trace replay), the planted-fault
-checks, synthesizes the whole design with `synth_ecp5` and packs it with nextpnr for the LFE5U-85F.
+structure and the pin constraints, runs the reference model's and the flow scripts' unit tests, runs the short
+testbenches (TCAM check, exactness run, directed core cases, board testbench on the mapped build and, for the release
+2 cases, on the ASIC build, with the four-state run, host bridge, board register and trace store benches, cover
+benches, line-rate cases, core-level trace replay), the planted-fault checks, synthesizes the whole design with
+`synth_ecp5` and packs it with nextpnr for the LFE5U-85F. The stages run side by side under one jobserver of `JOBS`
+tokens (all cores unless set), each stage's log goes to `build/ci/STAGE.log`, and a summary gives every stage's time
+and result.
 
 ## Other targets
 
@@ -28,7 +31,8 @@ checks, synthesizes the whole design with `synth_ecp5` and packs it with nextpnr
 | `make seeds` | four seeds side by side |
 | `make rates`, `make replay`, `make coverage`, `make netlist-smoke`, `make xcheck`, `make model` | single release items |
 | `make known-misses` | the listed misses of the board, line-rate and unit testbenches, which fail while they are listed |
-| `make lint`, `make model-test`, `make tb-short`, `make synth`, `make pack` | single CI stages |
+| `make unit-stats` | synthesis with the hierarchy kept, cells per unit of the requirements (runs/release-2.0/units.md) |
+| `make lint`, `make model-test`, `make tb-short`, `make synth`, `make pack`, `make check-pins` | single CI stages |
 
 The build folder is `build/`. Each stage reruns only when the content of its inputs changes. The bitstream is
 written to build/ and is never committed.
