@@ -15,6 +15,7 @@ import threading
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 TABLE = ROOT / "tests" / "mutants.tsv"
+EQUIVALENT = ROOT / "tests" / "mutants_equivalent.tsv"   # id and the reason a row's fault changes nothing
 COLUMNS = ["id", "file", "line", "operator", "check", "original"]
 
 # Files that may be drawn from, each with the check that must catch a fault in it.
@@ -23,6 +24,7 @@ TARGETS = {
     "rtl/ecp5/ofp_sram_1r1w.sv": "tb/run.sh exact",
     "rtl/core/ofp_parser.sv": "tb/run.sh top",
     "rtl/core/ofp_chain.sv": "tb/run.sh top",
+    "rtl/core/ofp_retire.sv": "tb/run.sh top",
     "constraints/ofp_board.lpf": "python3 constraints/check_pins.py",
     "rtl/board/ofp_host_rx.sv": "tb/run.sh units",
     "rtl/board/ofp_trace_store.sv": "tb/run.sh units",
@@ -112,6 +114,19 @@ def read_table():
     return rows
 
 
+def read_equivalent(rows):
+    ids = {row["id"] for row in rows}
+    reasons = {}
+    for line in EQUIVALENT.read_text().splitlines() if EQUIVALENT.exists() else []:
+        if not line or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 2 or fields[0] not in ids or not fields[1].strip():
+            sys.exit(f"bad row in {EQUIVALENT.name}: {line}")
+        reasons[fields[0]] = fields[1]
+    return reasons
+
+
 def write_table(rows):
     lines = ["# Planted faults drawn by flow/mutants.py; rows are only added.", "\t".join(COLUMNS)]
     lines += ["\t".join(row[column] for column in COLUMNS) for row in rows]
@@ -125,6 +140,13 @@ def is_code(line, path):
     return not (path.endswith(".sv") and re.match(r"(module|import|input|output|logic|localparam|parameter)\b", text))
 
 
+def line_range(text):
+    match = re.fullmatch(r"(\d+)-(\d+)", text)
+    if not match or int(match.group(1)) > int(match.group(2)):
+        raise argparse.ArgumentTypeError(f"not a line range: {text}")
+    return int(match.group(1)), int(match.group(2))
+
+
 def draw(args):
     rows = read_table()
     taken = {(row["file"], row["line"]) for row in rows}
@@ -135,15 +157,18 @@ def draw(args):
             sys.exit(f"no check is named for {path}")
         lines = (ROOT / path).read_text().splitlines()
         operators = LPF_OPERATORS if path.endswith(".lpf") else RTL_OPERATORS
+        first, last = args.lines or (1, len(lines))
         choices = []
         for number, line in enumerate(lines, start=1):
+            if not first <= number <= last:
+                continue
             if (path, str(number)) in taken or not is_code(line, path):
                 continue
             usable = [name for name in operators if OPERATORS[name](line) is not None]
             if usable:
                 choices.append((number, line, usable))
         if not choices:
-            sys.exit(f"no line of {path} takes any operator")
+            sys.exit(f"no line of {path} from {first} to {last} takes any operator")
         number, line, usable = generator.choice(choices)
         rows.append({"id": str(next_id), "file": path, "line": str(number), "operator": generator.choice(usable),
                      "check": TARGETS[path], "original": line.strip()})
@@ -232,7 +257,13 @@ def run(args):
         sys.exit("fewer than three planted faults in the table")
     if not any(row["file"].endswith(".lpf") for row in rows):
         sys.exit("no planted fault in the constraints or flow settings")
-    chosen = [row for row in rows if not args.only or row["id"] in args.only]
+    equivalent = read_equivalent(rows)
+    if len(rows) - len(equivalent) < 3:
+        sys.exit("fewer than three planted faults that are not equivalent")
+    for row in rows:
+        if row["id"] in equivalent and (not args.only or row["id"] in args.only):
+            print(f"fault {row['id']}: equivalent, not run: {equivalent[row['id']]}")
+    chosen = [row for row in rows if (not args.only or row["id"] in args.only) and row["id"] not in equivalent]
     slots = Slots(args.jobs)
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(len(chosen), 1)) as pool:
         results = list(pool.map(lambda row: try_fault(row, args.timeout, slots), chosen))
@@ -252,6 +283,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     draw_parser = commands.add_parser("draw")
     draw_parser.add_argument("--seed", type=int, required=True)
+    draw_parser.add_argument("--lines", type=line_range, help="draw only from lines FIRST-LAST of each file")
     draw_parser.add_argument("files", nargs="+")
     run_parser = commands.add_parser("run")
     run_parser.add_argument("--only", nargs="*")
