@@ -7,6 +7,7 @@ import os
 import pathlib
 import random
 import re
+import select
 import shutil
 import subprocess
 import sys
@@ -197,11 +198,20 @@ class Slots:
             self.fd = os.open(fifo, os.O_RDWR)
             os.write(self.fd, b"+" * (jobs - 1))
             os.environ["MAKEFLAGS"] = f"-j{jobs} --jobserver-auth=fifo:{fifo}"
+        os.set_blocking(self.fd, False)
 
+    # The free slot comes back when a fault that ran on it ends, so the wait for a token looks again every second.
+    # A blocking read would keep waiting after that, and with every fault in the same wait nobody gives a token back.
     def take(self):
-        if self.free.acquire(blocking=False):
-            return None
-        return os.read(self.fd, 1)
+        while True:
+            if self.free.acquire(blocking=False):
+                return None
+            ready, _, _ = select.select([self.fd], [], [], 1.0)
+            if ready:
+                try:
+                    return os.read(self.fd, 1)
+                except BlockingIOError:
+                    continue
 
     def give(self, token):
         if token is None:

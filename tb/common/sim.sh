@@ -187,10 +187,14 @@ spawn() {
   if [ -z "$spawn_folder" ]; then
     spawn_folder=$(mktemp -d "${TMPDIR:-/tmp}/runs.XXXXXX")
   fi
+  # The script's own slot frees when its last running command ends, so the wait for a token looks again every
+  # second. A blocking read would keep waiting after that, and with every script in the same wait nobody gives a
+  # token back.
   local token=
-  if [ -n "$(jobs -pr)" ]; then
-    IFS= read -r -N 1 -u "$slot_fd" token
-  fi
+  while [ -n "$(jobs -pr)" ]; do
+    IFS= read -r -N 1 -t 1 -u "$slot_fd" token && break
+    token=
+  done
   spawn_number=$spawned
   spawned=$((spawned + 1))
   (
