@@ -197,13 +197,15 @@ spawn() {
   done
   spawn_number=$spawned
   spawned=$((spawned + 1))
+  # The token goes back on any exit of the subshell, an error under set -u or an exit in the command included,
+  # because a token that is never given back shrinks the pool for every script until make ci hangs.
   (
+    if [ -n "$token" ]; then trap 'printf %s "$token" >&"$slot_fd"' EXIT; fi
     verdicts=$spawn_folder/$spawn_number.verdicts
     : >"$verdicts"
     status=0
     "$@" || status=$?
     echo $status >"$spawn_folder/$spawn_number.status"
-    if [ -n "$token" ]; then printf %s "$token" >&"$slot_fd"; fi
   ) >"$spawn_folder/$spawn_number.out" 2>&1 &
   spawn_pids[$spawn_number]=$!
 }
