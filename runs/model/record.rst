@@ -8,6 +8,11 @@ removed on one thread.
 Result
 ------
 
+Release 2.0: ``make model``, run by ``make release`` on a clean clone of ``ab8a6d9``, passes. The three models pass
+(table_write 2,434,698 states, counter_pipeline 178,956, rx_crossing 894,842), and every copy with one fix removed
+is caught. Release 2 leaves the protocols that the models hold as they were, because the split rule counters keep
+the counter pipeline's cycles and forwarding.
+
 At commit 7c510db all three models pass, and each of the 24 copies is caught by the check its fix serves. The
 whole run took 6 min 21 s on a machine shared with other jobs (load about 16), most of it in compiling the
 verifiers. The first run of the two older models alone took 3 min 17 s.

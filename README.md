@@ -176,6 +176,10 @@ Timing and implementation:
 
 Function:
 
+- The action set's general set-field slot holds one field, so a later set-field of another type replaces an earlier
+  one (table 0 sets VLAN_VID, table 1 sets IP_DST, and only IP_DST is applied), where "OpenFlow Switch Specification
+  1.3", section 5.10, keeps one field of each type. DSCP and ECN have a slot of their own and follow section 5.10.
+  The case `tb_tos_fields` and a model test show the rule as specified.
 - An RX commit becomes final five RXC cycles after the frame. A good frame that ended fewer than 9 RXC cycles before
   RXC stopped is lost with the partial frame, and counted in RX_LINK_DROPS once RXC runs again.
 - On the first three CLKOUT edges after a stop the USB side still runs on its old state, so up to three more bytes
@@ -204,7 +208,7 @@ Verification:
 - The line-rate cases offer a packet-out in the first cycle only after core resets, and do not check the order of
   packet-out frames. `reset_usb` cuts only register answers going out (always the last of its 24 reads), never a
   packet-in or trace readout message, and sees no abort. Its RX_FRAMES, answer-order and chip pin-error checks were
-  not seen to fail on a planted fault. The rate runs used seed 1 only, and no `--long` variant was run.
+  not seen to fail on a planted fault. The rate runs used seeds 1 and 2. They have no `--long` variant.
 - The synchronizer model can take a bit late that changed during an RXC stop, long before the first returning edge,
   where the hardware has settled. It is pessimistic, so it can only give false failures.
 - The RX crossing model runs in `make model` at two words with frames of one or two words. The four-word run passed
@@ -216,3 +220,22 @@ Verification:
 - The netlist smoke test runs only `tb_basic` on seed 1 with the core kept as its own module, with its own DP16KD
   model, which covers only the modes the netlist uses.
 - The board-level replay capture holds no packet-out, packet-in or link loss.
+- A packet record carries the action set and not the edited frame, so a wrong TOS edit passes the trace comparison and
+  the replay, and only the check of the egress frames catches it (board testbench and line-rate testbench).
+- The board testbench's ASIC build runs only the three release 2 cases, on one seed in CI, and each is compared with
+  the model, not cycle for cycle with the mapped build. Its check that the core took the ASIC macros rests on
+  Verilator's internal signal names.
+- No directed case combines the TOS edit with a VLAN push or pop or an MPLS pop, and the model's random action-set
+  test draws no DSCP or ECN. The line-rate frames always set both DSCP and ECN, so keeping the old value of either is
+  shown only by the directed cases, and the line-rate frames carry no tags, labels, TCP or IHL above 5.
+- The exactness run checks that an edited header keeps its other bytes and a right checksum, but not the DSCP and
+  ECN values, which only the directed cases and the line-rate testbench compare. Its marked frames have IHL 5.
+- The core case `rule_counters` updates only rules 6 and 71, about once every 5 cycles at most, and its core resets
+  last 1 to 3 cycles. Only 9 of its 48 reset trials can show a rule counter torn between its two memories, and a
+  snapshot in flight at a reset is not covered.
+- `make mutants` does not run a check on the clean tree before it counts a failing check as a catch, so a check that
+  fails for another reason counts too. CI runs every one of these checks on the clean tree in the same run. Row 9 of
+  tests/mutants.tsv is listed as equivalent (tests/mutants_equivalent.tsv) and not run.
+- The rule counters' byte RAM is written on the divided clock in the ASIC build and samples `phase`, a register on
+  `clk_core`, as the counter block's hand-off register already did, so the ASIC build needs a hold check on that
+  path, which this image cannot show.

@@ -1,5 +1,90 @@
 # Line coverage
 
+## Release 2.0
+
+`make coverage`, run by `make release` on a clean clone of commit `ab8a6d9`, the RTL of release 2.0: 78 data files
+from tcam, exact, core (the new case `rule_counters` included), top (the mapped build's cases and the three release 2
+cases on the ASIC build), cover, store, units and the trace replay with its board-level capture, every bench
+passing. The line-rate cases of `tb/run.sh stress` ran and passed but add no data, because their build has no
+coverage hook. The merged data cover 99.1% of the RTL's lines (3,525 of 3,558), every file at 92.5% or more. Every
+file that release 2 changed is at 97.1% or more: `ofp_retire` 99.2%, `ofp_egress_lane` 99.4%, `ofp_trace_records`
+98.9%, `ofp_stats` 97.1%, `ofp_chain_writer` 99.6%, and `ofp_chain`, both TCAM builds, `ofp_tcam_slice` and
+`ofp_board_regs_count` 100%. The report as written by `flow/coverage_report.py`:
+
+| File | Lines hit | Lines | Coverage | Excluded |
+|---|---|---|---|---|
+| rtl/asic/ofp_clock_gate.sv | 2 | 2 | 100.0% |  |
+| rtl/asic/ofp_sram_1r1w.sv | 7 | 7 | 100.0% |  |
+| rtl/asic/ofp_tcam.sv | 34 | 34 | 100.0% |  |
+| rtl/board/ofp_board_regs.sv | 67 | 67 | 100.0% |  |
+| rtl/board/ofp_board_regs_clear.sv | 12 | 12 | 100.0% |  |
+| rtl/board/ofp_board_regs_count.sv | 16 | 16 | 100.0% |  |
+| rtl/board/ofp_board_top.sv | 17 | 17 | 100.0% |  |
+| rtl/board/ofp_clock_monitor.sv | 16 | 16 | 100.0% |  |
+| rtl/board/ofp_crc32.sv | 4 | 4 | 100.0% |  |
+| rtl/board/ofp_host_bridge.sv | 16 | 16 | 100.0% |  |
+| rtl/board/ofp_host_cdc.sv | 32 | 32 | 100.0% |  |
+| rtl/board/ofp_host_master.sv | 39 | 39 | 100.0% |  |
+| rtl/board/ofp_host_rx.sv | 105 | 107 | 98.1% |  |
+| rtl/board/ofp_host_store.sv | 35 | 35 | 100.0% |  |
+| rtl/board/ofp_host_tx.sv | 86 | 93 | 92.5% |  |
+| rtl/board/ofp_host_usb.sv | 83 | 83 | 100.0% |  |
+| rtl/board/ofp_inband_status.sv | 13 | 13 | 100.0% |  |
+| rtl/board/ofp_mdio.sv | 39 | 39 | 100.0% |  |
+| rtl/board/ofp_port.sv | 46 | 46 | 100.0% |  |
+| rtl/board/ofp_reset_sync.sv | 2 | 2 | 100.0% |  |
+| rtl/board/ofp_resets.sv | 22 | 22 | 100.0% |  |
+| rtl/board/ofp_rx_fifo.sv | 116 | 119 | 97.5% |  |
+| rtl/board/ofp_rx_mac.sv | 134 | 140 | 95.7% |  |
+| rtl/board/ofp_sdram.sv | 154 | 156 | 98.7% |  |
+| rtl/board/ofp_sdram_phy.sv | 9 | 9 | 100.0% |  |
+| rtl/board/ofp_sync.sv | 9 | 9 | 100.0% |  |
+| rtl/board/ofp_trace_store.sv | 227 | 227 | 100.0% |  |
+| rtl/board/ofp_tx_fifo.sv | 54 | 54 | 100.0% |  |
+| rtl/board/ofp_tx_mac.sv | 136 | 136 | 100.0% | 20 |
+| rtl/core/ofp_chain.sv | 174 | 174 | 100.0% |  |
+| rtl/core/ofp_chain_table.sv | 5 | 5 | 100.0% |  |
+| rtl/core/ofp_chain_writer.sv | 261 | 262 | 99.6% |  |
+| rtl/core/ofp_clock_div2.sv | 2 | 2 | 100.0% |  |
+| rtl/core/ofp_core.sv | 49 | 51 | 96.1% |  |
+| rtl/core/ofp_egress.sv | 48 | 49 | 98.0% |  |
+| rtl/core/ofp_egress_lane.sv | 162 | 163 | 99.4% |  |
+| rtl/core/ofp_ingress.sv | 136 | 136 | 100.0% |  |
+| rtl/core/ofp_ingress_lane.sv | 59 | 59 | 100.0% |  |
+| rtl/core/ofp_parser.sv | 157 | 157 | 100.0% |  |
+| rtl/core/ofp_pktbuf.sv | 72 | 72 | 100.0% |  |
+| rtl/core/ofp_queue.sv | 60 | 60 | 100.0% |  |
+| rtl/core/ofp_retire.sv | 253 | 255 | 99.2% |  |
+| rtl/core/ofp_stats.sv | 99 | 102 | 97.1% |  |
+| rtl/core/ofp_trace.sv | 40 | 40 | 100.0% |  |
+| rtl/core/ofp_trace_lanes.sv | 32 | 32 | 100.0% |  |
+| rtl/core/ofp_trace_records.sv | 261 | 264 | 98.9% |  |
+| rtl/ecp5/ofp_sram_1r1w.sv | 11 | 11 | 100.0% |  |
+| rtl/ecp5/ofp_tcam.sv | 73 | 73 | 100.0% |  |
+| rtl/ecp5/ofp_tcam_slice.sv | 39 | 39 | 100.0% |  |
+| total | 3525 | 3558 | 99.1% | |
+
+Not simulated in Verilator: rtl/board/ofp_clocks.sv, rtl/board/ofp_ddr_in.sv, rtl/board/ofp_ddr_out.sv
+
+No line coverage points, as they hold no always or initial block: rtl/core/ofp_hash_pkg.sv, rtl/core/ofp_pkg.sv, rtl/ecp5/ofp_clock_gate.sv
+
+rtl/board/ofp_host_rx.sv: 153-154
+rtl/board/ofp_host_tx.sv: 193-194, 217, 220-221, 234-235
+rtl/board/ofp_rx_fifo.sv: 285-287
+rtl/board/ofp_rx_mac.sv: 132, 154-155, 244-246
+rtl/board/ofp_sdram.sv: 302, 328
+rtl/core/ofp_chain_writer.sv: 234
+rtl/core/ofp_core.sv: 124, 134
+rtl/core/ofp_egress.sv: 234
+rtl/core/ofp_egress_lane.sv: 316
+rtl/core/ofp_retire.sv: 311, 442
+rtl/core/ofp_stats.sv: 114, 121, 161
+rtl/core/ofp_trace_records.sv: 580-581, 605
+excluded rtl/board/ofp_tx_mac.sv 79-97: Verilator 5.046 records no hit on a case item that ends in return. Written as assignments, every item is hit by tb_tx_mac.sv, which checks each PAUSE byte.
+excluded rtl/board/ofp_tx_mac.sv 262-262: The default of a seven-state enum in three bits, which no assignment reaches.
+
+line coverage 99.1% against a target of 90%
+
 ## Release 1.1
 
 `make coverage` on a clean clone of commit `aab8429`, the RTL of release 1.1: 59 data files from tcam, exact, core,

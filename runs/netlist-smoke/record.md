@@ -5,6 +5,16 @@ writes the netlist as Verilog and runs `tb_basic` through `tb/top/tb_top.sv` on 
 recorded here is commit `644cb0a` of the netlist branch, whose RTL is that of `b9efa56` (the RX FIFO's whole-frame
 read, RX_LINK_DROPS and resets from configuration included). It passes.
 
+Release 2.0: `make netlist-smoke`, run by `make release` on a clean clone of `ab8a6d9`, passes on the netlist of the
+release 2 RTL (the TOS edit, 72 rules, the split rule counters), with no PAUSE frame from the board:
+
+```
+seed 1: latest COMMIT write issued 20 ns after its record's time
+seed 1: 313 register accesses, 0 PAUSE frames from the board, frames sent 100 100 100 100
+PASS top tests/cases/tb_basic.case seed 1
+PASS netlist smoke tb_basic seed 1
+```
+
 ```
 300 frames checked against 353 expected records
 32 counter records checked
