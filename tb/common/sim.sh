@@ -102,7 +102,7 @@ build_model() {
   if ! flock -n "$lock"; then
     printf + >&"$slot_fd"
     flock "$lock"
-    IFS= read -r -N 1 -u "$slot_fd" token
+    until token=$(take_token); do :; done
   fi
   if [ "$(cat "$out/$name.key" 2>/dev/null)" != "$key" ] || [ ! -x "$out/$name/$binary" ]; then
     rm -rf "${out:?}/$name" "$out/$name.key"
@@ -177,6 +177,11 @@ open_slots() {
   export MAKEFLAGS="-j$jobs --jobserver-auth=fifo:$slot_folder/fifo"
 }
 
+# take_token: prints a token from the jobserver in hex, or fails after a second without one.
+take_token() {
+  python3 "$root/tb/common/take_token.py" "$slot_fd" 1
+}
+
 # spawn COMMAND...: runs the command in the background and sets spawn_number. Its output is kept until collect
 # prints it, and its PASS and FAIL lines are counted then.
 spawned=0
@@ -192,7 +197,7 @@ spawn() {
   # token back.
   local token=
   while [ -n "$(jobs -pr)" ]; do
-    IFS= read -r -N 1 -t 1 -u "$slot_fd" token && break
+    token=$(take_token) && break
     token=
   done
   spawn_number=$spawned
@@ -200,7 +205,7 @@ spawn() {
   # The token goes back on any exit of the subshell, an error under set -u or an exit in the command included,
   # because a token that is never given back shrinks the pool for every script until make ci hangs.
   (
-    if [ -n "$token" ]; then trap 'printf %s "$token" >&"$slot_fd"' EXIT; fi
+    if [ -n "$token" ]; then trap 'printf "\\x$token" >&"$slot_fd"' EXIT; fi
     verdicts=$spawn_folder/$spawn_number.verdicts
     : >"$verdicts"
     status=0
