@@ -247,9 +247,9 @@ def udp_frame(dst, src, ip_src, ip_dst, sport, dport, length=60, tags=(), labels
     return ethernet(dst, src, 0x0800, body, tags, labels)
 
 
-def tcp_frame(dst, src, ip_src, ip_dst, sport, dport, length=60, tags=(), labels=(), ttl=64, tos=0):
-    payload = payload_for(length, headroom(tags, labels, 20))
-    body = ipv4(ip_src, ip_dst, 6, tcp(ip_src, ip_dst, sport, dport, payload), ttl=ttl, tos=tos)
+def tcp_frame(dst, src, ip_src, ip_dst, sport, dport, length=60, tags=(), labels=(), ttl=64, tos=0, options=b""):
+    payload = payload_for(length, headroom(tags, labels, 20, options))
+    body = ipv4(ip_src, ip_dst, 6, tcp(ip_src, ip_dst, sport, dport, payload), ttl=ttl, tos=tos, options=options)
     return ethernet(dst, src, 0x0800, body, tags, labels)
 
 

@@ -1,3 +1,5 @@
+import dataclasses
+
 from frames import ipv4_header, pad
 from ofp_model.actions import execute
 from ofp_model.checksum import full_checksum, update_for_field
@@ -144,11 +146,31 @@ def reparsed_checksums_ok(frame):
     return stored == (computed or 0xFFFF if kind == 2 else computed)
 
 
+def expected_tos(old, actions):
+    dscp = actions.ip_dscp if actions.set_dscp else old >> 2
+    ecn = actions.ip_ecn if actions.set_ecn else old & 3
+    return dscp << 2 | ecn
+
+
+def headers_after(tags, labels, actions):
+    """Tags and labels left once the pops and pushes of an action set have run."""
+    tags -= actions.pop_vlan and tags > 0
+    labels -= actions.pop_mpls and labels > 0
+    labels += actions.push_mpls and labels < 3
+    tags += actions.push_vlan and tags < 2
+    return tags, labels
+
+
 def test_random_action_sets_keep_frames_legal():
     import random
-    from gen_cases import tcp_frame, udp_frame
+    from gen_cases import ethernet, tcp_frame, udp_frame
     generator = random.Random(5)
+
+    # DSCP, ECN, IPv4 options and frames without IPv4 come from a generator of their own, so the draws of the
+    # other actions do not depend on them.
+    tos_generator = random.Random(26)
     fields = list(range(10))
+    tos_checked = unchanged_checked = 0
     for _ in range(1500):
         tags = tuple((0x8100, generator.randrange(8), generator.randrange(4096))
                      for _ in range(generator.randrange(3)))
@@ -156,16 +178,31 @@ def test_random_action_sets_keep_frames_legal():
                        for _ in range(generator.randrange(4)))
         build = generator.choice((udp_frame, tcp_frame))
         length = generator.choice((60, 61, 64, 200, 1534))
+        options = bytes(tos_generator.getrandbits(8) for _ in range(4 * tos_generator.choice((0, 0, 1, 3, 10))))
         frame = build(0x0200_0000_0001, 0x0200_0000_0002, generator.getrandbits(32), generator.getrandbits(32),
                       generator.getrandbits(16), generator.getrandbits(16), length, tags, labels,
-                      ttl=generator.randrange(256))
-        actions = ActionSet(
+                      ttl=generator.randrange(256), tos=tos_generator.getrandbits(8), options=options)
+        base = ActionSet(
             pop_vlan=generator.randrange(2), push_vlan=generator.randrange(2), pop_mpls=generator.randrange(2),
             pop_mpls_type=0x0800, push_mpls=generator.randrange(2), dec_nw_ttl=generator.randrange(2),
             dec_mpls_ttl=generator.randrange(2), set_field=generator.randrange(2), field_id=generator.choice(fields),
             field_value=generator.getrandbits(48), output_valid=1, out_port=generator.randrange(5))
+
+        # a fifth of the frames carry no IPv4, behind the same tags and labels
+        has_ipv4 = tos_generator.random() >= 0.2
+        if not has_ipv4:
+            first = tos_generator.choice((0x60, 0x00, 0x81, 0xF4))
+            body = bytes([first]) + bytes(tos_generator.getrandbits(8) for _ in range(27))
+            frame = ethernet(0x0200_0000_0001, 0x0200_0000_0002, tos_generator.choice((0x86DD, 0x0806, 0x88B5)),
+                             body, tags, labels, length)
+        tos_kind = tos_generator.randrange(4)
+        actions = dataclasses.replace(base, set_dscp=tos_kind & 1, ip_dscp=tos_generator.randrange(64),
+                                      set_ecn=tos_kind >> 1, ip_ecn=tos_generator.randrange(4))
+
         parsed = parse(frame, 0)
         assert not parsed.bad
+        l3_in = 14 + 4 * len(tags) + 4 * len(labels)
+        assert parsed.l3_off == (l3_in if has_ipv4 else 0)
         result = execute(frame, parsed, actions)
         if result.verdict == VERDICT_FORWARD:
             assert 60 <= len(result.frame) <= 1542
@@ -175,3 +212,26 @@ def test_random_action_sets_keep_frames_legal():
             assert len(result.frame) == max(60, len(frame) + change + 4 * (
                 (actions.push_mpls and len(labels) - actions.pop_mpls * (len(labels) > 0) < 3)
                 - (actions.pop_mpls and len(labels) > 0)))
+
+        # The same set without DSCP and ECN must give the same verdict and a frame that differs at most in
+        # the TOS byte and the IPv4 header checksum of the header that the parser found.
+        without = execute(frame, parsed, base)
+        assert (result.verdict, result.port) == (without.verdict, without.port)
+        if result.verdict != VERDICT_FORWARD or not tos_kind:
+            continue
+        if not has_ipv4:
+            assert result.frame == without.frame
+            unchanged_checked += 1
+            continue
+        tags_out, labels_out = headers_after(len(tags), len(labels), actions)
+        l3_out = 14 + 4 * tags_out + 4 * labels_out
+        header_bytes = 4 * (frame[l3_in] & 0xF)
+        assert header_bytes == 20 + len(options)
+        expected = bytearray(without.frame)
+        expected[l3_out + 1] = expected_tos(frame[l3_in + 1], actions)
+        header = expected[l3_out:l3_out + header_bytes]
+        header[10:12] = b"\x00\x00"
+        expected[l3_out + 10:l3_out + 12] = full_checksum(header).to_bytes(2, "big")
+        assert result.frame == bytes(expected)
+        tos_checked += 1
+    assert tos_checked > 300 and unchanged_checked > 100
