@@ -511,6 +511,76 @@ def tos_headers():
     return case.text()
 
 
+def tos_tags():
+    case = Case()
+    flow = [0x02000000E101 + n for n in range(11)]
+    src = 0x020000000B30
+    profiles = [
+        actions(out=1, push_vlan=True, dscp=46, ecn=2),                                    # 0
+        actions(out=2, pop_vlan=True, ecn=1),                                               # 1
+        actions(out=3, pop_vlan=True, dec_ttl=True, dscp=10),                               # 2
+        actions(out=0, push_mpls=True, dec_mpls_ttl=True, dscp=0, ecn=3),                   # 3
+        actions(out=1, push_mpls=True, push_vlan=True, dec_ttl=True, dscp=63),              # 4
+        actions(out=2, pop_mpls=True, dec_mpls_ttl=True, dec_ttl=True, dscp=26, ecn=1),     # 5
+        actions(out=3, pop_mpls=True, dec_ttl=True, ecn=0),                                 # 6
+        actions(out=0, pop_vlan=True, pop_mpls=True, dscp=46, ecn=3),                       # 7
+        actions(out=1, pop_mpls=True, pop_type=0x86DD, dscp=46, ecn=3),                     # 8
+        actions(out=2, pop_mpls=True, dec_ttl=True, dscp=46, ecn=3),                        # 9
+        actions(out=3, pop_mpls=True, pop_type=0x86DD, dscp=12),                            # 10
+    ]
+    entries = [(0, dst, instr(profile=number, counter=40 + number)) for number, dst in enumerate(flow)]
+    start = pin_setup(case, [(0, ETH_DST_MASK)], profiles, entries) + 10000
+    one_tag = TWO_TAGS[1:]
+    seed = iter(range(6000, 6100))
+
+    def ip(number, size, **options):
+        if "options" in options:
+            options["options"] = bytes(range(0x61, 0x61 + options["options"]))
+        return ip_frame(flow[number], src + number, size, payload_seed=next(seed), **options)
+
+    def other(number, size, **options):
+        return other_frame(flow[number], src + number, size, payload_seed=next(seed), **options)
+
+    flows = [
+        # push VLAN: onto no tag, onto one tag with IHL 6, skipped with two tags, and without IPv4
+        [ip(0, 60, tos=0x03), ip(0, 100, tos=0xFC, tags=one_tag, options=4, tcp=True),
+         ip(0, 80, tos=0x55, tags=TWO_TAGS), other(0, 64)],
+        # pop VLAN with one tag (56 bytes padded to 60) and with two tags, then a frame without IPv4
+        [ip(1, 60, tos=0xB4, tags=one_tag), ip(1, 120, tos=0x3F, tags=TWO_TAGS, options=12, tcp=True),
+         other(1, 70, ether_type=0x0806, tags=one_tag)],
+        # pop VLAN and the IPv4 TTL, with no tag the pop is skipped, TTL 1 is dropped
+        [ip(2, 90, tos=0x01, tags=TWO_TAGS), ip(2, 64, tos=0xFF, ttl=2, tags=one_tag, tcp=True),
+         ip(2, 200, tos=0x80, ttl=255), ip(2, 60, tos=0x40, ttl=1, tags=one_tag)],
+        # push MPLS and the label TTL: the new label takes the IPv4 TTL or the old top label's
+        [ip(3, 60, tos=0xA8, ttl=40), ip(3, 110, tos=0x11, tags=one_tag, labels=THREE_LABELS[:2], options=8,
+                                         tcp=True),
+         ip(3, 100, tos=0xFF, labels=THREE_LABELS), other(3, 60)],
+        # push MPLS, push VLAN and the IPv4 TTL
+        [ip(4, 60, tos=0x00, ttl=9), ip(4, 150, tos=0x02, ttl=128, tags=one_tag, options=4, tcp=True)],
+        # pop MPLS with labels left and both TTLs, the last one dropped for the TTL of the label below
+        [ip(5, 80, tos=0x00, labels=THREE_LABELS[:2]),
+         ip(5, 130, tos=0xC3, tags=one_tag, labels=THREE_LABELS, options=16, tcp=True),
+         ip(5, 80, tos=0x66, labels=((1000, 64), (2000, 1)))],
+        # pop the last label, so IPv4 follows the EtherType
+        [ip(6, 64, tos=0x03, labels=THREE_LABELS[:1]),
+         ip(6, 100, tos=0xFE, tags=one_tag, labels=THREE_LABELS[2:], options=4, tcp=True)],
+        # pop VLAN and the last label, 64 bytes shrink to 56; then IHL 15 behind two tags and two labels
+        [ip(7, 64, tos=0x00, tags=one_tag, labels=THREE_LABELS[:1]),
+         ip(7, 1000, tos=0x5A, tags=TWO_TAGS, labels=THREE_LABELS[1:2], tcp=True),
+         ip(7, 128, tos=0x99, tags=TWO_TAGS, labels=THREE_LABELS[:2], options=40)],
+        # labels over a payload that is not IPv4: one label left, two left, the last one popped
+        [other(8, 64, labels=THREE_LABELS[:2]), other(8, 100, tags=one_tag, labels=THREE_LABELS),
+         other(8, 70, labels=THREE_LABELS[:1])],
+        # the last label popped to EtherType 0x0800 over a payload that the parser did not take for IPv4
+        [other(9, 64, labels=THREE_LABELS[:1]), other(9, 90, tags=one_tag, labels=THREE_LABELS[:1])],
+        # the last label popped to EtherType 0x86DD over IPv4 that the parser found
+        [ip(10, 80, tos=0x77, labels=THREE_LABELS[:1]),
+         ip(10, 96, tos=0x8B, tags=one_tag, labels=THREE_LABELS[1:2], options=4, tcp=True)],
+    ]
+    send_rounds(case, start, flows, 4)
+    return case.text()
+
+
 def rules72():
     case = Case()
     case.add(f"profile 0 0 3 {IP_DST_MASK:036x}")
@@ -571,7 +641,7 @@ def main():
 
 CASES = [("tb_basic", basic), ("tb_race", race), ("tb_reset", reset), ("tb_link", link), ("tb_usb_cut", usb_cut),
          ("tb_hostrate", hostrate), ("tb_counters", counters), ("tb_tos_fields", tos_fields),
-         ("tb_tos_headers", tos_headers), ("tb_rules72", rules72)]
+         ("tb_tos_headers", tos_headers), ("tb_tos_tags", tos_tags), ("tb_rules72", rules72)]
 
 
 if __name__ == "__main__":

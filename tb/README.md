@@ -135,9 +135,10 @@ After every pin case whose trace is read out, `tb/run.sh` runs `model/check_trac
 | tb_counters | pins | counter reads and clears in mid-traffic, of live flows and of flows paused around the read, an exact delete and a rule delete, and a read of a flow never hit |
 | tb_tos_fields | pins | DSCP alone, ECN alone and both in one profile, both from two tables with the later one replacing only its own field, DSCP beside IP_DST in one profile, ECN in table 0 beside ETH_SRC in table 1, the general slot's replacement (VLAN_VID in table 0, IP_DST in table 1) and DSCP and ECN on packet-in frames |
 | tb_tos_headers | pins | push MPLS, set IP_SRC, IPv4 TTL, DSCP and ECN on untagged UDP and TCP frames (the worst edit set of one descriptor), TTL with IP_DST and ECN in one checksum update, the TOS byte behind two tags and three labels, IHL 15 alone and in a 114-byte header, frames without IPv4, and TTL 0 and 1 dropped before any edit |
+| tb_tos_tags | pins | DSCP, ECN or both beside a VLAN push (onto no tag, one tag, and skipped with two), a VLAN pop of one and of two tags, an MPLS push with the label TTL, an MPLS push with a VLAN push and the IPv4 TTL, MPLS pops that leave labels and that pop the last label so IPv4 follows, pops over a payload that is not IPv4 (no-op), the last label popped to EtherType 0x0800 over such a payload and to 0x86DD over IPv4, TCP and UDP with IHL 5 to 15, and TTL 1 dropped after a VLAN pop and after an MPLS pop |
 | tb_rules72 | pins | overlapping rules 5, 64, 66 and 71, so that rules 64 to 71 lose to lower numbers, DSCP and ECN through rule 66's profile, a write of rule 72 inside the rule-write interval refused as busy, a write and a delete of rule 72 refused with the index error while its frames miss, a clear of rule 72 refused with `reg_error`, and rule 71 read and cleared while its flow pauses around each snapshot |
 
-The frames of the three release 2 cases carry valid IPv4, TCP and UDP checksums and a different TOS byte each, so that the kept half of the byte and every checksum update show in the egress frames.
+The frames of the release 2 cases carry valid IPv4, TCP and UDP checksums and a different TOS byte each, so that the kept half of the byte and every checksum update show in the egress frames.
 
 ## ASIC build of the board testbench
 
