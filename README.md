@@ -222,12 +222,16 @@ Verification:
 - The board-level replay capture holds no packet-out, packet-in or link loss.
 - A packet record carries the action set and not the edited frame, so a wrong TOS edit passes the trace comparison and
   the replay, and only the check of the egress frames catches it (board testbench and line-rate testbench).
-- The board testbench's ASIC build runs only the three release 2 cases, on one seed in CI, and each is compared with
+- The board testbench's ASIC build runs only the four release 2 cases, on one seed in CI, and each is compared with
   the model, not cycle for cycle with the mapped build. Its check that the core took the ASIC macros rests on
   Verilator's internal signal names.
-- No directed case combines the TOS edit with a VLAN push or pop or an MPLS pop, and the model's random action-set
-  test draws no DSCP or ECN. The line-rate frames always set both DSCP and ECN, so keeping the old value of either is
-  shown only by the directed cases, and the line-rate frames carry no tags, labels, TCP or IHL above 5.
+- The case `tb_tos_tags` puts set DSCP and set ECN beside VLAN pushes and pops, MPLS pushes and pops and both TTL
+  decrements, on TCP and UDP frames with IHL 5 to 15 and on frames without IPv4, in both builds of the board
+  testbench. The model's random action-set test draws DSCP and ECN beside its other actions. No directed case puts
+  the TOS edit beside a pop and a push in one action set, beside a general set-field and a VLAN push or pop or an
+  MPLS pop, or on a packet-in frame behind tags or labels, so these are checked only in the model. The line-rate
+  frames always set both DSCP and ECN, so keeping the old value of either is shown only by the directed cases, and
+  the line-rate frames carry no tags, labels, TCP or IHL above 5.
 - The exactness run checks that an edited header keeps its other bytes and a right checksum, but not the DSCP and
   ECN values, which only the directed cases and the line-rate testbench compare. Its marked frames have IHL 5.
 - The core case `rule_counters` updates only rules 6 and 71, about once every 5 cycles at most, and its core resets
