@@ -172,6 +172,7 @@ release-timing: synth
 	$(PYTHON) flow/cdc_delays.py $(BUILD)/pnr-$(SEED)/routed.sdf | tee $(BUILD)/pnr-$(SEED)/cdc.txt
 	$(PYTHON) flow/capture_bound.py $(BUILD)/pnr-$(SEED)/routed.sdf | tee $(BUILD)/pnr-$(SEED)/capture.txt
 	$(PYTHON) flow/dq_drive_bound.py $(BUILD)/pnr-$(SEED)/routed.sdf | tee $(BUILD)/pnr-$(SEED)/dq_drive.txt
+	$(PYTHON) flow/endpoint_delays.py $(BUILD)/pnr-$(SEED)/routed.sdf | tee $(BUILD)/pnr-$(SEED)/endpoints.txt
 	ecppack --compress $(BUILD)/pnr-$(SEED)/$(TOP).config $(BUILD)/$(TOP).bit
 
 # SDRAM DQ DRIVE ENABLE, outside CI

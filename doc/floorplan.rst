@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The placer is left free except for 58 of the 160 block RAMs and 96 cells at the SDRAM DQ pads, which
+The placer is left free except for 58 of the 163 block RAMs and 96 cells at the SDRAM DQ pads, which
 ``flow/floorplan.py`` fixes before placement (nextpnr ``--pre-place``). No region or net is constrained. The script
 stops the run when the netlist lacks one of the named cells or when two of them would share a site, so a renamed
 memory or register cannot silently drop out of the plan.
