@@ -8,7 +8,7 @@ removed on one thread.
 Result
 ------
 
-Release 2.0: ``make model``, run by ``make release`` on a clean clone of ``ab8a6d9``, passes. The three models pass
+Release 2.0: ``make model``, run by ``make release`` on a clean clone of ``bad84da`` (the RTL of ``ab8a6d9``), passes. The three models pass
 (table_write 2,434,698 states, counter_pipeline 178,956, rx_crossing 894,842), and every copy with one fix removed
 is caught. Release 2 leaves the protocols that the models hold as they were, because the split rule counters keep
 the counter pipeline's cycles and forwarding.

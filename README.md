@@ -55,85 +55,88 @@ written to build/ and is never committed.
 
 ## Status
 
-Release 1.1 is commit `aab8429`. Its full-size figures come from `make release-timing` on a clean clone of that
-commit and from the other release items on clean clones of it or of later commits that change no RTL, constraint or
-synthesis setting, each named in runs/release-1.1/record.md. The test results are those of `.ci/run` on a clean
-clone with an empty HOME, which reruns every one of these checks on each landing. Its stages run side by side, so
-its time is that of the longest chain, synthesis and then packing. The last two such runs, both on commit `e4fe02f`
-on the 15-core machine shared with other work, passed in 11 minutes 58 seconds and 10 minutes 55 seconds, at mean
-one-minute load averages of 20.7 and 16.1. The stage times below are counted from the start of `make ci`. The last
-column is commit `789d4bd`, whose stages ran one after another at a mean load of 14, with fewer board testbench
-runs than `e4fe02f` and without the ASIC build of the board top.
+Release 2.0 is commit `bad84da`, which adds DSCP and ECN set-field and grows the wildcard bank to 72 rules. Its
+full-size figures come from `make release` on a clean clone of that commit, and runs/release-2.0/record.md compares
+them with release 1.1 (`aab8429`, runs/release-1.1). Later commits change no RTL, constraint, floorplan or synthesis
+setting. The test results are those of `.ci/run` on a clean clone with an empty HOME, which reruns every one of these
+checks on each landing. Its stages run side by side under one jobserver, so its time is that of the longest chain,
+synthesis and then packing. The last clean-clone run, of commit `bad84da` on the 15-core machine with nothing else
+running (one-minute load 10 to 13 while the stages ran), passed in 5 minutes 48 seconds. At release 1.1 the clean-clone
+runs took 25 min 49 s and 33 min 6 s. The stage times below are counted from the start of `make ci`.
 
-| Stage | Run 1 | Run 2 | `789d4bd` |
-|---|---|---|---|
-| synth | 11:35 | 10:01 | 7:40 |
-| pack, after synth | 0:18 | 0:26 | 0:12 |
-| tb-short | 10:17 | 10:51 | 11:30 |
-| mutants | 10:04 | 9:44 | 9:30 |
-| lint | 0:20 | 0:14 | 0:06 |
-| check-resets | 0:37 | 0:29 | 0:11 |
-| check-pins | 0:01 | 0:00 | not in CI |
-| model-test | 0:24 | 0:17 | 0:05 |
-| flow-test | 0:05 | 0:04 | 0:02 |
-| `.ci/run` in all | 11:58 | 10:55 | 29:20 |
+| Stage | Start | Time |
+|---|---|---|
+| synth | 0:00 | 5:33 |
+| pack, after synth | 5:33 | 0:11 |
+| tb-short | 0:00 | 4:53 |
+| mutants | 0:00 | 4:51 |
+| lint | 0:00 | 0:05 |
+| check-resets | 0:00 | 0:09 |
+| check-pins | 0:00 | 0:00 |
+| model-test | 0:00 | 0:05 |
+| flow-test | 0:00 | 0:01 |
+| `make ci` in all | | 5:44 |
 
 ### Met
 
 - Every unit of the image is built at full size and wired into the board top: header parser with 144-bit staging,
-  four exact tables of 1K slots with four H3 hashes, the 64-rule TCAM in 17 slices (34 EBRs), action-set
-  accumulation and execution, flow and table counters on the divided statistics clock, the packet buffer and queues,
-  four RGMII ports with their speed bridges, the USB FIFO host bridge, board registers with per-cause port counters
-  and an MDIO master, the trace record writer, and the trace store with its SDR SDRAM controller (32 MB part).
-- Timing, release run: all four seeds meet every clock with no hold violation reported, with no allow-fail or
-  allow-unconstrained option. Committed seed 2: clk_core 68.33 MHz, clk_tx 152.14, the four RX clocks 148.79 to 167.39, clk_sdram 115.79,
-  usb_clkout 104.41. The lowest figures over the four seeds are clk_core 64.69, clk_tx 147.69, RX 129.12, clk_sdram
-  109.13 and usb_clkout 99.88. 48,445 LUTs (58%) and 161 EBRs (77%) of the LFE5U-85F.
-- Every clock crossing is listed, synchronized and bounded in the routed delays of the release seed: 2,600 crossing
-  paths in 54 groups, none unlisted, missing or over its bound (`flow/cdc_delays.py`). The SDRAM read capture is
-  bounded in the routed delays too: pad to capture register 1.05 ns against 3.70, capture register to `clk_sdram`
-  1.59 ns against 3.50 (`flow/capture_bound.py`). Every SDRAM DQ drive enable reaches its pad 1.65 to 1.97 ns after
-  its edge, against the 2.75 ns budget (`flow/dq_drive_bound.py`).
+  four exact tables of 1K slots with four H3 hashes, the 72-rule TCAM in 17 slices (34 EBRs), action-set
+  accumulation and execution with set-field of DSCP and ECN, flow and table counters on the divided statistics clock
+  with 72 rule counters, the packet buffer and queues, four RGMII ports with their speed bridges, the USB FIFO host
+  bridge, board registers with per-cause port counters and an MDIO master, the trace record writer, and the trace
+  store with its SDR SDRAM controller (32 MB part).
+- Every unit of the requirements grows by less than a tenth of its release 1.1 LUTs in a synthesis with the
+  hierarchy kept (runs/release-2.0/units.md). The counters unit has 2,147 LUT positions against 2,567 and 30 EBRs
+  against 28, because its 72 rule counters are split between two EBRs and distributed RAM.
+- Timing, release run of `bad84da`: all four seeds meet every clock with no hold violation reported, with no
+  allow-fail or allow-unconstrained option. Committed seed 2: clk_core 63.55 MHz, clk_tx 153.23, the four RX clocks
+  140.49 to 168.98, clk_sdram 104.87, usb_clkout 115.14. The lowest figures over the four seeds are clk_core 63.55, clk_tx 138.91, RX 140.49, clk_sdram 104.87 and usb_clkout 106.58. 48,787 LUTs (58%) and 163 EBRs (78%) of the
+  LFE5U-85F. Each unit that release 2 changed passes 67 MHz out of context on three seeds.
+- Every clock crossing is listed, synchronized and bounded in the routed delays of the release seed: 2,600 crossing paths in 54 groups, none unlisted, missing or over its bound
+  (`flow/cdc_delays.py`). The SDRAM read capture is bounded in the routed delays too: pad to capture register 1.12 ns against 3.70, capture register to `clk_sdram` 1.44 ns against 3.50
+  (`flow/capture_bound.py`). Every SDRAM DQ drive enable reaches its pad 1.65 to 2.73 ns after its edge, against the 2.75 ns budget (`flow/dq_drive_bound.py`).
 - The bitstream packs with `ecppack` from the routed committed seed (not committed).
-- Rate runs in Verilator on the board top with the trace on and the SDRAM model: 64-byte frames through two tables
-  at 1.4881 Mpps per port (5.942 Mpps on four ports), 128-byte frames at 0.8446 (3.375), and 256-byte frames through
-  four tables at 0.4529 (1.810), 100,000 frames each with no loss (runs/rates).
-- Line coverage of the RTL: 99.0% of lines, every file at 92.5% or more, with each line not reached named
-  (runs/coverage).
+- Rate runs in Verilator on the board top with the trace on and the SDRAM model, every frame with its IPv4 TTL
+  decremented and DSCP and ECN set: 64-byte frames through two tables at 1.4881 Mpps per port (5.941 Mpps on four
+  ports), 128-byte frames at 0.8446 (3.375), and 256-byte frames through four tables at 0.4529 (1.810), 100,000
+  frames each with no loss, on seed 1 in the release run and on seed 2 (runs/rates).
+- Line coverage of the RTL: 99.1% of lines, every file at 92.5% or more and every file that release 2 changed at
+  97.1% or more, with each line not reached named (runs/coverage).
 - The netlist smoke test passes: `tb_basic` on the synthesized netlist with behavioural models of EHXPLLL, DELAYG,
   IDDRX1F, ODDRX1F and DP16KD (runs/netlist-smoke).
 - The four-state run reads the RTL in Icarus and shows no unknown control output, SDRAM address or bank pin after
   reset (`tb/run.sh xcheck`).
-- Trace replay: a core-level capture of four lanes at line rate behind PAUSE stalls (59,091 records) and a
-  board-level capture of four ports of 64-byte frames at line rate behind the partners' PAUSE (8,118 records, none
-  lost, 153.2 MB/s of SDRAM writes) each drive both builds of the core and reproduce every record, stamps included
-  (`make replay`, runs/replay). The RX FIFO crosses its final commit whole under a handshake, so every frame reaches
-  its core lane whole.
+- Trace replay: a core-level capture of four lanes at line rate behind PAUSE stalls, with DSCP, ECN, IP_SRC and TTL
+  edits and hits on rules 64 to 71 (59,009 records), and a board-level capture of four ports of 64-byte frames at
+  line rate behind the partners' PAUSE (8,147 records, none lost, 153.7 MB/s of SDRAM writes) each drive both builds
+  of the core and reproduce every record, stamps included (`make replay`, runs/replay).
 - The board testbench reaches the host side through the USB FIFO pins with a pin model of the bridge chip at its
   timing and a host that takes at most 40 MB/s. Table writes and deletes, rule writes and deletes, counter reads and
   clears, board registers, packet-out, packet-in and trace readout all go through the pins, and every pin case's
   trace records are compared with the reference model's, `tb_reset` across its core reset included (`tb/run.sh
-  top`, 39 runs). Counters and last-hit times are checked against the model. `tb_usb_cut` stops CLKOUT mid
-  packet-out and mid read, and `tb_hostrate` fills the packet-in buffer behind a slow host.
+  top`). The four release 2 cases (`tb_tos_fields`, `tb_tos_headers`, `tb_tos_tags`, `tb_rules72`) run on the ASIC
+  build of the core as well. Counters and last-hit times are checked against the model. `tb_usb_cut` stops CLKOUT
+  mid packet-out and mid read, and `tb_hostrate` fills the packet-in buffer behind a slow host.
 - The line-rate board testbench shows link loss on each port at full rate (RXC stopped and in-band with RXC running),
   a stale frame never committed after RXC returns, each domain's reset alone in mid-traffic with an access in the
   first cycle after, the USB domain included (`reset_usb`), PAUSE headroom with no drop, RX FIFO wraps under the
   random synchronizer model, and a 100 Mb/s link counted as down (`tb/run.sh stress`).
 - The ASIC build and the mapped build give identical boundary traces, trace records included, over 300,000 cycles
-  with exact and wildcard writes racing lookups (`tb/run.sh exact`). The TCAM wrapper matches a behavioural TCAM
-  (`tb/run.sh tcam`). The directed core cases show the ordering rules on both builds, `drain_cycle` included
-  (`tb/run.sh core`).
+  with exact and wildcard writes racing lookups, rule writes to rules 64 to 71 and DSCP and ECN profiles included
+  (`tb/run.sh exact`). The TCAM wrapper matches a behavioural TCAM over random overlapping 72-rule sets in which
+  rules 64 to 71 hit and lose to lower numbers (`tb/run.sh tcam`). The directed core cases show the ordering rules
+  on both builds, `drain_cycle` and the update, read and clear of rule 71 included (`tb/run.sh core`).
 - Unit benches of the host bridge, the board registers, the trace store, the RX FIFO, the MDIO master and the TX
   MAC, each self-checking (`tb/run.sh units`, `tb/run.sh cover`, `tb/run.sh store`).
-- The reference model passes its 82 unit tests, and regenerating the cases is byte-identical. The three protocol
+- The reference model passes its 131 unit tests, and regenerating the cases is byte-identical. The three protocol
   models (table writes, counter pipeline, RX crossing) pass, and each copy with one fix removed is caught (`make
   model`).
 - Every top-level port has a LOCATE and an IO_TYPE in its planned bank. The mapped design holds no asynchronous reset
   and no latch, and every reset is asserted from configuration.
-- The seven planted faults of tests/mutants.tsv (TCAM, SRAM wrapper, LPF, host bridge, trace store, RX MAC, RX FIFO)
-  are each caught by their check (`make mutants`).
-- The review table names a test or run for every row, the rows of the RX crossing's review included
-  (doc/design_review.rst).
+- The nine planted faults of tests/mutants.tsv that are not listed as equivalent (TCAM, SRAM wrapper, LPF, host
+  bridge, trace store, RX MAC, RX FIFO, the retire unit's TOS edit and the TCAM's priority encode) are each caught
+  by their check (`make mutants`).
+- The review table names a test or run for every row, R26 and R27 of release 2 included (doc/design_review.rst).
 
 ### Open
 
@@ -145,8 +148,9 @@ Timing and implementation:
 
 - The RX clocks' margin varies with the seed, because the port counters count in their port's clock beside the
   register read mux, across the die from ports 0 and 1. The first run of release 1.1 (`8618730`) missed `phy0_rxc`
-  and `phy1_rxc` on three seeds on one such counter (runs/release-1.1). With its step registered the lowest RX
-  figure over the four release seeds is 129.12 MHz (`phy1_rxc`, seed 3).
+  and `phy1_rxc` on three seeds on one such counter (runs/release-1.1), and the first routed run of release 2
+  (`384190d`) missed `phy1_rxc` on seed 2 at 105.11 MHz on the same counter's step logic (runs/release-2.0). With the
+  step a register the lowest RX figure over the four release 2.0 seeds is 140.49 MHz (`phy3_rxc`, seed 2).
 - The SDRAM DQ drive-enable budget assumes that the output buffer's enable time equals its output time, and nextpnr
   gives the pad's tristate input no buffer delay. The data side of `flow/dq_drive_bound.py` is mainly structural,
   because the ODDRX1F's clock-to-output is not in nextpnr's SDF, so only the fixed 0.10 ns from the I/O logic to the
@@ -154,11 +158,16 @@ Timing and implementation:
 - nextpnr packs a falling-edge tristate register beside an ODDRX1F as a rising-edge one without a warning, so each DQ
   enable register sits in a logic tile under its pad instead of in the pad's I/O tile. The logic tiles in rows 2 and
   3 above the DQ pads then take only flip-flops of their own clock and edge.
-- clk_tx's worst path is the TX FIFO's EBR read (6.58 ns on seed 2, 5.05 ns of it inside the EBR), because Yosys 0.69 never
+- clk_tx's worst path is the TX FIFO's EBR read (6.53 ns on seed 2, 5.05 ns of it inside the EBR), because Yosys 0.69 never
   uses the EBR output register and its DP16KD simulation model is an empty blackbox, so an instantiated DP16KD with
   its output register could not be verified here. Out of context the TX path closes at 148 MHz against 167.
-- clk_core's worst path is in an egress lane's edit window (14.64 ns on seed 2), not in the table-chain loop, with
-  37% margin.
+- clk_core's worst paths are a register write from the host bridge to the table writer (15.74 ns on seed 2) and an
+  egress lane's edit window (15.02 to 15.65 ns on the release seeds, 14.64 ns in release 1.1), not the table-chain
+  loop. The committed seed keeps 21% of the period spare (63.55 MHz against 68.33 in release 1.1).
+- The drive enable of `sdram_dq[4]` reaches its pad 2.73 ns after its edge on the committed seed, 0.02 ns inside the
+  2.75 ns budget, because the router takes the enable register's output out of its tile and back to the tristate
+  inverter beside it. The other 31 pins take 2.42 ns at most, and seeds 1, 3 and 4 take 2.02 ns at most. The
+  floorplan fixes the cells but not their route, and the budget's own figures are partly assumed.
 - nextpnr reports hold only as violations and gives the ECP5 global clock network no delay, so I/O hold is decided by
   the budgets in doc/io_timing.rst, whose ECP5 pin figures are assumed rather than taken from the data sheet.
 - The floorplan fixes 58 EBRs and 96 SDRAM DQ cells (32 capture registers, 32 drive-enable registers and nextpnr's
@@ -166,7 +175,7 @@ Timing and implementation:
   (doc/floorplan.rst).
 - The USB data bus's output enable is one net for eight pins, so it cannot sit in the I/O tiles. That the USB strobe
   registers keep their configured-high value after nextpnr packs them into I/O tiles is assumed.
-- The image uses 161 EBRs against the plan's 164 and 48,445 LUTs against the estimate of 49,000. The egress side uses
+- The image uses 163 EBRs against the plan's 164 and 48,787 LUTs against the estimate of 49,000. The egress side uses
   about 8,600 LUT4s, above its share of the estimates, and the board registers have no row in the estimate table.
 - Departures from the plan's figures, derived in the specification: a table step takes 18 cycles, not about 12, the
   statistics block takes 25 M updates/s for all tables together, the RX FIFO's final commit crosses whole under a

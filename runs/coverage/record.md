@@ -2,8 +2,8 @@
 
 ## Release 2.0
 
-`make coverage`, run by `make release` on a clean clone of commit `ab8a6d9`, the RTL of release 2.0: 78 data files
-from tcam, exact, core (the new case `rule_counters` included), top (the mapped build's cases and the three release 2
+`make coverage`, run by `make release` on a clean clone of commit `bad84da`, release 2.0, whose RTL is that of
+`ab8a6d9`: 78 data files from tcam, exact, core (the new case `rule_counters` included), top (the mapped build's cases and the three release 2
 cases on the ASIC build), cover, store, units and the trace replay with its board-level capture, every bench
 passing. The line-rate cases of `tb/run.sh stress` ran and passed but add no data, because their build has no
 coverage hook. The merged data cover 99.1% of the RTL's lines (3,525 of 3,558), every file at 92.5% or more. Every

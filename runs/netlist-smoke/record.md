@@ -5,7 +5,7 @@ writes the netlist as Verilog and runs `tb_basic` through `tb/top/tb_top.sv` on 
 recorded here is commit `644cb0a` of the netlist branch, whose RTL is that of `b9efa56` (the RX FIFO's whole-frame
 read, RX_LINK_DROPS and resets from configuration included). It passes.
 
-Release 2.0: `make netlist-smoke`, run by `make release` on a clean clone of `ab8a6d9`, passes on the netlist of the
+Release 2.0: `make netlist-smoke`, run by `make release` on a clean clone of `bad84da` (the RTL of `ab8a6d9`), passes on the netlist of the
 release 2 RTL (the TOS edit, 72 rules, the split rule counters), with no PAUSE frame from the board:
 
 ```

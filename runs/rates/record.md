@@ -1,6 +1,6 @@
 # Rate runs at line rate
 
-Written by `make rates` (tb/stress/rates_record.py) from the logs of `tb/run.sh rates` on commit `ab8a6d9`,
+Written by `make rates` (tb/stress/rates_record.py) from the logs of `tb/run.sh rates` on commit `bad84da`,
 seed 1. Each run offers 100,000 frames in total at line rate on all four ports, with the trace on and
 the SDRAM model connected. Every frame is IPv4 and UDP, and its chain decrements the IPv4 TTL and sets DSCP
 and ECN. The transmit side rebuilds each frame with these edits and the header checksum computed from
@@ -9,20 +9,20 @@ release 1.1 column is from commit `6cdc032`, seed 1, on frames without edits.
 
 | Frames | Tables | Port | Offered (Mpps) | Release 1.1 (Mpps) | Achieved (Mpps) | Result | Wall time |
 |---|---|---|---|---|---|---|---|
-| 64 B | 2 | 0 | 1.4882 | 1.4881 | 1.4881 | PASS | 343 s |
-| 64 B | 2 | 1 | 1.4881 | 1.4881 | 1.4881 | PASS | 343 s |
-| 64 B | 2 | 2 | 1.4881 | 1.4881 | 1.4881 | PASS | 343 s |
-| 64 B | 2 | 3 | 1.4881 | 1.4881 | 1.4881 | PASS | 343 s |
+| 64 B | 2 | 0 | 1.4882 | 1.4881 | 1.4881 | PASS | 242 s |
+| 64 B | 2 | 1 | 1.4881 | 1.4881 | 1.4881 | PASS | 242 s |
+| 64 B | 2 | 2 | 1.4881 | 1.4881 | 1.4881 | PASS | 242 s |
+| 64 B | 2 | 3 | 1.4881 | 1.4881 | 1.4881 | PASS | 242 s |
 | 64 B | 2 | all | | 5.942 | 5.941 | | |
-| 128 B | 2 | 0 | 0.8446 | 0.8446 | 0.8446 | PASS | 644 s |
-| 128 B | 2 | 1 | 0.8446 | 0.8446 | 0.8446 | PASS | 644 s |
-| 128 B | 2 | 2 | 0.8446 | 0.8446 | 0.8446 | PASS | 644 s |
-| 128 B | 2 | 3 | 0.8446 | 0.8446 | 0.8446 | PASS | 644 s |
+| 128 B | 2 | 0 | 0.8446 | 0.8446 | 0.8446 | PASS | 394 s |
+| 128 B | 2 | 1 | 0.8446 | 0.8446 | 0.8446 | PASS | 394 s |
+| 128 B | 2 | 2 | 0.8446 | 0.8446 | 0.8446 | PASS | 394 s |
+| 128 B | 2 | 3 | 0.8446 | 0.8446 | 0.8446 | PASS | 394 s |
 | 128 B | 2 | all | | 3.375 | 3.375 | | |
-| 256 B | 4 | 0 | 0.4529 | 0.4529 | 0.4529 | PASS | 1084 s |
-| 256 B | 4 | 1 | 0.4529 | 0.4529 | 0.4529 | PASS | 1084 s |
-| 256 B | 4 | 2 | 0.4529 | 0.4529 | 0.4529 | PASS | 1084 s |
-| 256 B | 4 | 3 | 0.4529 | 0.4529 | 0.4529 | PASS | 1084 s |
+| 256 B | 4 | 0 | 0.4529 | 0.4529 | 0.4529 | PASS | 656 s |
+| 256 B | 4 | 1 | 0.4529 | 0.4529 | 0.4529 | PASS | 656 s |
+| 256 B | 4 | 2 | 0.4529 | 0.4529 | 0.4529 | PASS | 656 s |
+| 256 B | 4 | 3 | 0.4529 | 0.4529 | 0.4529 | PASS | 656 s |
 | 256 B | 4 | all | | 1.810 | 1.810 | | |
 
 Table counters and packet records at the end of each run:
@@ -65,8 +65,8 @@ the per-port figures. No frame was lost in a passing run, and every frame was ch
 
 ## Second seed
 
-`tb/run.sh rates --seed 2` on a clean clone of commit `eaef758`, whose RTL is that of `ab8a6d9`. It passed all four items, with the same
-table counter and packet record lines as seed 1 and the same trace capture (8,147 records, none lost, 153.7 MB/s).
+`tb/run.sh rates --seed 2` on a clean clone of commit `eaef758`, whose RTL is that of the release. It passed all four
+items, with the same table counter and packet record lines as seed 1 and the same trace capture (8,147 records, none lost, 153.7 MB/s).
 
 | Frames | Tables | Port | Offered (Mpps) | Release 1.1 (Mpps) | Achieved (Mpps) | Result | Wall time |
 |---|---|---|---|---|---|---|---|
@@ -97,7 +97,8 @@ would drop at enqueue, as any port that receives faster than it sends must.
 
 | Run | Command | Commit | Seed | Result |
 |---|---|---|---|---|
-| release 2.0 | `make rates` inside `make release` on a clean clone | `ab8a6d9` | 1 | pass, the tables above, 35 min |
+| release 2.0 | `make rates` inside `make release` on a clean clone | `bad84da` | 1 | pass, the tables above, 11 min |
+| release 2.0, earlier run | `make rates` inside an earlier `make release` of the same RTL, whose build folder was lost | `ab8a6d9` | 1 | pass, the same figures, 35 min |
 | release 2, first seed | `make rates` on a clean clone | `eaef758` | 1 | pass, the same figures, 39 min at a load of 10 to 18 on 15 cores |
 | release 2, second seed | `tb/run.sh rates --seed 2` on a clean clone | `eaef758` | 2 | pass, 34 min |
 | release 2 before the last RTL changes | `make rates`, `tb/run.sh rates --seed 2` | `b5bcf27` | 1, 2 | pass, the same figures in every cell, 47 and 46 min |

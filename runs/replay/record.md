@@ -10,7 +10,7 @@ We ran `make replay` on commit `5333f6d`, which holds the RTL of the TOS edit an
 the board capture, and again on `7befc6f`, which adds the later RTL changes of the release (rule counters in block
 RAM, the TCAM's vectors kept apart to stage 3, the search request cleared in core reset, the port counters' step
 register). All eight items passed on both commits with the figures below. The release run (`make release` on a
-clean clone of `ab8a6d9`, whose RTL is that of `7befc6f`) passed all eight items again with the same 59,009 and
+clean clone of `bad84da`, whose RTL is that of `7befc6f`) passed all eight items again with the same 59,009 and
 8,147 records, every record identical on both builds. On each commit the board capture and its
 replay on both builds were also run by hand with seed 2 from the same build (`stress +test=trace +seed=2`, then
 `replay +mode=replay` on each build).
