@@ -117,8 +117,8 @@ commands of that record and `--top ofp_retire` or `--top ofp_egress_lane` over a
 
 The whole mapped core was also placed and routed alone with `--top ofp_core` on seeds 1 to 3 for each release, as in
 runs/ooc_core.md. Release 2.0's seed 1 reached 71.04 MHz. The other five runs were still routing when this record
-was written, about 55,000 arcs from the end after 50 minutes, because the core's thousands of ports have no pins to
-go to out of context.
+was written, about 55,000 arcs from the end after 50 minutes. Release 1.1's core was last routed alone at commit
+`97853f6` (72.09 MHz, runs/ooc_core.md).
 
 ## Runs that failed
 
