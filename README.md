@@ -60,22 +60,23 @@ full-size figures come from `make release` on a clean clone of that commit, and 
 them with release 1.1 (`aab8429`, runs/release-1.1). Later commits change no RTL, constraint, floorplan or synthesis
 setting. The test results are those of `.ci/run` on a clean clone with an empty HOME, which reruns every one of these
 checks on each landing. Its stages run side by side under one jobserver, so its time is that of the longest chain,
-synthesis and then packing. The last clean-clone run, of commit `bad84da` on the 15-core machine with nothing else
-running (one-minute load 10 to 13 while the stages ran), passed in 5 minutes 48 seconds. At release 1.1 the clean-clone
-runs took 25 min 49 s and 33 min 6 s. The stage times below are counted from the start of `make ci`.
+synthesis and then packing. The last clean-clone run, of commit `92f0512` on the 15-core machine with nothing else
+running after its first minute, passed in 6 minutes 23 seconds, and the one before it, of `bad84da`, in 5 minutes 48 seconds. At release
+1.1 the clean-clone runs took 25 min 49 s and 33 min 6 s. The stage times below are counted from the start of `make
+ci`.
 
-| Stage | Start | Time |
-|---|---|---|
-| synth | 0:00 | 5:33 |
-| pack, after synth | 5:33 | 0:11 |
-| tb-short | 0:00 | 4:53 |
-| mutants | 0:00 | 4:51 |
-| lint | 0:00 | 0:05 |
-| check-resets | 0:00 | 0:09 |
-| check-pins | 0:00 | 0:00 |
-| model-test | 0:00 | 0:05 |
-| flow-test | 0:00 | 0:01 |
-| `make ci` in all | | 5:44 |
+| Stage | Start | Time, `92f0512` | Time, `bad84da` |
+|---|---|---|---|
+| synth | 0:00 | 6:09 | 5:33 |
+| pack, after synth | end of synth | 0:10 | 0:11 |
+| tb-short | 0:00 | 4:51 | 4:53 |
+| mutants | 0:00 | 5:16 | 4:51 |
+| lint | 0:00 | 0:06 | 0:05 |
+| check-resets | 0:00 | 0:10 | 0:09 |
+| check-pins | 0:00 | 0:00 | 0:00 |
+| model-test | 0:00 | 0:06 | 0:05 |
+| flow-test | 0:00 | 0:02 | 0:01 |
+| `make ci` in all | | 6:19 | 5:44 |
 
 ### Met
 

@@ -116,8 +116,9 @@ commands of that record and `--top ofp_retire` or `--top ofp_egress_lane` over a
 | `ofp_egress_lane` | 2.0 | 79.66 | 78.86 | 82.49 |
 
 The whole mapped core was also placed and routed alone with `--top ofp_core` on seeds 1 to 3 for each release, as in
-runs/ooc_core.md. Release 2.0's seed 1 reached 71.04 MHz. The other five runs were still routing when this record
-was written, about 55,000 arcs from the end after 50 minutes. Release 1.1's core was last routed alone at commit
+runs/ooc_core.md. Release 2.0's seed 1 reached 71.04 MHz. The other five runs were stopped after about 55 minutes
+of routing, each still about 45,000 to 55,000 arcs from the end (one of release 1.1 about 2,600), to free the machine
+for the last CI run, and give no figure. Release 1.1's core was last routed alone at commit
 `97853f6` (72.09 MHz, runs/ooc_core.md).
 
 ## Runs that failed
