@@ -426,8 +426,9 @@ def one_profile_case(frame, profile):
     ]) + "\n"
 
 
-@pytest.mark.parametrize("frame", [plain(), ethernet(DST, SRC, 0x88B5, bytes(46))], ids=["IPv4", "not IP"])
-def test_packet_record_carries_the_dscp_and_ecn_slot(frame):
+@pytest.mark.parametrize("ipv4", [True, False], ids=["IPv4", "not IP"])
+def test_packet_record_carries_the_dscp_and_ecn_slot(ipv4):
+    frame = plain() if ipv4 else ethernet(DST, SRC, 0x88B5, bytes(46))
     text = one_profile_case(frame, ActionSet(set_dscp=1, ip_dscp=0b101101, set_ecn=1, ip_ecn=0b10, output_valid=1,
                                             out_port=1))
     rendered, packets = packet_records(text)
