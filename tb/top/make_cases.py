@@ -85,7 +85,7 @@ def frame(dst, src, length=60, ip_dst=None, ttl=64, vlan=None, payload_seed=0, v
 
 
 def ip_frame(dst, src, length=60, tos=0, ttl=64, tags=(), labels=(), options=b"", tcp=False,
-             ip_src=0x0A000001, ip_dst=0xC0A80101, payload_seed=0):
+             ip_src=0x0A000001, ip_dst=0xC0A80101, payload_seed=0, udp_checksum=True):
     """IPv4 frame behind tags (tpid, tci) and labels (label, ttl), with valid IPv4 and L4 checksums."""
     data = mac(dst) + mac(src)
     for tpid, tci in tags:
@@ -114,6 +114,8 @@ def ip_frame(dst, src, length=60, tos=0, ttl=64, tags=(), labels=(), options=b""
     value = checksum(pseudo + segment)
     if not tcp and value == 0:
         value = 0xFFFF
+    if not tcp and not udp_checksum:
+        value = 0
     segment = segment[:where] + struct.pack("!H", value) + segment[where + 2:]
     return data + header + segment
 
@@ -387,7 +389,7 @@ def counters():
 
 
 # RELEASE 2: DSCP AND ECN, 72 RULES
-FIELD_ETH_SRC, FIELD_VLAN_VID, FIELD_IP_SRC, FIELD_IP_DST = 1, 2, 6, 7
+FIELD_ETH_DST, FIELD_ETH_SRC, FIELD_VLAN_VID, FIELD_IP_SRC, FIELD_IP_DST = 0, 1, 2, 6, 7
 TWO_TAGS = ((0x88A8, 3 << 13 | 100), (0x8100, 5 << 13 | 200))
 THREE_LABELS = ((1000, 64), (2000, 63), (3000, 62))
 
@@ -581,6 +583,108 @@ def tos_tags():
     return case.text()
 
 
+def tos_mixed():
+    case = Case()
+    flow = [0x02000000E201 + n for n in range(17)]
+    src = 0x020000000B50
+    profiles = [
+        actions(out=1, pop_vlan=True, push_mpls=True, dscp=46),                                        # 0
+        actions(out=2, pop_mpls=True, push_vlan=True, dec_ttl=True, ecn=3),                            # 1
+        actions(out=3, pop_vlan=True, push_vlan=True, dscp=18, ecn=1),                                 # 2
+        actions(out=0, pop_mpls=True, push_mpls=True, dec_mpls_ttl=True, dscp=0),                      # 3
+        actions(out=1, pop_vlan=True, push_vlan=True, pop_mpls=True, push_mpls=True, dec_mpls_ttl=True,
+                dec_ttl=True, field=FIELD_IP_SRC, value=0x64400001, dscp=34, ecn=2),                  # 4
+        actions(out=2, push_vlan=True, dec_ttl=True, field=FIELD_IP_SRC, value=0xC0000201, dscp=12),   # 5
+        actions(out=3, pop_vlan=True, field=FIELD_IP_DST, value=0xCB007105, ecn=2),                    # 6
+        actions(out=0, pop_mpls=True, dec_ttl=True, field=FIELD_IP_DST, value=0x0A141E28, dscp=56, ecn=1),
+        actions(out=1, push_vlan=True, field=FIELD_ETH_DST, value=0x020000EE0002, dscp=40, ecn=3),     # 8
+        actions(out=2, push_vlan=True, field=FIELD_VLAN_VID, value=0x5A5, ecn=1),                      # 9
+        actions(out=3, pop_vlan=True, dec_ttl=True, field=FIELD_VLAN_VID, value=0x0FF, dscp=7),        # 10
+        actions(out=0, pop_mpls=True, field=FIELD_ETH_DST, value=0x020000EE0003, dscp=63, ecn=0),      # 11
+        actions(out=HOST, dscp=44, ecn=2),                                                             # 12
+        actions(out=HOST, pop_vlan=True, dec_ttl=True, field=FIELD_IP_DST, value=0xAC1F0102, ecn=3),   # 13
+        actions(out=HOST, pop_mpls=True, push_vlan=True, dec_mpls_ttl=True, dscp=30),                  # 14
+        actions(pop_vlan=True, field=FIELD_VLAN_VID, value=0x321, dscp=10, ecn=3),                     # 15 table 0
+        actions(out=2, push_mpls=True, dec_ttl=True, field=FIELD_IP_SRC, value=0x0B0C0D0E, dscp=50),   # 16 table 1
+        actions(out=HOST, push_vlan=True, field=FIELD_ETH_SRC, value=0x020000EE0004, ecn=0),          # 17 table 1
+    ]
+    entries = [(0, dst, instr(profile=number, counter=60 + number)) for number, dst in enumerate(flow[:15])]
+    entries += [(0, flow[15], instr(profile=15, goto=1, counter=75)),
+                (0, flow[16], instr(profile=15, goto=1, counter=76)),
+                (1, flow[15], instr(profile=16, counter=77)), (1, flow[16], instr(profile=17, counter=78))]
+    start = pin_setup(case, [(0, ETH_DST_MASK), (1, ETH_DST_MASK)], profiles, entries) + 10000
+    one_tag = TWO_TAGS[1:]
+    marked_tags = ((0x88A8, 1 << 13 | 1 << 12 | 77), (0x8100, 2 << 13 | 1 << 12 | 300))
+    seed = iter(range(7000, 7100))
+
+    def ip(number, size, **options):
+        if "options" in options:
+            options["options"] = bytes(range(0x81, 0x81 + options["options"]))
+        return ip_frame(flow[number], src + number, size, payload_seed=next(seed), **options)
+
+    flows = [
+        # pop VLAN and push MPLS: the new label takes the IPv4 TTL or the old top label's, skipped with three
+        [ip(0, 60, tos=0x03, tags=one_tag), ip(0, 100, tos=0xFF, tags=TWO_TAGS, options=4, tcp=True),
+         ip(0, 90, tos=0x5A, tags=one_tag, labels=THREE_LABELS[:2]),
+         ip(0, 120, tos=0x81, tags=one_tag, labels=THREE_LABELS, tcp=True)],
+        # pop MPLS, push VLAN and the IPv4 TTL: the last label, one of two, with two tags, and with no label
+        [ip(1, 64, tos=0x10, ttl=40, labels=THREE_LABELS[:1]),
+         ip(1, 150, tos=0xE7, tags=one_tag, labels=THREE_LABELS[:2], options=12, tcp=True),
+         ip(1, 80, tos=0x02, tags=TWO_TAGS, labels=THREE_LABELS[2:]), ip(1, 70, tos=0xFD, ttl=2)],
+        # pop and push VLAN: the new tag copies the tag that the pop leaves, without its DEI bit
+        [ip(2, 60, tos=0x00, tags=one_tag), ip(2, 96, tos=0xC4, tags=marked_tags, tcp=True),
+         ip(2, 70, tos=0x3B)],
+        # pop and push MPLS with the label TTL, the last one dropped for the TTL of the label below
+        [ip(3, 64, tos=0x4A, ttl=30, labels=THREE_LABELS[:1]),
+         ip(3, 110, tos=0x01, tags=one_tag, labels=THREE_LABELS[:2], tcp=True),
+         ip(3, 100, tos=0xFE, labels=THREE_LABELS), ip(3, 80, tos=0x66, labels=((1000, 64), (2000, 1)))],
+        # every pop and push, both TTLs and IP_SRC, on a tag and two labels
+        [ip(4, 80, tos=0xB5, tags=one_tag, labels=THREE_LABELS[:2]),
+         ip(4, 1000, tos=0x0C, tags=one_tag, labels=THREE_LABELS[:2], tcp=True),
+         ip(4, 160, tos=0x77, tags=TWO_TAGS, labels=THREE_LABELS, options=20, tcp=True)],
+        # push VLAN, IP_SRC and the IPv4 TTL in one checksum update
+        [ip(5, 60, tos=0x9C), ip(5, 90, tos=0x03, ttl=2, tags=one_tag, options=8, tcp=True),
+         ip(5, 200, tos=0x40, tags=TWO_TAGS), ip(5, 90, tos=0xFF, labels=THREE_LABELS[:1], tcp=True)],
+        # pop VLAN and IP_DST, 64 bytes shrink to 60, and a UDP checksum of zero stays zero
+        [ip(6, 64, tos=0xA1, tags=one_tag), ip(6, 128, tos=0x1E, tags=TWO_TAGS, tcp=True),
+         ip(6, 100, tos=0x00, tags=one_tag, labels=THREE_LABELS),
+         ip(6, 80, tos=0x5F, tags=one_tag, udp_checksum=False)],
+        # pop MPLS, IP_DST and the IPv4 TTL, TTL 1 dropped
+        [ip(7, 64, tos=0x08, labels=THREE_LABELS[:1]),
+         ip(7, 100, tos=0xFB, labels=THREE_LABELS[:2], options=4, tcp=True),
+         ip(7, 120, tos=0x2D, tags=one_tag, labels=THREE_LABELS), ip(7, 60, tos=0x80, ttl=1, labels=THREE_LABELS[:1])],
+        # push VLAN and ETH_DST, on IPv4 and on a payload that is not IPv4
+        [ip(8, 60, tos=0x55), ip(8, 80, tos=0xAA, tags=one_tag, tcp=True),
+         other_frame(flow[8], src + 8, 64, payload_seed=next(seed))],
+        # push VLAN and VLAN_VID, which acts on the new outer tag, or on the old one when the push is skipped
+        [ip(9, 60, tos=0x12), ip(9, 90, tos=0x34, tags=one_tag, tcp=True), ip(9, 100, tos=0x56, tags=TWO_TAGS)],
+        # pop VLAN, the IPv4 TTL and VLAN_VID, a no-op when the pop leaves no tag
+        [ip(10, 96, tos=0x9D, tags=TWO_TAGS, tcp=True), ip(10, 64, tos=0x62, tags=one_tag),
+         ip(10, 100, tos=0xF0, tags=marked_tags, labels=THREE_LABELS[:1])],
+        # pop MPLS and ETH_DST
+        [ip(11, 64, tos=0x07, labels=THREE_LABELS[:1]),
+         ip(11, 100, tos=0xC8, tags=one_tag, labels=THREE_LABELS[:2], tcp=True)],
+        # packet-in behind one and two tags and labels, IHL 15 in the last
+        [ip(12, 60, tos=0x01, tags=one_tag), ip(12, 100, tos=0xFE, tags=TWO_TAGS, tcp=True),
+         ip(12, 90, tos=0x6C, labels=THREE_LABELS),
+         ip(12, 150, tos=0x93, tags=TWO_TAGS, labels=THREE_LABELS, options=40, tcp=True)],
+        # packet-in with pop VLAN, IP_DST and the IPv4 TTL, 56 bytes padded to 60, TTL 1 dropped
+        [ip(13, 60, tos=0x24, tags=one_tag), ip(13, 120, tos=0xDB, tags=TWO_TAGS, tcp=True),
+         ip(13, 70, tos=0x00, ttl=1, tags=one_tag)],
+        # packet-in with pop MPLS, push VLAN and the label TTL
+        [ip(14, 64, tos=0x3C, labels=THREE_LABELS[:1]),
+         ip(14, 110, tos=0xC3, tags=one_tag, labels=THREE_LABELS[:2], tcp=True),
+         ip(14, 96, tos=0x11, labels=THREE_LABELS)],
+        # two tables: VLAN_VID in table 0 replaced by IP_SRC in table 1, DSCP replaced, ECN kept
+        [ip(15, 60, tos=0x00, tags=one_tag), ip(15, 100, tos=0xFF, tags=TWO_TAGS, labels=THREE_LABELS[:1], tcp=True),
+         ip(15, 80, tos=0x8E)],
+        # two tables, packet-in from table 1 with pop and push VLAN
+        [ip(16, 90, tos=0x29, tags=TWO_TAGS), ip(16, 100, tos=0xD6, tags=one_tag, labels=THREE_LABELS[:2], tcp=True)],
+    ]
+    send_rounds(case, start, flows, 4, spacing=12000)
+    return case.text()
+
+
 def rules72():
     case = Case()
     case.add(f"profile 0 0 3 {IP_DST_MASK:036x}")
@@ -641,7 +745,8 @@ def main():
 
 CASES = [("tb_basic", basic), ("tb_race", race), ("tb_reset", reset), ("tb_link", link), ("tb_usb_cut", usb_cut),
          ("tb_hostrate", hostrate), ("tb_counters", counters), ("tb_tos_fields", tos_fields),
-         ("tb_tos_headers", tos_headers), ("tb_tos_tags", tos_tags), ("tb_rules72", rules72)]
+         ("tb_tos_headers", tos_headers), ("tb_tos_tags", tos_tags), ("tb_tos_mixed", tos_mixed),
+         ("tb_rules72", rules72)]
 
 
 if __name__ == "__main__":
