@@ -254,6 +254,7 @@ specification in the same way, and rows R26 and R27 are its findings.
      - The TOS edit is a compact field (valid, byte and halfword), and the descriptor stays at three rows because the
        frame's cells and last input and output words are derived from the lengths in the lane's preparation cycle.
        The specification derives the worst edit set and shows that the descriptor carries it.
-     - ``tb/run.sh top``, case ``tb_tos_headers`` on both builds: the worst edit set on UDP and TCP frames.
+     - ``tb/run.sh top``, case ``tb_tos_headers`` on both builds: the worst edit set on UDP and TCP frames. Case
+       ``tb_tos_mixed`` on both builds: the specification's worst edit set on a frame with a tag and two labels.
        ``make rates``: four ports of 64-byte frames through two tables with the TTL, DSCP and ECN edits on every frame
        (runs/rates).

@@ -199,7 +199,7 @@ TOP_CHECK_MISSES=""
 # the core. Both builds name their SRAM wrapper ofp_sram_1r1w, so the
 # configuration in tb/top/tb_top_asic.sv takes it from rtl/asic for the core
 # and from rtl/ecp5 (library ecp5) for the board's three RAMs.
-TOP_ASIC_CASES="tb_tos_fields tb_tos_headers tb_tos_tags tb_rules72"
+TOP_ASIC_CASES="tb_tos_fields tb_tos_headers tb_tos_tags tb_tos_mixed tb_rules72"
 TOP_BOARD_RAMS="host.deframer.store.ram host.framer.trace_buffer.ram trace_store.record_fifo"
 
 # A pin case whose records are read out must leave its record file, and the

@@ -115,9 +115,10 @@ ci`.
   timing and a host that takes at most 40 MB/s. Table writes and deletes, rule writes and deletes, counter reads and
   clears, board registers, packet-out, packet-in and trace readout all go through the pins, and every pin case's
   trace records are compared with the reference model's, `tb_reset` across its core reset included (`tb/run.sh
-  top`). The four release 2 cases (`tb_tos_fields`, `tb_tos_headers`, `tb_tos_tags`, `tb_rules72`) run on the ASIC
-  build of the core as well. Counters and last-hit times are checked against the model. `tb_usb_cut` stops CLKOUT
-  mid packet-out and mid read, and `tb_hostrate` fills the packet-in buffer behind a slow host.
+  top`). The five release 2 cases (`tb_tos_fields`, `tb_tos_headers`, `tb_tos_tags`, `tb_tos_mixed`,
+  `tb_rules72`) run on the ASIC build of the core as well. Counters and last-hit times are checked against the model.
+  `tb_usb_cut` stops CLKOUT mid packet-out and mid read, and `tb_hostrate` fills the packet-in buffer behind a slow
+  host.
 - The line-rate board testbench shows link loss on each port at full rate (RXC stopped and in-band with RXC running),
   a stale frame never committed after RXC returns, each domain's reset alone in mid-traffic with an access in the
   first cycle after, the USB domain included (`reset_usb`), PAUSE headroom with no drop, RX FIFO wraps under the
@@ -232,7 +233,7 @@ Verification:
 - The board-level replay capture holds no packet-out, packet-in or link loss.
 - A packet record carries the action set and not the edited frame, so a wrong TOS edit passes the trace comparison and
   the replay, and only the check of the egress frames catches it (board testbench and line-rate testbench).
-- The board testbench's ASIC build runs only the four release 2 cases, on one seed in CI, and each is compared with
+- The board testbench's ASIC build runs only the five release 2 cases, on one seed in CI, and each is compared with
   the model, not cycle for cycle with the mapped build. Its check that the core took the ASIC macros rests on
   Verilator's internal signal names.
 - The case `tb_tos_tags` puts set DSCP and set ECN beside VLAN pushes and pops, MPLS pushes and pops and both TTL
