@@ -236,13 +236,16 @@ Verification:
 - The board testbench's ASIC build runs only the five release 2 cases, on one seed in CI, and each is compared with
   the model, not cycle for cycle with the mapped build. Its check that the core took the ASIC macros rests on
   Verilator's internal signal names.
-- The case `tb_tos_tags` puts set DSCP and set ECN beside VLAN pushes and pops, MPLS pushes and pops and both TTL
-  decrements, on TCP and UDP frames with IHL 5 to 15 and on frames without IPv4, in both builds of the board
-  testbench. The model's random action-set test draws DSCP and ECN beside its other actions. No directed case puts
-  the TOS edit beside a pop and a push in one action set, beside a general set-field and a VLAN push or pop or an
-  MPLS pop, or on a packet-in frame behind tags or labels, so these are checked only in the model. The line-rate
-  frames always set both DSCP and ECN, so keeping the old value of either is shown only by the directed cases, and
-  the line-rate frames carry no tags, labels, TCP or IHL above 5.
+- The cases `tb_tos_tags` and `tb_tos_mixed` put set DSCP and set ECN beside VLAN and MPLS pushes and pops, alone
+  and as a pop and a push in one action set, beside both TTL decrements, beside set-fields of IP_SRC, IP_DST,
+  ETH_DST, ETH_SRC and VLAN_VID together with a VLAN push or pop or an MPLS pop, and in a two-table chain. Their
+  frames are TCP and UDP with IHL 5 to 15, frames without IPv4 and packet-in frames behind one and two tags and one
+  to three labels, and both builds of the board testbench run them. The model's random action-set test draws DSCP
+  and ECN beside its other actions. No directed case puts the TOS edit beside a set-field of VLAN_PCP, MPLS_LABEL,
+  MPLS_TC or an L4 port, or under clear-actions, so these are checked only in the model. No directed case sets
+  DSCP or ECN on a packet-out frame sent through table 0. The line-rate frames always set both DSCP and ECN, so
+  keeping the old value of either is shown only by the directed cases, and the line-rate frames carry no tags,
+  labels, TCP or IHL above 5.
 - The exactness run checks that an edited header keeps its other bytes and a right checksum, but not the DSCP and
   ECN values, which only the directed cases and the line-rate testbench compare. Its marked frames have IHL 5.
 - The core case `rule_counters` updates only rules 6 and 71, about once every 5 cycles at most, and its core resets

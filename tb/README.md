@@ -309,7 +309,7 @@ Yosys 0.69 ships DP16KD in `cells_sim.v` only as a blackbox, which Verilator acc
 - Frames 21 to 41 of each port of `tb_reset` lie so close to the soft reset that the model cannot place their records on one side of it, so the trace comparison accepts the loss of the last records of a stream before the reset among them.
 - With the RX FIFO's whole-frame read of commit `310e6a8`, `tb_basic` made the board send PAUSE on ports 2 and 3 with every seed, and with seed 4 frame 55 of port 3 was sent late into a burst and dropped at a full queue (runs/tb_basic-seed4). That read was taken back, and `tb_basic` then sends no PAUSE and no frame late (seed 1).
 - The ASIC build of the board testbench runs only the five release 2 cases. The other cases reach the ASIC build of the core only through the exactness run and the core cases.
-- No release 2 case puts the TOS edit beside a pop and a push in one action set, beside a general set-field and a VLAN push or pop or an MPLS pop, or on a packet-in frame behind tags or labels.
+- `tb_tos_mixed` puts the TOS edit beside a pop and a push in one action set, beside set-fields of IP_SRC, IP_DST, ETH_DST and VLAN_VID with a VLAN push or pop or an MPLS pop, and on packet-in frames behind tags and labels. No release 2 case puts it beside a set-field of VLAN_PCP, MPLS_LABEL, MPLS_TC or an L4 port, under clear-actions, or on a packet-out frame sent through table 0.
 - Only `tb_counters` and `tb_rules72` have counter records, and only `tb_counters` has a rule delete that is accepted. Where a frame's update can fall on either side of a snapshot, the model gives a range, so exact counts are checked only for the flows that pause around their reads.
 - The abort message is seen at the top level only when the third USB cut happens to catch a request between its check and its answer. The unit test of the host bridge shows both abort reasons.
 - The reference model gives the HOST drops of a slow host only as a range from zero, so `tb_hostrate` asks for at least one drop on its own.
