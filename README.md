@@ -115,9 +115,10 @@ ci`.
   timing and a host that takes at most 40 MB/s. Table writes and deletes, rule writes and deletes, counter reads and
   clears, board registers, packet-out, packet-in and trace readout all go through the pins, and every pin case's
   trace records are compared with the reference model's, `tb_reset` across its core reset included (`tb/run.sh
-  top`). The four release 2 cases (`tb_tos_fields`, `tb_tos_headers`, `tb_tos_tags`, `tb_rules72`) run on the ASIC
-  build of the core as well. Counters and last-hit times are checked against the model. `tb_usb_cut` stops CLKOUT
-  mid packet-out and mid read, and `tb_hostrate` fills the packet-in buffer behind a slow host.
+  top`). The five release 2 cases (`tb_tos_fields`, `tb_tos_headers`, `tb_tos_tags`, `tb_tos_mixed`,
+  `tb_rules72`) run on the ASIC build of the core as well. Counters and last-hit times are checked against the model.
+  `tb_usb_cut` stops CLKOUT mid packet-out and mid read, and `tb_hostrate` fills the packet-in buffer behind a slow
+  host.
 - The line-rate board testbench shows link loss on each port at full rate (RXC stopped and in-band with RXC running),
   a stale frame never committed after RXC returns, each domain's reset alone in mid-traffic with an access in the
   first cycle after, the USB domain included (`reset_usb`), PAUSE headroom with no drop, RX FIFO wraps under the
@@ -232,16 +233,19 @@ Verification:
 - The board-level replay capture holds no packet-out, packet-in or link loss.
 - A packet record carries the action set and not the edited frame, so a wrong TOS edit passes the trace comparison and
   the replay, and only the check of the egress frames catches it (board testbench and line-rate testbench).
-- The board testbench's ASIC build runs only the four release 2 cases, on one seed in CI, and each is compared with
+- The board testbench's ASIC build runs only the five release 2 cases, on one seed in CI, and each is compared with
   the model, not cycle for cycle with the mapped build. Its check that the core took the ASIC macros rests on
   Verilator's internal signal names.
-- The case `tb_tos_tags` puts set DSCP and set ECN beside VLAN pushes and pops, MPLS pushes and pops and both TTL
-  decrements, on TCP and UDP frames with IHL 5 to 15 and on frames without IPv4, in both builds of the board
-  testbench. The model's random action-set test draws DSCP and ECN beside its other actions. No directed case puts
-  the TOS edit beside a pop and a push in one action set, beside a general set-field and a VLAN push or pop or an
-  MPLS pop, or on a packet-in frame behind tags or labels, so these are checked only in the model. The line-rate
-  frames always set both DSCP and ECN, so keeping the old value of either is shown only by the directed cases, and
-  the line-rate frames carry no tags, labels, TCP or IHL above 5.
+- The cases `tb_tos_tags` and `tb_tos_mixed` put set DSCP and set ECN beside VLAN and MPLS pushes and pops, alone
+  and as a pop and a push in one action set, beside both TTL decrements, beside set-fields of IP_SRC, IP_DST,
+  ETH_DST, ETH_SRC and VLAN_VID together with a VLAN push or pop or an MPLS pop, and in a two-table chain. Their
+  frames are TCP and UDP with IHL 5 to 15, frames without IPv4 and packet-in frames behind one and two tags and one
+  to three labels, and both builds of the board testbench run them. The model's random action-set test draws DSCP
+  and ECN beside its other actions. No directed case puts the TOS edit beside a set-field of VLAN_PCP, MPLS_LABEL,
+  MPLS_TC or an L4 port, or under clear-actions, so these are checked only in the model. No directed case sets
+  DSCP or ECN on a packet-out frame sent through table 0. The line-rate frames always set both DSCP and ECN, so
+  keeping the old value of either is shown only by the directed cases, and the line-rate frames carry no tags,
+  labels, TCP or IHL above 5.
 - The exactness run checks that an edited header keeps its other bytes and a right checksum, but not the DSCP and
   ECN values, which only the directed cases and the line-rate testbench compare. Its marked frames have IHL 5.
 - The core case `rule_counters` updates only rules 6 and 71, about once every 5 cycles at most, and its core resets
