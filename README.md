@@ -130,7 +130,7 @@ ci`.
   on both builds, `drain_cycle` and the update, read and clear of rule 71 included (`tb/run.sh core`).
 - Unit benches of the host bridge, the board registers, the trace store, the RX FIFO, the MDIO master and the TX
   MAC, each self-checking (`tb/run.sh units`, `tb/run.sh cover`, `tb/run.sh store`).
-- The reference model passes its 131 unit tests, and regenerating the cases is byte-identical. The three protocol
+- The reference model passes its 132 unit tests, and regenerating the cases is byte-identical. The three protocol
   models (table writes, counter pipeline, RX crossing) pass, and each copy with one fix removed is caught (`make
   model`).
 - Every top-level port has a LOCATE and an IO_TYPE in its planned bank. The mapped design holds no asynchronous reset
