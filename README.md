@@ -60,22 +60,22 @@ full-size figures come from `make release` on a clean clone of that commit, and 
 them with release 1.1 (`aab8429`, runs/release-1.1). Later commits change no RTL, constraint, floorplan or synthesis
 setting. The test results are those of `.ci/run` on a clean clone with an empty HOME, which reruns every one of these
 checks on each landing. Its stages run side by side under one jobserver, so its time is that of the longest chain,
-synthesis and then packing. The last clean-clone run, of commit `92f0512` on the 15-core machine with nothing else
-running after its first minute, passed in 6 minutes 23 seconds, and the one before it, of `bad84da`, in 5 minutes 48 seconds. At release
-1.1 the clean-clone runs took 25 min 49 s and 33 min 6 s. The stage times below are counted from the start of `make
-ci`.
+synthesis and then packing. The last clean-clone run, of commit `99e8142` on the 15-core machine with nothing else
+running, passed in 6 minutes 23 seconds, and an earlier one, of `bad84da` before the cases `tb_tos_tags` and
+`tb_tos_mixed` were added, in 5 minutes 48 seconds. At release 1.1 the clean-clone runs took 25 min 49 s and 33 min
+6 s. The stage times below are counted from the start of `make ci`.
 
-| Stage | Start | Time, `92f0512` | Time, `bad84da` |
+| Stage | Start | Time, `99e8142` | Time, `bad84da` |
 |---|---|---|---|
-| synth | 0:00 | 6:09 | 5:33 |
-| pack, after synth | end of synth | 0:10 | 0:11 |
-| tb-short | 0:00 | 4:51 | 4:53 |
-| mutants | 0:00 | 5:16 | 4:51 |
-| lint | 0:00 | 0:06 | 0:05 |
+| synth | 0:00 | 6:06 | 5:33 |
+| pack, after synth | end of synth | 0:13 | 0:11 |
+| tb-short | 0:00 | 4:18 | 4:53 |
+| mutants | 0:00 | 4:59 | 4:51 |
+| lint | 0:00 | 0:05 | 0:05 |
 | check-resets | 0:00 | 0:10 | 0:09 |
 | check-pins | 0:00 | 0:00 | 0:00 |
-| model-test | 0:00 | 0:06 | 0:05 |
-| flow-test | 0:00 | 0:02 | 0:01 |
+| model-test | 0:00 | 0:05 | 0:05 |
+| flow-test | 0:00 | 0:01 | 0:01 |
 | `make ci` in all | | 6:19 | 5:44 |
 
 ### Met
