@@ -411,6 +411,22 @@ def pin_setup(case, table_profiles, profiles, entries):
     return time
 
 
+def flow_frames(flow, src, first_seed, option_byte):
+    """Frame builders for one case: ip(number, size, ...) and other(number, size, ...) send on flow[number] from
+    src + number, take payload seeds in turn from first_seed, and turn options=N into N option bytes."""
+    seed = iter(range(first_seed, first_seed + 100))
+
+    def ip(number, size, **options):
+        if "options" in options:
+            options["options"] = bytes(range(option_byte, option_byte + options["options"]))
+        return ip_frame(flow[number], src + number, size, payload_seed=next(seed), **options)
+
+    def other(number, size, **options):
+        return other_frame(flow[number], src + number, size, payload_seed=next(seed), **options)
+
+    return ip, other
+
+
 def send_rounds(case, start, flows, rounds, spacing=9000):
     """Each flow's frames in turn, a round every spacing ns, the input port moving on with each frame.
     flows: lists of frames, one list per flow."""
@@ -533,15 +549,7 @@ def tos_tags():
     entries = [(0, dst, instr(profile=number, counter=40 + number)) for number, dst in enumerate(flow)]
     start = pin_setup(case, [(0, ETH_DST_MASK)], profiles, entries) + 10000
     one_tag = TWO_TAGS[1:]
-    seed = iter(range(6000, 6100))
-
-    def ip(number, size, **options):
-        if "options" in options:
-            options["options"] = bytes(range(0x61, 0x61 + options["options"]))
-        return ip_frame(flow[number], src + number, size, payload_seed=next(seed), **options)
-
-    def other(number, size, **options):
-        return other_frame(flow[number], src + number, size, payload_seed=next(seed), **options)
+    ip, other = flow_frames(flow, src, 6000, 0x61)
 
     flows = [
         # push VLAN: onto no tag, onto one tag with IHL 6, skipped with two tags, and without IPv4
@@ -615,12 +623,7 @@ def tos_mixed():
     start = pin_setup(case, [(0, ETH_DST_MASK), (1, ETH_DST_MASK)], profiles, entries) + 10000
     one_tag = TWO_TAGS[1:]
     marked_tags = ((0x88A8, 1 << 13 | 1 << 12 | 77), (0x8100, 2 << 13 | 1 << 12 | 300))
-    seed = iter(range(7000, 7100))
-
-    def ip(number, size, **options):
-        if "options" in options:
-            options["options"] = bytes(range(0x81, 0x81 + options["options"]))
-        return ip_frame(flow[number], src + number, size, payload_seed=next(seed), **options)
+    ip, other = flow_frames(flow, src, 7000, 0x81)
 
     flows = [
         # pop VLAN and push MPLS: the new label takes the IPv4 TTL or the old top label's, skipped with three
@@ -655,7 +658,7 @@ def tos_mixed():
          ip(7, 120, tos=0x2D, tags=one_tag, labels=THREE_LABELS), ip(7, 60, tos=0x80, ttl=1, labels=THREE_LABELS[:1])],
         # push VLAN and ETH_DST, on IPv4 and on a payload that is not IPv4
         [ip(8, 60, tos=0x55), ip(8, 80, tos=0xAA, tags=one_tag, tcp=True),
-         other_frame(flow[8], src + 8, 64, payload_seed=next(seed))],
+         other(8, 64)],
         # push VLAN and VLAN_VID, which acts on the new outer tag, or on the old one when the push is skipped
         [ip(9, 60, tos=0x12), ip(9, 90, tos=0x34, tags=one_tag, tcp=True), ip(9, 100, tos=0x56, tags=TWO_TAGS)],
         # pop VLAN, the IPv4 TTL and VLAN_VID, a no-op when the pop leaves no tag
