@@ -73,7 +73,7 @@ The addresses and fields are those of ``rtl/core/ofp_pkg.sv``.
 ==========================  ======  ===  ============================================================
 Register                    Offset  R/W  Fields
 ==========================  ======  ===  ============================================================
-ID                          0x0000  R    0x0F500002 (release 1 read 0x0F500001)
+ID                          0x0000  R    0x0F500003 (release 1 read 0x0F500001, release 2 0x0F500002)
 CONTROL                     0x0004  RW   soft reset [0]
 STATUS                      0x0008  R    link [3:0], paused [7:4], XOFF sent [11:8]
 CYCLE_LO, CYCLE_HI          0x0010  R    48-bit core cycle count, reading LO latches HI
@@ -82,9 +82,10 @@ TABLE_MASK0..4 (t)          0x0104  RW   144-bit key mask, low word first, bits 
 STAGE_KEY0..4               0x0200  RW   exact key, or wildcard rule value
 STAGE_MASK0..4              0x0214  RW   wildcard care mask, table tag in MASK4 [17:16]
 STAGE_INSTR_LO, _HI         0x0228  RW   36-bit instruction, bits [35:32] in HI
-STAGE_PROFILE0..4           0x0230  RW   144-bit action profile
+STAGE_PROFILE0..4           0x0230  RW   action profile bits [159:0], low word first
 COMMIT                      0x0244  W    op [2:0], table [5:4], index [17:8] (slot, rule 0 to 71, profile)
 COMMIT_STATUS               0x0248  R    busy [0], error [7:4], commits accepted [31:16]
+STAGE_PROFILE5..8           0x024C  RW   action profile bits [287:160], low word first
 COUNT_SELECT                0x0300  W    index [9:0] (rule 0 to 71 with wildcard), table [13:12], wildcard [16],
                                          clear [20]
 COUNT_STATUS                0x0304  R    snapshot done [0]
@@ -103,20 +104,33 @@ and changes nothing. A commit that several checks refuse gets the first of ``COM
 ``COMMIT_ERR_BUSY``.
 
 The instruction word (STAGE_INSTR) holds goto valid [35], goto table [34:33], clear-actions [32], write-actions
-[31], the profile index [30:22], the counter index [21:12] of an exact entry, and zero in [11:0]. The action profile
-(STAGE_PROFILE, bit 0 in bit 0 of STAGE_PROFILE0) holds the write-actions below, and bits [143:90] are zero.
+[31], the profile index [30:22], the counter index [21:12] of an exact entry, and zero in [11:0].
+
+The action profile is 288 bits, bit 0 in bit 0 of STAGE_PROFILE0 and bit 160 in bit 0 of STAGE_PROFILE5. Words 5 to
+8 follow COMMIT_STATUS, because COMMIT and COMMIT_STATUS sit right after word 4. A profile commit writes all 288
+bits, so the host stages all nine words, and a staging register keeps its value after a commit. A profile holds
+any subset of the action set. Set-field has one slot per field type, each with its valid bit, and the value is
+right-aligned in its slot. Bits [79:75] and [287:282] are zero.
 
 ==========  ===========================================================================
 Bits        Field
 ==========  ===========================================================================
+[281:266]   L4_DST
+[265:250]   L4_SRC
+[249:218]   IP_DST
+[217:186]   IP_SRC
+[185:138]   ETH_SRC
+[137:90]    ETH_DST
 [89]        set DSCP
 [88:83]     DSCP value
 [82]        set ECN
 [81:80]     ECN value
-[79:32]     set-field value, right-aligned
-[31:28]     set-field type (``field_e``: 0 ETH_DST, 1 ETH_SRC, 2 VLAN_VID, 3 VLAN_PCP,
-            4 MPLS_LABEL, 5 MPLS_TC, 6 IP_SRC, 7 IP_DST, 8 L4_SRC, 9 L4_DST)
-[27]        set-field
+[74:72]     MPLS_TC
+[71:52]     MPLS_LABEL
+[51:49]     VLAN_PCP
+[48:37]     VLAN_VID
+[36:27]     set-field valid, one bit per type at 27 + type (``field_e``: 0 ETH_DST, 1 ETH_SRC, 2 VLAN_VID,
+            3 VLAN_PCP, 4 MPLS_LABEL, 5 MPLS_TC, 6 IP_SRC, 7 IP_DST, 8 L4_SRC, 9 L4_DST)
 [26]        decrement IPv4 TTL
 [25]        decrement MPLS TTL
 [24]        push MPLS
@@ -128,6 +142,9 @@ Bits        Field
 [3:1]       output port
 [0]         output
 ==========  ===========================================================================
+
+Bits [26:0] and [89:80] keep their places of release 2. In release 2, bits [79:27] held one set-field (value, type
+and valid bit), so a release 2 profile with a set-field must be staged again.
 
 Host messages
 -------------
@@ -297,6 +314,9 @@ Bits         Field
 [240]        the last hit was a table-miss entry
 [239:192]    stamp: the egress start cycle of a sent frame, or the cycle a dropped frame's verdict was known
 [159:144]    sequence number of the frame among the decisions of its input port
+[143]        set-field valid, L4_SRC
+[142]        set-field valid, IP_DST
+[141]        set-field valid, IP_SRC
 [140:139]    ECN value of the action set
 [138:128]    length in core bytes, as received
 [127:96]     cycles from the decision leaving the chain to the stamp, modulo 2^32
@@ -304,20 +324,22 @@ Bits         Field
 [63]         action set has an output
 [62:60]      output port of the action set
 [59]         drop action
-[58:48]      pop VLAN, push VLAN, pop MPLS, push MPLS, decrement MPLS TTL, decrement IPv4 TTL, set-field,
-             field id [51:48]
+[58:53]      pop VLAN, push VLAN, pop MPLS, push MPLS, decrement MPLS TTL, decrement IPv4 TTL
+[52:48]      set-field valid, MPLS_LABEL, VLAN_PCP, VLAN_VID, ETH_SRC, ETH_DST
 [47]         set DSCP
 [46:41]      DSCP value of the action set
 [40]         set ECN
+[39]         set-field valid, MPLS_TC
 [38:32]      head cell
 [31:24]      table path, two bits per table with table 0 in [25:24]: 0 not looked up, 1 exact hit, 2 wildcard
              hit, 3 miss
-[23:0]       cycles from the frame's first word taken on its lane to the decision leaving the chain, modulo 2^24
+[23]         set-field valid, L4_DST
+[22:0]       cycles from the frame's first word taken on its lane to the decision leaving the chain, modulo 2^23
 ===========  ====================================================================================================
 
 The first word is the one in whose cycle ``rx_valid`` and ``rx_ready`` were both high for the first time in the
 frame. On the packet-out lane it is the word after the header word. The frame's first word was therefore taken in
-cycle stamp - word 3 - [23:0]. Every frame whose first word is taken gives exactly one packet record, parse drops
+cycle stamp - word 3 - [22:0]. Every frame whose first word is taken gives exactly one packet record, parse drops
 included, unless a core reset comes first (see below), and the decisions of one lane leave the chain in the order
 its frames were taken.
 
@@ -540,7 +562,7 @@ Record                                                      Meaning
 ``delete TIME TABLE SLOT``                                  exact entry removed
 ``rule TIME INDEX TABLE VALUE MASK INSTR``                  wildcard rule, 144-bit value and care mask in hex
 ``unrule TIME INDEX``                                       wildcard rule removed
-``action TIME INDEX PROFILE``                               144-bit action profile in hex
+``action TIME INDEX PROFILE``                               288-bit action profile in hex
 ``quota TIME QUEUE CELLS``                                  output queue share in 256-byte cells
 ``flowread TIME TABLE INDEX``                               snapshot of an exact flow counter
 ``flowclear TIME TABLE INDEX``                              snapshot and clear of an exact flow counter
@@ -569,7 +591,7 @@ delete       COMMIT
 rule         STAGE_KEY0 to STAGE_KEY4, STAGE_MASK0 to STAGE_MASK4 (tag in [17:16]), STAGE_INSTR_LO,
              STAGE_INSTR_HI, COMMIT
 unrule       COMMIT with table 0
-action       STAGE_PROFILE0 to STAGE_PROFILE4, COMMIT with table 0
+action       STAGE_PROFILE0 to STAGE_PROFILE8, COMMIT with table 0
 quota        QUOTA of the queue
 ===========  ========================================================================================
 

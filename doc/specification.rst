@@ -177,41 +177,53 @@ Instructions and action profiles
 An instruction word (36 bits) holds goto valid, goto table, clear-actions, write-actions, a 9-bit profile index, a
 10-bit counter index and 12 spare bits. The counter index lets a cuckoo move keep its counters. Exact instructions sit
 in 1K x 36 per table, and the 72 rule instructions in distributed RAM beside a table-miss flag. The 512 action
-profiles of 144 bits sit in one SRAM of four EBRs. Bits [79:0] hold the write-actions of release 1 and bits [89:80]
-the DSCP and ECN slot. The layout is in the interface notes.
+profiles of 288 bits sit in one SRAM of eight EBRs. A profile holds any subset of the action set, 277 bits, and its
+layout is in the interface notes. ``profile_actions`` in ``ofp_pkg`` takes the action set out of the profile word.
 
 Action set
 ----------
 
-The action set is executed at retire in the order of "OpenFlow Switch Specification 1.3", section 5.10.
+The action set holds an output, the drop action, pop and push of VLAN and MPLS with the EtherType of an MPLS pop,
+both TTL decrements, one slot per set-field type, and the DSCP and ECN slot. A set-field slot is a valid bit and the
+value at the field's own width: ETH_DST 48, ETH_SRC 48, VLAN_VID 12, VLAN_PCP 3, MPLS_LABEL 20, MPLS_TC 3, IP_SRC
+32, IP_DST 32, L4_SRC 16 and L4_DST 16, 240 bits with the valid bits. The set is executed at retire in the order of
+"OpenFlow Switch Specification 1.3", section 5.10: pops, pushes and TTL decrements first, then every set-field.
 
 - Pop VLAN removes the outer tag, if there is one.
 - Pop MPLS removes the top label, if there is one. When it was the bottom of stack, the EtherType becomes
   ``pop_mpls_type``.
 - Push MPLS is skipped with three labels. It inserts a label ahead of the stack and sets the EtherType to 0x8847. The
-  new label has label 0, TC 0, bottom of stack only when there was no label, and its TTL is copied from the old top
-  label, else from IPv4, else 64.
+  new label has label 0, TC 0, bottom of stack only when there was no label, and its TTL is copied from the top
+  label left after the pop, else from IPv4, else 64.
 - Push VLAN is skipped with two tags. It inserts a tag at byte 12 with TPID 0x8100, and VID and PCP copied from the
-  old outer tag, else zero.
+  outer tag left after the pop, else zero.
 - Decrement MPLS TTL acts on the top label after pushes and pops, and does nothing without a label.
-- Decrement IPv4 TTL acts on the IPv4 header if there is one, and does nothing otherwise. The header checksum is
-  updated by the method of RFC 1624 (HC' = ~(~HC + ~m + m')).
+- Decrement IPv4 TTL acts on the IPv4 header if there is one, and does nothing otherwise.
 - A TTL of 0 or 1 met by either decrement gives verdict TTL, a counted drop. This takes precedence over a drop
   action and over a missing output.
-- Set-field writes one field from the general slot. VLAN fields act on the outer tag, label fields on the top
-  label, and each is a no-op without that header. IP source and destination update the IPv4 checksum and the TCP or UDP checksum, and L4 ports
-  update the L4 checksum (TCP or UDP only). No checksum is recomputed over the payload. A received UDP checksum of
-  zero means that the sender computed none, so it stays zero. An update that gives a UDP checksum of zero sends
-  0xFFFF instead, as RFC 768 requires. A TCP result of zero is sent as zero.
+- Every set-field of the set is applied. ETH_DST and ETH_SRC are bytes 0 to 5 and 6 to 11. VLAN_VID and VLAN_PCP act
+  on the outer tag that the frame leaves with, a pushed one included, and MPLS_LABEL and MPLS_TC on the top label,
+  a pushed one included, so both fields of one tag or label can be set together. IP_SRC and IP_DST act on the IPv4
+  header and L4_SRC and L4_DST on a TCP or UDP header. A set-field for a header that the frame does not carry after
+  its pops and pushes is a no-op.
 - Set DSCP and set ECN write the TOS byte, byte 1 of the IPv4 header, wherever the parser found that header (behind
   up to two tags and three labels, for any IHL). The new byte holds the set DSCP or the old one in [7:2] and the set
   ECN or the old one in [1:0]. Without an IPv4 header both are no-ops.
-- The IPv4 header checksum takes one RFC 1624 update for all of its changes together: the TTL terms, the address
-  terms of a set-field of IP source or destination, and the TOS terms ~{0x00, TOS} and {0x00, TOS'}. The TOS terms
-  are added whenever set DSCP or set ECN acts, also when the byte keeps its value. The TCP and UDP checksums do not
-  cover the TOS byte and are not touched by it.
 - Output to port 0 to 3 enqueues to that port, output to port 4 to the host queue. Ports 5 to 7, no output, or the
   drop action give verdict DROP.
+
+Checksums are updated by the method of RFC 1624 (HC' = ~(~HC + ~m + m')), once per checksum, with every term of
+the frame's edits joined in one sum. No checksum is recomputed over the payload.
+
+- The IPv4 header checksum takes the TTL terms ~{TTL, protocol} and {TTL', protocol}, the TOS terms ~{0x00, TOS}
+  and {0x00, TOS'}, and the two halfwords of the old and the new address of IP_SRC and of IP_DST, up to 12 terms.
+  The TOS terms are added whenever set DSCP or set ECN acts, also when the byte keeps its value, and the address
+  terms whenever the slot is valid, also when the address keeps its value.
+- The TCP or UDP checksum takes the address terms of IP_SRC and IP_DST, which the pseudo-header covers, and the
+  terms of the old and the new L4_SRC and L4_DST, up to 12 terms. It ignores TTL and TOS. A received UDP checksum of
+  zero means that the sender computed none, so it stays zero. An update that gives a UDP checksum of zero sends
+  0xFFFF instead, as RFC 768 requires. A TCP result of zero is sent as zero.
+- An ICMP checksum covers no pseudo-header and is not touched by an address change.
 
 The edits (offsets, inserted words, new field values and checksum deltas) go into the frame's descriptor, and the
 egress lane applies them while it streams the frame. A packet-in frame gets the same edits in the host lane.
@@ -219,55 +231,69 @@ egress lane applies them while it streams the frame. A packet-in frame gets the 
 Merging
 ~~~~~~~
 
-Write-actions merges a profile into the set field by field (``merge_actions``). An output replaces the earlier
-output, the pop, push and decrement flags accumulate, and a pop MPLS brings its EtherType. The set-fields follow
-these rules:
+Write-actions merges a profile into the set field by field (``merge_actions``), as section 5.10 requires for every
+type. An output replaces the earlier output, the pop, push and decrement flags accumulate, and a pop MPLS brings its
+EtherType. A set-field replaces only the slot of its own type, and DSCP and ECN each have their own slot too. If
+table 0 sets VLAN_VID and table 1 then sets IP_DST, both are applied. If table 0 and table 2 both set ETH_DST, the
+value of table 2 is applied. The merge is a select per slot on the added profile's valid bits, with no decode of a
+field type. Clear-actions empties every slot.
 
-- The DSCP and ECN slot holds one DSCP and one ECN. A later set DSCP replaces an earlier one, and a later set ECN
-  replaces an earlier one. Neither touches the other or the general slot, as "OpenFlow Switch Specification 1.3",
-  section 5.10, requires for set-fields of different types.
-- The general slot holds one field of any other type, so a later set-field replaces an earlier one of any type. If
-  table 0 sets VLAN_VID and table 1 then sets IP_DST, only IP_DST is applied. Section 5.10 would keep both, and this
-  departure is listed in the known issues.
+Retire
+~~~~~~
+
+Retire executes one decision at a time in two stages. Stage A plans the pops and pushes, executes the action set
+and sums the checksum terms. Stage B checks the queue's share and writes the three descriptor rows. Both stages
+work from the decision alone. The parser puts the second tag's PCP and the second label's TTL into the packet's
+metadata (``inner_pcp``, ``second_ttl``), because a push after a pop copies them, so retire never reads the buffer.
+Retire takes at most 8 cycles per decision, against 8.4 per packet at four ports of 64-byte frames. Every
+testbench that runs the core asserts that bound.
 
 Egress descriptor
 ~~~~~~~~~~~~~~~~~
 
 Retire writes each frame's edits as a descriptor of three rows of 144 bits into the queue unit's descriptor RAM.
-Every edit has a fixed place, so the descriptor carries any legal action set.
+Each edit is a field that the lane places by an offset it already has, so every edit has a fixed place and the
+descriptor carries any legal action set.
 
-===========================================  ======  ==============================================================
-Field                                        Bits    Filled by
-===========================================  ======  ==============================================================
-``patch[0]``                                 69      the EtherType of a push MPLS or of a pop of the bottom label,
-                                                     or the TTL of a label already in the frame
-``patch[1]``, ``patch[2]``                   138     the general set-field, up to six bytes over two input words
-``patch[3]``                                 69      the IPv4 TTL
-``tos_valid``, ``tos``, ``tos_half``         14      set DSCP and set ECN, the new byte and the input halfword that
-                                                     holds it
-``ip_csum``, ``l4_csum``                     48      the joined IPv4 header update, and the TCP or UDP update of an
-                                                     address or port
-``vlan_tci``, ``ins_vlan``                   17      push VLAN
-``mpls_label``, ``mpls_half``, ``ins_mpls``  38      push MPLS, with the place of the new label
-``del_vlan``, ``del_mpls``                   2       pop VLAN, pop MPLS
-``length``, ``total``                        22      the received and the edited length
-``reason``, ``in_port``, ``table_id``        7       the packet-in header word
-``spare``                                    8       zero
-===========================================  ======  ==============================================================
+=================================================  ======  =========================================================
+Field                                              Bits    Placed at, filled by
+=================================================  ======  =========================================================
+``eth_dst``, ``eth_src`` with valid bits           98      input bytes 0 to 11, set-field of ETH_DST and ETH_SRC
+``ip_src``, ``ip_dst`` with valid bits             66      bytes 12 to 19 of the IPv4 header, set-field of IP_SRC
+                                                           and IP_DST
+``l4_src``, ``l4_dst``, valid bits, ``l4_half``    40      bytes 0 to 3 of the TCP or UDP header, set-field of
+                                                           L4_SRC and L4_DST
+``tos``, ``tos_valid``                             9       byte 1 of the IPv4 header, set DSCP and set ECN
+``ip_ttl``, ``ttl_valid``                          9       byte 8 of the IPv4 header, IPv4 TTL decrement
+``l3_half``                                        5       the IPv4 offset, which places the four fields above
+``etype``, ``etype_valid``, ``mpls_half``          22      the final EtherType, push MPLS or pop of the bottom label,
+                                                           and the place of the label
+``vlan_tci``, ``vlan_mask``, ``ins_vlan``          33      the pushed tag's TCI, or the bits of the outer tag kept
+                                                           that VLAN_VID and VLAN_PCP replace
+``mpls_label``, ``mpls_mask``, ``ins_mpls``        65      the pushed label, or the bits of the top label kept that
+                                                           MPLS_LABEL, MPLS_TC and the MPLS TTL decrement replace
+``del_vlan``, ``del_mpls``                         2       pop VLAN, pop MPLS
+``ip_csum``, ``l4_csum``                           48      the joined IPv4 header update and the TCP or UDP update
+``length``, ``total``                              22      the received and the edited length
+``reason``, ``in_port``, ``table_id``              7       the packet-in header word
+``spare``                                          6       zero
+=================================================  ======  =========================================================
 
-The two users of ``patch[0]`` exclude each other. A push takes the decrement of a label into the new label, and a pop
-of the bottom label leaves no label to decrement. The worst set of edits is therefore pop and push VLAN, pop and push
-MPLS, both TTL decrements, a set-field of IP source, set DSCP and set ECN on a frame that has a tag and two labels.
-It uses every field above, and none of them twice. Push MPLS, set IP_SRC and the IPv4 TTL decrement on an untagged
-frame already fill the four patches, and set DSCP and ECN add only the TOS field.
+The fields take 426 of the 432 bits. The worst action set is all ten set-fields, set DSCP and set ECN, both TTL
+decrements, and a pop and a push of each kind on a TCP frame that has two tags and two labels. It fills every field
+above except the two masks, and none twice. A pushed tag or label takes its set-fields into ``vlan_tci`` or
+``mpls_label``, and a tag or label already in the frame takes them through its mask, so the two users of each field
+exclude each other. The
+MPLS TTL decrement of a label already in the frame is the TTL byte of ``mpls_mask``. The descriptor therefore stays
+at three rows. The queue loader keeps its three row reads and each lane its preparation cycle, so a 64-byte frame
+still leaves a lane 3.6 cycles of slack. The fourth row address of each cell stays unused.
 
-The TOS byte shares no byte with a patch or a checksum field, so it cannot use a fifth patch, and it gets the compact
-field instead. Its 14 bits come from three fields of release 1 that follow from the lengths: the frame's cells
-((``length`` + 255) / 256), its last input word ((``length`` - 1) / 4) and its last output word ((``total`` - 1) /
-4), 22 bits in all. The egress lane derives them in its preparation cycle, which it already spent on the frame
-geometry, so the lane's turnaround and the queue loader's three row reads are unchanged. ``tos_half`` is the IPv4
-offset divided by two, and the TOS is the low byte of that halfword. The offset is always even, because it is the
-EtherType offset (12, 16 or 20) plus 2 and four bytes for each label.
+The tag that the frame leaves with is at input byte 12, or 16 after a pop of one of two tags, and the top label
+kept is at the label offset, or four bytes later after a pop. ``l3_half`` is the IPv4 offset divided by two and
+``l4_half`` the L4 offset divided by two. Both offsets are even, because the EtherType offset is 12, 16 or 20 and
+each label and IHL word is four bytes. The egress lane derives the frame's cells and its last input and output words
+from ``length`` and ``total`` in its preparation cycle. It writes every field value into its input word before the
+edit window, as the TOS byte is written, and only the two checksum updates stay in the window.
 
 Table writes
 ------------
@@ -504,7 +530,7 @@ packet-in frames and the trace itself, stamps included, when it is given the tra
 frames in order, and when every frame reached its lane without gaps between its words. It then drives the core as
 follows:
 
-- the first word of each frame in the cycle that its packet record gives (stamp - word 3 - bits [23:0]), and the
+- the first word of each frame in the cycle that its packet record gives (stamp - word 3 - bits [22:0]), and the
   rest of the frame one word a cycle while ``rx_ready`` is high. ``rx_ready`` does not depend on ``rx_valid``, so the
   core takes the first word in that cycle, because everything before it was the same
 - each register write at the stamp of its configuration record, and each COMMIT write at the stamp of its commit

@@ -65,7 +65,7 @@ Lane stamps
 -----------
 
 A replay must offer each frame in the cycle its first word was taken, and no other record gives that cycle, so the
-packet record carries it in bits [23:0]. ``ofp_trace_lanes`` keeps one FIFO of 24-bit cycle stamps for each of the
+packet record carries it in bits [22:0]. ``ofp_trace_lanes`` keeps one FIFO of 24-bit cycle stamps for each of the
 five ingress lanes (four ports and packet-out). The first word of a frame pushes the cycle in which it was taken,
 and the frame's decision, which names its lane in ``in_port``, pops the oldest stamp of that lane. The record then
 holds the cycles from the stamp to the decision. This works because every frame taken leaves exactly one decision,

@@ -20,7 +20,7 @@ package ofp_pkg;
   localparam int TABLE_SLOTS  = 1024;
   localparam int SLOT_W       = 10;
   localparam int INSTR_W      = 36;
-  localparam int PROFILE_W    = 144;
+  localparam int PROFILE_W    = 288;
   localparam int NUM_PROFILES = 512;
   localparam int PROFILE_IDX_W = 9;
   localparam int NUM_CONTEXTS = 8;
@@ -90,6 +90,8 @@ package ofp_pkg;
   typedef struct packed {
     logic [CELL_W-1:0] head_cell;  // first buffer cell
     logic [LEN_W-1:0]  length;
+    logic [2:0]        inner_pcp;  // PCP of the second tag, zero without one
+    logic [7:0]        second_ttl; // TTL of the second label, zero without one
     logic [2:0]        in_port;
     logic [2:0]        out_port;   // packet-out target, PORT_TABLE for ingress
     logic              bad;        // contradictory header
@@ -138,28 +140,77 @@ package ofp_pkg;
     FIELD_L4_DST     = 4'd9
   } field_e;
 
+  localparam int NUM_FIELDS = 10;
+
+  // One slot per set-field type, valid in field_valid[field_e]
   typedef struct packed {
-    logic        set_dscp;        // own slot, beside the general set-field
-    logic [5:0]  ip_dscp;
-    logic        set_ecn;
-    logic [1:0]  ip_ecn;
-    logic [47:0] field_value;     // right-aligned
-    logic [3:0]  field_id;
-    logic        set_field;
-    logic        dec_nw_ttl;
-    logic        dec_mpls_ttl;
-    logic        push_mpls;
-    logic [15:0] pop_mpls_type;
-    logic        pop_mpls;
-    logic        push_vlan;
-    logic        pop_vlan;
-    logic        drop;
-    logic [2:0]  out_port;
-    logic        output_valid;
-  } action_set_t;                 // 90 bits, profile bits [89:0]
+    logic [15:0] l4_dst;
+    logic [15:0] l4_src;
+    logic [31:0] ip_dst;
+    logic [31:0] ip_src;
+    logic [47:0] eth_src;
+    logic [47:0] eth_dst;
+    logic [2:0]  mpls_tc;
+    logic [19:0] mpls_label;
+    logic [2:0]  vlan_pcp;
+    logic [11:0] vlan_vid;
+  } field_values_t;               // 230 bits
+
+  typedef struct packed {
+    field_values_t   values;
+    logic            set_dscp;    // own slot, beside the set-field slots
+    logic [5:0]      ip_dscp;
+    logic            set_ecn;
+    logic [1:0]      ip_ecn;
+    logic [NUM_FIELDS-1:0] field_valid;
+    logic            dec_nw_ttl;
+    logic            dec_mpls_ttl;
+    logic            push_mpls;
+    logic [15:0]     pop_mpls_type;
+    logic            pop_mpls;
+    logic            push_vlan;
+    logic            pop_vlan;
+    logic            drop;
+    logic [2:0]      out_port;
+    logic            output_valid;
+  } action_set_t;                 // 277 bits
 
   localparam int ACTION_SET_W = $bits(action_set_t);
 
+  // Profile bits [26:0] and [89:80] keep their release 2 places, and the slots fill the rest.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic action_set_t profile_actions(input logic [PROFILE_W-1:0] p);
+    action_set_t a;
+    a.output_valid         = p[0];
+    a.out_port             = p[3:1];
+    a.drop                 = p[4];
+    a.pop_vlan             = p[5];
+    a.push_vlan            = p[6];
+    a.pop_mpls             = p[7];
+    a.pop_mpls_type        = p[23:8];
+    a.push_mpls            = p[24];
+    a.dec_mpls_ttl         = p[25];
+    a.dec_nw_ttl           = p[26];
+    a.field_valid          = p[36:27];
+    a.values.vlan_vid      = p[48:37];
+    a.values.vlan_pcp      = p[51:49];
+    a.values.mpls_label    = p[71:52];
+    a.values.mpls_tc       = p[74:72];
+    a.ip_ecn               = p[81:80];
+    a.set_ecn              = p[82];
+    a.ip_dscp              = p[88:83];
+    a.set_dscp             = p[89];
+    a.values.eth_dst       = p[137:90];
+    a.values.eth_src       = p[185:138];
+    a.values.ip_src        = p[217:186];
+    a.values.ip_dst        = p[249:218];
+    a.values.l4_src        = p[265:250];
+    a.values.l4_dst        = p[281:266];
+    return a;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // OpenFlow Switch Specification 1.3, section 5.10: a later set-field replaces only its own type.
   function automatic action_set_t merge_actions(input action_set_t set, input action_set_t add);
     action_set_t r;
     r = set;
@@ -177,11 +228,17 @@ package ofp_pkg;
     if (add.push_mpls) r.push_mpls = 1'b1;
     if (add.dec_mpls_ttl) r.dec_mpls_ttl = 1'b1;
     if (add.dec_nw_ttl) r.dec_nw_ttl = 1'b1;
-    if (add.set_field) begin
-      r.set_field = 1'b1;
-      r.field_id = add.field_id;
-      r.field_value = add.field_value;
-    end
+    r.field_valid = set.field_valid | add.field_valid;
+    if (add.field_valid[FIELD_ETH_DST])    r.values.eth_dst    = add.values.eth_dst;
+    if (add.field_valid[FIELD_ETH_SRC])    r.values.eth_src    = add.values.eth_src;
+    if (add.field_valid[FIELD_VLAN_VID])   r.values.vlan_vid   = add.values.vlan_vid;
+    if (add.field_valid[FIELD_VLAN_PCP])   r.values.vlan_pcp   = add.values.vlan_pcp;
+    if (add.field_valid[FIELD_MPLS_LABEL]) r.values.mpls_label = add.values.mpls_label;
+    if (add.field_valid[FIELD_MPLS_TC])    r.values.mpls_tc    = add.values.mpls_tc;
+    if (add.field_valid[FIELD_IP_SRC])     r.values.ip_src     = add.values.ip_src;
+    if (add.field_valid[FIELD_IP_DST])     r.values.ip_dst     = add.values.ip_dst;
+    if (add.field_valid[FIELD_L4_SRC])     r.values.l4_src     = add.values.l4_src;
+    if (add.field_valid[FIELD_L4_DST])     r.values.l4_dst     = add.values.l4_dst;
     if (add.set_dscp) begin
       r.set_dscp = 1'b1;
       r.ip_dscp = add.ip_dscp;
@@ -230,37 +287,48 @@ package ofp_pkg;
   } count_t;
 
   // EGRESS DESCRIPTOR
-  // Written by ofp_retire into three rows of the descriptor RAM and read back by ofp_egress_lane.
+  // Written by ofp_retire into three rows of the descriptor RAM, bits [143:0] in row 0, and read back by
+  // ofp_egress_lane. The lane places each field value by the offsets below.
   typedef struct packed {
-    logic [4:0]  word;             // input word index
-    logic [31:0] mask;
-    logic [31:0] value;            // already masked
-  } patch_t;
-
-  typedef struct packed {
-    logic        valid;
-    logic        udp;              // zero stays zero, a zero result is sent as 0xFFFF
-    logic [5:0]  half;             // input halfword index of the field
-    logic [15:0] delta;            // one's complement sum of ~m and m' terms
+    logic             valid;
+    logic             udp;         // zero stays zero, a zero result is sent as 0xFFFF
+    logic [5:0]       half;        // input halfword index of the checksum
+    logic [15:0]      delta;       // one's complement sum of ~m and m' terms
   } csum_t;
 
-  // The frame's cells and its last input and output words follow from length and total, so the lane derives
-  // them and the TOS byte fits in the three rows.
   typedef struct packed {
-    logic [7:0]       spare;
-    logic [LEN_W-1:0] total;       // edited length, padded
-    logic             tos_valid;
-    logic [7:0]       tos;         // new TOS byte
-    logic [4:0]       tos_half;    // input halfword of version, IHL and TOS, TOS in its low byte
-    patch_t [3:0]     patch;
+    logic [5:0]       spare;
+    logic             eth_src_valid;
+    logic [47:0]      eth_src;
+    logic             eth_dst_valid;
+    logic [47:0]      eth_dst;
+    logic             l4_dst_valid;
+    logic [15:0]      l4_dst;      // input halfword l4_half + 1
+    logic             l4_src_valid;
+    logic [15:0]      l4_src;      // input halfword l4_half
+    logic             ip_dst_valid;
+    logic [31:0]      ip_dst;      // input halfwords l3_half + 8, + 9
+    logic             ip_src_valid;
+    logic [31:0]      ip_src;      // input halfwords l3_half + 6, + 7
+    logic [5:0]       l4_half;     // L4 offset / 2
     csum_t            l4_csum;
     csum_t            ip_csum;
+    logic             ttl_valid;
+    logic [7:0]       ip_ttl;      // high byte of input halfword l3_half + 4
+    logic             tos_valid;
+    logic [7:0]       tos;         // low byte of input halfword l3_half
+    logic [4:0]       l3_half;     // IPv4 offset / 2
+    logic             etype_valid;
+    logic [15:0]      etype;       // input halfword mpls_half - 1
+    logic [31:0]      mpls_mask;   // bits of the top label kept in the frame that mpls_label replaces
+    logic [31:0]      mpls_label;  // inserted label, or the new bits of the label kept
+    logic [15:0]      vlan_mask;   // bits of the outer tag's TCI kept in the frame that vlan_tci replaces
+    logic [15:0]      vlan_tci;    // inserted tag's TCI, TPID 0x8100, or the new bits of the tag kept
     logic [1:0]       reason;
     logic [2:0]       in_port;
     logic [1:0]       table_id;
-    logic [15:0]      vlan_tci;    // inserted tag, TPID 0x8100
-    logic [31:0]      mpls_label;  // inserted label
-    logic [4:0]       mpls_half;   // halfword index of the byte after the EtherType
+    logic [LEN_W-1:0] total;       // edited length, padded
+    logic [4:0]       mpls_half;   // input halfword of the byte after the EtherType
     logic             ins_vlan;
     logic             del_vlan;
     logic             ins_mpls;
@@ -276,7 +344,7 @@ package ofp_pkg;
   localparam logic [15:0] REG_STATUS       = 16'h0008;   // link [3:0], paused [7:4], xoff [11:8]
   localparam logic [15:0] REG_CYCLE_LO     = 16'h0010;   // read latches CYCLE_HI
   localparam logic [15:0] REG_CYCLE_HI     = 16'h0014;
-  localparam logic [31:0] ID_VALUE         = 32'h0F50_0002;
+  localparam logic [31:0] ID_VALUE         = 32'h0F50_0003;
 
   localparam logic [15:0] REG_TABLE_BASE   = 16'h0100;   // + table * 0x20
   localparam logic [15:0] REG_TABLE_PROFILE = 16'h0000;  // key profile [1:0]
@@ -286,9 +354,11 @@ package ofp_pkg;
   localparam logic [15:0] REG_STAGE_MASK0  = 16'h0214;   // wildcard care mask, five words, tag in the fifth [17:16]
   localparam logic [15:0] REG_STAGE_INSTR_LO = 16'h0228;
   localparam logic [15:0] REG_STAGE_INSTR_HI = 16'h022C; // instruction [35:32]
-  localparam logic [15:0] REG_STAGE_PROFILE0 = 16'h0230; // five words, action profile
+  localparam logic [15:0] REG_STAGE_PROFILE0 = 16'h0230; // profile words 0 to 4
   localparam logic [15:0] REG_COMMIT       = 16'h0244;
   localparam logic [15:0] REG_COMMIT_STATUS = 16'h0248;
+  localparam logic [15:0] REG_STAGE_PROFILE5 = 16'h024C; // profile words 5 to 8, bits [287:160]
+  localparam int PROFILE_WORDS = 9;
 
   typedef enum logic [2:0] {
     COMMIT_EXACT_WRITE  = 3'd0,   // key, instruction, valid
