@@ -675,7 +675,7 @@ the lanes off, the RX FIFOs fill and the bridges send PAUSE.
 Memory plan
 -----------
 
-The customer's estimate is 152 EBRs. We keep it as the estimate and plan 166 of the device's 208, because five units
+The customer's estimate is 152 EBRs. We keep it as the estimate and plan 170 of the device's 208, because five units
 need more than the estimate gives them.
 
 ==========================================  ========  ====  ===========================================
@@ -684,20 +684,20 @@ Unit                                        Estimate  Plan  Use
 header parser                               2         4     staging, 512 x 144 bits
 exact-match lookup, four tables             32        32    4 tables x 2 banks x 4 EBRs of 512 x 36
 wildcard search                             34        34    17 slices x 2 EBRs of 512 x 36
-action set                                  10        12    instructions 4 x 2, profiles 4
+action set                                  10        16    instructions 4 x 2, profiles 8
 flow and table counters                     28        30    4 tables x 7 EBRs of 1K x 18, rule counters 2
 packet buffer and queues                    20        20    buffer 16, descriptors and links 4
 ports and speed bridges, four               16        24    per port RX 4, TX 2
 host bridge                                 4         4     packet-out store 2, trace readout 1, spare 1
 trace and SDRAM controller                  6         6     record FIFO 4, readout FIFO 2 (planned)
-total                                       152       166
+total                                       152       170
 ==========================================  ========  ====  ===========================================
 
 The differences are +2 for 144-bit staging (two EBRs give only 72 bits a cycle), +2 for the instruction memories
 (4 x 1K x 36 needs eight EBRs, and the counter index made them 36 bits), and +8 for the ports (8 KB RX FIFOs for the
-PAUSE headroom, 4 KB TX FIFOs for store-and-forward), and +2 for the 72 rule counters of release 2 (below). 166 EBRs
-are 79.8 % of the device. The synthesis report is
-compared with this plan at each full run, and no unit is padded or trimmed to meet it.
+PAUSE headroom, 4 KB TX FIFOs for store-and-forward), +2 for the 72 rule counters of release 2 (below), and +4 for
+the 288-bit action profiles of release 3, which hold one slot per set-field type. 170 EBRs are 81.7 % of the device.
+The synthesis report is compared with this plan at each full run, and no unit is padded or trimmed to meet it.
 
 Protocol models
 ---------------
