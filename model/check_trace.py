@@ -17,7 +17,7 @@ IGNORED = [
     "cycles place its frame in",
     "the order of records of different kinds, and of packet and packet-in records of different input ports",
     "packet records: cycles from the decision to the stamp (word 3), the head cell [38:32] and the cycles from the "
-    "first lane word to the decision [23:0]",
+    "first lane word to the decision [22:0]",
     "commit records: the cycles from the COMMIT write to the stamp (word 3)",
     "packet-out records: the cycles without po_valid (word 3 [31:16]) and the cycles to the last word (word 2)",
     "packet-in records: the host's stall and wait counts (word 3) and the cycles to the last word (word 2)",
@@ -98,8 +98,6 @@ class Checker:
     def packets(self, records):
         by_port = {}
         for record in records:
-            self.zero(record, 143, 141, "bits")
-            self.zero(record, 39, 39, "bits")
             by_port.setdefault(record.packet_fields().in_port, []).append(record)
         for port in sorted(set(by_port) | set(self.expected.packets)):
             seen = sorted(by_port.get(port, []), key=lambda record: record.bits(159, 144))
@@ -268,9 +266,6 @@ class Checker:
         rest in the second, where the per-port numbers start again. A frame whose record is not surely out before
         the reset may have lost it, and a frame not surely taken after the reset may be lost whole. After the
         reset a frame meets the table states that the write records around its own cycles allow."""
-        for record in before + after:
-            self.zero(record, 143, 141, "bits")
-            self.zero(record, 39, 39, "bits")
         first_part, second_part = {}, {}
         for part, records in ((first_part, before), (second_part, after)):
             for record in records:
@@ -284,7 +279,7 @@ class Checker:
         """Table states a frame may meet after the reset, from the cycles its record gives: every write record that
         ended before its first word was taken, and none that began after its decision."""
         left = decided(record)
-        taken = left - record.bits(23, 0)
+        taken = left - record.bits(22, 0)
         if taken < 0:
             self.fail(f"line {record.line}: first lane word in cycle {taken}, before the core reset ended")
             return None

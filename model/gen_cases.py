@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import dataclasses
 import pathlib
 import random
 import sys
@@ -9,9 +10,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from gen_hash import candidates                         # noqa: E402
 from ofp_model.checksum import full_checksum            # noqa: E402
 from ofp_model.fields import (                          # noqa: E402
-    ActionSet, Instr, KEY_MASK, key_fields, L4_TCP, L4_UDP,
-    FIELD_ETH_DST, FIELD_ETH_SRC, FIELD_VLAN_VID, FIELD_VLAN_PCP, FIELD_MPLS_LABEL, FIELD_MPLS_TC,
-    FIELD_IP_SRC, FIELD_IP_DST, FIELD_L4_SRC, FIELD_L4_DST,
+    FIELD_NAMES, Instr, KEY_MASK, key_fields, L4_TCP, L4_UDP, set_fields,
 )
 from ofp_model.hashing import place                     # noqa: E402
 from ofp_model.sim import expected_lines, RULE_WRITE_NS  # noqa: E402
@@ -111,7 +110,9 @@ def payload_for(total, used):
 
 # ACTIONS AND INSTRUCTIONS
 def actions(**fields):
-    return ActionSet(**fields).encode()
+    """Profile word of an action set. A field type named here is set (eth_dst=..., l4_src=...)."""
+    values = {name: fields.pop(name) for name in FIELD_NAMES if name in fields}
+    return dataclasses.replace(set_fields(**values), **fields).encode()
 
 
 def output(port, **fields):
@@ -300,7 +301,7 @@ def case_basic_forward(case):
 
 def case_chain_two(case):
     case.all_profiles((0, 1, 0, 0))
-    case.action(1, actions(set_field=1, field_id=FIELD_ETH_SRC, field_value=0x0200_00FF_FF01))
+    case.action(1, actions(eth_src=0x0200_00FF_FF01))
     case.action(2, output(2))
     case.action(3, output(0, dec_nw_ttl=1))
     case.exact(0, key0(0, HOST_B, HOST_A), instr(profile=1, counter=1, goto=1))
@@ -321,7 +322,7 @@ def case_chain_four(case):
     case.action(1, output(1))
     case.action(2, actions(push_vlan=1))
     case.action(3, output(2, dec_nw_ttl=1))
-    case.action(4, actions(set_field=1, field_id=FIELD_IP_DST, field_value=0xC633_6401))
+    case.action(4, actions(ip_dst=0xC633_6401))
     case.action(5, output(3, push_mpls=1))
     flow = dict(dst=HOST_B, src=HOST_A, ip_src=IP_A, ip_dst=IP_B, sport=7000, dport=8000)
     case.exact(0, key0(1, HOST_B, HOST_A), instr(profile=1, counter=20, goto=1))
@@ -539,29 +540,26 @@ def zero_sum_port(frame_data, l4_offset):
 def case_setfield_checksum(case):
     case.all_profiles((0, 0, 0, 0))
 
-    def set_field(field, value, port=2):
-        return output(port, set_field=1, field_id=field, field_value=value)
-
     probe = udp_frame(0x0200_0000_1000 + 14, HOST_A, IP_A, IP_B, 1024 + 14, 53, 80)
     edit_flows(case, [
-        (dict(), set_field(FIELD_ETH_DST, 0x0A0B_0C0D_0E0F)),
-        (dict(), set_field(FIELD_ETH_SRC, 0x0211_2233_4455)),
-        (dict(tags=(TAG,)), set_field(FIELD_VLAN_VID, 0xABC)),
-        (dict(tags=(TAG,)), set_field(FIELD_VLAN_PCP, 6)),
-        (dict(), set_field(FIELD_VLAN_VID, 0x123)),
-        (dict(labels=(LABEL, LABEL2)), set_field(FIELD_MPLS_LABEL, 0xFEDCB)),
-        (dict(labels=(LABEL,)), set_field(FIELD_MPLS_TC, 7)),
-        (dict(l4="tcp"), set_field(FIELD_IP_SRC, 0x6440_0001)),
-        (dict(), set_field(FIELD_IP_DST, 0xAC10_FFFE)),
-        (dict(zero=True), set_field(FIELD_IP_DST, 0xAC10_FFFE)),
-        (dict(l4="tcp"), set_field(FIELD_L4_SRC, 0xFFFF)),
-        (dict(), set_field(FIELD_L4_DST, 0x0000)),
-        (dict(zero=True), set_field(FIELD_L4_SRC, 4242)),
-        (dict(options=bytes(range(1, 9))), set_field(FIELD_IP_DST, 0x0102_0304)),
-        (dict(data=probe), set_field(FIELD_L4_DST, zero_sum_port(probe, 34))),
-        (dict(labels=(LABEL,)), set_field(FIELD_IP_SRC, 0x0909_0909)),
-        (dict(l4="none"), set_field(FIELD_IP_DST, 0x0102_0304)),
-        (dict(tags=(TAG,)), output(2, push_vlan=1, set_field=1, field_id=FIELD_VLAN_VID, field_value=7)),
+        (dict(), output(2, eth_dst=0x0A0B_0C0D_0E0F)),
+        (dict(), output(2, eth_src=0x0211_2233_4455)),
+        (dict(tags=(TAG,)), output(2, vlan_vid=0xABC)),
+        (dict(tags=(TAG,)), output(2, vlan_pcp=6)),
+        (dict(), output(2, vlan_vid=0x123)),
+        (dict(labels=(LABEL, LABEL2)), output(2, mpls_label=0xFEDCB)),
+        (dict(labels=(LABEL,)), output(2, mpls_tc=7)),
+        (dict(l4="tcp"), output(2, ip_src=0x6440_0001)),
+        (dict(), output(2, ip_dst=0xAC10_FFFE)),
+        (dict(zero=True), output(2, ip_dst=0xAC10_FFFE)),
+        (dict(l4="tcp"), output(2, l4_src=0xFFFF)),
+        (dict(), output(2, l4_dst=0x0000)),
+        (dict(zero=True), output(2, l4_src=4242)),
+        (dict(options=bytes(range(1, 9))), output(2, ip_dst=0x0102_0304)),
+        (dict(data=probe), output(2, l4_dst=zero_sum_port(probe, 34))),
+        (dict(labels=(LABEL,)), output(2, ip_src=0x0909_0909)),
+        (dict(l4="none"), output(2, ip_dst=0x0102_0304)),
+        (dict(tags=(TAG,)), output(2, push_vlan=1, vlan_vid=7)),
     ], size=80)
 
 
@@ -690,7 +688,7 @@ def case_replace_exact(case):
 def case_replace_instruction(case):
     case.all_profiles((0, 0, 0, 0))
     case.action(1, output(1))
-    case.action(2, output(2, set_field=1, field_id=FIELD_ETH_DST, field_value=HOST_D))
+    case.action(2, output(2, eth_dst=HOST_D))
     key = key0(2, HOST_B, HOST_A)
     slot = case.exact(0, key, instr(profile=1, counter=5))
     write_time = race_start(case)

@@ -1,6 +1,6 @@
 from dataclasses import dataclass
 
-from .checksum import joined_update, update_for_field
+from .checksum import joined_update
 from .fields import (
     FIELD_ETH_DST, FIELD_ETH_SRC, FIELD_VLAN_VID, FIELD_VLAN_PCP, FIELD_MPLS_LABEL, FIELD_MPLS_TC,
     FIELD_IP_SRC, FIELD_IP_DST, FIELD_L4_SRC, FIELD_L4_DST, L4_TCP, L4_UDP, MIN_FRAME, PORT_HOST,
@@ -129,69 +129,68 @@ def dec_ipv4_ttl(frame, layout, ip_terms):
     return True
 
 
-def l4_checksum_offset(layout):
-    if layout.l4_kind == L4_TCP:
-        return layout.l4_off + 16
-    if layout.l4_kind == L4_UDP:
-        return layout.l4_off + 6
-    return 0
+def address_terms(old, new):
+    return [~old >> 16 & 0xFFFF, ~old & 0xFFFF, new >> 16, new & 0xFFFF]
 
 
-def update_l4_checksum(frame, layout, old_value, new_value, width):
-    offset = l4_checksum_offset(layout)
-    if not offset:
-        return
+def set_fields(frame, layout, actions, ip_terms, l4_terms):
+    """Every set-field of the set, on the headers that the pops and pushes left."""
+    if actions.has_field(FIELD_ETH_DST):
+        frame[0:6] = (actions.eth_dst & 0xFFFF_FFFF_FFFF).to_bytes(6, "big")
+    if actions.has_field(FIELD_ETH_SRC):
+        frame[6:12] = (actions.eth_src & 0xFFFF_FFFF_FFFF).to_bytes(6, "big")
+
+    # outer tag
+    if layout.vlan_count:
+        tci = read16(frame, 14)
+        if actions.has_field(FIELD_VLAN_VID):
+            tci = (tci & 0xF000) | (actions.vlan_vid & 0xFFF)
+        if actions.has_field(FIELD_VLAN_PCP):
+            tci = (tci & 0x1FFF) | ((actions.vlan_pcp & 7) << 13)
+        write16(frame, 14, tci)
+
+    # top label
+    if layout.mpls_count:
+        label_off = layout.type_off + 2
+        entry = read32(frame, label_off)
+        if actions.has_field(FIELD_MPLS_LABEL):
+            entry = (entry & 0xFFF) | ((actions.mpls_label & 0xFFFFF) << 12)
+        if actions.has_field(FIELD_MPLS_TC):
+            entry = (entry & 0xFFFFF1FF) | ((actions.mpls_tc & 7) << 9)
+        write32(frame, label_off, entry)
+
+    # IPv4 addresses, which the TCP and UDP pseudo-header covers too
+    transport = layout.l4_kind in (L4_TCP, L4_UDP)
+    if layout.l3_off:
+        for field_type, offset, value in ((FIELD_IP_SRC, 12, actions.ip_src), (FIELD_IP_DST, 16, actions.ip_dst)):
+            if actions.has_field(field_type):
+                new = value & 0xFFFF_FFFF
+                terms = address_terms(read32(frame, layout.l3_off + offset), new)
+                write32(frame, layout.l3_off + offset, new)
+                ip_terms += terms
+                if transport:
+                    l4_terms += terms
+
+    # TCP and UDP ports
+    if transport:
+        for field_type, offset, value in ((FIELD_L4_SRC, 0, actions.l4_src), (FIELD_L4_DST, 2, actions.l4_dst)):
+            if actions.has_field(field_type):
+                new = value & 0xFFFF
+                l4_terms += [~read16(frame, layout.l4_off + offset) & 0xFFFF, new]
+                write16(frame, layout.l4_off + offset, new)
+
+
+def update_l4_checksum(frame, layout, terms):
+    offset = layout.l4_off + (16 if layout.l4_kind == L4_TCP else 6)
     checksum = read16(frame, offset)
     if layout.l4_kind == L4_UDP and checksum == 0:
         return
-    checksum = update_for_field(checksum, old_value, new_value, width)
+    checksum = joined_update(checksum, terms)
 
     # RFC 768: a computed UDP checksum of zero is sent as all ones, because zero means none
     if layout.l4_kind == L4_UDP and checksum == 0:
         checksum = 0xFFFF
     write16(frame, offset, checksum)
-
-
-def set_field(frame, layout, field_id, value, ip_terms):
-    if field_id in (FIELD_ETH_DST, FIELD_ETH_SRC):
-        offset = 0 if field_id == FIELD_ETH_DST else 6
-        frame[offset:offset + 6] = (value & 0xFFFF_FFFF_FFFF).to_bytes(6, "big")
-    elif field_id in (FIELD_VLAN_VID, FIELD_VLAN_PCP):
-        if layout.vlan_count == 0:
-            return
-        tci = read16(frame, 14)
-        if field_id == FIELD_VLAN_VID:
-            tci = (tci & 0xF000) | (value & 0xFFF)
-        else:
-            tci = (tci & 0x1FFF) | ((value & 7) << 13)
-        write16(frame, 14, tci)
-    elif field_id in (FIELD_MPLS_LABEL, FIELD_MPLS_TC):
-        if layout.mpls_count == 0:
-            return
-        label_off = layout.type_off + 2
-        entry = read32(frame, label_off)
-        if field_id == FIELD_MPLS_LABEL:
-            entry = (entry & 0xFFF) | ((value & 0xFFFFF) << 12)
-        else:
-            entry = (entry & 0xFFFFF1FF) | ((value & 7) << 9)
-        write32(frame, label_off, entry)
-    elif field_id in (FIELD_IP_SRC, FIELD_IP_DST):
-        if not layout.l3_off:
-            return
-        offset = layout.l3_off + (12 if field_id == FIELD_IP_SRC else 16)
-        old = read32(frame, offset)
-        new = value & 0xFFFF_FFFF
-        write32(frame, offset, new)
-        ip_terms += [~old >> 16 & 0xFFFF, ~old & 0xFFFF, new >> 16, new & 0xFFFF]
-        update_l4_checksum(frame, layout, old, new, 32)
-    elif field_id in (FIELD_L4_SRC, FIELD_L4_DST):
-        if layout.l4_kind not in (L4_TCP, L4_UDP):
-            return
-        offset = layout.l4_off + (0 if field_id == FIELD_L4_SRC else 2)
-        old = read16(frame, offset)
-        new = value & 0xFFFF
-        write16(frame, offset, new)
-        update_l4_checksum(frame, layout, old, new, 16)
 
 
 def set_tos(frame, layout, actions, ip_terms):
@@ -221,6 +220,7 @@ def execute(frame, parsed, actions):
     layout = Layout(vlan_count=tup.vlan_count, type_off=parsed.type_off, mpls_count=tup.mpls_count,
                     l3_off=parsed.l3_off, l4_off=parsed.l4_off, l4_kind=tup.l4_kind)
     ip_terms = []
+    l4_terms = []
 
     for step in EXECUTION_ORDER:
         if step == POP_VLAN and actions.pop_vlan:
@@ -237,14 +237,15 @@ def execute(frame, parsed, actions):
             if actions.dec_nw_ttl and not dec_ipv4_ttl(data, layout, ip_terms):
                 return Result(VERDICT_TTL, None, bytes(data))
         elif step == SET_FIELD:
-            if actions.set_field:
-                set_field(data, layout, actions.field_id, actions.field_value, ip_terms)
+            set_fields(data, layout, actions, ip_terms, l4_terms)
             if actions.set_dscp or actions.set_ecn:
                 set_tos(data, layout, actions, ip_terms)
         elif step == OUTPUT:
             if ip_terms:
                 checksum_off = layout.l3_off + 10
                 write16(data, checksum_off, joined_update(read16(data, checksum_off), ip_terms))
+            if l4_terms:
+                update_l4_checksum(data, layout, l4_terms)
             if actions.drop or not actions.output_valid or actions.out_port > PORT_HOST:
                 return Result(VERDICT_DROP, None, bytes(data))
 

@@ -99,55 +99,71 @@ class Instr:
                      reserved=word & 0xFFF)
 
 
-# ACTION SET, profile bits [89:0]
-ACTION_LAYOUT = [
-    ("set_dscp", 1), ("ip_dscp", 6), ("set_ecn", 1), ("ip_ecn", 2),
-    ("field_value", 48), ("field_id", 4), ("set_field", 1), ("dec_nw_ttl", 1), ("dec_mpls_ttl", 1),
-    ("push_mpls", 1), ("pop_mpls_type", 16), ("pop_mpls", 1), ("push_vlan", 1), ("pop_vlan", 1),
-    ("drop", 1), ("out_port", 3), ("output_valid", 1),
-]
-ACTION_BITS = sum(width for _, width in ACTION_LAYOUT)
-ACTION_MASK = (1 << ACTION_BITS) - 1
-
+# SET-FIELD TYPES, field_e of ofp_pkg
+FIELD_NAMES = ("eth_dst", "eth_src", "vlan_vid", "vlan_pcp", "mpls_label", "mpls_tc", "ip_src", "ip_dst", "l4_src",
+               "l4_dst")
+FIELD_WIDTHS = (48, 48, 12, 3, 20, 3, 32, 32, 16, 16)
 FIELD_ETH_DST, FIELD_ETH_SRC, FIELD_VLAN_VID, FIELD_VLAN_PCP, FIELD_MPLS_LABEL = 0, 1, 2, 3, 4
 FIELD_MPLS_TC, FIELD_IP_SRC, FIELD_IP_DST, FIELD_L4_SRC, FIELD_L4_DST = 5, 6, 7, 8, 9
+NUM_FIELDS = len(FIELD_NAMES)
+
+# ACTION PROFILE, (name, lowest bit, width) as profile_actions in ofp_pkg
+PROFILE_BITS = 288
+PROFILE_LAYOUT = [
+    ("output_valid", 0, 1), ("out_port", 1, 3), ("drop", 4, 1), ("pop_vlan", 5, 1), ("push_vlan", 6, 1),
+    ("pop_mpls", 7, 1), ("pop_mpls_type", 8, 16), ("push_mpls", 24, 1), ("dec_mpls_ttl", 25, 1),
+    ("dec_nw_ttl", 26, 1), ("field_valid", 27, NUM_FIELDS), ("vlan_vid", 37, 12), ("vlan_pcp", 49, 3),
+    ("mpls_label", 52, 20), ("mpls_tc", 72, 3), ("ip_ecn", 80, 2), ("set_ecn", 82, 1), ("ip_dscp", 83, 6),
+    ("set_dscp", 89, 1), ("eth_dst", 90, 48), ("eth_src", 138, 48), ("ip_src", 186, 32), ("ip_dst", 218, 32),
+    ("l4_src", 250, 16), ("l4_dst", 266, 16),
+]
 
 
 @dataclass(frozen=True)
 class ActionSet:
+    output_valid: int = 0
+    out_port: int = 0
+    drop: int = 0
+    pop_vlan: int = 0
+    push_vlan: int = 0
+    pop_mpls: int = 0
+    pop_mpls_type: int = 0
+    push_mpls: int = 0
+    dec_mpls_ttl: int = 0
+    dec_nw_ttl: int = 0
+    field_valid: int = 0        # bit t for field type t
+    eth_dst: int = 0
+    eth_src: int = 0
+    vlan_vid: int = 0
+    vlan_pcp: int = 0
+    mpls_label: int = 0
+    mpls_tc: int = 0
+    ip_src: int = 0
+    ip_dst: int = 0
+    l4_src: int = 0
+    l4_dst: int = 0
     set_dscp: int = 0
     ip_dscp: int = 0
     set_ecn: int = 0
     ip_ecn: int = 0
-    field_value: int = 0
-    field_id: int = 0
-    set_field: int = 0
-    dec_nw_ttl: int = 0
-    dec_mpls_ttl: int = 0
-    push_mpls: int = 0
-    pop_mpls_type: int = 0
-    pop_mpls: int = 0
-    push_vlan: int = 0
-    pop_vlan: int = 0
-    drop: int = 0
-    out_port: int = 0
-    output_valid: int = 0
 
     def encode(self):
-        return pack([(getattr(self, name), width) for name, width in ACTION_LAYOUT])
+        word = 0
+        for name, low, width in PROFILE_LAYOUT:
+            word |= (getattr(self, name) & ((1 << width) - 1)) << low
+        return word
 
     @staticmethod
     def decode(word):
-        values = {}
-        shift = ACTION_BITS
-        for name, width in ACTION_LAYOUT:
-            shift -= width
-            values[name] = (word >> shift) & ((1 << width) - 1)
-        return ActionSet(**values)
+        """The action set of a profile word. Bits outside the layout are ignored, as in profile_actions."""
+        return ActionSet(**{name: (word >> low) & ((1 << width) - 1) for name, low, width in PROFILE_LAYOUT})
+
+    def has_field(self, field_type):
+        return (self.field_valid >> field_type) & 1
 
     def merge(self, add):
-        """merge_actions of ofp_pkg: later writes override, flags accumulate. DSCP and ECN have slots of their
-        own beside the general set-field."""
+        """merge_actions of ofp_pkg: the output replaces the earlier one, flags accumulate, and every set-field,
+        DSCP and ECN replaces only the slot of its own type."""
         values = {item.name: getattr(self, item.name) for item in dataclass_fields(self)}
         if add.output_valid:
             values["output_valid"] = 1
@@ -158,10 +174,10 @@ class ActionSet:
         if add.pop_mpls:
             values["pop_mpls"] = 1
             values["pop_mpls_type"] = add.pop_mpls_type
-        if add.set_field:
-            values["set_field"] = 1
-            values["field_id"] = add.field_id
-            values["field_value"] = add.field_value
+        values["field_valid"] = self.field_valid | add.field_valid
+        for field_type, name in enumerate(FIELD_NAMES):
+            if add.has_field(field_type):
+                values[name] = getattr(add, name)
         if add.set_dscp:
             values["set_dscp"] = 1
             values["ip_dscp"] = add.ip_dscp
@@ -169,6 +185,19 @@ class ActionSet:
             values["set_ecn"] = 1
             values["ip_ecn"] = add.ip_ecn
         return ActionSet(**values)
+
+
+def set_fields(**values):
+    """An action set that sets the named fields, for example set_fields(ip_dst=0x0a000001, l4_dst=80)."""
+    valid = 0
+    for name, value in values.items():
+        if name not in FIELD_NAMES:
+            raise ValueError(f"no set-field type {name!r}")
+        width = FIELD_WIDTHS[FIELD_NAMES.index(name)]
+        if not 0 <= value < 1 << width:
+            raise ValueError(f"{name} value {value:#x} does not fit its {width} bits")
+        valid |= 1 << FIELD_NAMES.index(name)
+    return ActionSet(field_valid=valid, **values)
 
 
 # VERDICTS

@@ -7,9 +7,9 @@ from . import tables
 from .actions import execute
 from .casefile import CaseError, format_count, read_case, COUNTER_RECORDS
 from .fields import (
-    ActionSet, Instr, key_select, ACTION_MASK, CELL_BYTES, COMMIT_OK, COMMIT_ERR_BUSY, MAX_RX_FRAME, MIN_FRAME,
-    NUM_QUEUES, NUM_RULES, NUM_TABLES, NUM_VERDICTS, PORT_HOST, PORT_TABLE, VERDICT_FORWARD, VERDICT_PARSE,
-    VERDICT_MISS, VERDICT_GOTO, VERDICT_QUEUE, VERDICT_HOST,
+    ActionSet, Instr, key_select, CELL_BYTES, COMMIT_OK, COMMIT_ERR_BUSY, MAX_RX_FRAME, MIN_FRAME,
+    NUM_QUEUES, NUM_RULES, NUM_TABLES, NUM_VERDICTS, PORT_HOST, PORT_TABLE, PROFILE_BITS, VERDICT_FORWARD,
+    VERDICT_PARSE, VERDICT_MISS, VERDICT_GOTO, VERDICT_QUEUE, VERDICT_HOST,
 )
 from .parse import parse
 
@@ -140,7 +140,7 @@ def chain(frame, parsed, states, first, last):
             instr = Instr.decode(instr_word)
             merged = ActionSet() if instr.clear_actions else actions
             if instr.write_actions:
-                merged = merged.merge(ActionSet.decode(state.actions.get(instr.profile, 0) & ACTION_MASK))
+                merged = merged.merge(ActionSet.decode(state.actions.get(instr.profile, 0)))
             if instr.goto_valid:
                 if instr.goto_table <= table:
                     finish(counts, VERDICT_GOTO, start, merged, table, step_path, miss_entry)
@@ -292,6 +292,8 @@ class Model:
         if kind == "unrule":
             return tables.rule_delete(state, args[0])
         if kind == "action":
+            if args[1] >> PROFILE_BITS:
+                raise CaseError(f"line {record.line}: the profile does not fit the {PROFILE_BITS} staged bits")
             return tables.profile_write(state, args[0], args[1])
         queue, cells = args
         if not 0 <= queue < NUM_QUEUES:

@@ -2,7 +2,8 @@ from dataclasses import dataclass, field
 
 from .casefile import COUNTER_RECORDS, CaseError
 from .fields import (
-    COMMIT_ERR_BUSY, COMMIT_OK, PORT_HOST, TUPLE_LAYOUT, VERDICT_FORWARD, VERDICT_QUEUE, VERDICT_HOST, pack,
+    COMMIT_ERR_BUSY, COMMIT_OK, PORT_HOST, PROFILE_BITS, TUPLE_LAYOUT, VERDICT_FORWARD, VERDICT_QUEUE, VERDICT_HOST,
+    pack,
 )
 from .parse import parse
 from .tables import TableState
@@ -19,6 +20,7 @@ REG_STAGE_MASK0 = 0x0214
 REG_STAGE_INSTR_LO = 0x0228
 REG_STAGE_INSTR_HI = 0x022C
 REG_STAGE_PROFILE0 = 0x0230
+REG_STAGE_PROFILE5 = 0x024C
 REG_COUNT_SELECT = 0x0300
 REG_QUEUE_BASE = 0x0600
 
@@ -41,8 +43,18 @@ def tuple_digest(tup):
 
 def edit_bits(actions):
     return pack([(actions.pop_vlan, 1), (actions.push_vlan, 1), (actions.pop_mpls, 1), (actions.push_mpls, 1),
-                 (actions.dec_mpls_ttl, 1), (actions.dec_nw_ttl, 1), (actions.set_field, 1),
-                 (actions.field_id, 4)])
+                 (actions.dec_mpls_ttl, 1), (actions.dec_nw_ttl, 1)])
+
+
+# SET-FIELD VALID BITS IN THE PACKET RECORD, (record bit, field type) runs with the lowest type first
+FIELD_BITS = ((48, 0, 5), (39, 5, 1), (141, 6, 3), (23, 9, 1))
+
+
+def record_field_bits(field_valid):
+    value = 0
+    for bit, first, count in FIELD_BITS:
+        value |= ((field_valid >> first) & ((1 << count) - 1)) << bit
+    return value
 
 
 @dataclass(frozen=True)
@@ -59,6 +71,7 @@ class PacketFields:
     out_port: int
     drop: int
     edits: int
+    field_valid: int
     path: int
     set_dscp: int
     ip_dscp: int
@@ -68,7 +81,8 @@ class PacketFields:
     def text(self):
         return (f"verdict {self.verdict} queue {self.queue} in_port {self.in_port} table {self.last_table} "
                 f"miss_entry {self.miss_entry} length {self.length} digest {self.digest:08x} "
-                f"output {self.output_valid}:{self.out_port} drop {self.drop} edits {self.edits:03x} "
+                f"output {self.output_valid}:{self.out_port} drop {self.drop} edits {self.edits:02x} "
+                f"fields {self.field_valid:03x} "
                 f"dscp {self.set_dscp}:{self.ip_dscp} ecn {self.set_ecn}:{self.ip_ecn} path {self.path:02x}")
 
 
@@ -119,7 +133,8 @@ def packet_fields(frame, decision, verdict):
     return PacketFields(verdict=verdict, queue=queue, in_port=frame.in_port, last_table=decision.last_table,
                         miss_entry=int(decision.miss_entry), length=len(frame.data),
                         digest=tuple_digest(parsed.tuple), output_valid=actions.output_valid,
-                        out_port=actions.out_port, drop=actions.drop, edits=edit_bits(actions), path=decision.path,
+                        out_port=actions.out_port, drop=actions.drop, edits=edit_bits(actions),
+                        field_valid=actions.field_valid, path=decision.path,
                         set_dscp=actions.set_dscp, ip_dscp=actions.ip_dscp, set_ecn=actions.set_ecn,
                         ip_ecn=actions.ip_ecn)
 
@@ -156,7 +171,9 @@ def record_writes(record, status):
     elif kind == "unrule":
         commit = (OP_RULE_DELETE, 0, args[0])
     elif kind == "action":
-        writes += [(REG_STAGE_PROFILE0 + 4 * word, part) for word, part in enumerate(wide_words(args[1]))]
+        words = wide_words(args[1], PROFILE_BITS // 32)
+        writes += [(REG_STAGE_PROFILE0 + 4 * word, part) for word, part in enumerate(words[:5])]
+        writes += [(REG_STAGE_PROFILE5 + 4 * word, part) for word, part in enumerate(words[5:])]
         commit = (OP_PROFILE, 0, args[0])
     elif kind == "quota":
         writes.append((REG_QUEUE_BASE + 0x10 * args[0], args[1]))
@@ -350,7 +367,10 @@ class Record:
         return PacketFields(verdict=info >> 9, queue=(info >> 6) & 7, in_port=(info >> 3) & 7,
                             last_table=(info >> 1) & 3, miss_entry=info & 1, length=self.bits(138, 128),
                             digest=self.word(2), output_valid=self.bits(63, 63), out_port=self.bits(62, 60),
-                            drop=self.bits(59, 59), edits=self.bits(58, 48), path=self.bits(31, 24),
+                            drop=self.bits(59, 59), edits=self.bits(58, 53),
+                            field_valid=sum(self.bits(bit + count - 1, bit) << first
+                                            for bit, first, count in FIELD_BITS),
+                            path=self.bits(31, 24),
                             set_dscp=self.bits(47, 47), ip_dscp=self.bits(46, 41), set_ecn=self.bits(40, 40),
                             ip_ecn=self.bits(140, 139))
 
@@ -381,10 +401,10 @@ def encode(kind, info=0, stamp=0, serial=0, words=(0, 0, 0, 0, 0)):
 def packet_value(fields, port_seq, serial, stamp):
     info = fields.verdict << 9 | fields.queue << 6 | fields.in_port << 3 | fields.last_table << 1 | fields.miss_entry
     words = [fields.path << 24,
-             fields.output_valid << 31 | fields.out_port << 28 | fields.drop << 27 | fields.edits << 16
+             fields.output_valid << 31 | fields.out_port << 28 | fields.drop << 27 | fields.edits << 21
              | fields.set_dscp << 15 | fields.ip_dscp << 9 | fields.set_ecn << 8,
              fields.digest, 100, port_seq << 16 | fields.ip_ecn << 11 | fields.length]
-    return encode(KIND_PACKET, info, stamp, serial, words)
+    return encode(KIND_PACKET, info, stamp, serial, words) | record_field_bits(fields.field_valid)
 
 
 def render(expected):

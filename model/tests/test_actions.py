@@ -4,7 +4,7 @@ from frames import ipv4_header, pad
 from ofp_model.actions import execute
 from ofp_model.checksum import full_checksum, update_for_field
 from ofp_model.fields import (
-    ActionSet, FIELD_IP_DST, FIELD_L4_DST, VERDICT_DROP, VERDICT_FORWARD, VERDICT_TTL,
+    ActionSet, FIELD_NAMES, FIELD_WIDTHS, VERDICT_DROP, VERDICT_FORWARD, VERDICT_TTL, set_fields,
 )
 from ofp_model.parse import parse
 
@@ -92,7 +92,7 @@ def udp_checksum_ok(frame, l3_off):
 
 def test_set_ip_dst_updates_both_checksums():
     frame = pad(DST + SRC + b"\x08\x00" + udp_ipv4())
-    actions = ActionSet(set_field=1, field_id=FIELD_IP_DST, field_value=0xAC10FFFE, output_valid=1, out_port=0)
+    actions = dataclasses.replace(set_fields(ip_dst=0xAC10FFFE), output_valid=1, out_port=0)
     result = execute(frame, parse(frame, 0), actions).frame
     header = bytearray(result[14:34])
     assert header[16:20] == bytes.fromhex("ac10fffe")
@@ -104,7 +104,7 @@ def test_set_ip_dst_updates_both_checksums():
 
 def test_zero_udp_checksum_stays_zero():
     frame = pad(DST + SRC + b"\x08\x00" + udp_ipv4(checksum=False))
-    actions = ActionSet(set_field=1, field_id=FIELD_L4_DST, field_value=99, output_valid=1, out_port=0)
+    actions = dataclasses.replace(set_fields(l4_dst=99), output_valid=1, out_port=0)
     result = execute(frame, parse(frame, 0), actions).frame
     assert result[14 + 22:14 + 24] == (99).to_bytes(2, "big")
     assert result[14 + 26:14 + 28] == b"\x00\x00"
@@ -115,7 +115,7 @@ def test_udp_update_that_comes_out_zero_is_sent_as_all_ones():
     checksum = int.from_bytes(frame[14 + 26:14 + 28], "big")
     old_port = int.from_bytes(frame[14 + 22:14 + 24], "big")
     port = next(value for value in range(65536) if update_for_field(checksum, old_port, value, 16) == 0)
-    actions = ActionSet(set_field=1, field_id=FIELD_L4_DST, field_value=port, output_valid=1, out_port=0)
+    actions = dataclasses.replace(set_fields(l4_dst=port), output_valid=1, out_port=0)
     result = execute(frame, parse(frame, 0), actions).frame
     assert result[14 + 26:14 + 28] == b"\xff\xff"
     assert udp_checksum_ok(result, 14)
@@ -182,11 +182,13 @@ def test_random_action_sets_keep_frames_legal():
         frame = build(0x0200_0000_0001, 0x0200_0000_0002, generator.getrandbits(32), generator.getrandbits(32),
                       generator.getrandbits(16), generator.getrandbits(16), length, tags, labels,
                       ttl=generator.randrange(256), tos=tos_generator.getrandbits(8), options=options)
-        base = ActionSet(
+        steps = dict(
             pop_vlan=generator.randrange(2), push_vlan=generator.randrange(2), pop_mpls=generator.randrange(2),
             pop_mpls_type=0x0800, push_mpls=generator.randrange(2), dec_nw_ttl=generator.randrange(2),
-            dec_mpls_ttl=generator.randrange(2), set_field=generator.randrange(2), field_id=generator.choice(fields),
-            field_value=generator.getrandbits(48), output_valid=1, out_port=generator.randrange(5))
+            dec_mpls_ttl=generator.randrange(2))
+        present, field, value = generator.randrange(2), generator.choice(fields), generator.getrandbits(48)
+        one_field = {FIELD_NAMES[field]: value & ((1 << FIELD_WIDTHS[field]) - 1)} if present else {}
+        base = dataclasses.replace(set_fields(**one_field), **steps, output_valid=1, out_port=generator.randrange(5))
 
         # a fifth of the frames carry no IPv4, behind the same tags and labels
         has_ipv4 = tos_generator.random() >= 0.2

@@ -1,3 +1,4 @@
+import dataclasses
 import random
 
 import pytest
@@ -9,7 +10,7 @@ from ofp_model.actions import execute
 from ofp_model.checksum import full_checksum
 from ofp_model.fields import (
     ActionSet, Instr, KEY_MASK, key_select, COMMIT_OK, COMMIT_ERR_INDEX, FIELD_IP_DST, FIELD_IP_SRC,
-    FIELD_VLAN_VID, NUM_RULES, VERDICT_FORWARD, VERDICT_TTL,
+    FIELD_NAMES, FIELD_VLAN_VID, NUM_RULES, VERDICT_FORWARD, VERDICT_TTL, set_fields,
 )
 from ofp_model.hashing import candidates
 from ofp_model.parse import parse
@@ -77,7 +78,7 @@ def test_profile_bits_of_the_dscp_and_ecn_slot():
     word = 1 << 89 | 46 << 83 | 1 << 82 | 2 << 80 | ActionSet(output_valid=1, out_port=3).encode()
     decoded = ActionSet.decode(word)
     assert (decoded.set_dscp, decoded.ip_dscp, decoded.set_ecn, decoded.ip_ecn) == (1, 46, 1, 2)
-    assert (decoded.output_valid, decoded.out_port, decoded.set_field) == (1, 3, 0)
+    assert (decoded.output_valid, decoded.out_port, decoded.field_valid) == (1, 3, 0)
 
 
 # MERGE
@@ -95,18 +96,19 @@ def test_a_value_without_its_set_bit_is_no_action():
     assert (merged.set_dscp, merged.ip_dscp, merged.set_ecn, merged.ip_ecn) == (1, 10, 1, 1)
 
 
-def test_dscp_and_ecn_leave_the_general_slot_alone():
-    general = ActionSet(set_field=1, field_id=FIELD_IP_DST, field_value=0x0102_0304)
+def test_dscp_and_ecn_leave_the_set_field_slots_alone():
+    general = set_fields(ip_dst=0x0102_0304)
     merged = general.merge(ActionSet(set_dscp=1, ip_dscp=7, set_ecn=1, ip_ecn=3))
-    assert (merged.set_field, merged.field_id, merged.field_value) == (1, FIELD_IP_DST, 0x0102_0304)
+    assert (merged.field_valid, merged.ip_dst) == (1 << FIELD_IP_DST, 0x0102_0304)
     merged = ActionSet(set_dscp=1, ip_dscp=7).merge(general)
-    assert (merged.set_dscp, merged.ip_dscp, merged.set_field, merged.field_value) == (1, 7, 1, 0x0102_0304)
+    assert (merged.set_dscp, merged.ip_dscp, merged.field_valid, merged.ip_dst) == (
+        1, 7, 1 << FIELD_IP_DST, 0x0102_0304)
 
 
-def test_the_general_slot_holds_the_later_field_only():
-    merged = ActionSet(set_field=1, field_id=FIELD_VLAN_VID, field_value=0x123).merge(
-        ActionSet(set_field=1, field_id=FIELD_IP_DST, field_value=0x0102_0304))
-    assert (merged.set_field, merged.field_id, merged.field_value) == (1, FIELD_IP_DST, 0x0102_0304)
+def test_a_set_field_of_another_type_keeps_the_earlier_one():
+    merged = set_fields(vlan_vid=0x123).merge(set_fields(ip_dst=0x0102_0304))
+    assert (merged.field_valid, merged.vlan_vid, merged.ip_dst) == (
+        1 << FIELD_VLAN_VID | 1 << FIELD_IP_DST, 0x123, 0x0102_0304)
 
 
 # EXECUTION
@@ -182,8 +184,8 @@ def test_one_checksum_update_joins_tos_ttl_and_address():
         field = generator.choice((FIELD_IP_SRC, FIELD_IP_DST))
         address = generator.getrandbits(32)
         dscp, ecn = generator.randrange(64), generator.randrange(4)
-        result = run(frame, dec_nw_ttl=1, set_field=1, field_id=field, field_value=address, set_dscp=1, ip_dscp=dscp,
-                     set_ecn=1, ip_ecn=ecn)
+        result = run(frame, dec_nw_ttl=1, field_valid=1 << field, **{FIELD_NAMES[field]: address}, set_dscp=1,
+                     ip_dscp=dscp, set_ecn=1, ip_ecn=ecn)
         header = header_of(result.frame, l3_off)
         assert header[1] == dscp << 2 | ecn
         assert header[8] == ttl - 1
@@ -203,7 +205,7 @@ def udp_checksum_from_scratch(frame, l3_off):
 def test_worst_edit_set_on_one_frame():
     # push MPLS, set IP_SRC, decrement the IPv4 TTL, set DSCP and ECN on an untagged frame
     frame = plain(ttl=40)
-    result = run(frame, push_mpls=1, set_field=1, field_id=FIELD_IP_SRC, field_value=0x6440_0001, dec_nw_ttl=1,
+    result = run(frame, push_mpls=1, field_valid=1 << FIELD_IP_SRC, ip_src=0x6440_0001, dec_nw_ttl=1,
                  set_dscp=1, ip_dscp=46, set_ecn=1, ip_ecn=2)
     assert result.verdict == VERDICT_FORWARD
     label = (0 << 12 | 0 << 9 | 1 << 8 | 40).to_bytes(4, "big")
@@ -274,10 +276,10 @@ def test_clear_actions_empties_the_dscp_slot():
     assert egress_of(lines) == (1, frame)
 
 
-def test_dscp_beside_a_general_set_field_from_two_tables():
+def test_dscp_beside_a_set_field_from_two_tables():
     frame = plain()
     lines = expected_lines("\n".join(two_tables(
-        frame, ActionSet(set_field=1, field_id=FIELD_IP_DST, field_value=0xAC10_0001),
+        frame, set_fields(ip_dst=0xAC10_0001),
         ActionSet(set_dscp=1, ip_dscp=26, output_valid=1, out_port=0))))
     expected = bytearray(frame)
     expected[14 + 16:14 + 20] = (0xAC10_0001).to_bytes(4, "big")
@@ -286,27 +288,28 @@ def test_dscp_beside_a_general_set_field_from_two_tables():
     assert egress_of(lines) == (0, bytes(expected))
 
 
-def test_ecn_beside_a_general_set_field_in_the_later_table():
+def test_ecn_beside_a_set_field_in_the_later_table():
     frame = plain(tags=TWO_TAGS[1:])
     lines = expected_lines("\n".join(two_tables(
         frame, ActionSet(set_ecn=1, ip_ecn=3),
-        ActionSet(set_field=1, field_id=FIELD_VLAN_VID, field_value=0x456, output_valid=1, out_port=1))))
+        dataclasses.replace(set_fields(vlan_vid=0x456), output_valid=1, out_port=1))))
     expected = bytearray(retossed(frame, 18, ecn=3))
     expected[14:16] = (5 << 13 | 0x456).to_bytes(2, "big")
     assert egress_of(lines) == (1, bytes(expected))
 
 
-def test_general_slot_replacement_through_two_tables():
+def test_set_fields_of_two_types_from_two_tables_both_apply():
     frame = plain(tags=TWO_TAGS[1:])
     lines = expected_lines("\n".join(two_tables(
-        frame, ActionSet(set_field=1, field_id=FIELD_VLAN_VID, field_value=0x123),
-        ActionSet(set_field=1, field_id=FIELD_IP_DST, field_value=0xAC10_0002, output_valid=1, out_port=2))))
+        frame, set_fields(vlan_vid=0x123),
+        dataclasses.replace(set_fields(ip_dst=0xAC10_0002), output_valid=1, out_port=2))))
     expected = bytearray(frame)
+    expected[14:16] = (5 << 13 | 0x123).to_bytes(2, "big")
     expected[18 + 16:18 + 20] = (0xAC10_0002).to_bytes(4, "big")
     expected[18:38] = with_checksum(expected[18:38])
     expected[18 + 26:18 + 28] = udp_checksum_from_scratch(expected, 18).to_bytes(2, "big")
     assert egress_of(lines) == (2, bytes(expected))
-    assert expected[14:16] == frame[14:16]
+    assert expected[14:16] != frame[14:16]
 
 
 # 72 WILDCARD RULES
@@ -447,8 +450,7 @@ def test_packet_record_carries_the_dscp_and_ecn_slot(ipv4):
 
 
 def test_packet_record_without_dscp_or_ecn_keeps_those_bits_zero():
-    text = one_profile_case(plain(), ActionSet(set_field=1, field_id=FIELD_IP_DST, field_value=0x0102_0304,
-                                               output_valid=1, out_port=1))
+    text = one_profile_case(plain(), dataclasses.replace(set_fields(ip_dst=0x0102_0304), output_valid=1, out_port=1))
     rendered, packets = packet_records(text)
     assert packets[0].bits(47, 40) == 0 and packets[0].bits(140, 139) == 0
     lines = rendered.splitlines()

@@ -34,7 +34,7 @@ def test_tos_cases_set_dscp_and_ecn_in_their_profiles():
         words = profiles(name)
         assert any(word >> 89 & 1 for word in words), name
         assert any(word >> 82 & 1 for word in words), name
-        assert all(word >> 90 == 0 for word in words), name
+        assert all(word >> 282 == 0 and word >> 75 & 0x1F == 0 for word in words), name
 
 
 def test_tos_headers_drops_the_expired_frames_and_sends_the_rest():
@@ -60,8 +60,22 @@ def test_rules72_refuses_rule_72_and_reads_and_clears_rule_71():
 # TOS EDIT WITH TAGS, LABELS AND OTHER EDITS
 HOST = 4
 FLAGS = 1 << 4 | 1 << 5 | 1 << 6 | 1 << 7 | 1 << 24 | 1 << 25 | 1 << 26
-SLOTS = ((0, 0xF), (7, 0xFFFF << 8), (27, (1 << 80) - (1 << 27)), (89, 0x7F << 83), (82, 7 << 80))
+
+# set-field type: lowest bit and width of its value in the profile, with its valid bit at 27 + type
+FIELD_SLOTS = {0: (90, 48), 1: (138, 48), 2: (37, 12), 3: (49, 3), 4: (52, 20), 5: (72, 3), 6: (186, 32),
+               7: (218, 32), 8: (250, 16), 9: (266, 16)}
+SLOTS = ((0, 0xF), (7, 0xFFFF << 8), (89, 0x7F << 83), (82, 7 << 80)) + tuple(
+    (27 + kind, 1 << 27 + kind | ((1 << width) - 1) << low) for kind, (low, width) in FIELD_SLOTS.items())
 FIELD_NAMES = {0: "ETH_DST", 1: "ETH_SRC", 2: "VLAN_VID", 6: "IP_SRC", 7: "IP_DST"}
+
+
+def field_types(word):
+    return [kind for kind in FIELD_SLOTS if word >> 27 + kind & 1]
+
+
+def field_value(word, kind):
+    low, width = FIELD_SLOTS[kind]
+    return word >> low & (1 << width) - 1
 TAG_COUNTS = ("no tag", "one tag", "two tags")
 LABEL_COUNTS = ("no label", "one label", "two labels", "three labels")
 
@@ -140,8 +154,8 @@ def edited(data, word):
         rest[8] -= 1
 
     address_set = False
-    if bit(27):
-        field, value = word >> 28 & 0xF, word >> 32 & (1 << 48) - 1
+    for field in field_types(word):
+        value = field_value(word, field)
         assert field in FIELD_NAMES, field
         if field in (0, 1):
             addresses[6 * field:6 * field + 6] = value.to_bytes(6, "big")
@@ -223,8 +237,7 @@ def rebuilt(name):
                     if word >> number & 1)
         seen.update(f"{first} with {second}" for first in steps if first.startswith("pop")
                     for second in steps if second.startswith("push"))
-        if word >> 27 & 1:
-            field = FIELD_NAMES[word >> 28 & 0xF]
+        for field in (FIELD_NAMES[kind] for kind in field_types(word)):
             seen.update(f"{field} with {step}" for step in steps)
             if ipv4 and field.startswith("IP") and word >> 26 & 1:
                 seen.add("TOS, TTL and address")

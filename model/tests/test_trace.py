@@ -154,7 +154,7 @@ def flip(line, bit):
 
 
 @pytest.mark.parametrize("bit, what", [(130, "length"), (250, "verdict"), (64, "digest"), (62, "out_port"),
-                                       (24, "path"), (39, "unused")])
+                                       (24, "path"), (39, "MPLS_TC valid")])
 def test_checker_fails_on_a_changed_packet_field(tmp_path, bit, what):
     lines = good_lines()
     index = next(number for number, line in enumerate(lines) if line.startswith("1"))
@@ -164,7 +164,7 @@ def test_checker_fails_on_a_changed_packet_field(tmp_path, bit, what):
 
 def test_checker_ignores_the_cycles_from_the_first_lane_word(tmp_path):
     lines = good_lines()
-    lines = [f"{int(line, 16) | 0x00A5_5A5A:064x}" if line.startswith("1") else line for line in lines]
+    lines = [f"{int(line, 16) | 0x0025_5A5A:064x}" if line.startswith("1") else line for line in lines]
     assert problems_of("\n".join(lines) + "\n") == []
 
 
@@ -316,7 +316,7 @@ def test_reset_check_fails_on_a_miss_once_the_tables_are_restored():
     first = packet_lines(after, 0)[0]
     record = read_records(after[first])[0][0]
     missed = after_reset_choices(expected.reset, expected.packets[0][-1].frame, 0, 0)[0]
-    keep = (0xFFFF_FFFF_FFFF << 192) | (0xFFFF_FFFF << 160) | (0xFFFF_FFFF << 96) | 0xFF_FFFF
+    keep = (0xFFFF_FFFF_FFFF << 192) | (0xFFFF_FFFF << 160) | (0xFFFF_FFFF << 96) | 0x7F_FFFF
     after[first] = f"{packet_value(missed, 0, 0, 0) & ~keep | record.value & keep:064x}"
     problems = reset_problems(before + after)
     assert any("port 0 packet" in problem and "in table states 3 to 3" in problem for problem in problems)

@@ -10,6 +10,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 import gen_hash  # noqa: E402
+from ofp_model.fields import FIELD_NAMES, set_fields  # noqa: E402
 from ofp_model.sim import expected_lines  # noqa: E402
 
 # KEY LAYOUT, from key_select in ofp_pkg
@@ -42,7 +43,7 @@ def actions(out=None, drop=False, pop_vlan=False, push_vlan=False, dec_ttl=False
     word |= drop << 4 | pop_vlan << 5 | push_vlan << 6 | pop_mpls << 7 | pop_type << 8
     word |= push_mpls << 24 | dec_ttl << 26
     if field is not None:
-        word |= 1 << 27 | field << 28 | value << 32
+        word |= set_fields(**{FIELD_NAMES[field]: value}).encode()
     word |= dec_mpls_ttl << 25
     if dscp is not None:
         word |= 1 << 89 | dscp << 83
@@ -454,7 +455,7 @@ def tos_fields():
         actions(ecn=3),                                                 # 7 ECN in table 0
         actions(out=3, field=FIELD_ETH_SRC, value=0x020000EE0001),      # 8 a general field in table 1
         actions(field=FIELD_VLAN_VID, value=0x123),                     # 9 VLAN_VID in table 0
-        actions(out=0, field=FIELD_IP_DST, value=0x0A0A0A0A),           # 10 IP_DST in table 1 replaces it
+        actions(out=0, field=FIELD_IP_DST, value=0x0A0A0A0A),           # 10 IP_DST in table 1, VLAN_VID kept
         actions(out=HOST, dscp=46, ecn=1),                              # 11 packet-in
     ]
     entries = [
@@ -678,7 +679,7 @@ def tos_mixed():
         [ip(14, 64, tos=0x3C, labels=THREE_LABELS[:1]),
          ip(14, 110, tos=0xC3, tags=one_tag, labels=THREE_LABELS[:2], tcp=True),
          ip(14, 96, tos=0x11, labels=THREE_LABELS)],
-        # two tables: VLAN_VID in table 0 replaced by IP_SRC in table 1, DSCP replaced, ECN kept
+        # two tables: VLAN_VID in table 0 kept beside IP_SRC in table 1, DSCP replaced, ECN kept
         [ip(15, 60, tos=0x00, tags=one_tag), ip(15, 100, tos=0xFF, tags=TWO_TAGS, labels=THREE_LABELS[:1], tcp=True),
          ip(15, 80, tos=0x8E)],
         # two tables, packet-in from table 1 with pop and push VLAN
