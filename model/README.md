@@ -79,13 +79,18 @@ unit does the same where it has the point:
 - A packet-out to ports 0 to 3 is forwarded as it is, even with a contradictory header, and counts only DROP(0).
   Any other packet-out port runs the frame through table 0, as port 7 does.
 - IPv4 counts as present when the parser found it, also behind labels and after a pop that changes the EtherType.
-- DSCP and ECN each have a slot of their own in the action set, so a later DSCP replaces only an earlier DSCP and a
-  later ECN only an earlier ECN, while the general set-field still keeps only the last field of any type. Set DSCP
-  and set ECN write the TOS byte of the IPv4 header and are no-ops without it. The header checksum takes one update
-  of all its terms (TOS, TTL and address), and the TOS terms go in whenever the byte is written, even when it keeps
-  its value. A header checksum of 0xFFFF therefore leaves as zero, as it does from the egress lane.
+- The action set has a slot for each of the ten set-field types and one each for DSCP and ECN, and a later
+  set-field replaces only the slot of its own type (`ActionSet.merge`). Profiles are built with
+  `set_fields(ip_dst=..., l4_dst=...)`, and `dataclasses.replace` adds the other actions.
+- The IPv4 header checksum takes one update of all its terms (TTL, TOS and both addresses), and the TCP or UDP
+  checksum one update of the address and port terms. The terms of a set-field go in whenever its slot is valid and
+  its header is there, even when the value stays the same, as the specification states for the IPv4 addresses, and
+  the TOS terms whenever set DSCP or set ECN acts. An IPv4 or TCP checksum of 0xFFFF with such terms therefore
+  leaves as zero.
+- A TCP or UDP header counts as present where the parser found one. A fragment with a non-zero offset has none, so
+  its ports and L4 checksum stay as they are, while the first fragment gets both updates.
 - Within the TTL step a TTL of 0 or 1 ends the frame with verdict TTL, ahead of the drop action and the output check.
-- A pushed VLAN tag copies PCP and VID from the old outer tag and clears DEI.
+- A pushed VLAN tag copies PCP and VID from the outer tag left after any pop and clears DEI.
 - A UDP checksum update that comes out as zero is sent as 0xFFFF (RFC 768), and an incoming zero UDP checksum stays
   zero. IPv4 and TCP checksums are written as computed.
 - Two valid slots with one key must carry the same instruction, as during a cuckoo move.
@@ -122,11 +127,12 @@ the latest latest update of the frames that may hit it, in core cycles at 20 ns 
 ## Trace records
 
 The model gives each frame that reaches the core one packet record per outcome: verdict, queue, ports, last table,
-table-miss flag, length, tuple digest, action bits, the DSCP and ECN slot of the action set and table path. Register
-records give the configuration and commit records of the writes the testbench makes for them (the interface notes
-list them), refused commits give none, and the snapshots of the final counter check end the list. Packet-out and
-packet-in frames give their records, and link changes the states that the link records must pass through. The fields
-that only cycle timing decides are left to the checker, which names them.
+table-miss flag, length, tuple digest, the action flags, a valid bit per set-field type without the values, the DSCP
+and ECN slot of the action set and table path. Register records give the configuration and commit records of the
+writes the testbench makes for them (the interface notes list them), refused commits give none, and the snapshots
+of the final counter check end the list. Packet-out and packet-in frames give their records, and link changes the
+states that the link records must pass through. The fields that only cycle timing decides are left to the checker,
+which names them.
 
 A case with a `# testbench: reset_at` line gets two sets of records. Before the reset the model gives the writes up
 to the reset time and the soft reset's CONTROL write, and marks each frame whose record surely leaves before the
