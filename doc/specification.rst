@@ -204,8 +204,10 @@ value at the field's own width: ETH_DST 48, ETH_SRC 48, VLAN_VID 12, VLAN_PCP 3,
 - Every set-field of the set is applied. ETH_DST and ETH_SRC are bytes 0 to 5 and 6 to 11. VLAN_VID and VLAN_PCP act
   on the outer tag that the frame leaves with, a pushed one included, and MPLS_LABEL and MPLS_TC on the top label,
   a pushed one included, so both fields of one tag or label can be set together. IP_SRC and IP_DST act on the IPv4
-  header and L4_SRC and L4_DST on a TCP or UDP header. A set-field for a header that the frame does not carry after
-  its pops and pushes is a no-op.
+  header and L4_SRC and L4_DST on a TCP or UDP header, wherever the parser found them, as the TOS byte is. A
+  set-field for a header that the frame does not carry is a no-op: a tag or label that none is left of after the
+  pops and pushes, an IPv4 header that the parser did not find, and ports without TCP or UDP. A fragment with a
+  non-zero offset has no L4 header.
 - Set DSCP and set ECN write the TOS byte, byte 1 of the IPv4 header, wherever the parser found that header (behind
   up to two tags and three labels, for any IHL). The new byte holds the set DSCP or the old one in [7:2] and the set
   ECN or the old one in [1:0]. Without an IPv4 header both are no-ops.
@@ -220,7 +222,7 @@ the frame's edits joined in one sum. No checksum is recomputed over the payload.
   The TOS terms are added whenever set DSCP or set ECN acts, also when the byte keeps its value, and the address
   terms whenever the slot is valid, also when the address keeps its value.
 - The TCP or UDP checksum takes the address terms of IP_SRC and IP_DST, which the pseudo-header covers, and the
-  terms of the old and the new L4_SRC and L4_DST, up to 12 terms. It ignores TTL and TOS. A received UDP checksum of
+  terms of the old and the new L4_SRC and L4_DST, up to 12 terms, each whenever its slot is valid. It ignores TTL and TOS. A received UDP checksum of
   zero means that the sender computed none, so it stays zero. An update that gives a UDP checksum of zero sends
   0xFFFF instead, as RFC 768 requires. A TCP result of zero is sent as zero.
 - An ICMP checksum covers no pseudo-header and is not touched by an address change.
@@ -319,7 +321,7 @@ The host stages a key, mask, instruction and profile in registers and then write
   search that sees the new rule is also the first that reads its instruction. Rule writes and deletes closer than
   ``RULE_WRITE_INTERVAL`` get ``COMMIT_ERR_BUSY``.
 - ``COMMIT_RULE_DELETE`` removes the rule for searches from the cycle after its TCAM write.
-- ``COMMIT_PROFILE`` writes the 144-bit profile in one cycle.
+- ``COMMIT_PROFILE`` writes the 288-bit profile in one cycle.
 
 A delete needs no drain, because the slot can only be written again through a later probe, and the probe issues
 behind every packet that read the old entry. Those packets read their instruction at T+7 at the latest, before the
