@@ -53,8 +53,8 @@ module ofp_egress
 );
 
   // INTERNAL NETS
-  logic [5:0]             rd_req, rd_grant, rd_valid;
-  logic [5:0][10:0]       rd_addr;
+  logic [4:0]             rd_req, rd_grant, rd_valid;
+  logic [4:0][10:0]       rd_addr;
   logic [127:0]           rd_data;
   logic [4:0]             next_valid;
   logic [CELL_W-1:0]      next_cell;
@@ -86,7 +86,6 @@ module ofp_egress
   ofp_retire retire (
     .clk, .rst_n,
     .dec_valid, .dec_ready, .dec,
-    .rd_req(rd_req[5]), .rd_addr(rd_addr[5]), .rd_grant(rd_grant[5]), .rd_valid(rd_valid[5]), .rd_data,
     .quota, .depth,
     .desc_we, .desc_waddr, .desc_wdata,
     .enq_valid, .enq_queue, .enq_cell, .enq_cells,

@@ -16,11 +16,11 @@ module ofp_pktbuf
   input  logic [10:0]               buf_waddr,
   input  logic [127:0]              buf_wdata,
 
-  // readers 0 to 4 are the lanes, reader 5 is retire
-  input  logic [5:0]                rd_req,
-  input  logic [5:0][10:0]          rd_addr,
-  output logic [5:0]                rd_grant,
-  output logic [5:0]                rd_valid,
+  // readers 0 to 3 are the port lanes, reader 4 the host lane
+  input  logic [4:0]                rd_req,
+  input  logic [4:0][10:0]          rd_addr,
+  output logic [4:0]                rd_grant,
+  output logic [4:0]                rd_valid,
   output logic [127:0]              rd_data,
   output logic [4:0]                next_valid,   // next_cell answers the lane granted last cycle
   output logic [CELL_W-1:0]         next_cell,
@@ -36,12 +36,11 @@ module ofp_pktbuf
 );
 
   // READ ARBITER
-  // The lanes share the port round robin, so each waits at most five cycles. Retire only takes a cycle
-  // that no lane wants, which keeps that bound.
+  // The lanes share the port round robin, so each waits at most five cycles.
   logic [2:0]  last_lane;
   logic [4:0]  lane_grant;
-  logic [5:0]  grant_q;
-  logic [5:0]  tag_1, tag_2;
+  logic [4:0]  grant_q;
+  logic [4:0]  tag_1, tag_2;
   logic        re_q;
   logic [10:0] raddr_q;
   logic [10:0] grant_addr;
@@ -54,10 +53,10 @@ module ofp_pktbuf
         if (rd_req[(after + 1 + step) % 5]) pick[after] = 5'(1 << ((after + 1 + step) % 5));
     end
     lane_grant = (last_lane < 3'd5) ? pick[last_lane] : pick[4];
-    rd_grant = {rd_req[5] && lane_grant == '0, lane_grant};
+    rd_grant = lane_grant;
 
     grant_addr = '0;
-    for (int r = 0; r < 6; r++)
+    for (int r = 0; r < 5; r++)
       if (rd_grant[r]) grant_addr = rd_addr[r];
   end
 
@@ -101,7 +100,7 @@ module ofp_pktbuf
   end
 
   assign next_cell  = link_ram[lane_cell];
-  assign next_valid = grant_q[4:0];
+  assign next_valid = grant_q;
 
   // DROPPED FRAMES
   logic              drop_busy;
