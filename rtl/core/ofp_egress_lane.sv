@@ -49,10 +49,6 @@ module ofp_egress_lane
     else                            csum_update = ~folded;
   endfunction
 
-  function automatic logic [63:0] patch_bits(input patch_t patch, input logic [8:0] index);
-    patch_bits = (index[8:5] == 4'd0 && patch.word == index[4:0]) ? {patch.mask, patch.value} : 64'd0;
-  endfunction
-
   typedef enum logic [2:0] {S_IDLE, S_LOAD, S_PREP, S_WAIT, S_SEND} state_e;
   state_e state;
 
@@ -71,19 +67,6 @@ module ofp_egress_lane
       cells         <= 4'(({1'b0, desc.length} + 12'd255) >> 8);
       in_last       <= 9'((desc.length - 11'd1) >> 2);
       out_last_word <= 9'((desc.total - 11'd1) >> 2);
-    end
-
-  // TOS BYTE
-  // The byte goes into its input word before the patches and checksums, so it stays off the window's path.
-  logic [3:0] tos_word;
-  logic [3:0] tos_bytes;                   // byte lanes of tos_word, none without an edit
-  logic [7:0] tos_value;
-
-  always_ff @(posedge clk)
-    if (state == S_PREP) begin
-      tos_word  <= desc.tos_half[4:1];
-      tos_bytes <= desc.tos_valid ? (desc.tos_half[0] ? 4'b0001 : 4'b0100) : 4'b0000;
-      tos_value <= desc.tos;
     end
 
   // FRAME GEOMETRY
@@ -167,6 +150,97 @@ module ofp_egress_lane
     if (rd_valid) fifo[fifo_wr] <= rd_data;
   end
 
+  // FIELD VALUES
+  // Every new field value is placed into its input word ahead of the window, which then only updates the two
+  // checksums. The overlay of the next input word is registered a word ahead, so the input word pays one AND-OR.
+  logic [8:0]  ahead_index;                // input word after in_index
+  logic [31:0] overlay_mask, overlay_value;
+  logic [31:0] ahead_mask, ahead_value;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      logic [5:0]  j;                      // input halfword
+      logic [5:0]  from_l3, from_l4, from_label;
+      logic        mac_valid;
+      logic [15:0] mac, m, v;
+      j          = {ahead_index[4:0], 1'(h)};
+      from_l3    = j - {1'b0, desc.l3_half};
+      from_l4    = j - desc.l4_half;
+      from_label = j - {1'b0, desc.mpls_half};
+      m = '0;
+      v = '0;
+
+      // MAC addresses
+      mac_valid = 1'b0;
+      mac       = '0;
+      unique case (j)
+        6'd0: {mac_valid, mac} = {desc.eth_dst_valid, desc.eth_dst[47:32]};
+        6'd1: {mac_valid, mac} = {desc.eth_dst_valid, desc.eth_dst[31:16]};
+        6'd2: {mac_valid, mac} = {desc.eth_dst_valid, desc.eth_dst[15:0]};
+        6'd3: {mac_valid, mac} = {desc.eth_src_valid, desc.eth_src[47:32]};
+        6'd4: {mac_valid, mac} = {desc.eth_src_valid, desc.eth_src[31:16]};
+        6'd5: {mac_valid, mac} = {desc.eth_src_valid, desc.eth_src[15:0]};
+        default: ;
+      endcase
+      if (mac_valid) begin
+        m |= 16'hffff;
+        v |= mac;
+      end
+
+      // outer tag kept, at byte 12 or at byte 16 after a pop
+      if (j == (desc.del_vlan ? 6'd9 : 6'd7)) begin
+        m |= desc.vlan_mask;
+        v |= desc.vlan_tci & desc.vlan_mask;
+      end
+
+      // EtherType, and the top label kept, four bytes later after a pop
+      if (desc.etype_valid && from_label == 6'h3f) begin
+        m |= 16'hffff;
+        v |= desc.etype;
+      end
+      if (from_label[5:1] == {4'd0, desc.del_mpls}) begin
+        m |= from_label[0] ? desc.mpls_mask[15:0] : desc.mpls_mask[31:16];
+        v |= (from_label[0] ? desc.mpls_label[15:0] : desc.mpls_label[31:16])
+           & (from_label[0] ? desc.mpls_mask[15:0] : desc.mpls_mask[31:16]);
+      end
+
+      // IPv4 header
+      if (desc.tos_valid && from_l3 == 6'd0) begin
+        m |= 16'h00ff;
+        v |= {8'h00, desc.tos};
+      end
+      if (desc.ttl_valid && from_l3 == 6'd4) begin
+        m |= 16'hff00;
+        v |= {desc.ip_ttl, 8'h00};
+      end
+      if (desc.ip_src_valid && from_l3[5:1] == 5'd3) begin
+        m |= 16'hffff;
+        v |= from_l3[0] ? desc.ip_src[15:0] : desc.ip_src[31:16];
+      end
+      if (desc.ip_dst_valid && from_l3[5:1] == 5'd4) begin
+        m |= 16'hffff;
+        v |= from_l3[0] ? desc.ip_dst[15:0] : desc.ip_dst[31:16];
+      end
+
+      // TCP or UDP ports
+      if (desc.l4_src_valid && from_l4 == 6'd0) begin
+        m |= 16'hffff;
+        v |= desc.l4_src;
+      end
+      if (desc.l4_dst_valid && from_l4 == 6'd1) begin
+        m |= 16'hffff;
+        v |= desc.l4_dst;
+      end
+
+      if (ahead_index[8:5] != 4'd0) begin
+        m = '0;
+        v = '0;
+      end
+      ahead_mask[16 * (1 - h) +: 16]  = m;
+      ahead_value[16 * (1 - h) +: 16] = v;
+    end
+  end
+
   // INPUT WORDS
   logic [8:0]  in_index;
   logic        in_beyond, in_ready;
@@ -180,9 +254,7 @@ module ofp_egress_lane
     logic [127:0] head_word;
     head_word = fifo_rd ? fifo[1] : fifo[0];
     in_word = head_word[{~in_index[1:0], 5'd0} +: 32];
-    if (in_index == {5'd0, tos_word})
-      for (int b = 0; b < 4; b++)
-        if (tos_bytes[b]) in_word[8 * b +: 8] = tos_value;
+    in_word = (in_word & ~overlay_mask) | overlay_value;
     keep = 4'b1111;
     if (in_index == in_last && desc.length[1:0] != 2'd0)
       keep = 4'b1111 << (3'd4 - {1'b0, desc.length[1:0]});
@@ -193,10 +265,9 @@ module ofp_egress_lane
 
   // WINDOW
   // window[2] holds input word k while output word k is formed, so shifts of up to two words either way
-  // are in reach. raw holds the next word before its patches.
+  // are in reach. raw holds the next word with its fields placed, before its checksum update.
   logic [4:0][31:0] window;
   logic [31:0]      raw;
-  logic [8:0]       raw_index;
   logic [2:0]       fill;
   logic [8:0]       out_index;
   logic             header_done;
@@ -209,41 +280,49 @@ module ofp_egress_lane
   assign step        = emit || ((state == S_WAIT || state == S_SEND) && fill != 3'd4 && in_ready);
   assign frame_pop   = step && !in_beyond && (in_index[1:0] == 2'd3 || in_index == in_last);
 
-  // The IPv4 and L4 checksum fields never share a word, so one update unit serves both.
-  always_comb begin
-    logic [31:0] mask_all, value_all;
-    logic        ip_here, l4_here, low_half;
-    logic [15:0] old_sum, new_sum;
-    {mask_all, value_all} = patch_bits(desc.patch[0], raw_index) | patch_bits(desc.patch[1], raw_index)
-                          | patch_bits(desc.patch[2], raw_index) | patch_bits(desc.patch[3], raw_index);
-    fixed = (raw & ~mask_all) | value_all;
+  // The IPv4 and L4 checksum fields never share a word, so one update unit serves both. Which one, and in which
+  // half, is decided when the word enters raw.
+  logic        ip_at, l4_at;
+  logic        sum_here, sum_low, sum_udp;
+  logic [15:0] sum_delta;
 
-    ip_here  = raw_index[8:5] == 4'd0 && desc.ip_csum.valid && desc.ip_csum.half[5:1] == raw_index[4:0];
-    l4_here  = raw_index[8:5] == 4'd0 && desc.l4_csum.valid && desc.l4_csum.half[5:1] == raw_index[4:0];
-    low_half = ip_here ? desc.ip_csum.half[0] : desc.l4_csum.half[0];
-    old_sum  = low_half ? raw[15:0] : raw[31:16];
-    new_sum  = csum_update(old_sum, ip_here ? desc.ip_csum.delta : desc.l4_csum.delta,
-                           !ip_here && desc.l4_csum.udp);
-    if (ip_here || l4_here) begin
-      if (low_half) fixed[15:0] = new_sum;
+  assign ip_at = in_index[8:5] == 4'd0 && desc.ip_csum.valid && desc.ip_csum.half[5:1] == in_index[4:0];
+  assign l4_at = in_index[8:5] == 4'd0 && desc.l4_csum.valid && desc.l4_csum.half[5:1] == in_index[4:0];
+
+  always_comb begin
+    logic [15:0] new_sum;
+    new_sum = csum_update(sum_low ? raw[15:0] : raw[31:16], sum_delta, sum_udp);
+    fixed = raw;
+    if (sum_here) begin
+      if (sum_low) fixed[15:0] = new_sum;
       else fixed[31:16] = new_sum;
     end
   end
 
   always_ff @(posedge clk) begin
     if (state == S_PREP) begin
-      window    <= '0;
-      raw       <= '0;
-      raw_index <= 9'h1ff;
-      in_index  <= 9'd0;
-      fill      <= 3'd0;
+      window        <= '0;
+      raw           <= '0;
+      sum_here      <= 1'b0;
+      in_index      <= 9'd0;
+      ahead_index   <= 9'd1;
+      overlay_mask  <= ahead_mask;
+      overlay_value <= ahead_value;
+      fill          <= 3'd0;
     end else if (step) begin
-      window    <= {fixed, window[4:1]};
-      raw       <= in_word;
-      raw_index <= in_index;
-      in_index  <= in_index + 9'd1;
+      window        <= {fixed, window[4:1]};
+      raw           <= in_word;
+      sum_here      <= ip_at || l4_at;
+      sum_low       <= ip_at ? desc.ip_csum.half[0] : desc.l4_csum.half[0];
+      sum_delta     <= ip_at ? desc.ip_csum.delta : desc.l4_csum.delta;
+      sum_udp       <= !ip_at && desc.l4_csum.udp;
+      in_index      <= in_index + 9'd1;
+      ahead_index   <= ahead_index + 9'd1;
+      overlay_mask  <= ahead_mask;
+      overlay_value <= ahead_value;
       if (!emit) fill <= fill + 3'd1;
     end
+    if (state == S_LOAD) ahead_index <= 9'd0;
   end
 
   // OUTPUT WORD
