@@ -245,8 +245,30 @@ Retire executes one decision at a time in two stages. Stage A plans the pops and
 and sums the checksum terms. Stage B checks the queue's share and writes the three descriptor rows. Both stages
 work from the decision alone. The parser puts the second tag's PCP and the second label's TTL into the packet's
 metadata (``inner_pcp``, ``second_ttl``), because a push after a pop copies them, so retire never reads the buffer.
-Retire takes at most 8 cycles per decision, against 8.4 per packet at four ports of 64-byte frames. Every
-testbench that runs the core asserts that bound.
+
+Each stage spends one cycle in each of its states, except where it waits.
+
+=====  ======================================  ======  =====================================================
+Stage  States of one decision                  Cycles  Waits
+=====  ======================================  ======  =====================================================
+A      IDLE (takes it), PLAN, EXEC, SUM, FOLD  5       in FOLD until stage B is idle, which hands it over
+B      ADMIT, ROW1, ROW2, IDLE                 4       none, the frame is queued
+B      ADMIT, DROP, IDLE                       3       in DROP while the packet buffer holds ``drop_ready`` low
+=====  ======================================  ======  =====================================================
+
+EXEC forms four sums of four terms (IP_SRC, IP_DST, the TTL and TOS terms, the ports), SUM adds three of them for
+each checksum, and FOLD folds both to 16 bits, so the twelve-term sums need no stage of their own. Stage B is idle
+again 4 cycles after a hand-off, and stage A is back in FOLD 5 cycles after it at the earliest, so stage B never
+holds stage A by itself. A decision therefore takes 5 cycles, and retire carries 10 M decisions/s when the chain
+offers them back to back. The one longer case is a drop that the packet buffer holds off until the next decision is
+already waiting in FOLD. The drop's last DROP cycle then no longer overlaps stage A, and that next decision takes 6
+cycles of its own. The worst case is 6 cycles per decision, against 8.4 at four ports of 64-byte frames.
+
+``ofp_retire`` asserts in simulation that no decision takes more than 8 cycles of its own, so every testbench that
+runs the core checks the bound. A decision's own cycles are counted from the cycle that takes it (``dec_valid`` and
+``dec_ready``) to the cycle that hands it to stage B, both included. The cycles in which stage A waits in FOLD while
+stage B is in DROP with ``drop_ready`` low are left out, and idle cycles without a decision belong to none.
+``worst_decision_cycles`` holds the largest count since reset for the testbenches to report.
 
 Egress descriptor
 ~~~~~~~~~~~~~~~~~
@@ -293,7 +315,8 @@ kept is at the label offset, or four bytes later after a pop. ``l3_half`` is the
 ``l4_half`` the L4 offset divided by two. Both offsets are even, because the EtherType offset is 12, 16 or 20 and
 each label and IHL word is four bytes. The egress lane derives the frame's cells and its last input and output words
 from ``length`` and ``total`` in its preparation cycle. It writes every field value into its input word before the
-edit window, as the TOS byte is written, and only the two checksum updates stay in the window.
+edit window, as the TOS byte is written, and only the two checksum updates stay in the window. The mask and value of
+each input word are formed one word ahead and registered, so the placement adds one AND-OR to the input word.
 
 Table writes
 ------------
