@@ -26,6 +26,8 @@ TARGETS = {
     "rtl/core/ofp_parser.sv": "tb/run.sh top",
     "rtl/core/ofp_chain.sv": "tb/run.sh top",
     "rtl/core/ofp_retire.sv": "tb/run.sh top",
+    "rtl/core/ofp_pkg.sv": "tb/run.sh top",
+    "rtl/core/ofp_egress_lane.sv": "tb/run.sh top",
     "constraints/ofp_board.lpf": "python3 constraints/check_pins.py",
     "rtl/board/ofp_host_rx.sv": "tb/run.sh units",
     "rtl/board/ofp_trace_store.sv": "tb/run.sh units",
