@@ -338,7 +338,7 @@ module ofp_chain
     merge_base = step[8].table_id == '0 || (merge_hit && step[8].instr.clear_actions) ?
                  '0 : action_store[step[8].ctx];
     merge_set  = merge_hit && step[8].instr.write_actions ?
-                 merge_actions(merge_base, action_set_t'(profile_data[ACTION_SET_W-1:0])) : merge_base;
+                 merge_actions(merge_base, profile_actions(profile_data)) : merge_base;
 
     merge_continue = 1'b0;
     merge_verdict  = VERDICT_FORWARD;
@@ -465,6 +465,6 @@ module ofp_chain
 
   // Rule writes are paced by the writer's own interval, the same in both builds, never by the TCAM's ready.
   logic unused;
-  assign unused = ^{cycle, tcam_write_ready, profile_data[PROFILE_W-1:ACTION_SET_W]};
+  assign unused = ^{cycle, tcam_write_ready};
 
 endmodule

@@ -84,7 +84,8 @@ module ofp_chain_writer
   logic [NUM_TABLES-1:0][47:0] lookup_total, match_total;
   logic [NUM_TABLES-1:0][15:0] lookup_high, match_high;
 
-  logic [KEY_W-1:0]     stage_key, stage_mask, stage_profile;
+  logic [KEY_W-1:0]     stage_key, stage_mask;
+  logic [PROFILE_WORDS-1:0][31:0] stage_profile;
   logic [TABLE_W-1:0]   stage_tag;
   instr_t               stage_instr;
 
@@ -124,6 +125,8 @@ module ofp_chain_writer
   logic [47:0] lookup_selected, match_selected;
   logic [2:0]  sel_word;
   logic        sel_high, sel_match;
+  logic        sel_profile;
+  logic [3:0]  profile_word;
 
   assign lookup_selected = lookup_total[reg_addr[5:4]];
   assign match_selected  = match_total[reg_addr[5:4]];
@@ -138,6 +141,11 @@ module ofp_chain_writer
     sel_high   = 1'b0;
     sel_match  = 1'b0;
 
+    // Profile words 0 to 4 sit before COMMIT, words 5 to 8 after COMMIT_STATUS
+    sel_profile  = (reg_addr[7:2] >= 6'd12 && reg_addr[7:2] <= 6'd16) ||
+                   (reg_addr[7:2] >= 6'd19 && reg_addr[7:2] <= 6'd22);
+    profile_word = reg_addr[7:2] <= 6'd16 ? 4'(reg_addr[7:2] - 6'd12) : 4'(reg_addr[7:2] - 6'd14);
+
     if (reg_addr[1:0] == 2'd0) begin
       if (reg_addr[15:7] == 9'h002) begin
         // TABLE_PROFILE and TABLE_MASK0..4
@@ -150,7 +158,7 @@ module ofp_chain_writer
           mapped     = 1'b1;
           read_value = word_of(table_mask[sel_table], sel_word - 3'd1);
         end
-      end else if (reg_addr[15:8] == 8'h02 && reg_addr[7:0] <= 8'h48) begin
+      end else if (reg_addr[15:8] == 8'h02 && reg_addr[7:0] <= 8'h58) begin
         mapped = 1'b1;
         case (reg_addr[7:2])
           6'd0, 6'd1, 6'd2, 6'd3, 6'd4:      read_value = word_of(stage_key, reg_addr[4:2]);
@@ -159,12 +167,12 @@ module ofp_chain_writer
                                                           word_of(stage_mask, 3'(reg_addr[7:2] - 6'd5));
           6'd10:                             read_value = stage_instr[31:0];
           6'd11:                             read_value = {28'd0, stage_instr[35:32]};
-          6'd12, 6'd13, 6'd14, 6'd15, 6'd16: read_value = word_of(stage_profile, 3'(reg_addr[7:2] - 6'd12));
           6'd17:                             read_value = '0;
-          default: begin
+          6'd18: begin
             read_only  = 1'b1;
             read_value = {accepted, 8'd0, last_error, 3'd0, drain_state != DRAIN_IDLE || !init_done};
           end
+          default:                           read_value = stage_profile[profile_word];
         endcase
       end else if (reg_addr[15:8] == 8'h04 && reg_addr[7:6] == 2'd0) begin
         // LOOKUP and MATCH, the low word latches the high word
@@ -229,9 +237,7 @@ module ofp_chain_writer
               end
               6'd10:                             stage_instr[31:0] <= reg_wdata;
               6'd11:                             stage_instr[35:32] <= reg_wdata[3:0];
-              6'd12, 6'd13, 6'd14, 6'd15, 6'd16: stage_profile <= with_word(stage_profile,
-                                                                             3'(reg_addr[7:2] - 6'd12), reg_wdata);
-              default: ;
+              default: if (sel_profile) stage_profile[profile_word] <= reg_wdata;
             endcase
           end
         end
