@@ -139,6 +139,10 @@ module ofp_parser
     s1_meta.bad       <= 1'b0;
     s1_meta.offsets   <= '0;
 
+    // Retire needs these for a push or an MPLS TTL decrement after a pop, and never reads the buffer
+    s1_meta.inner_pcp  <= vlan_count == 2'd2 ? words[1][31:29] : 3'd0;
+    s1_meta.second_ttl <= is_mpls && !label[0][8] ? label[1][7:0] : 8'd0;
+
     s1_eth_dst      <= header[HDR_BITS - 1 -: 48];
     s1_eth_src      <= header[HDR_BITS - 49 -: 48];
     s1_vlan_count   <= vlan_count;
@@ -280,8 +284,10 @@ module ofp_parser
     kept_meta  = s2_meta;
     if (s2_meta.bad) begin
       kept_tuple = '0;
-      kept_tuple.in_port = s2_tuple.in_port;
-      kept_meta.offsets  = '0;
+      kept_tuple.in_port   = s2_tuple.in_port;
+      kept_meta.offsets    = '0;
+      kept_meta.inner_pcp  = '0;
+      kept_meta.second_ttl = '0;
     end
   end
 
