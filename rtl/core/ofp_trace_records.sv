@@ -12,7 +12,9 @@ module ofp_trace_records
   /* verilator lint_off UNUSEDSIGNAL */
   input  decision_t             dec,             // the chain's verdict is left out, retire gives the final one
   /* verilator lint_on UNUSEDSIGNAL */
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [23:0]           dec_wait,        // cycles from the frame's first lane word to dec_take
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                  verdict_valid,   // retire admit, one pulse per decision in decision order
   input  verdict_e              verdict,         // final verdict with verdict_valid
   input  logic [4:0]            start_valid,     // egress lane q started a frame
@@ -55,26 +57,33 @@ module ofp_trace_records
 
   // Fields of a packet record that wait in the pending store until egress start
   typedef struct packed {
-    logic [15:0]      port_seq;
-    logic [LEN_W-1:0] length;
-    logic [2:0]       in_port;
-    logic [1:0]       last_table;
-    logic             miss_entry;
-    logic [31:0]      decided;       // decision cycle, low bits
-    logic [23:0]      waited;        // first lane word to decision
-    logic [31:0]      digest;
-    logic [10:0]      edits;         // pop_vlan .. field_id
-    logic             set_dscp;
-    logic [5:0]       ip_dscp;
-    logic             set_ecn;
-    logic [1:0]       ip_ecn;
-  } pending_t;                       // 142 bits
+    logic [15:0]           port_seq;
+    logic [LEN_W-1:0]      length;
+    logic [2:0]            in_port;
+    logic [31:0]           decided;       // decision cycle, low bits
+    logic [22:0]           waited;        // first lane word to decision
+    logic [31:0]           digest;
+    logic [5:0]            edits;         // pop_vlan .. dec_nw_ttl
+    logic [NUM_FIELDS-1:0] field_valid;
+    logic                  set_dscp;
+    logic [5:0]            ip_dscp;
+    logic                  set_ecn;
+    logic [1:0]            ip_ecn;
+  } pending_t;                            // 143 bits, block RAM
 
   localparam int PENDING_W = $bits(pending_t);
 
   typedef struct packed {
+    logic [7:0]  path;                    // two bits per table
+    logic [1:0]  last_table;
+    logic        miss_entry;
+  } lookup_t;                             // 11 bits, LUT RAM
+
+  localparam int LOOKUP_W = $bits(lookup_t);
+
+  typedef struct packed {
     pending_t          fields;
-    logic [7:0]        path;         // lookup path, two bits per table
+    lookup_t           lookup;
     logic [CELL_W-1:0] head_cell;
     logic [2:0]        out_port;
     logic              output_valid;
@@ -103,20 +112,23 @@ module ofp_trace_records
     return sum;
   endfunction
 
-  function automatic record_t packet_record(input pending_t f, input logic [7:0] path, input verdict_e v,
+  // The ten set-field valid bits fill the bits that release 2 left spare, so they lie in four places.
+  function automatic record_t packet_record(input pending_t f, input lookup_t l, input verdict_e v,
                                             input logic [2:0] queue,
                                             input logic [47:0] stamp, input logic output_valid,
                                             input logic [2:0] out_port, input logic drop,
                                             input logic [CELL_W-1:0] head);
     record_t r;
     r.kind       = TRACE_PACKET;
-    r.info       = {v, queue, f.in_port, f.last_table, f.miss_entry};
+    r.info       = {v, queue, f.in_port, l.last_table, l.miss_entry};
     r.stamp      = stamp;
-    r.payload[4] = {f.port_seq, 3'd0, f.ip_ecn, f.length};
+    r.payload[4] = {f.port_seq, f.field_valid[FIELD_L4_SRC], f.field_valid[FIELD_IP_DST],
+                    f.field_valid[FIELD_IP_SRC], f.ip_ecn, f.length};
     r.payload[3] = stamp[31:0] - f.decided;
     r.payload[2] = f.digest;
-    r.payload[1] = {output_valid, out_port, drop, f.edits, f.set_dscp, f.ip_dscp, f.set_ecn, 1'b0, head};
-    r.payload[0] = {path, f.waited};
+    r.payload[1] = {output_valid, out_port, drop, f.edits, f.field_valid[FIELD_MPLS_LABEL:FIELD_ETH_DST],
+                    f.set_dscp, f.ip_dscp, f.set_ecn, f.field_valid[FIELD_MPLS_TC], head};
+    r.payload[0] = {l.path, f.field_valid[FIELD_L4_DST], f.waited};
     return r;
   endfunction
 
@@ -137,19 +149,19 @@ module ofp_trace_records
     dec_entry.fields.port_seq   = port_count[dec.meta.in_port > 3'd4 ? 3'd4 : dec.meta.in_port];
     dec_entry.fields.length     = dec.meta.length;
     dec_entry.fields.in_port    = dec.meta.in_port;
-    dec_entry.fields.last_table = dec.last_table;
-    dec_entry.fields.miss_entry = dec.miss_entry;
     dec_entry.fields.decided    = cycle[31:0];
-    dec_entry.fields.waited     = dec_wait;
+    dec_entry.fields.waited     = dec_wait[22:0];
     dec_entry.fields.digest     = tuple_digest(dec.tuple);
     dec_entry.fields.edits      = {dec.actions.pop_vlan, dec.actions.push_vlan, dec.actions.pop_mpls,
-                                   dec.actions.push_mpls, dec.actions.dec_mpls_ttl, dec.actions.dec_nw_ttl,
-                                   dec.actions.set_field, dec.actions.field_id};
+                                   dec.actions.push_mpls, dec.actions.dec_mpls_ttl, dec.actions.dec_nw_ttl};
+    dec_entry.fields.field_valid = dec.actions.field_valid;
     dec_entry.fields.set_dscp   = dec.actions.set_dscp;
     dec_entry.fields.ip_dscp    = dec.actions.ip_dscp;
     dec_entry.fields.set_ecn    = dec.actions.set_ecn;
     dec_entry.fields.ip_ecn     = dec.actions.ip_ecn;
-    dec_entry.path              = dec.path;
+    dec_entry.lookup.path       = dec.path;
+    dec_entry.lookup.last_table = dec.last_table;
+    dec_entry.lookup.miss_entry = dec.miss_entry;
     dec_entry.head_cell         = dec.meta.head_cell;
     dec_entry.out_port          = dec.actions.out_port;
     dec_entry.output_valid      = dec.actions.output_valid;
@@ -208,14 +220,14 @@ module ofp_trace_records
     .we(forward), .waddr(decided_head.head_cell), .wdata(decided_head.fields),
     .re(pend_re), .raddr(pend_raddr), .rdata(pend_rdata));
 
-  // The path sits beside the store in LUT RAM, because 150 bits would take a fifth EBR. A cell is never written
-  // and walked in the same cycle, so the read needs no bypass.
-  (* ram_style = "distributed" *) logic [7:0] pend_path [NUM_CELLS];
-  logic [SRAM_LATENCY-1:0][7:0]  pend_path_d;
+  // The lookup fields sit beside the store in LUT RAM, because 154 bits would take a fifth EBR. A cell is never
+  // written and walked in the same cycle, so the read needs no bypass.
+  (* ram_style = "distributed" *) logic [LOOKUP_W-1:0] pend_lookup [NUM_CELLS];
+  lookup_t [SRAM_LATENCY-1:0]    pend_lookup_d;
 
   always_ff @(posedge clk) begin
-    if (forward) pend_path[decided_head.head_cell] <= decided_head.path;
-    pend_path_d <= {pend_path_d[SRAM_LATENCY-2:0], pend_path[pend_raddr]};
+    if (forward) pend_lookup[decided_head.head_cell] <= decided_head.lookup;
+    pend_lookup_d <= {pend_lookup_d[SRAM_LATENCY-2:0], pend_lookup[pend_raddr]};
   end
 
   logic [CELL_W-1:0]             next_cell [NUM_CELLS];
@@ -314,7 +326,7 @@ module ofp_trace_records
     walk_cell_d  <= {walk_cell_d[SRAM_LATENCY-2:0], list_head[walk_queue]};
   end
 
-  assign start_record = packet_record(pend_rdata, pend_path_d[SRAM_LATENCY-1], VERDICT_FORWARD,
+  assign start_record = packet_record(pend_rdata, pend_lookup_d[SRAM_LATENCY-1], VERDICT_FORWARD,
                                       walk_queue_d[SRAM_LATENCY-1],
                                       walk_stamp_d[SRAM_LATENCY-1], 1'b1, walk_queue_d[SRAM_LATENCY-1], 1'b0,
                                       walk_cell_d[SRAM_LATENCY-1]);
@@ -330,7 +342,7 @@ module ofp_trace_records
       drop_hold <= 1'b0;
     end else if (dropped && !drop_lost) begin
       drop_hold   <= 1'b1;
-      drop_record <= packet_record(decided_head.fields, decided_head.path, verdict,
+      drop_record <= packet_record(decided_head.fields, decided_head.lookup, verdict,
                                    (verdict == VERDICT_QUEUE || verdict == VERDICT_HOST) ? verdict_queue : 3'd7,
                                    cycle, decided_head.output_valid, decided_head.out_port, decided_head.drop,
                                    decided_head.head_cell);
