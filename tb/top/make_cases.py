@@ -10,7 +10,6 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 import gen_hash  # noqa: E402
-from ofp_model.fields import FIELD_NAMES, set_fields  # noqa: E402
 from ofp_model.sim import expected_lines  # noqa: E402
 
 # KEY LAYOUT, from key_select in ofp_pkg
@@ -20,7 +19,7 @@ IP_DST_SHIFT = 80           # profile 3
 IP_DST_MASK = ((1 << 32) - 1) << IP_DST_SHIFT
 
 RULE_SPACING = 1088 * 20 + 4400
-PIN_SPACING = 6000          # an exact entry is nine messages, 3.6 us of answers at 40 MB/s, and the profiles go first
+PIN_SPACING = 6000          # a profile is eleven messages, 4.4 us of answers at 40 MB/s, and an exact entry nine
 HOST = 4
 
 
@@ -35,15 +34,26 @@ def instr(goto=None, profile=None, counter=0, clear=False):
     return word
 
 
-def actions(out=None, drop=False, pop_vlan=False, push_vlan=False, dec_ttl=False, field=None, value=0,
-            pop_mpls=False, push_mpls=False, pop_type=0x0800, dscp=None, ecn=None, dec_mpls_ttl=False):
+# SET-FIELD SLOTS OF THE PROFILE: type, lowest bit of the value, width
+FIELD_SLOTS = {
+    "eth_dst": (0, 90, 48), "eth_src": (1, 138, 48), "vlan_vid": (2, 37, 12), "vlan_pcp": (3, 49, 3),
+    "mpls_label": (4, 52, 20), "mpls_tc": (5, 72, 3), "ip_src": (6, 186, 32), "ip_dst": (7, 218, 32),
+    "l4_src": (8, 250, 16), "l4_dst": (9, 266, 16),
+}
+
+
+def actions(out=None, drop=False, pop_vlan=False, push_vlan=False, dec_ttl=False, pop_mpls=False, push_mpls=False,
+            pop_type=0x0800, dscp=None, ecn=None, dec_mpls_ttl=False, **fields):
+    """Action profile word; fields are set-fields by name (ip_dst=0x0A000001)."""
     word = 0
     if out is not None:
         word |= 1 | out << 1
     word |= drop << 4 | pop_vlan << 5 | push_vlan << 6 | pop_mpls << 7 | pop_type << 8
     word |= push_mpls << 24 | dec_ttl << 26
-    if field is not None:
-        word |= set_fields(**{FIELD_NAMES[field]: value}).encode()
+    for name, value in fields.items():
+        field_type, low, width = FIELD_SLOTS[name]
+        assert 0 <= value < 1 << width, name
+        word |= 1 << 27 + field_type | value << low
     word |= dec_mpls_ttl << 25
     if dscp is not None:
         word |= 1 << 89 | dscp << 83
@@ -179,7 +189,7 @@ def common_setup(case, dsts, spacing=800):
     case.add(f"profile {spacing // 2} 1 3 {IP_DST_MASK:036x}")
     profiles = [
         actions(out=0), actions(out=1), actions(out=2), actions(out=3), actions(out=HOST),
-        actions(out=1, push_vlan=True), actions(out=2, dec_ttl=True), actions(out=3, field=7, value=0xC0A80101),
+        actions(out=1, push_vlan=True), actions(out=2, dec_ttl=True), actions(out=3, ip_dst=0xC0A80101),
         actions(drop=True), actions(out=0, pop_vlan=True),
     ]
     first = 1000 if spacing < PIN_SPACING else 2 * spacing
@@ -390,7 +400,6 @@ def counters():
 
 
 # RELEASE 2: DSCP AND ECN, 72 RULES
-FIELD_ETH_DST, FIELD_ETH_SRC, FIELD_VLAN_VID, FIELD_IP_SRC, FIELD_IP_DST = 0, 1, 2, 6, 7
 TWO_TAGS = ((0x88A8, 3 << 13 | 100), (0x8100, 5 << 13 | 200))
 THREE_LABELS = ((1000, 64), (2000, 63), (3000, 62))
 
@@ -451,11 +460,11 @@ def tos_fields():
         actions(dscp=10, ecn=1),                                        # 3 table 0 of the two-table flows
         actions(out=0, dscp=20),                                        # 4 a later DSCP, ECN kept
         actions(out=1, ecn=2),                                          # 5 a later ECN, DSCP kept
-        actions(out=2, field=FIELD_IP_DST, value=0xC6336401, dscp=8),   # 6 DSCP beside an address
+        actions(out=2, ip_dst=0xC6336401, dscp=8),                      # 6 DSCP beside an address
         actions(ecn=3),                                                 # 7 ECN in table 0
-        actions(out=3, field=FIELD_ETH_SRC, value=0x020000EE0001),      # 8 a general field in table 1
-        actions(field=FIELD_VLAN_VID, value=0x123),                     # 9 VLAN_VID in table 0
-        actions(out=0, field=FIELD_IP_DST, value=0x0A0A0A0A),           # 10 IP_DST in table 1, VLAN_VID kept
+        actions(out=3, eth_src=0x020000EE0001),                         # 8 ETH_SRC in table 1
+        actions(vlan_vid=0x123),                                        # 9 VLAN_VID in table 0
+        actions(out=0, ip_dst=0x0A0A0A0A),                              # 10 IP_DST in table 1, VLAN_VID kept
         actions(out=HOST, dscp=46, ecn=1),                              # 11 packet-in
     ]
     entries = [
@@ -495,8 +504,8 @@ def tos_headers():
     flow = [0x02000000E001 + n for n in range(6)]
     src = 0x020000000B10
     profiles = [
-        actions(out=1, push_mpls=True, field=FIELD_IP_SRC, value=0x64400001, dec_ttl=True, dscp=46, ecn=3),
-        actions(out=2, dec_ttl=True, field=FIELD_IP_DST, value=0xAC100001, dscp=0, ecn=1),
+        actions(out=1, push_mpls=True, ip_src=0x64400001, dec_ttl=True, dscp=46, ecn=3),
+        actions(out=2, dec_ttl=True, ip_dst=0xAC100001, dscp=0, ecn=1),
         actions(out=3, dscp=33, ecn=2),
         actions(out=0, dscp=63, ecn=0),
         actions(out=1, dscp=46, ecn=3),
@@ -597,25 +606,25 @@ def tos_mixed():
     flow = [0x02000000E201 + n for n in range(17)]
     src = 0x020000000B50
     profiles = [
-        actions(out=1, pop_vlan=True, push_mpls=True, dscp=46),                                        # 0
-        actions(out=2, pop_mpls=True, push_vlan=True, dec_ttl=True, ecn=3),                            # 1
-        actions(out=3, pop_vlan=True, push_vlan=True, dscp=18, ecn=1),                                 # 2
-        actions(out=0, pop_mpls=True, push_mpls=True, dec_mpls_ttl=True, dscp=0),                      # 3
+        actions(out=1, pop_vlan=True, push_mpls=True, dscp=46),                     # 0
+        actions(out=2, pop_mpls=True, push_vlan=True, dec_ttl=True, ecn=3),         # 1
+        actions(out=3, pop_vlan=True, push_vlan=True, dscp=18, ecn=1),              # 2
+        actions(out=0, pop_mpls=True, push_mpls=True, dec_mpls_ttl=True, dscp=0),   # 3
         actions(out=1, pop_vlan=True, push_vlan=True, pop_mpls=True, push_mpls=True, dec_mpls_ttl=True,
-                dec_ttl=True, field=FIELD_IP_SRC, value=0x64400001, dscp=34, ecn=2),                  # 4
-        actions(out=2, push_vlan=True, dec_ttl=True, field=FIELD_IP_SRC, value=0xC0000201, dscp=12),   # 5
-        actions(out=3, pop_vlan=True, field=FIELD_IP_DST, value=0xCB007105, ecn=2),                    # 6
-        actions(out=0, pop_mpls=True, dec_ttl=True, field=FIELD_IP_DST, value=0x0A141E28, dscp=56, ecn=1),
-        actions(out=1, push_vlan=True, field=FIELD_ETH_DST, value=0x020000EE0002, dscp=40, ecn=3),     # 8
-        actions(out=2, push_vlan=True, field=FIELD_VLAN_VID, value=0x5A5, ecn=1),                      # 9
-        actions(out=3, pop_vlan=True, dec_ttl=True, field=FIELD_VLAN_VID, value=0x0FF, dscp=7),        # 10
-        actions(out=0, pop_mpls=True, field=FIELD_ETH_DST, value=0x020000EE0003, dscp=63, ecn=0),      # 11
-        actions(out=HOST, dscp=44, ecn=2),                                                             # 12
-        actions(out=HOST, pop_vlan=True, dec_ttl=True, field=FIELD_IP_DST, value=0xAC1F0102, ecn=3),   # 13
-        actions(out=HOST, pop_mpls=True, push_vlan=True, dec_mpls_ttl=True, dscp=30),                  # 14
-        actions(pop_vlan=True, field=FIELD_VLAN_VID, value=0x321, dscp=10, ecn=3),                     # 15 table 0
-        actions(out=2, push_mpls=True, dec_ttl=True, field=FIELD_IP_SRC, value=0x0B0C0D0E, dscp=50),   # 16 table 1
-        actions(out=HOST, push_vlan=True, field=FIELD_ETH_SRC, value=0x020000EE0004, ecn=0),          # 17 table 1
+                dec_ttl=True, ip_src=0x64400001, dscp=34, ecn=2),                   # 4
+        actions(out=2, push_vlan=True, dec_ttl=True, ip_src=0xC0000201, dscp=12),   # 5
+        actions(out=3, pop_vlan=True, ip_dst=0xCB007105, ecn=2),                    # 6
+        actions(out=0, pop_mpls=True, dec_ttl=True, ip_dst=0x0A141E28, dscp=56, ecn=1),
+        actions(out=1, push_vlan=True, eth_dst=0x020000EE0002, dscp=40, ecn=3),     # 8
+        actions(out=2, push_vlan=True, vlan_vid=0x5A5, ecn=1),                      # 9
+        actions(out=3, pop_vlan=True, dec_ttl=True, vlan_vid=0x0FF, dscp=7),        # 10
+        actions(out=0, pop_mpls=True, eth_dst=0x020000EE0003, dscp=63, ecn=0),      # 11
+        actions(out=HOST, dscp=44, ecn=2),                                          # 12
+        actions(out=HOST, pop_vlan=True, dec_ttl=True, ip_dst=0xAC1F0102, ecn=3),   # 13
+        actions(out=HOST, pop_mpls=True, push_vlan=True, dec_mpls_ttl=True, dscp=30),  # 14
+        actions(pop_vlan=True, vlan_vid=0x321, dscp=10, ecn=3),                     # 15 table 0
+        actions(out=2, push_mpls=True, dec_ttl=True, ip_src=0x0B0C0D0E, dscp=50),   # 16 table 1
+        actions(out=HOST, push_vlan=True, eth_src=0x020000EE0004, ecn=0),           # 17 table 1
     ]
     entries = [(0, dst, instr(profile=number, counter=60 + number)) for number, dst in enumerate(flow[:15])]
     entries += [(0, flow[15], instr(profile=15, goto=1, counter=75)),
