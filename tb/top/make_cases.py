@@ -95,16 +95,24 @@ def frame(dst, src, length=60, ip_dst=None, ttl=64, vlan=None, payload_seed=0, v
     return bytes(data[:max(length, len(data))])
 
 
+def label_stack(labels):
+    """Label entries from (label, ttl) or (label, ttl, tc), bottom of stack on the last."""
+    data = b""
+    for number, (label, label_ttl, *tc) in enumerate(labels):
+        traffic_class = tc[0] if tc else 0
+        data += struct.pack("!I", label << 12 | traffic_class << 9 | (number == len(labels) - 1) << 8 | label_ttl)
+    return data
+
+
 def ip_frame(dst, src, length=60, tos=0, ttl=64, tags=(), labels=(), options=b"", tcp=False,
-             ip_src=0x0A000001, ip_dst=0xC0A80101, payload_seed=0, udp_checksum=True):
-    """IPv4 frame behind tags (tpid, tci) and labels (label, ttl), with valid IPv4 and L4 checksums."""
+             ip_src=0x0A000001, ip_dst=0xC0A80101, payload_seed=0, udp_checksum=True, icmp=False):
+    """IPv4 frame behind tags (tpid, tci) and labels, with valid IPv4 and L4 checksums. UDP unless tcp or icmp
+    (an echo request) is set."""
     data = mac(dst) + mac(src)
     for tpid, tci in tags:
         data += struct.pack("!HH", tpid, tci)
     if labels:
-        data += struct.pack("!H", 0x8847)
-        for number, (label, label_ttl) in enumerate(labels):
-            data += struct.pack("!I", label << 12 | (number == len(labels) - 1) << 8 | label_ttl)
+        data += struct.pack("!H", 0x8847) + label_stack(labels)
     else:
         data += struct.pack("!H", 0x0800)
     l4_bytes = 20 if tcp else 8
@@ -112,9 +120,13 @@ def ip_frame(dst, src, length=60, tos=0, ttl=64, tags=(), labels=(), options=b""
     rng = random.Random(payload_seed)
     payload = bytes(rng.randrange(256) for _ in range(total - 20 - len(options) - l4_bytes))
     sport, dport = 1024 + payload_seed % 4000, 443 if tcp else 53
+    protocol = 6 if tcp else 1 if icmp else 17
     header = struct.pack("!BBHHHBBH4s4s", 0x40 | 5 + len(options) // 4, tos, total, payload_seed & 0xFFFF, 0, ttl,
-                         6 if tcp else 17, 0, ip_src.to_bytes(4, "big"), ip_dst.to_bytes(4, "big")) + options
+                         protocol, 0, ip_src.to_bytes(4, "big"), ip_dst.to_bytes(4, "big")) + options
     header = header[:10] + struct.pack("!H", checksum(header)) + header[12:]
+    if icmp:
+        message = struct.pack("!BBHHH", 8, 0, 0, payload_seed & 0xFFFF, 1) + payload
+        return data + header + message[:2] + struct.pack("!H", checksum(message)) + message[4:]
     if tcp:
         segment = struct.pack("!HHIIBBHHH", sport, dport, payload_seed, 0, 5 << 4, 0x18, 4096, 0, 0) + payload
         where = 16
@@ -137,9 +149,7 @@ def other_frame(dst, src, length=60, ether_type=0x88B5, tags=(), labels=(), payl
     for tpid, tci in tags:
         data += struct.pack("!HH", tpid, tci)
     if labels:
-        data += struct.pack("!H", 0x8847)
-        for number, (label, label_ttl) in enumerate(labels):
-            data += struct.pack("!I", label << 12 | (number == len(labels) - 1) << 8 | label_ttl)
+        data += struct.pack("!H", 0x8847) + label_stack(labels)
     else:
         data += struct.pack("!H", ether_type)
     rng = random.Random(payload_seed)
@@ -742,6 +752,157 @@ def rules72():
     return case.text()
 
 
+# RELEASE 3: SET-FIELD BY FIELD TYPE
+TC_LABELS = ((1000, 64, 1), (2000, 63, 2), (3000, 62, 4))
+ROUTER_MAC, NEXT_HOP_MAC = 0x020000AA0001, 0x020000BB0002
+PUBLIC_IP, SERVER_IP = 0xC6336401, 0x0A000005
+
+
+def setfield_rewrite():
+    case = Case()
+    flow = [0x02000000F101 + n for n in range(5)]
+    src = 0x020000000B70
+    profiles = [
+        actions(out=1, eth_src=ROUTER_MAC, eth_dst=NEXT_HOP_MAC, vlan_vid=300, dec_ttl=True),   # 0 router
+        actions(out=2, ip_src=PUBLIC_IP, l4_src=40001),                                         # 1 NAT outbound
+        actions(out=3, ip_dst=SERVER_IP, l4_dst=8080),                                          # 2 NAT inbound
+        actions(out=0, ip_src=PUBLIC_IP, ip_dst=SERVER_IP, l4_src=1, l4_dst=2),                # 3 no IPv4
+        actions(out=1, dscp=46, ecn=1, vlan_pcp=2, mpls_label=0x12345, mpls_tc=3, l4_dst=4789),  # 4 TOS beside
+    ]
+    entries = [(0, dst, instr(profile=number, counter=90 + number)) for number, dst in enumerate(flow)]
+    start = pin_setup(case, [(0, ETH_DST_MASK)], profiles, entries) + 10000
+    one_tag = TWO_TAGS[1:]
+    ip, other = flow_frames(flow, src, 9000, 0x91)
+
+    flows = [
+        # router: VLAN_VID on the tag (the outer of two), a no-op without one, TTL 1 dropped
+        [ip(0, 64, tags=one_tag), ip(0, 200, tags=one_tag, options=4, tcp=True), ip(0, 90, tags=TWO_TAGS),
+         ip(0, 60, ttl=2), ip(0, 80, ttl=1, tags=one_tag)],
+        # NAT outbound on UDP, TCP and IHL 15, ICMP keeps its checksum, a UDP checksum of zero stays zero
+        [ip(1, 60), ip(1, 100, tcp=True), ip(1, 130, options=40, tcp=True), ip(1, 70, icmp=True),
+         ip(1, 80, udp_checksum=False), ip(1, 90, labels=THREE_LABELS[:2], tcp=True)],
+        # NAT inbound behind tags and labels, IHL 15 behind two tags and three labels
+        [ip(2, 64), ip(2, 120, tags=one_tag, tcp=True), ip(2, 140, tags=TWO_TAGS, labels=THREE_LABELS, options=40),
+         ip(2, 70, tags=one_tag, icmp=True), ip(2, 100, labels=THREE_LABELS[:1], udp_checksum=False)],
+        # IPv4 and L4 set-fields on frames without IPv4 are no-ops
+        [other(3, 64), other(3, 70, ether_type=0x0806, tags=one_tag), other(3, 80, labels=THREE_LABELS[:2]),
+         other(3, 60, ether_type=0x86DD)],
+        # the TOS edit beside VLAN_PCP, MPLS_LABEL, MPLS_TC and L4_DST
+        [ip(4, 80, tos=0x03, tags=one_tag, labels=TC_LABELS[:1]),
+         ip(4, 100, tos=0xFF, tags=TWO_TAGS, labels=TC_LABELS, tcp=True),
+         ip(4, 64, tos=0x5A), ip(4, 90, tos=0x81, labels=TC_LABELS[1:], options=8, tcp=True)],
+    ]
+    send_rounds(case, start, flows, 6)
+    return case.text()
+
+
+def setfield_headers():
+    case = Case()
+    flow = [0x02000000F201 + n for n in range(9)]
+    src = 0x020000000B80
+    every_field = dict(eth_dst=0x020000EE0010, eth_src=0x020000EE0011, vlan_vid=0x9AB, vlan_pcp=4,
+                       mpls_label=0xC0FFE, mpls_tc=6, ip_src=0x64400A0B, ip_dst=0xAC10200C, l4_src=0xBEEF,
+                       l4_dst=0x0050)
+    profiles = [
+        actions(out=2, pop_vlan=True, push_vlan=True, pop_mpls=True, push_mpls=True, dec_ttl=True,
+                dec_mpls_ttl=True, dscp=34, ecn=2, **every_field),                                    # 0 worst
+        actions(out=3, push_vlan=True, vlan_vid=0x0AB, vlan_pcp=6),                                 # 1
+        actions(out=0, vlan_vid=0xFFE, vlan_pcp=1),                                                 # 2
+        actions(out=1, push_mpls=True, dec_mpls_ttl=True, mpls_label=0x8000A, mpls_tc=5),           # 3
+        actions(out=2, mpls_label=0x00123, mpls_tc=7),                                              # 4
+        actions(out=3, pop_mpls=True, push_mpls=True, dec_mpls_ttl=True, mpls_label=0x0FADE),       # 5 swap
+        actions(out=0, pop_vlan=True, push_vlan=True),                                              # 6
+        actions(out=1, pop_vlan=True, push_vlan=True, vlan_vid=0x777, eth_dst=0x020000EE0012),      # 7
+        actions(out=HOST, dec_ttl=True, vlan_pcp=3, mpls_label=0x4D2, ip_dst=0xAC10200D, l4_dst=5353),
+    ]
+    entries = [(0, dst, instr(profile=number, counter=100 + number)) for number, dst in enumerate(flow)]
+    start = pin_setup(case, [(0, ETH_DST_MASK)], profiles, entries) + 10000
+    one_tag = TWO_TAGS[1:]
+    marked_tags = ((0x88A8, 1 << 13 | 1 << 12 | 77), (0x8100, 2 << 13 | 1 << 12 | 300))
+    ip, other = flow_frames(flow, src, 9500, 0xA1)
+
+    flows = [
+        # all ten set-fields, DSCP, ECN, both TTLs and a pop and a push of each kind: two tags and two labels,
+        # IHL 10, and the bottom label popped before the push
+        [ip(0, 100, tos=0x00, tags=TWO_TAGS, labels=TC_LABELS[:2], tcp=True),
+         ip(0, 90, tos=0xFF, tags=TWO_TAGS, labels=TC_LABELS[:2]),
+         ip(0, 150, tos=0x55, tags=TWO_TAGS, labels=TC_LABELS[:2], options=20, tcp=True),
+         ip(0, 70, tos=0xA6, tags=one_tag, labels=TC_LABELS[:1])],
+        # VID and PCP on the pushed tag, and on the outer tag kept when the push is skipped
+        [ip(1, 60), ip(1, 80, tags=one_tag, tcp=True), ip(1, 90, tags=TWO_TAGS)],
+        # VID and PCP on the outer tag, a no-op without a tag
+        [ip(2, 64, tags=marked_tags[1:]), ip(2, 100, tags=TWO_TAGS, tcp=True), ip(2, 60),
+         other(2, 70, ether_type=0x0806, tags=one_tag)],
+        # LABEL and TC on the pushed label, on the top label kept with three, and on a payload that is not IPv4
+        [ip(3, 60, ttl=20), ip(3, 80, labels=TC_LABELS[:1], tcp=True), ip(3, 100, tags=one_tag, labels=TC_LABELS[:2]),
+         ip(3, 110, labels=TC_LABELS), other(3, 64)],
+        # LABEL and TC on the top label, a no-op without a label
+        [ip(4, 70, labels=TC_LABELS[:1]), ip(4, 120, tags=TWO_TAGS, labels=TC_LABELS, tcp=True), ip(4, 60),
+         other(4, 80, labels=TC_LABELS[:2])],
+        # label swap: the pushed label takes the second label's TTL, 1 in the third frame, so it is dropped
+        [ip(5, 64, labels=TC_LABELS[:2]), ip(5, 100, labels=TC_LABELS, tcp=True),
+         ip(5, 80, labels=((1000, 64, 1), (2000, 1, 0))), ip(5, 70, tags=one_tag, labels=TC_LABELS[:2]),
+         ip(5, 64, labels=TC_LABELS[:1])],
+        # two-tag pop with push: the new tag takes the inner PCP and VID without DEI
+        [ip(6, 64, tags=marked_tags), ip(6, 100, tags=TWO_TAGS, tcp=True), ip(6, 60, tags=one_tag)],
+        [ip(7, 70, tags=TWO_TAGS), ip(7, 90, tags=marked_tags, labels=TC_LABELS[:1], tcp=True), ip(7, 60)],
+        # packet-in behind a tag and two labels
+        [ip(8, 80, tags=one_tag, labels=TC_LABELS[:2]), ip(8, 120, tags=one_tag, labels=TC_LABELS[:2], tcp=True),
+         ip(8, 64, tags=one_tag, labels=TC_LABELS[1:])],
+    ]
+    send_rounds(case, start, flows, 5)
+    return case.text()
+
+
+def setfield_chain():
+    case = Case()
+    flow = [0x02000000F301 + n for n in range(5)]
+    src = 0x020000000B90
+    profiles = [
+        actions(eth_dst=0x020000EE0020, vlan_vid=0x123),                                            # 0 table 0
+        actions(ip_dst=0xAC100002),                                                                 # 1 table 1
+        actions(eth_dst=0x020000EE0022),                                                            # 2 table 2
+        actions(out=3),                                                                             # 3 table 3
+        actions(out=0, eth_src=0x020000EE0023, ip_src=0x0B0B0B0B, l4_src=7, vlan_pcp=7, dscp=10),   # 4
+        actions(out=1, ip_dst=0x0A0A0A0A),                                                          # 5 cleared
+        actions(eth_dst=0x020000EE0024, mpls_tc=3),                                                 # 6
+        actions(out=HOST, mpls_label=0x2A),                                                         # 7 table 3
+        actions(out=1, eth_src=0x020000AA0009, ip_src=0xC6336409, l4_src=1234, vlan_vid=0x0F0, dec_ttl=True),
+    ]
+    entries = [
+        (0, flow[0], instr(profile=0, goto=1, counter=110)), (1, flow[0], instr(profile=1, goto=2, counter=111)),
+        (2, flow[0], instr(profile=2, goto=3, counter=112)), (3, flow[0], instr(profile=3, counter=113)),
+        (0, flow[1], instr(profile=4, goto=1, counter=114)), (1, flow[1], instr(profile=5, clear=True, counter=115)),
+        (0, flow[2], instr(profile=4, goto=1, counter=116)), (1, flow[2], instr(profile=6, goto=2, counter=117)),
+        (2, flow[2], instr(profile=3, clear=True, counter=118)),
+        (0, flow[3], instr(profile=0, goto=1, counter=120)), (1, flow[3], instr(profile=1, goto=2, counter=121)),
+        (2, flow[3], instr(profile=2, goto=3, counter=122)), (3, flow[3], instr(profile=7, counter=123)),
+        (0, flow[4], instr(profile=8, counter=124)),
+    ]
+    start = pin_setup(case, [(table, ETH_DST_MASK) for table in range(4)], profiles, entries) + 10000
+    one_tag = TWO_TAGS[1:]
+    ip, other = flow_frames(flow, src, 9800, 0xB1)
+
+    flows = [
+        # four tables: the ETH_DST of table 2 replaces that of table 0, VLAN_VID of table 0 and IP_DST of table 1
+        # are both applied
+        [ip(0, 64, tags=one_tag), ip(0, 100, tags=TWO_TAGS, tcp=True), ip(0, 80),
+         ip(0, 90, tags=one_tag, labels=TC_LABELS[:1], tcp=True)],
+        # clear-actions in table 1 keeps only its own IP_DST and output
+        [ip(1, 70, tags=one_tag, tcp=True), ip(1, 64), ip(1, 90, labels=TC_LABELS[:2])],
+        # clear-actions in table 2 leaves only the output, so the frame leaves unchanged
+        [ip(2, 80, tags=one_tag, labels=TC_LABELS[:1]), ip(2, 100, tcp=True)],
+        # four tables ending in packet-in from table 3
+        [ip(3, 90, tags=one_tag, labels=TC_LABELS[:2]), ip(3, 70, tcp=True)],
+    ]
+    send_rounds(case, start, flows, 4)
+
+    # packet-out through table 0 with set-fields, tagged, untagged TCP and IHL 15
+    for number, options in enumerate([dict(tags=one_tag), dict(tcp=True), dict(options=40, tags=TWO_TAGS)]):
+        case.add(f"packetout {start + 40000 + 6000 * number} 7 {ip(4, 96, **options).hex()}")
+    return case.text()
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the testbench cases and their expected results")
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases")
@@ -759,7 +920,8 @@ def main():
 CASES = [("tb_basic", basic), ("tb_race", race), ("tb_reset", reset), ("tb_link", link), ("tb_usb_cut", usb_cut),
          ("tb_hostrate", hostrate), ("tb_counters", counters), ("tb_tos_fields", tos_fields),
          ("tb_tos_headers", tos_headers), ("tb_tos_tags", tos_tags), ("tb_tos_mixed", tos_mixed),
-         ("tb_rules72", rules72)]
+         ("tb_rules72", rules72), ("tb_setfield_rewrite", setfield_rewrite), ("tb_setfield_headers", setfield_headers),
+         ("tb_setfield_chain", setfield_chain)]
 
 
 if __name__ == "__main__":
