@@ -195,11 +195,12 @@ TOP_BACKDOOR="chain_four cuckoo_move goto_refused exact_wildcard replace_rule se
 TOP_TRACE_MISSES=""
 TOP_CHECK_MISSES=""
 
-# The release 2 cases also run on the board top built with the ASIC build of
-# the core. Both builds name their SRAM wrapper ofp_sram_1r1w, so the
+# The release 2 and 3 cases also run on the board top built with the ASIC
+# build of the core. Both builds name their SRAM wrapper ofp_sram_1r1w, so the
 # configuration in tb/top/tb_top_asic.sv takes it from rtl/asic for the core
 # and from rtl/ecp5 (library ecp5) for the board's three RAMs.
-TOP_ASIC_CASES="tb_tos_fields tb_tos_headers tb_tos_tags tb_tos_mixed tb_rules72"
+TOP_ASIC_CASES="tb_tos_fields tb_tos_headers tb_tos_tags tb_tos_mixed tb_rules72 tb_setfield_rewrite
+  tb_setfield_headers tb_setfield_chain"
 TOP_BOARD_RAMS="host.deframer.store.ram host.framer.trace_buffer.ram trace_store.record_fifo"
 
 # A pin case whose records are read out must leave its record file, and the

@@ -133,17 +133,20 @@ After every pin case whose trace is read out, `tb/run.sh` runs `model/check_trac
 | tb_usb_cut | pins | CLKOUT stopped three times in mid-traffic, below |
 | tb_hostrate | pins | a host slowed to 4 MB/s under a burst to the packet-in queue, below |
 | tb_counters | pins | counter reads and clears in mid-traffic, of live flows and of flows paused around the read, an exact delete and a rule delete, and a read of a flow never hit |
-| tb_tos_fields | pins | DSCP alone, ECN alone and both in one profile, both from two tables with the later one replacing only its own field, DSCP beside IP_DST in one profile, ECN in table 0 beside ETH_SRC in table 1, the general slot's replacement (VLAN_VID in table 0, IP_DST in table 1) and DSCP and ECN on packet-in frames |
+| tb_tos_fields | pins | DSCP alone, ECN alone and both in one profile, both from two tables with the later one replacing only its own field, DSCP beside IP_DST in one profile, ECN in table 0 beside ETH_SRC in table 1, VLAN_VID in table 0 kept beside IP_DST in table 1, and DSCP and ECN on packet-in frames |
 | tb_tos_headers | pins | push MPLS, set IP_SRC, IPv4 TTL, DSCP and ECN on untagged UDP and TCP frames (the worst edit set of one descriptor), TTL with IP_DST and ECN in one checksum update, the TOS byte behind two tags and three labels, IHL 15 alone and in a 114-byte header, frames without IPv4, and TTL 0 and 1 dropped before any edit |
 | tb_tos_tags | pins | DSCP, ECN or both beside a VLAN push (onto no tag, one tag, and skipped with two), a VLAN pop of one and of two tags, an MPLS push with the label TTL, an MPLS push with a VLAN push and the IPv4 TTL, MPLS pops that leave labels and that pop the last label so IPv4 follows, pops over a payload that is not IPv4 (no-op), the last label popped to EtherType 0x0800 over such a payload and to 0x86DD over IPv4, TCP and UDP with IHL 5 to 15, and TTL 1 dropped after a VLAN pop and after an MPLS pop |
-| tb_tos_mixed | pins | DSCP, ECN or both beside a pop and a push in one set (pop VLAN and push MPLS, pop MPLS and push VLAN, pop and push VLAN with a DEI bit that is not copied, pop and push MPLS with the label TTL), the specification's worst edit set on a tag and two labels, IP_SRC, IP_DST, ETH_DST and VLAN_VID beside a VLAN push or pop or an MPLS pop, with the IPv4 TTL in one checksum update, a UDP checksum of zero kept, packet-in frames behind one and two tags and one to three labels with and without pops and pushes, two-table chains in which table 1's IP_SRC or ETH_SRC replaces the VLAN_VID of table 0 and its DSCP or ECN keeps the other one from table 0, ending in a port or in packet-in from table 1, and TTL 1 dropped after a label swap, an MPLS pop and a VLAN pop to the host |
+| tb_tos_mixed | pins | DSCP, ECN or both beside a pop and a push in one set (pop VLAN and push MPLS, pop MPLS and push VLAN, pop and push VLAN with a DEI bit that is not copied, pop and push MPLS with the label TTL), the specification's worst edit set on a tag and two labels, IP_SRC, IP_DST, ETH_DST and VLAN_VID beside a VLAN push or pop or an MPLS pop, with the IPv4 TTL in one checksum update, a UDP checksum of zero kept, packet-in frames behind one and two tags and one to three labels with and without pops and pushes, two-table chains in which table 0's VLAN_VID is kept beside table 1's IP_SRC or ETH_SRC and table 1's DSCP or ECN keeps the other one from table 0, ending in a port or in packet-in from table 1, and TTL 1 dropped after a label swap, an MPLS pop and a VLAN pop to the host |
+| tb_setfield_rewrite | pins | the router rewrite (ETH_SRC, ETH_DST, VLAN_VID, IPv4 TTL) with VLAN_VID on the outer of two tags, a no-op without a tag and a TTL of 1 dropped, NAT each way (IP_SRC with L4_SRC, IP_DST with L4_DST) on UDP, TCP and IHL 15 and behind tags and labels, ICMP echo requests and UDP checksums of zero under an address set, IPv4 and L4 set-fields on frames without IPv4, and the TOS edit beside VLAN_PCP, MPLS_LABEL, MPLS_TC and L4_DST |
+| tb_setfield_headers | pins | all ten set-fields with a pop and a push of each kind, both TTLs, DSCP and ECN on two tags and two labels (the worst descriptor) and on one of each, VID with PCP on a pushed tag, on the tag kept when the push is skipped and on a tag with DEI set, LABEL with TC on a pushed label and on the top label kept, no-ops without the tag or label, label swaps on two and three labels and on the bottom label, one dropped for the second label's TTL of 1, two-tag pops with push that copy the inner PCP and VID without DEI, and packet-in behind a tag and two labels |
+| tb_setfield_chain | pins | replacement per type over four tables (ETH_DST in tables 0 and 2, VLAN_VID in table 0, IP_DST in table 1), the same chain ending in packet-in from table 3, clear-actions in table 1 that keeps only its own IP_DST and in table 2 that leaves the frame unchanged, and packet-out through table 0 with ETH_SRC, IP_SRC, L4_SRC, VLAN_VID and the IPv4 TTL |
 | tb_rules72 | pins | overlapping rules 5, 64, 66 and 71, so that rules 64 to 71 lose to lower numbers, DSCP and ECN through rule 66's profile, a write of rule 72 inside the rule-write interval refused as busy, a write and a delete of rule 72 refused with the index error while its frames miss, a clear of rule 72 refused with `reg_error`, and rule 71 read and cleared while its flow pauses around each snapshot |
 
-The frames of the five release 2 cases carry valid IPv4, TCP and UDP checksums and a different TOS byte each, so that the kept half of the byte and every checksum update show in the egress frames.
+The frames of the five release 2 cases carry valid IPv4, TCP and UDP checksums and a different TOS byte each, so that the kept half of the byte and every checksum update show in the egress frames. The three release 3 cases set values that differ from the frames' own, so that each set-field shows, and their labels carry traffic classes. The model test `test_setfield_cases.py` rebuilds every egress and packet-in frame of them from the action set rules.
 
 ## ASIC build of the board testbench
 
-`tb/run.sh top` builds the board testbench a second time (`build/tb/top_asic`) with the core's memories, TCAM and clock gate from `rtl/asic`, and runs the cases of its `TOP_ASIC_CASES` list on it with the same trace comparison. These are `tb_tos_fields`, `tb_tos_headers`, `tb_tos_tags`, `tb_tos_mixed` and `tb_rules72`. The board top, the models in `rtl/board/sim` and the ECP5 cell models are the same as in the mapped build.
+`tb/run.sh top` builds the board testbench a second time (`build/tb/top_asic`) with the core's memories, TCAM and clock gate from `rtl/asic`, and runs the cases of its `TOP_ASIC_CASES` list on it with the same trace comparison. These are `tb_tos_fields`, `tb_tos_headers`, `tb_tos_tags`, `tb_tos_mixed`, `tb_rules72`, `tb_setfield_rewrite`, `tb_setfield_headers` and `tb_setfield_chain`. The board top, the models in `rtl/board/sim` and the ECP5 cell models are the same as in the mapped build.
 
 Both builds name their SRAM wrapper `ofp_sram_1r1w`, and the board uses it too, for the host bridge's packet-out store and trace buffer and for the trace store's record FIFO. The configuration `tb_top_asic` (`tb/top/tb_top_asic.sv`) therefore takes the `rtl/ecp5` wrapper, compiled into a library of its own with Verilator's `-work ecp5`, for those three instances and the `rtl/asic` macro model for every other one. A configuration that Verilator ignored would leave one wrapper everywhere without an error, so after the build the script looks in the generated model for the macro's output latch in the core's RAMs, the clock gate's latch in the core and the wrapper's bypass register in each of the three board RAMs, and fails the build if the split is not there.
 
@@ -308,8 +311,8 @@ Yosys 0.69 ships DP16KD in `cells_sim.v` only as a blackbox, which Verilator acc
 - The port counters are read only in pin cases without link changes, resets or USB cuts.
 - Frames 21 to 41 of each port of `tb_reset` lie so close to the soft reset that the model cannot place their records on one side of it, so the trace comparison accepts the loss of the last records of a stream before the reset among them.
 - With the RX FIFO's whole-frame read of commit `310e6a8`, `tb_basic` made the board send PAUSE on ports 2 and 3 with every seed, and with seed 4 frame 55 of port 3 was sent late into a burst and dropped at a full queue (runs/tb_basic-seed4). That read was taken back, and `tb_basic` then sends no PAUSE and no frame late (seed 1).
-- The ASIC build of the board testbench runs only the five release 2 cases. The other cases reach the ASIC build of the core only through the exactness run and the core cases.
-- `tb_tos_mixed` puts the TOS edit beside a pop and a push in one action set, beside set-fields of IP_SRC, IP_DST, ETH_DST and VLAN_VID with a VLAN push or pop or an MPLS pop, and on packet-in frames behind tags and labels. No release 2 case puts it beside a set-field of VLAN_PCP, MPLS_LABEL, MPLS_TC or an L4 port, under clear-actions, or on a packet-out frame sent through table 0.
+- The ASIC build of the board testbench runs only the release 2 and release 3 cases. The other cases reach the ASIC build of the core only through the exactness run and the core cases.
+- `tb_tos_mixed` puts the TOS edit beside a pop and a push in one action set, beside set-fields of IP_SRC, IP_DST, ETH_DST and VLAN_VID with a VLAN push or pop or an MPLS pop, and on packet-in frames behind tags and labels. `tb_setfield_rewrite` puts it beside VLAN_PCP, MPLS_LABEL, MPLS_TC and L4_DST in one profile, and in `tb_setfield_chain` clear-actions in table 1 or 2 empties the DSCP of table 0. No case sets DSCP or ECN on a packet-out frame sent through table 0.
 - Only `tb_counters` and `tb_rules72` have counter records, and only `tb_counters` has a rule delete that is accepted. Where a frame's update can fall on either side of a snapshot, the model gives a range, so exact counts are checked only for the flows that pause around their reads.
 - The abort message is seen at the top level only when the third USB cut happens to catch a request between its check and its answer. The unit test of the host bridge shows both abort reasons.
 - The reference model gives the HOST drops of a slow host only as a range from zero, so `tb_hostrate` asks for at least one drop on its own.
