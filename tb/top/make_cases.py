@@ -19,7 +19,8 @@ IP_DST_SHIFT = 80           # profile 3
 IP_DST_MASK = ((1 << 32) - 1) << IP_DST_SHIFT
 
 RULE_SPACING = 1088 * 20 + 4400
-PIN_SPACING = 6000          # a profile is eleven messages, 4.4 us of answers at 40 MB/s, and an exact entry nine
+PIN_SPACING = 6000          # an exact entry is nine messages, about 5.3 us through the pins
+PROFILE_SPACING = 8000      # a profile is eleven messages, about 6.6 us
 HOST = 4
 
 
@@ -203,9 +204,10 @@ def common_setup(case, dsts, spacing=800):
         actions(drop=True), actions(out=0, pop_vlan=True),
     ]
     first = 1000 if spacing < PIN_SPACING else 2 * spacing
+    step = PROFILE_SPACING if spacing >= PIN_SPACING else spacing
     for index, word in enumerate(profiles):
-        case.add(f"action {first + spacing * index} {index} {word:036x}")
-    time = first + spacing * len(profiles)
+        case.add(f"action {first + step * index} {index} {word:036x}")
+    time = first + step * len(profiles)
     for number, (dst, word) in enumerate(dsts):
         key = dst << ETH_DST_SHIFT
         case.add(f"exact {time} 0 {exact_slot(key, number % 4)} {key:036x} {word:09x}")
@@ -415,7 +417,7 @@ THREE_LABELS = ((1000, 64), (2000, 63), (3000, 62))
 
 
 def pin_setup(case, table_profiles, profiles, entries):
-    """Key profiles, action profiles and exact entries, one record every PIN_SPACING; gives the time after them.
+    """Key profiles, action profiles and exact entries, spaced for the pins; gives the time after them.
     entries: (table, destination MAC, instruction word)."""
     time = 0
     for table, mask in table_profiles:
@@ -423,7 +425,7 @@ def pin_setup(case, table_profiles, profiles, entries):
         time += PIN_SPACING
     for index, word in enumerate(profiles):
         case.add(f"action {time} {index} {word:036x}")
-        time += PIN_SPACING
+        time += PROFILE_SPACING
     for table, dst, word in entries:
         key = dst << ETH_DST_SHIFT
         case.add(f"exact {time} {table} {exact_slot(key)} {key:036x} {word:09x}")
@@ -712,9 +714,9 @@ def rules72():
     case = Case()
     case.add(f"profile 0 0 3 {IP_DST_MASK:036x}")
     for port in range(4):
-        case.add(f"action {PIN_SPACING * (port + 1)} {port} {actions(out=port):036x}")
-    case.add(f"action {PIN_SPACING * 5} 4 {actions(out=0, dscp=18, ecn=1):036x}")
-    time = PIN_SPACING * 6
+        case.add(f"action {PROFILE_SPACING * (port + 1)} {port} {actions(out=port):036x}")
+    case.add(f"action {PROFILE_SPACING * 5} 4 {actions(out=0, dscp=18, ecn=1):036x}")
+    time = PROFILE_SPACING * 6
     net = 0x0A010000
     rules = [
         (71, net, 0xFFFF0000, 1),               # lowest priority, the whole /16

@@ -93,7 +93,7 @@ The PHY models send each case frame with preamble and FCS at its time (a wrong F
 
 The host reaches the board through the USB FIFO pins. The bridge chip model (`tb/models/ofp_usb_chip_model.sv`) sends register reads and writes and packet-out frames as messages, and collects responses, packet-in frames and trace readout from the board. Staging writes are posted without waiting for their answers, which the bridge returns in order and the testbench checks as they come. The COMMIT write is sent at the record's time and waited for. A commit more than 4 us late is an error, because the model's race windows assume it. The model lists every refused record as `# line N KIND refused: REASON`. A commit that COMMIT_STATUS shows refused must be listed there with the same reason (busy, goto, index or op), and a listed one must not be accepted.
 
-An exact entry costs nine messages, whose answers take 3.6 us at 40 MB/s, so cases whose table records are closer than that cannot keep their commit times through the pins. `tb/top/make_cases.py` spaces the table records of the `tb_*` cases 6 us apart for this reason, and every `tb_*` case runs through the pins. The log ends with the latest COMMIT write of the run, counted from its record's time. `tb/run.sh` runs the other cases whose table records are closer (its `TOP_BACKDOOR` list) with `+backdoor`, which forces `core.reg_*`, drives `core.po_*` and takes packet-in frames from `core.pi_*` at the falling edge of `clk_core`. The backdoor does not reach the board registers or the trace store.
+An exact entry costs nine messages, whose answers take 3.6 us at 40 MB/s, so cases whose table records are closer than that cannot keep their commit times through the pins. `tb/top/make_cases.py` spaces the table records of the `tb_*` cases 6 us apart for this reason, and every `tb_*` case runs through the pins. A profile takes eleven messages, because it is staged in nine words, so its records are 8 us apart. Each profile took 6.6 us from one commit to the next in the board testbench (seed 1), and at 6 us apart the 18 profiles of `tb_tos_mixed` committed up to 12 us after their times. The log ends with the latest COMMIT write of the run, counted from its record's time. `tb/run.sh` runs the other cases whose table records are closer (its `TOP_BACKDOOR` list) with `+backdoor`, which forces `core.reg_*`, drives `core.po_*` and takes packet-in frames from `core.pi_*` at the falling edge of `clk_core`. The backdoor does not reach the board registers or the trace store.
 
 | Host traffic | Through the pins | Backdoor |
 |---|---|---|
