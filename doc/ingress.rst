@@ -69,7 +69,8 @@ The stages are:
   shorter than 128 bytes read as zero.
 - Stage 1. Tags, EtherType, labels and the position of the IPv4 header, whose fixed 20 bytes are selected. Every
   layer after the MAC addresses starts at byte 14 + 4j, so the selection works on 32-bit words. Bytes 34 to 109 are
-  copied along for stage 2, which is where an L4 header can start.
+  copied along for stage 2, which is where an L4 header can start. The second tag's PCP and the second label's TTL
+  are taken here too.
 - Stage 2. The IPv4 checks, the L4 header at ``l3_off`` + 4 IHL, the tuple and the offsets.
 - Output. An eight-entry queue and the output register. The parser starts a header only while these can take every
   header already started, so the stages never stall.
@@ -97,12 +98,23 @@ Parse rules
   TCP data offset below 5, is contradictory. Other protocols have no L4 header.
 - Fields of absent layers are zero. ``ipv4_valid`` is set whenever IPv4 was parsed, also behind labels.
 
-The metadata carries the head cell, the frame length in bytes, ``in_port``, ``out_port``, ``bad`` and the offsets.
-``type_off`` is always set. ``mpls_off``, ``l3_off`` and ``l4_off`` are zero when the layer is absent, and
-``l4_off`` is set only when ``l4_kind`` is not ``L4_NONE``.
+The metadata carries the head cell, the frame length in bytes, ``in_port``, ``out_port``, ``bad``, the offsets
+and two fields of the inner headers. ``type_off`` is always set. ``mpls_off``, ``l3_off`` and ``l4_off`` are zero
+when the layer is absent, and ``l4_off`` is set only when ``l4_kind`` is not ``L4_NONE``.
 
-A contradictory header sets ``bad``. Its tuple is then zero except ``in_port``, and all four offsets are zero, so
-that nothing about a dropped frame depends on how far its parse went.
+===============  =====  ===============================================================================
+Field            Bits   Value
+===============  =====  ===============================================================================
+``inner_pcp``    3      PCP of the second tag, byte 18 [7:5], with two tags, else zero
+``second_ttl``   8      TTL of the second label, byte ``type_off`` + 9, with two or three labels, else zero
+===============  =====  ===============================================================================
+
+Retire needs these two after a pop, because a push then copies the PCP or TTL of the tag or label that the pop
+uncovers, and an MPLS TTL decrement acts on the uncovered label. With them in the metadata, retire never reads the
+frame from the buffer. The tuple carries only the outer tag's PCP and the top label's TTL.
+
+A contradictory header sets ``bad``. Its tuple is then zero except ``in_port``, and all four offsets, ``inner_pcp``
+and ``second_ttl`` are zero, so that nothing about a dropped frame depends on how far its parse went.
 
 Reset
 -----
@@ -128,3 +140,7 @@ default    83.3 MHz           5,107       4,718  4
 
 The LUT4 count includes 500 LUTs of distributed RAM (the order queue and the parser's output queue) and 308 carry
 LUTs. The paths that limit the clock are the writer's lane choice and the parser's stage 2.
+
+The parser alone, with the PCP and TTL fields of release 3, reached 85.87 to 86.87 MHz on seeds 1 to 3 with 2,960
+TRELLIS_COMB and 2,418 FF, against 78.31 to 83.31 MHz for release 2.0 (run record "Out-of-context runs of the
+table-chain loop and the parser, release 3"). Its worst path is stage 1's selection of the IPv4 header in both.

@@ -42,12 +42,17 @@ We checked the mapping with ``synth_ecp5 -nowidelut`` on the wrapper alone.
 Size            EBR   LUT4   FF     Bypass (LUT, FF)   Mode chosen by Yosys
 ==============  ====  =====  =====  =================  ==============================
 512 x 144       4     157    290    157, 145           512 x 36
+512 x 288       8     301    578    301, 289           512 x 36
+128 x 143       4     149    288    149, 144           512 x 36
 1K x 36         2     48     74     48, 37             1K x 18
 2K x 128        15    140    258    140, 129           2K x 9
 1K x 126        7     138    254    138, 127           1K x 18
 ==============  ====  =====  =====  =================  ==============================
 
-The flip-flops outside the bypass are the wrapper's second read stage.
+The flip-flops outside the bypass are the wrapper's second read stage. The 512 x 288 row is the chain's action
+profile memory and the 128 x 143 row the trace writer's pending store, which uses a quarter of the depth of its four
+EBRs because they are needed for the width. Inside ``ofp_chain`` the profile memory keeps 8 EBRs, because 277 of its
+288 bits are read, while release 2 read 90 of its 144 bits and Yosys kept 3 of its 4 EBRs.
 
 TCAM wrapper
 ------------

@@ -14,12 +14,16 @@ decision order, so the writer keeps the fields of each decision in a four-entry 
 (``dec_valid`` and ``dec_ready``) and the verdict. Retire holds at most two decisions in that interval.
 
 - A dropped packet's record is complete at the verdict and waits in one register.
-- A forwarded packet's fields (142 bits, with the DSCP and ECN slot of the action set) go into a 128-entry pending
-  store (four EBRs of 36 bits through ``ofp_sram_1r1w``, so 2 of its 144 bits are unused) indexed by the frame's
-  head cell. Each of the five queues keeps the order of its cells in a linked list of 128
-  entries. An egress start on queue q takes the oldest cell of q, reads its entry and completes the record with the
-  start cycle. Every queued frame holds at least one buffer cell until it has started, so 128 entries always suffice.
-  The lookup path (8 bits) sits beside the store in LUT RAM, which keeps the store at four EBRs.
+- A forwarded packet's fields go into a 128-entry pending store indexed by the frame's head cell. Each of the five
+  queues keeps the order of its cells in a linked list of 128 entries. An egress start on queue q takes the oldest
+  cell of q, reads its entry and completes the record with the start cycle. Every queued frame holds at least one
+  buffer cell until it has started, so 128 entries always suffice.
+- The entry has 154 bits, more than the 144 of four EBRs, so it is split. 143 bits sit in the block RAM (four EBRs of
+  36 bits through ``ofp_sram_1r1w``, one bit unused): the sequence number, length, input port, decision cycle,
+  lane wait, tuple digest, the six pop, push and TTL flags, the ten set-field valid bits and the DSCP and ECN slot.
+  The lookup path, the last table and the table-miss flag (11 bits) sit beside it in LUT RAM (24 DPR16X4) and are
+  read with the same two-cycle delay. The lane wait is kept at the 23 bits that the record holds. The set-field
+  values are not in the record and are not stored.
 - A head cell is reused only after its frame has started and given its cells back, which takes far longer than the
   walk from the start to the pending read. A lane starts its next frame at least 20 cycles after its last, and the
   walk must pair a start before then. ``ofp_trace_records`` asserts in simulation that no start waits more than 12
