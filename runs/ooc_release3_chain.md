@@ -95,10 +95,12 @@ TRELLIS_RAMW are mostly the action store's, because its two read ports (merge an
 of the 187 new bits. The trace writer keeps its four EBRs. Its pending store holds 143 bits there, and the 11 lookup bits in LUT
 RAM add 8 DPR16X4.
 
+Once the retire unit and the egress lanes had followed the new action set, we ran `make synth` on the RTL of commit
+`d471b82`. The image holds 168 DP16KD against 163 in release 2.0, the 8 of the profile memory and the unchanged 4 of
+the pending store among them, with 37,465 LUT4, 2,996 CCU2C, 946 DPR16X4 and 44,242 FF. It was not placed.
+
 ## What went unchecked
 
-- Only the chain, the parser and the trace writer were run. The whole core cannot be built until the retire unit and
-  the egress lanes follow the new action set, so no whole-core or image run was made, and the EBR total of the image
-  was not synthesized.
+- Only the chain, the parser and the trace writer were placed and routed. The whole core and the image were not.
 - The trace writer ran on one seed of each release.
 - The SDF figures come from a script that is not in the repository, and only for the groups above.
