@@ -7,7 +7,8 @@ Rows R15 to R19 were found later by reading the plan again, and rows R20 to R23 
 board testbench and the trace replay. They went through the same treatment. The fix of R22 changes the plan's RX
 crossing, so it was reviewed the same way, by working cases through the new handshake, and rows R24 and R25 are its
 findings. The release 2 change (DSCP and ECN set-field, 72 wildcard rules) was reviewed against the release 1
-specification in the same way, and rows R26 and R27 are its findings.
+specification in the same way, and rows R26 and R27 are its findings. The release 3 change (set-field by field type)
+was reviewed against the release 2 specification and RTL, and rows R28 to R32 are its findings.
 
 .. list-table::
    :header-rows: 1
@@ -258,3 +259,50 @@ specification in the same way, and rows R26 and R27 are its findings.
        ``tb_tos_mixed`` on both builds: the specification's worst edit set on a frame with a tag and two labels.
        ``make rates``: four ports of 64-byte frames through two tables with the TTL, DSCP and ECN edits on every frame
        (runs/rates).
+   * - R28
+     - Four ports of 64-byte frames, each a label swap on a two-label stack (pop, push and MPLS TTL decrement) or a
+       pop and a push of two VLAN tags. Retire read buffer word 1 for the second label's TTL or the inner tag's PCP,
+       and such a decision took at least 9 cycles (IDLE, PLAN, READ, three WAIT, EXEC, SUM, FOLD), so retire carried
+       at most 5.56 Mpps against 5.95. The contexts filled and the ports sent PAUSE. The fault dated from release 1,
+       and no rate run had tags or labels.
+     - serious
+     - The parser puts the inner tag's PCP and the second label's TTL into the packet's metadata, and retire never
+       reads the buffer. The specification derives 5 cycles per decision, 6 when a held-off drop ends while the next
+       decision waits, against 8.4.
+     - ``ofp_retire`` asserts at most 8 cycles of its own per decision in every testbench that runs the core, seen
+       to fail on a planted 9-cycle decision. ``tb/run.sh top``, case ``tb_setfield_headers`` on both builds: label
+       swaps and two-tag pops with push. ``make rates``, cases ``rate64_swap`` and ``rate64_tags`` (runs/rates).
+   * - R29
+     - The packet record had 4 spare bits. Replacing the set-field bit and 4-bit type by ten valid bits frees 5 and
+       needs 10, so the record was one bit short, and the pending store grew from 142 to 147 bits, over its 144-bit
+       EBRs.
+     - serious
+     - The ingress wait count gives up its top bit (23 bits, modulo 2^23). The pending store keeps 143 bits in its
+       four EBRs, and the last table and table-miss flag move into the LUT RAM beside the path bits.
+     - ``tb/run.sh top``, cases ``tb_setfield_rewrite``, ``tb_setfield_headers`` and ``tb_setfield_chain`` on both
+       builds, each record file through ``model/check_trace.py``, with all ten valid bits set in the worst descriptor
+       frames. ``make replay``, port 2's profile sets all ten types.
+   * - R30
+     - Nine profile staging words from 0x230 reach 0x250, but COMMIT is at 0x244 and COMMIT_STATUS at 0x248. Writing
+       staging word 5 would have issued a commit with an undefined op.
+     - serious
+     - Staging words 5 to 8 are at 0x24C to 0x258, after COMMIT_STATUS.
+     - ``tb/run.sh core``, case ``staging`` on both builds: the nine words written and read back, the accepted count
+       unchanged until COMMIT, and the profile applied by a lookup. Two planted decode faults fail it.
+   * - R31
+     - The plan's 64-byte rate run used the router rewrite, which has two IPv4 checksum terms and no L4 update or
+       address placement. The 12-term sums and the field placement were never run where retire and the lanes are
+       tightest, and all ten set-fields need no push, so a 64-byte tagged and labelled UDP frame can carry them at
+       line rate.
+     - serious
+     - The 64-byte rate run carries all ten set-fields, both TTL decrements, DSCP and ECN on tagged and labelled UDP
+       frames, beside the R28 action sets.
+     - ``make rates``, case ``rate64_fields`` at 100,000 frames per port (runs/rates). A 4,000-frame version runs in
+       ``tb/run.sh stress``.
+   * - R32
+     - The plan counted 167 EBRs and left out a fifth pending-store EBR.
+     - minor
+     - The pending store needs no fifth EBR. The memory plan is 170, and the image takes 168, because release 2.0's
+       synthesis kept only three of the profile memory's four EBRs (bits 90 to 143 were never read) and release 3
+       reads all eight.
+     - ``make unit-stats``, cells per unit of release 2.0 and release 3 (runs/release-3.0/units.md).
