@@ -13,6 +13,8 @@ CLOCK = "clk_core"
 GROUPS = [
     ("priority encode, T+4 and T+5", r"core\.chain\.tcam\.(stage4_group_(hit|index)|match_(valid|hit|rule))[_\[.$].*"),
     ("action merge", r"core\.chain\.(action_store|ctx_(wait|done|verdict|table|miss_entry|path))[_\[.$].*"),
+    ("retire", r"core\.egress\.retire\..*"),
+    ("egress field overlay", r"core\.egress\.lane\[\d\]\.lane\.overlay_(mask|value)[_\[.$].*"),
     ("egress edit window", r"core\.egress\.lane\[\d\]\.lane\.window[_\[.$].*"),
     ("whole clock", r".*"),
 ]
