@@ -911,9 +911,7 @@
     frame_t bad_version, bad_l4;
 
     // Set-field of the L4 destination port on one flow
-    actions.set_field = 1'b1;
-    actions.field_id = FIELD_L4_DST;
-    actions.field_value = 48'(NEW_L4_DST);
+    actions = with_field(actions, FIELD_L4_DST, 48'(NEW_L4_DST));
     set_table(0, 0, MASK_NO_PORT);
     set_profile(1, actions);
     exact_write(0, candidate(key, 0), key, instruction(1, 5), ack, refused);

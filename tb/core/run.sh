@@ -28,7 +28,7 @@ build() {
   local coverage=()
   [ -n "${OFP_COVERAGE:-}" ] && coverage=(--coverage-line)
   build_model "$name" --binary --timing -O2 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style "${coverage[@]}" \
-    --top-module tb_core -o "$name" -I"$root/tb/core" "${sources[@]}" "$rtl_root/$cell_set"/*.sv "${extra[@]}" \
+    --top-module tb_core -o "$name" -I"$root/tb/core" -I"$root/tb/common" "${sources[@]}" "$rtl_root/$cell_set"/*.sv "${extra[@]}" \
     "$root/tb/core/tb_core.sv"
 }
 

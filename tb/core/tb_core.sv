@@ -358,10 +358,16 @@ module tb_core;
     accepted = value[31:16];
   endtask
 
+  `include "tb_actions.svh"
+
+  task automatic stage_profile(logic [PROFILE_W-1:0] profile);
+    for (int w = 0; w < PROFILE_WORDS; w++) reg_write32(profile_stage_address(w), profile[32 * w +: 32]);
+  endtask
+
   task automatic set_profile(int index, action_set_t actions);
     longint ack;
     bit refused;
-    write_wide(REG_STAGE_PROFILE0, {64'd0, actions});
+    stage_profile(profile_word(actions));
     commit(COMMIT_PROFILE, 0, index, ack, refused);
     expect_true(!refused, $sformatf("profile %0d refused", index));
   endtask

@@ -44,6 +44,7 @@ module tb_top;
     .rd_n(usb_rd_n), .wr_n(usb_wr_n), .oe_n(usb_oe_n), .siwu_n(usb_siwu_n));
 
   `include "tb_usb_host.svh"
+  `include "tb_actions.svh"
 
   // REGISTER BUS AND HOST LANES, forced onto the core in the backdoor variant
   logic        host_req = 1'b0, host_write = 1'b0;
@@ -86,7 +87,7 @@ module tb_top;
     real         time_ns;
     int          line;
     int          number [3];
-    logic [159:0] wide [3];
+    logic [PROFILE_W-1:0] wide [3];
   endclass
 
   class tb_expect;
@@ -170,15 +171,20 @@ module tb_top;
     return -1;
   endfunction
 
-  function automatic logic [159:0] hex_value(input string text);
-    logic [159:0] value = '0;
+  // A field wider than an action profile cannot be read without losing digits.
+  function automatic logic [PROFILE_W-1:0] hex_value(input string text);
+    logic [PROFILE_W-1:0] value = '0;
+    if (text.len() > PROFILE_W / 4) begin
+      error($sformatf("hex field of %0d digits, more than %0d", text.len(), PROFILE_W / 4));
+      return '0;
+    end
     for (int i = 0; i < text.len(); i++) begin
       int n = nibble(text[i]);
       if (n < 0) begin
         error($sformatf("bad hex digit in %s", text));
         return '0;
       end
-      value = {value[155:0], 4'(n)};
+      value = {value[PROFILE_W-5:0], 4'(n)};
     end
     return value;
   endfunction
@@ -695,7 +701,7 @@ module tb_top;
     if (failed) error($sformatf("register read %h refused", addr));
   endtask
 
-  task automatic stage(input logic [15:0] base, input logic [159:0] value, input logic [31:0] fifth_extra);
+  task automatic stage(input logic [15:0] base, input logic [KEY_W-1:0] value, input logic [31:0] fifth_extra);
     for (int w = 0; w < 4; w++) reg_write(base + 16'(4*w), value[32*w +: 32]);
     reg_write(base + 16'd16, {16'd0, value[143:128]} | fifth_extra);
   endtask
@@ -769,22 +775,22 @@ module tb_top;
         reg_write(base + REG_TABLE_MASK0 + 16'd16, {16'd0, record.wide[0][143:128]});
       end
       "exact": begin
-        stage(REG_STAGE_KEY0, record.wide[0], 32'd0);
+        stage(REG_STAGE_KEY0, record.wide[0][KEY_W-1:0], 32'd0);
         reg_write(REG_STAGE_INSTR_LO, record.wide[1][31:0]);
         reg_write(REG_STAGE_INSTR_HI, {28'd0, record.wide[1][35:32]});
         commit(record, COMMIT_EXACT_WRITE, record.number[0], record.number[1], timed);
       end
       "delete": commit(record, COMMIT_EXACT_DELETE, record.number[0], record.number[1], timed);
       "rule": begin
-        stage(REG_STAGE_KEY0, record.wide[0], 32'd0);
-        stage(REG_STAGE_MASK0, record.wide[1], {14'd0, 2'(record.number[1]), 16'd0});
+        stage(REG_STAGE_KEY0, record.wide[0][KEY_W-1:0], 32'd0);
+        stage(REG_STAGE_MASK0, record.wide[1][KEY_W-1:0], {14'd0, 2'(record.number[1]), 16'd0});
         reg_write(REG_STAGE_INSTR_LO, record.wide[2][31:0]);
         reg_write(REG_STAGE_INSTR_HI, {28'd0, record.wide[2][35:32]});
         commit(record, COMMIT_RULE_WRITE, record.number[1], record.number[0], timed);
       end
       "unrule": commit(record, COMMIT_RULE_DELETE, 0, record.number[0], timed);
       "action": begin
-        stage(REG_STAGE_PROFILE0, record.wide[0], 32'd0);
+        for (int w = 0; w < PROFILE_WORDS; w++) reg_write(profile_stage_address(w), record.wide[0][32*w +: 32]);
         commit(record, COMMIT_PROFILE, 0, record.number[0], timed);
       end
       "quota": begin
