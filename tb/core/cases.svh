@@ -1332,3 +1332,149 @@
     expect_true(reset_updates_lost > 0, "no rule update lost to a reset");
     expect_true(reset_stamp_seen[0] > 0 && reset_stamp_seen[1] > 0, "last hit after a reset never stepped");
   endtask
+
+  // CASE 10: NINE PROFILE STAGING WORDS
+  // Words 5 to 8 sit behind COMMIT and COMMIT_STATUS, so a staging write that reached COMMIT would count a commit,
+  // leave an error or a commit record. The profile is then applied to a lookup, with fields from both groups.
+  function automatic logic [15:0] rfc1624(logic [15:0] checksum, logic [15:0] terms[$]);
+    logic [15:0] sum = ~checksum;
+    foreach (terms[i]) sum = ones_add(sum, terms[i]);
+    return ~sum;
+  endfunction
+
+  function automatic void address_terms(ref logic [15:0] terms[$], input logic [31:0] old, input logic [31:0] value);
+    terms.push_back(~old[31:16]);
+    terms.push_back(~old[15:0]);
+    terms.push_back(value[31:16]);
+    terms.push_back(value[15:0]);
+  endfunction
+
+  task automatic staging_status(string step, int accepted_before, int records_before);
+    logic busy;
+    logic [3:0] error;
+    int accepted;
+    commit_status(busy, error, accepted);
+    expect_true(accepted == accepted_before && error == 4'd0 && !busy && commit_records == records_before,
+                $sformatf("%0s: %0d commits accepted, error %0d, busy %b, %0d commit records, before %0d and %0d",
+                          step, accepted, error, busy, commit_records, accepted_before, records_before));
+  endtask
+
+  task automatic stage_and_read(logic [PROFILE_W-1:0] profile, int accepted_before, int records_before, string what);
+    logic [31:0] value;
+    for (int w = 0; w < PROFILE_WORDS; w++) begin
+      reg_write32(profile_stage_address(w), profile[32 * w +: 32]);
+      expect_true(!last_error, $sformatf("%0s: staging word %0d refused", what, w));
+      staging_status($sformatf("%0s, staging word %0d at %04h", what, w, profile_stage_address(w)), accepted_before,
+                     records_before);
+    end
+    for (int w = 0; w < PROFILE_WORDS; w++) begin
+      reg_read32(profile_stage_address(w), value);
+      expect_true(value == profile[32 * w +: 32], $sformatf("%0s: staging word %0d at %04h reads %08h, written %08h",
+                                                            what, w, profile_stage_address(w), value,
+                                                            profile[32 * w +: 32]));
+    end
+  endtask
+
+  task automatic case_staging();
+    longint ack;
+    bit refused;
+    logic busy;
+    logic [3:0] error;
+    int accepted, records;
+    logic [KEY_W-1:0] key = flow_key(DST_A, SRC_A);
+    logic [PROFILE_W-1:0] pattern, profile;
+    action_set_t actions = output_to(2);
+    frame_t sent[$];
+    bit words_differ = 1'b1;
+
+    set_table(0, 0, MASK_NO_PORT);
+    exact_write(0, candidate(key, 0), key, instruction(1, 5), ack, refused);
+    expect_true(!refused, "flow entry refused");
+    commit_status(busy, error, accepted);
+    records = commit_records;
+
+    // distinct patterns in all nine words, read back after the last
+    for (int w = 0; w < PROFILE_WORDS; w++) pattern[32 * w +: 32] = 32'hC3A5_0F00 + 32'h1111_0101 * 32'(w);
+    stage_and_read(pattern, accepted, records, "pattern");
+
+    // ETH_DST and DSCP in words 2 to 4, ETH_SRC, IP_SRC, IP_DST and the ports in words 4 to 8. The tag and label
+    // slots hold values without their valid bits, which must not reach the frame.
+    actions.dec_nw_ttl = 1'b1;
+    actions.set_dscp = 1'b1;
+    actions.ip_dscp = 6'h2B;
+    actions = with_field(actions, FIELD_ETH_DST, 48'h0A_1B_2C_3D_4E_5F);
+    actions = with_field(actions, FIELD_ETH_SRC, 48'h02_11_22_33_44_55);
+    actions = with_field(actions, FIELD_IP_SRC, 48'hC0A8_0A01);
+    actions = with_field(actions, FIELD_IP_DST, 48'h0A0B_0C0D);
+    actions = with_field(actions, FIELD_L4_SRC, 48'hBEEF);
+    actions = with_field(actions, FIELD_L4_DST, 48'h1F90);
+    actions.values.vlan_vid = 12'hABC;
+    actions.values.vlan_pcp = 3'd5;
+    actions.values.mpls_label = 20'h12345;
+    actions.values.mpls_tc = 3'd6;
+    profile = profile_word(actions);
+    for (int w = 0; w < PROFILE_WORDS; w++)
+      for (int v = 0; v < w; v++)
+        if (profile[32 * w +: 32] == profile[32 * v +: 32]) words_differ = 1'b0;
+    expect_true(words_differ, "two profile words are equal, so a crossed word would not show");
+    stage_and_read(profile, accepted, records, "profile");
+
+    commit(COMMIT_PROFILE, 0, 1, ack, refused);
+    expect_true(!refused, "profile commit refused");
+    begin
+      int after;
+      commit_status(busy, error, after);
+      expect_true(after == accepted + 1 && error == 4'd0,
+                  $sformatf("profile commit: %0d commits accepted, %0d before, error %0d", after, accepted, error));
+    end
+
+    // one UDP and one TCP frame of the flow, each with a checksum to update
+    clear_records();
+    sent.push_back(with_bytes(make_frame(DST_A, SRC_A, 8'd17, 32'h0A00_0063, 32'h0A00_0001), 40, 16'h1234));
+    sent.push_back(with_bytes(make_frame(DST_A, SRC_A, 8'd6, 32'h0A00_0064, 32'h0A00_0001), 50, 16'h1234));
+    foreach (sent[i]) offer(0, sent[i]);
+    wait_quiet();
+    for (int waited = 0; waited < 2000 && tx_sent[2].size() < sent.size(); waited++) @(negedge clk);
+    expect_true(tx_sent[2].size() == sent.size(), $sformatf("%0d of %0d frames sent on port 2", tx_sent[2].size(),
+                                                           sent.size()));
+    foreach (tx_sent[2][i]) begin
+      frame_t expected = sent[i];
+      frame_t seen = tx_sent[2][i];
+      bit tcp = expected[23] == 8'd6;
+      int l4_checksum = tcp ? 50 : 40;
+      logic [15:0] ip_terms[$], l4_terms[$];
+      logic [15:0] checksum;
+      string wrong = "";
+
+      ip_terms = '{~{expected[22], expected[23]}, {8'(expected[22] - 8'd1), expected[23]},
+                   ~{8'h00, expected[15]}, {8'h00, actions.ip_dscp, expected[15][1:0]}};
+      address_terms(ip_terms, {expected[26], expected[27], expected[28], expected[29]}, actions.values.ip_src);
+      address_terms(ip_terms, {expected[30], expected[31], expected[32], expected[33]}, actions.values.ip_dst);
+      address_terms(l4_terms, {expected[26], expected[27], expected[28], expected[29]}, actions.values.ip_src);
+      address_terms(l4_terms, {expected[30], expected[31], expected[32], expected[33]}, actions.values.ip_dst);
+      l4_terms.push_back(~{expected[34], expected[35]});
+      l4_terms.push_back(actions.values.l4_src);
+      l4_terms.push_back(~{expected[36], expected[37]});
+      l4_terms.push_back(actions.values.l4_dst);
+
+      for (int b = 0; b < 6; b++) expected[b] = actions.values.eth_dst[47 - 8 * b -: 8];
+      for (int b = 0; b < 6; b++) expected[6 + b] = actions.values.eth_src[47 - 8 * b -: 8];
+      expected[15] = {actions.ip_dscp, expected[15][1:0]};
+      expected[22] = expected[22] - 8'd1;
+      checksum = rfc1624({expected[24], expected[25]}, ip_terms);
+      expected = with_bytes(expected, 24, checksum);
+      for (int b = 0; b < 4; b++) expected[26 + b] = actions.values.ip_src[31 - 8 * b -: 8];
+      for (int b = 0; b < 4; b++) expected[30 + b] = actions.values.ip_dst[31 - 8 * b -: 8];
+      expected = with_bytes(with_bytes(expected, 34, actions.values.l4_src), 36, actions.values.l4_dst);
+      checksum = rfc1624({expected[l4_checksum], expected[l4_checksum + 1]}, l4_terms);
+      if (!tcp && checksum == 16'd0) checksum = 16'hFFFF;
+      expected = with_bytes(expected, l4_checksum, checksum);
+
+      for (int b = 0; b < expected.size() && b < seen.size(); b++)
+        if (expected[b] != seen[b] && wrong.len() < 120) wrong = {wrong, $sformatf(" byte %0d %02h for %02h", b,
+                                                                                      seen[b], expected[b])};
+      expect_true(seen.size() == expected.size() && wrong == "",
+                  $sformatf("%0s frame of %0d bytes for %0d:%0s", tcp ? "TCP" : "UDP", seen.size(), expected.size(),
+                            wrong));
+    end
+  endtask

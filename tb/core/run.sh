@@ -8,7 +8,7 @@ mkdir -p "$out"
 export TMPDIR=${TMPDIR:-/tmp}
 source "$root/tb/common/sim.sh"
 
-cases=${CORE_CASES:-"replace drain_cycle in_place rule goto counters first_cycle edits path rule_counters"}
+cases=${CORE_CASES:-"replace drain_cycle in_place rule goto counters first_cycle edits path rule_counters staging"}
 
 # Builds the testbench on the core sources under rtl_root with one build's cells.
 build() {

@@ -113,9 +113,11 @@ module tb_core;
   int           tx_frames[NUM_PORTS];
 
   logic [TRACE_W-1:0] packet_records[$];
+  int commit_records = 0;
 
   always @(posedge clk) begin
     if (trace_valid && trace_data[255:252] == TRACE_PACKET) packet_records.push_back(trace_data);
+    if (trace_valid && trace_data[255:252] == TRACE_COMMIT) commit_records++;
     if (dut.chain.tcam.search_valid) searches.push_back('{cyc, dut.chain.tcam.search_key});
     if (dut.pkt_valid && dut.pkt_ready) arrivals.push_back('{cyc, dut.pkt_tuple, dut.pkt_meta});
     if (dut.dec_valid && dut.dec_ready) retires.push_back('{cyc, dut.dec});
@@ -595,7 +597,7 @@ module tb_core;
     void'($value$plusargs("case=%s", case_name));
     for (int l = 0; l < NUM_PORTS; l++) lane_word[l] = 0;
     if (!(case_name inside {"replace", "drain_cycle", "in_place", "rule", "goto", "counters", "first_cycle",
-                             "edits", "path", "rule_counters"})) begin
+                             "edits", "path", "rule_counters", "staging"})) begin
       fail($sformatf("unknown case %0s", case_name));
       finish_case();
     end
@@ -687,6 +689,15 @@ module tb_core;
     if (case_name == "rule_counters") begin
       core_reset();
       case_rule_counters();
+      finish_case();
+    end
+  end
+
+  initial begin
+    #1;
+    if (case_name == "staging") begin
+      core_reset();
+      case_staging();
       finish_case();
     end
   end

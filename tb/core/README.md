@@ -34,6 +34,7 @@ The sequence number of each frame rides in `ip_src`, which the exact keys leave 
 | `edits` | set-field of the L4 destination port on UDP frames with checksums 0x0001, 0, 0x1234 and 0xFFFF and on TCP frames with 0x0001 and 0x1234. Two contradictory headers, one refused at the IPv4 version and one at the L4 length. | Each checksum follows RFC 1624. The UDP result zero is sent as 0xFFFF, a received UDP zero stays zero, and the TCP result zero stays zero. Both contradictory headers give verdict PARSE with a tuple of `in_port` alone. |
 | `path` | one frame at a time through table 0 exact to table 2 rule to a table 3 miss, a table 0 miss, a table 0 hit that is sent, and a contradictory header | The decision's path and bits [31:24] of the frame's one packet record are E1, 03, 01 and 00 (two bits per table, table 0 lowest), with verdicts MISS, MISS, FORWARD and PARSE. |
 | `rule_counters` | rule 71 and rule 6 each hit by two flows from four lanes of 16- to 24-byte frames, with a snapshot under traffic and the other 71 rule counters read before and after. A clear of rule 71 swept over 32 cycles of a 15- to 17-cycle update period. A carry of rule 71 between LO and HI reads. Core resets of 1, 2 and 3 cycles, their first cycle swept over 16 cycles of a stream that updates rules 6 and 71. | Every snapshot equals the reference of `counters` in packets, bytes and last hit. The bytes moved equal the lengths of the frames offered, and no other rule counter moves. Spacings 2 and 4 occur on each rule. A clear neither loses nor double-counts. After a reset each entry holds exactly the updates written by the end of the first reset cycle, and its bytes and last hit belong to the same updates as its packet count. |
+| `staging` | the nine profile staging words, words 5 to 8 at 0x24C to 0x258 behind COMMIT and COMMIT_STATUS, each written with its own value and read back | After every staging write COMMIT_STATUS shows the same accepted count, no error and no busy, and no commit record is offered. Every word reads back what was written to it once all nine are written. The COMMIT of the profile raises the count by exactly one. A UDP and a TCP frame of the flow then leave with ETH_DST and DSCP from words 2 to 4 and ETH_SRC, IP_SRC, IP_DST, L4_SRC and L4_DST from words 4 to 8, their IPv4 TTL decremented, one joined RFC 1624 update of each checksum, and the tag and label values of the profile, whose valid bits are clear, nowhere in the frame. |
 
 The counter carry is set up by writing the counter memory (`stats.g_table[0].u_counters.mem`) from the testbench. The rule counter carry writes both rule memories, `stats.u_rule_counters.mem` for packets and last hit and `stats.rule_bytes` for bytes. Each trial reads the preloaded entry back through the registers first, so a changed memory layout fails the case instead of passing it.
 
