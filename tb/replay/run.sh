@@ -27,7 +27,7 @@ build_replay() {
   [ $build = ecp5 ] && extra=(-I"$cells" -v "$cells/cells_sim.v")
   mapfile -t core < <(core_sources)
   if ! build_model $build --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style "${coverage[@]}" \
-      --top-module tb_replay -o replay "${core[@]}" "$root"/rtl/$build/*.sv "${extra[@]}" \
+      --top-module tb_replay -o replay -I"$root/tb/common" "${core[@]}" "$root"/rtl/$build/*.sv "${extra[@]}" \
       "$root/tb/replay/tb_replay.sv"; then
     fail "replay $build: build failed, see build/replay/$build.build.log"
     return 1
@@ -98,7 +98,7 @@ for number, line in enumerate(lines):
         lines[number] = f"{value + (1 << 192):064x}"
         break
     if what == "lane" and value >> 252 == 1:
-        lines[number] = f"{value & ~0xFFFFFF:064x}"
+        lines[number] = f"{value & ~0x7FFFFF:064x}"
 if lines == open(source).read().splitlines():
     sys.exit(f"no record to edit in {source}")
 open(target, "w").write("\n".join(lines) + "\n")

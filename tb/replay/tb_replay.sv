@@ -3,6 +3,8 @@ module tb_replay;
 
   import ofp_pkg::*;
 
+  `include "tb_actions.svh"
+
   // Offsets between a record's stamp and the input that the replay drives for it, from the core's own pipeline.
   localparam int START_LEAD  = 0;     // tx_space opens this many cycles before an egress start
   localparam int LINK_LEAD   = 1;     // link and PAUSE inputs change before the link record's stamp
@@ -189,26 +191,34 @@ module tb_replay;
 
   // Two-table chains: a rule per input port in table 0 writes the output and a DSCP and goes to table 1, where a
   // table-miss rule decrements the IPv4 TTL and sets ECN. Port 3's frames go to the host. Port 1's profile also
-  // sets IP_SRC, so one checksum update joins the address, TOS and TTL terms. Rules 64 to 71 are the lowest
-  // priorities of the bank, and three of the five rules sit there.
+  // sets IP_SRC, so one checksum update joins the address, TOS and TTL terms, and port 2's sets all ten set-field
+  // types, so its records carry every valid bit. Rules 64 to 71 are the lowest priorities of the bank, and three
+  // of the five rules sit there.
   localparam int RULE_INDEX [NUM_PORTS + 1] = '{0, 1, 64, 67, 71};
   int commits_planned = 0;
 
   task automatic plan_setup();
     longint at = 50;
     for (int p = 0; p <= NUM_PORTS; p++) begin
-      logic [143:0] profile = '0;
+      action_set_t actions = '0;
+      logic [PROFILE_W-1:0] profile;
       if (p < NUM_PORTS) begin
-        profile[0] = 1'b1;
-        profile[3:1] = p == 3 ? 3'd4 : 3'((p + 1) % 4);
-        profile[89:83] = {1'b1, 6'(9 * p + 3)};                 // set DSCP
-        if (p % 2 == 0) profile[82:80] = {1'b1, 2'(p / 2 + 1)};  // set ECN, replaced in table 1
-        if (p == 1) profile[79:27] = {48'h0000_0A0B_0C0D, 4'd6, 1'b1};
+        actions.output_valid = 1'b1;
+        actions.out_port = p == 3 ? 3'd4 : 3'((p + 1) % 4);
+        actions.set_dscp = 1'b1;
+        actions.ip_dscp = 6'(9 * p + 3);
+        actions.set_ecn = p % 2 == 0;                           // replaced in table 1
+        actions.ip_ecn = p % 2 == 0 ? 2'(p / 2 + 1) : 2'd0;
+        if (p == 1) actions = with_field(actions, FIELD_IP_SRC, 48'h0A0B_0C0D);
+        if (p == 2)
+          for (int t = 0; t < NUM_FIELDS; t++) actions = with_field(actions, field_e'(t), 48'h0266_1D0F_3A41 + 48'(t));
       end else begin
-        profile[82:80] = 3'b111;
-        profile[26] = 1'b1;
+        actions.set_ecn = 1'b1;
+        actions.ip_ecn = 2'd3;
+        actions.dec_nw_ttl = 1'b1;
       end
-      for (int w = 0; w < 5; w++) plan_write(at + w, REG_STAGE_PROFILE0 + 16'(4 * w), 32'(profile >> (32 * w)));
+      profile = profile_word(actions);
+      for (int w = 0; w < PROFILE_WORDS; w++) plan_write(at + w, profile_stage_address(w), profile[32 * w +: 32]);
       plan_write(at + 10, REG_COMMIT, {14'd0, 10'(p + 1), 2'd0, 2'd0, 1'b0, COMMIT_PROFILE});
       commits_planned++;
       at += 40;
@@ -239,7 +249,7 @@ module tb_replay;
   // The capture must hold what it was made for: every commit accepted, rule hits in both tables, and packet
   // records with DSCP, ECN, TTL and address edits and TTL drops.
   task automatic check_capture();
-    int commits = 0, both_rules = 0, dscp = 0, ecn = 0, address = 0, expired = 0;
+    int commits = 0, both_rules = 0, dscp = 0, ecn = 0, address = 0, all_fields = 0, expired = 0;
     foreach (seen[i]) begin
       logic [255:0] r = seen[i];
       if (r[255:252] == TRACE_COMMIT) commits++;
@@ -249,14 +259,16 @@ module tb_replay;
       if (r[27:24] == {PATH_RULE, PATH_RULE}) both_rules++;
       if (r[47]) dscp++;
       if (r[40]) ecn++;
-      if (r[52] && r[51:48] == 4'd6) address++;
+      if (record_fields(r) == NUM_FIELDS'(1 << FIELD_IP_SRC)) address++;
+      if (record_fields(r) == '1) all_fields++;
     end
     $display("capture: %0d commits, forwarded %0d with rule hits in both tables, %0d with DSCP, %0d with ECN,",
              commits, both_rules, dscp, ecn);
-    $display("capture: %0d with IP_SRC, %0d TTL drops", address, expired);
+    $display("capture: %0d with IP_SRC alone, %0d with all ten set-fields, %0d TTL drops", address, all_fields,
+             expired);
     if (commits != commits_planned) error($sformatf("%0d commit records for %0d commits", commits, commits_planned));
-    if (both_rules == 0 || dscp == 0 || ecn == 0 || address == 0 || expired == 0)
-      error("the capture lacks rule hits, a DSCP, ECN or IP_SRC edit, or a TTL drop");
+    if (both_rules == 0 || dscp == 0 || ecn == 0 || address == 0 || all_fields == 0 || expired == 0)
+      error("the capture lacks rule hits, a DSCP, ECN, IP_SRC or ten-field edit, or a TTL drop");
   endtask
 
   // One request at a time, issued at its cycle or as soon after as the last one is answered.
@@ -286,7 +298,7 @@ module tb_replay;
   bit     pi_open = 1'b0;
 
   // A packet record gives the cycle its frame's first word was taken: the stamp less the cycles from the decision
-  // (word 3) and less the cycles from the first word to the decision (word 0, [23:0]).
+  // (word 3) and less the cycles from the first word to the decision (word 0, [22:0]).
   longint accepted [NUM_PORTS + 1][int];
 
   task automatic plan_replay(input logic [255:0] records [$]);
@@ -302,7 +314,7 @@ module tb_replay;
           if (lane > NUM_PORTS) error($sformatf("packet record with in_port %0d", lane));
           else if (accepted[lane].exists(int'(r[159:144])))
             error($sformatf("port %0d packet sequence %0d twice", lane, r[159:144]));
-          accepted[lane][int'(r[159:144])] = stamp - longint'(r[127:96]) - longint'(r[23:0]);
+          accepted[lane][int'(r[159:144])] = stamp - longint'(r[127:96]) - longint'(r[22:0]);
         end
         TRACE_PACKET_IN: begin
           pi_take_at.push_back(stamp);
