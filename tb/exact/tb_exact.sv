@@ -7,6 +7,8 @@ module tb_exact;
   timeunit 1ns;
   timeprecision 1ps;
 
+  `include "tb_actions.svh"
+
   localparam int POOL = 16;
   localparam int PRIMARY = 12;           // pool entries 12 to 15 share a slot with 0 to 3
   localparam int FIFO_WORDS = 1024;      // 4 KB TX FIFO
@@ -66,6 +68,8 @@ module tb_exact;
   always #10 clk = ~clk;
 
   tb_random rng;
+
+  typedef byte unsigned frame_t [$];
 
   // KEY POOLS
   logic [47:0] dst_pool [POOL];
@@ -149,11 +153,18 @@ module tb_exact;
   endtask
 
   // FRAME GENERATOR
-  typedef byte unsigned frame_t [$];
 
-  // IPv4 headers of marked frames as sent, by marker serial
-  logic [159:0] sent_header [int unsigned];
+  // Marked frames as sent, up to the marker, by marker serial
+  typedef struct {
+    frame_t bytes;
+    int     l3;
+    int     tags;
+    int     labels;
+  } sent_t;
+
+  sent_t        sent_frames [int unsigned];
   logic [31:0]  frame_serial = 0;
+  longint       last_mark = -1;          // serial of the frame just made, -1 unmarked
 
   function automatic void put16(ref frame_t f, input logic [15:0] value);
     f.push_back(value[15:8]);
@@ -231,14 +242,19 @@ module tb_exact;
     while (f.size() > MAX_FRAME_BYTES) void'(f.pop_back());
 
     // The marker lies past every field that an action edits, so the frame can be found again at egress.
+    last_mark = -1;
     if (mark_at >= 0 && mark_at + MARK_AT + 8 <= f.size()) begin
-      logic [159:0] header;
+      sent_t sent;
       for (int b = 0; b < 4; b++) begin
         f[mark_at + MARK_AT + b] = MARK[31 - 8*b -: 8];
         f[mark_at + MARK_AT + 4 + b] = frame_serial[31 - 8*b -: 8];
       end
-      for (int b = 0; b < 20; b++) header[159 - 8*b -: 8] = f[mark_at + b];
-      sent_header[frame_serial] = header;
+      for (int b = 0; b < mark_at + MARK_AT; b++) sent.bytes.push_back(f[b]);
+      sent.l3 = mark_at;
+      sent.tags = int'(tags);
+      sent.labels = int'(labels);
+      sent_frames[frame_serial] = sent;
+      last_mark = longint'(frame_serial);
       frame_serial++;
     end
     return f;
@@ -308,6 +324,11 @@ module tb_exact;
   int unsigned tos_with_ttl = 0, tos_with_address = 0;
   int unsigned tos_decisions = 0, tos_decisions_chained = 0;
 
+  // PROFILE WRITES RACING LOOKUPS
+  longint      profile_write_at [int];
+  longint      profile_read_at [int];
+  int unsigned profile_races = 0;
+
   // HOST OPERATIONS
   // OP_BASE, OP_REFUSE, OP_STATUS and OP_ACCEPT check a refused rule number, below.
   typedef enum int {OP_WRITE, OP_READ, OP_POLL, OP_IDLE, OP_RULE_GAP, OP_BASE, OP_REFUSE, OP_STATUS,
@@ -360,6 +381,8 @@ module tb_exact;
     return instr;
   endfunction
 
+  int hot_profile = 0;                  // profile of the entry that a third of the traffic hits
+
   task automatic plan_exact_write();
     int table_id = int'(rng.below(NUM_TABLES));
     int entry = int'(rng.below(POOL));
@@ -373,6 +396,7 @@ module tb_exact;
       entry = 0;
     end
     instr = random_instr(table_id);
+    if (table_id == 0 && entry == 0) hot_profile = int'(instr.profile);
     key = pool_key(table_id, entry);
     slot = int'(candidate(key, entry == 0 && table_id == 0 ? 0 : int'(rng.below(4))));
     if (table_id == 0 && (entry >= PRIMARY || entry < POOL - PRIMARY) && rng.chance(60))
@@ -458,9 +482,21 @@ module tb_exact;
     a.push_mpls = rng.chance(8);
     a.dec_mpls_ttl = rng.chance(8);
     a.dec_nw_ttl = rng.chance(25);
-    a.set_field = rng.chance(25);
-    a.field_id = 4'(rng.below(rng.chance(90) ? 10 : 16));
-    a.field_value = {rng.word()[15:0], rng.word()};
+
+    // Every slot holds a value, valid or not. A profile sets each type in about a fifth of the cases, a few set
+    // all ten, and the address and port values sometimes equal those of the frames.
+    a.values.eth_dst = {rng.word()[15:0], rng.word()};
+    a.values.eth_src = {rng.word()[15:0], rng.word()};
+    a.values.vlan_vid = 12'(rng.word());
+    a.values.vlan_pcp = 3'(rng.below(8));
+    a.values.mpls_label = 20'(rng.word());
+    a.values.mpls_tc = 3'(rng.below(8));
+    a.values.ip_src = rng.chance(30) ? src_pool[rng.below(POOL)][31:0] : rng.word();
+    a.values.ip_dst = rng.chance(30) ? ip_pool[rng.below(POOL)] : rng.word();
+    a.values.l4_src = rng.word()[15:0];
+    a.values.l4_dst = rng.chance(30) ? l4_pool[rng.below(POOL)] : rng.word()[15:0];
+    if (rng.chance(6)) a.field_valid = '1;
+    else for (int t = 0; t < NUM_FIELDS; t++) a.field_valid[t] = rng.chance(20);
     a.set_dscp = rng.chance(35);
     a.ip_dscp = 6'(rng.below(64));
     a.set_ecn = rng.chance(35);
@@ -469,10 +505,8 @@ module tb_exact;
   endfunction
 
   task automatic plan_profile(input int index);
-    action_set_t actions = random_actions();
-    logic [KEY_W-1:0] profile = '0;
-    profile[ACTION_SET_W-1:0] = actions;
-    stage_words(REG_STAGE_PROFILE0, profile, 32'd0);
+    logic [PROFILE_W-1:0] profile = profile_word(random_actions());
+    for (int w = 0; w < PROFILE_WORDS; w++) push_write(profile_stage_address(w), profile[32*w +: 32]);
     push_write(REG_COMMIT, commit_word(COMMIT_PROFILE, 0, index));
     push_read(REG_COMMIT_STATUS);
   endtask
@@ -530,7 +564,7 @@ module tb_exact;
     end else if (pick < 596) begin
       plan_refused_rule();
       last_rule_commit = cycle;
-    end else if (pick < 660) plan_profile(int'(rng.below(24)));
+    end else if (pick < 660) plan_profile(rng.chance(40) ? hot_profile : int'(rng.below(24)));
     else if (pick < 820) plan_counter_read();
     else if (pick < 880) begin
       for (int t = 0; t < NUM_TABLES; t++)
@@ -559,6 +593,7 @@ module tb_exact;
 
   task automatic start_frame(input int lane);
     lane_frame[lane] = make_frame();
+    lane_serial[lane] = last_mark;
     if (lane == NUM_PORTS) begin
       logic [31:0] header = '0;
       header[2:0] = rng.chance(60) ? PORT_TABLE : 3'(rng.below(4));
@@ -575,53 +610,251 @@ module tb_exact;
     return core_resets + soft_resets;
   endfunction
 
-  function automatic bit header_checksum_good(input logic [159:0] header);
-    logic [31:0] sum = 0;
-    for (int h = 0; h < 10; h++) sum += {16'd0, header[159 - 16*h -: 16]};
-    sum = (sum & 32'hFFFF) + (sum >> 16);
-    sum = (sum & 32'hFFFF) + (sum >> 16);
-    return sum[15:0] == 16'hFFFF;
+  // DECISIONS OF MARKED FRAMES
+  // The decisions of one lane leave the chain in the order in which the lane's frames were taken, so each lane
+  // keeps the marker serials of its frames in flight, -1 for an unmarked frame. A core reset drops them all.
+  longint      lane_serial [NUM_PORTS+1];
+  longint      in_flight [NUM_PORTS+1][$];
+  decision_t   marked_decision [int unsigned];
+  int unsigned unpaired = 0;
+
+  function automatic logic [31:0] sent32(input sent_t sent, input int at);
+    return {sent.bytes[at], sent.bytes[at+1], sent.bytes[at+2], sent.bytes[at+3]};
   endfunction
 
-  // A marked frame that leaves must carry its IPv4 header with at most the TOS byte, the TTL, the addresses and the
-  // checksum changed, and a checksum that is still right.
+  task automatic note_decision(input decision_t d);
+    int lane = int'(d.meta.in_port);
+    longint serial;
+    if (lane > NUM_PORTS || in_flight[lane].size() == 0) begin
+      if (unpaired++ < 5) $display("ERROR cycle %0d: decision of lane %0d without a frame in flight", cycle - 1, lane);
+      errors++;
+      return;
+    end
+    serial = in_flight[lane].pop_front();
+    if (serial < 0) return;
+
+    // The tuple must be that of the frame, or the pairing is off.
+    if (!d.meta.bad && (int'(d.tuple.vlan_count) != sent_frames[serial].tags ||
+        int'(d.tuple.mpls_count) != sent_frames[serial].labels ||
+        (d.tuple.ipv4_valid && (d.tuple.ip_src != sent32(sent_frames[serial], sent_frames[serial].l3 + 12) ||
+                                d.tuple.ip_dst != sent32(sent_frames[serial], sent_frames[serial].l3 + 16))))) begin
+      $display("ERROR cycle %0d: decision of lane %0d with tags %0d labels %0d IPv4 %b %h %h for frame %0d",
+               cycle - 1, lane, d.tuple.vlan_count, d.tuple.mpls_count, d.tuple.ipv4_valid, d.tuple.ip_src,
+               d.tuple.ip_dst, serial);
+      errors++;
+    end
+    marked_decision[serial] = d;
+  endtask
+
+  // SET-FIELDS SEEN AT EGRESS
+  int unsigned fields_applied [NUM_FIELDS];
+  int unsigned fields_by_count [NUM_FIELDS+1];
+  int unsigned joined_ip = 0, joined_l4 = 0, zero_udp_kept = 0, icmp_kept = 0, not_checked = 0;
+
+  function automatic logic [15:0] ones_add(input logic [15:0] a, input logic [15:0] b);
+    logic [16:0] sum = {1'b0, a} + {1'b0, b};
+    return sum[15:0] + {15'd0, sum[16]};
+  endfunction
+
+  // RFC 1624: HC' = ~(~HC + ~m + m'), with every term of the frame in one sum
+  function automatic logic [15:0] rfc1624(input logic [15:0] checksum, input logic [15:0] terms [$]);
+    logic [15:0] sum = ~checksum;
+    foreach (terms[i]) sum = ones_add(sum, terms[i]);
+    return ~sum;
+  endfunction
+
+  function automatic void put_bytes(ref frame_t f, input int at, input logic [31:0] value, input int count);
+    for (int b = 0; b < count; b++) f[at + b] = value[8*count - 1 - 8*b -: 8];
+  endfunction
+
+  // The IPv4 header and the 20 bytes behind it as they must leave, from the sent frame and the action set.
+  // ip_terms and l4_terms count the terms of each checksum update.
+  function automatic frame_t expected_l3(input sent_t sent, input decision_t d, output int ip_terms_used,
+                                         output int l4_terms_used, output logic [NUM_FIELDS-1:0] applied);
+    action_set_t a = d.actions;
+    frame_t f;
+    int l3 = sent.l3;
+    int l4 = l3 + 20;
+    int at = l4 + (d.tuple.l4_kind == L4_TCP ? 16 : 6);
+    logic [15:0] ip_terms [$], l4_terms [$];
+    logic [7:0] tos;
+    bit l4_edit = d.tuple.l4_kind == L4_TCP || d.tuple.l4_kind == L4_UDP;
+    logic [15:0] checksum;
+    for (int b = 0; b < 40; b++) f.push_back(sent.bytes[l3 + b]);
+    applied = '0;
+    ip_terms_used = 0;
+    l4_terms_used = 0;
+    if (!d.tuple.ipv4_valid) return f;
+
+    if (a.dec_nw_ttl) begin
+      ip_terms.push_back(~{f[8], f[9]});
+      f[8] = f[8] - 8'd1;
+      ip_terms.push_back({f[8], f[9]});
+    end
+    if (a.set_dscp || a.set_ecn) begin
+      tos = {a.set_dscp ? a.ip_dscp : f[1][7:2], a.set_ecn ? a.ip_ecn : f[1][1:0]};
+      ip_terms.push_back(~{8'h00, f[1]});
+      ip_terms.push_back({8'h00, tos});
+      f[1] = tos;
+    end
+    for (int t = FIELD_IP_SRC; t <= FIELD_IP_DST; t++)
+      if (a.field_valid[t]) begin
+        int place = t == FIELD_IP_SRC ? 12 : 16;
+        logic [31:0] old = {f[place], f[place+1], f[place+2], f[place+3]};
+        logic [31:0] value = 32'(field_value(a, field_e'(t)));
+        logic [15:0] terms [4] = '{~old[31:16], ~old[15:0], value[31:16], value[15:0]};
+        foreach (terms[i]) begin
+          ip_terms.push_back(terms[i]);
+          if (l4_edit) l4_terms.push_back(terms[i]);
+        end
+        put_bytes(f, place, value, 4);
+        applied[t] = 1'b1;
+      end
+    if (ip_terms.size() > 0) put_bytes(f, 10, 32'(rfc1624({f[10], f[11]}, ip_terms)), 2);
+
+    if (l4_edit) begin
+      for (int t = FIELD_L4_SRC; t <= FIELD_L4_DST; t++)
+        if (a.field_valid[t]) begin
+          int place = t == FIELD_L4_SRC ? 20 : 22;
+          l4_terms.push_back(~{f[place], f[place+1]});
+          l4_terms.push_back(16'(field_value(a, field_e'(t))));
+          put_bytes(f, place, 32'(field_value(a, field_e'(t))), 2);
+          applied[t] = 1'b1;
+        end
+      checksum = {f[at - l3], f[at - l3 + 1]};
+      if (l4_terms.size() > 0 && !(d.tuple.l4_kind == L4_UDP && checksum == 16'd0)) begin
+        checksum = rfc1624(checksum, l4_terms);
+        if (d.tuple.l4_kind == L4_UDP && checksum == 16'd0) checksum = 16'hFFFF;
+        put_bytes(f, at - l3, 32'(checksum), 2);
+      end
+    end
+    ip_terms_used = ip_terms.size();
+    l4_terms_used = l4_terms.size();
+    return f;
+  endfunction
+
+  // A marked frame must leave on the port of its action set, with its header where the pops and pushes put it,
+  // every set-field applied to a header that it carries, and the IPv4 header and the 20 bytes behind it equal to
+  // the sent ones but for the TOS, TTL, address, port and checksum edits that the action set makes. An MPLS pop of
+  // the bottom label to an EtherType other than IPv4 leaves the IPv4 and L4 bytes unchecked.
   task automatic check_egress_frame(input int lane);
     int size = egress_size[lane];
+    int base = lane == NUM_PORTS ? 4 : 0;
     logic [31:0] serial;
-    logic [159:0] sent, seen;
     bit found = 1'b0;
     int at = 0;
+    sent_t sent;
+    decision_t d;
+    action_set_t a;
+    int vlan_left, mpls_left, label_at, ip_terms_used, l4_terms_used, count = 0;
+    logic [NUM_FIELDS-1:0] applied;
+    frame_t expected;
+    string wrong = "";
+    applied = '0;
     for (int i = MARK_AT; i + 8 <= size && !found; i++)
       if ({egress_bytes[lane][i], egress_bytes[lane][i+1], egress_bytes[lane][i+2], egress_bytes[lane][i+3]} == MARK) begin
         serial = {egress_bytes[lane][i+4], egress_bytes[lane][i+5], egress_bytes[lane][i+6], egress_bytes[lane][i+7]};
-        if (sent_header.exists(serial)) begin
+        if (sent_frames.exists(serial)) begin
           found = 1'b1;
           at = i - MARK_AT;
         end
       end
     if (!found) return;
-
-    sent = sent_header[serial];
-    for (int b = 0; b < 20; b++) seen[159 - 8*b -: 8] = egress_bytes[lane][at + b];
     marked_out++;
-    if (seen[159:152] != sent[159:152] || seen[143:96] != sent[143:96] || seen[87:80] != sent[87:80] ||
-        (seen[95:88] != sent[95:88] && seen[95:88] != sent[95:88] - 8'd1)) begin
-      $display("ERROR cycle %0d: lane %0d frame %0d left with IPv4 header %h, sent as %h", cycle - 1, lane, serial,
-               seen, sent);
+    sent = sent_frames[serial];
+    if (!marked_decision.exists(serial)) begin
+      $display("ERROR cycle %0d: lane %0d frame %0d left without a decision", cycle - 1, lane, serial);
+      errors++;
+      return;
+    end
+    d = marked_decision[serial];
+    a = d.actions;
+    sent_frames.delete(serial);
+    marked_decision.delete(serial);
+
+    // port and header place
+    vlan_left = sent.tags - (a.pop_vlan && sent.tags > 0 ? 1 : 0);
+    vlan_left += a.push_vlan && vlan_left < 2 ? 1 : 0;
+    mpls_left = sent.labels - (a.pop_mpls && sent.labels > 0 ? 1 : 0);
+    mpls_left += a.push_mpls && mpls_left < 3 ? 1 : 0;
+    label_at = base + 14 + 4 * vlan_left;
+    if (d.verdict != VERDICT_FORWARD || !a.output_valid || lane != (a.out_port == PORT_HOST ? NUM_PORTS : int'(a.out_port)) ||
+        at != label_at + 4 * mpls_left) begin
+      $display("ERROR cycle %0d: lane %0d frame %0d with verdict %0d, output %b to %0d, IPv4 at %0d for %0d", cycle - 1,
+               lane, serial, d.verdict, a.output_valid, a.out_port, at, label_at + 4 * mpls_left);
+      errors++;
+      return;
+    end
+
+    // Ethernet, the outer tag and the top label
+    for (int t = FIELD_ETH_DST; t <= FIELD_ETH_SRC; t++) begin
+      int place = t == FIELD_ETH_DST ? 0 : 6;
+      logic [47:0] value = a.field_valid[t] ? field_value(a, field_e'(t)) : '0;
+      for (int b = 0; b < 6; b++) begin
+        logic [7:0] want = a.field_valid[t] ? value[47 - 8*b -: 8] : sent.bytes[place + b];
+        if (egress_bytes[lane][base + place + b] != want)
+          wrong = {wrong, $sformatf(" byte %0d %02h for %02h", place + b, egress_bytes[lane][base + place + b], want)};
+      end
+      if (a.field_valid[t]) applied[t] = 1'b1;
+    end
+    if (vlan_left > 0) begin
+      logic [15:0] tci = {egress_bytes[lane][base + 14], egress_bytes[lane][base + 15]};
+      if (a.field_valid[FIELD_VLAN_VID] && tci[11:0] != a.values.vlan_vid)
+        wrong = {wrong, $sformatf(" VID %03h for %03h", tci[11:0], a.values.vlan_vid)};
+      if (a.field_valid[FIELD_VLAN_PCP] && tci[15:13] != a.values.vlan_pcp)
+        wrong = {wrong, $sformatf(" PCP %0d for %0d", tci[15:13], a.values.vlan_pcp)};
+      applied[FIELD_VLAN_VID] = a.field_valid[FIELD_VLAN_VID];
+      applied[FIELD_VLAN_PCP] = a.field_valid[FIELD_VLAN_PCP];
+    end
+    if (mpls_left > 0) begin
+      logic [31:0] label = {egress_bytes[lane][label_at], egress_bytes[lane][label_at + 1],
+                            egress_bytes[lane][label_at + 2], egress_bytes[lane][label_at + 3]};
+      if (a.field_valid[FIELD_MPLS_LABEL] && label[31:12] != a.values.mpls_label)
+        wrong = {wrong, $sformatf(" label %05h for %05h", label[31:12], a.values.mpls_label)};
+      if (a.field_valid[FIELD_MPLS_TC] && label[11:9] != a.values.mpls_tc)
+        wrong = {wrong, $sformatf(" TC %0d for %0d", label[11:9], a.values.mpls_tc)};
+      applied[FIELD_MPLS_LABEL] = a.field_valid[FIELD_MPLS_LABEL];
+      applied[FIELD_MPLS_TC] = a.field_valid[FIELD_MPLS_TC];
+    end
+
+    // IPv4 header and L4
+    if (a.pop_mpls && sent.labels == 1 && a.pop_mpls_type != 16'h0800) begin
+      not_checked++;
+    end else begin
+      logic [NUM_FIELDS-1:0] l3_applied;
+      expected = expected_l3(sent, d, ip_terms_used, l4_terms_used, l3_applied);
+      applied |= l3_applied;
+      for (int b = 0; b < 40; b++)
+        if (egress_bytes[lane][at + b] != expected[b])
+          wrong = {wrong, $sformatf(" IPv4 byte %0d %02h for %02h", b, egress_bytes[lane][at + b], expected[b])};
+      if (ip_terms_used > 2 && (l3_applied[FIELD_IP_SRC] || l3_applied[FIELD_IP_DST]) &&
+          (a.dec_nw_ttl || a.set_dscp || a.set_ecn)) joined_ip++;
+      if ((l3_applied[FIELD_IP_SRC] || l3_applied[FIELD_IP_DST]) && (l3_applied[FIELD_L4_SRC] || l3_applied[FIELD_L4_DST]))
+        joined_l4++;
+      if (d.tuple.l4_kind == L4_UDP && l4_terms_used > 0 && {sent.bytes[sent.l3 + 26], sent.bytes[sent.l3 + 27]} == 16'd0)
+        zero_udp_kept++;
+      if (d.tuple.l4_kind == L4_ICMP && (l3_applied[FIELD_IP_SRC] || l3_applied[FIELD_IP_DST])) icmp_kept++;
+    end
+    if (wrong != "") begin
+      $display("ERROR cycle %0d: lane %0d frame %0d, action set %h:%0s", cycle - 1, lane, serial, a, wrong);
       errors++;
     end
-    if (header_checksum_good(sent) && !header_checksum_good(seen)) begin
-      $display("ERROR cycle %0d: lane %0d frame %0d left with a wrong IPv4 checksum, header %h, sent as %h",
-               cycle - 1, lane, serial, seen, sent);
-      errors++;
-    end
-    if (seen[151:144] != sent[151:144]) begin
+
+    for (int t = 0; t < NUM_FIELDS; t++)
+      if (applied[t]) begin
+        fields_applied[t]++;
+        count++;
+      end
+    fields_by_count[count]++;
+
+    // TOS edits as seen, kept from the release 2 counts
+    if (egress_bytes[lane][at + 1] != sent.bytes[sent.l3 + 1]) begin
       tos_edits++;
-      if (seen[151:146] == sent[151:146])      ecn_only++;
-      else if (seen[145:144] == sent[145:144]) dscp_only++;
-      else                                     dscp_and_ecn++;
-      if (seen[95:88] != sent[95:88]) tos_with_ttl++;
-      if (seen[63:0] != sent[63:0]) tos_with_address++;
+      if (egress_bytes[lane][at + 1][7:2] == sent.bytes[sent.l3 + 1][7:2])      ecn_only++;
+      else if (egress_bytes[lane][at + 1][1:0] == sent.bytes[sent.l3 + 1][1:0]) dscp_only++;
+      else                                                                      dscp_and_ecn++;
+      if (egress_bytes[lane][at + 8] != sent.bytes[sent.l3 + 8]) tos_with_ttl++;
+      if (applied[FIELD_IP_SRC] || applied[FIELD_IP_DST]) tos_with_address++;
     end
   endtask
 
@@ -712,6 +945,7 @@ module tb_exact;
       for (int p = 0; p < NUM_PORTS; p++) begin
         if (rx_valid[p] && rx_ready[p]) begin
           words_in++;
+          if (lane_word[p] == 0) in_flight[p].push_back(lane_serial[p]);
           lane_word[p]++;
           if (rx_last[p]) begin
             frames_in++;
@@ -745,6 +979,7 @@ module tb_exact;
         end
       end
       if (po_valid && po_ready) begin
+        if (lane_word[NUM_PORTS] == 0) in_flight[NUM_PORTS].push_back(lane_serial[NUM_PORTS]);
         lane_word[NUM_PORTS]++;
         if (po_last) begin
           lane_busy[NUM_PORTS] = 1'b0;
@@ -786,6 +1021,7 @@ module tb_exact;
         if (tail_last_commit[tail] >= 0 && cycle - 1 - tail_last_commit[tail] < RACE_WINDOW) tail_race_hits++;
       end
 
+      if (dut.dec_valid && dut.dec_ready) note_decision(dut.dec);
       if (dut.dec_valid && dut.dec_ready && (dut.dec.actions.set_dscp || dut.dec.actions.set_ecn)) begin
         int tables_hit;
         tables_hit = 0;
@@ -793,6 +1029,18 @@ module tb_exact;
           if (dut.dec.path[t] == PATH_EXACT || dut.dec.path[t] == PATH_RULE) tables_hit++;
         tos_decisions++;
         if (tables_hit > 1) tos_decisions_chained++;
+      end
+
+      // profile reads near a write of the same profile, on either side
+      if (dut.chain.profile_we) begin
+        int index = int'(dut.chain.profile_waddr);
+        if (profile_read_at.exists(index) && cycle - 1 - profile_read_at[index] < RACE_WINDOW) profile_races++;
+        profile_write_at[index] = cycle - 1;
+      end
+      if (dut.chain.profile_ram.re) begin
+        int index = int'(dut.chain.profile_ram.raddr);
+        if (profile_write_at.exists(index) && cycle - 1 - profile_write_at[index] < RACE_WINDOW) profile_races++;
+        profile_read_at[index] = cycle - 1;
       end
 
       // A refused commit must leave the TCAM and the commit records alone.
@@ -844,6 +1092,7 @@ module tb_exact;
       for (int lane = 0; lane <= NUM_PORTS; lane++) begin
         lane_word[lane] = 0;
         egress_size[lane] = 0;
+        in_flight[lane] = {};
       end
       refuse_watch = 0;
       for (int p = 0; p < NUM_PORTS; p++) begin
@@ -954,6 +1203,7 @@ module tb_exact;
       lane_gap[lane] = int'(rng.below(100));
       lane_word[lane] = 0;
       lane_idle_percent[lane] = rng.below(30);
+      lane_serial[lane] = -1;
     end
     for (int p = 0; p < NUM_PORTS; p++) begin
       tx_level[p] = 0;
@@ -1011,6 +1261,33 @@ module tb_exact;
     if (tos_edits == 0 || dscp_only == 0 || ecn_only == 0 || dscp_and_ecn == 0) begin
       $display("ERROR no frame, or no frame of each kind, left with a TOS edit");
       errors++;
+    end
+    begin
+      string text = "";
+      int unsigned several = 0;
+      for (int t = 0; t < NUM_FIELDS; t++) text = {text, $sformatf(" %0s %0d", field_e'(t), fields_applied[t])};
+      $display("seed %0d: set-fields applied on marked frames that left:%0s", seed, text);
+      text = "";
+      for (int c = 0; c <= NUM_FIELDS; c++) text = {text, $sformatf(" %0d:%0d", c, fields_by_count[c])};
+      $display("seed %0d: marked frames by set-fields applied (count:frames):%0s", seed, text);
+      $display("seed %0d: %0d IPv4 updates joining an address with TTL or TOS, %0d L4 updates joining an address and a port, %0d zero UDP checksums kept, %0d ICMP frames with an address set, %0d frames popped to another EtherType with IPv4 unchecked",
+               seed, joined_ip, joined_l4, zero_udp_kept, icmp_kept, not_checked);
+      $display("seed %0d: %0d profile reads within %0d cycles of a write of the same profile", seed, profile_races,
+               RACE_WINDOW);
+      for (int c = 4; c <= NUM_FIELDS; c++) several += fields_by_count[c];
+      for (int t = 0; t < NUM_FIELDS; t++)
+        if (fields_applied[t] == 0) begin
+          $display("ERROR no marked frame left with a set-field of %0s applied", field_e'(t));
+          errors++;
+        end
+      if (several == 0 || joined_ip == 0 || joined_l4 == 0) begin
+        $display("ERROR no marked frame left with four set-fields or more, or none with a joined checksum update");
+        errors++;
+      end
+      if (profile_races == 0) begin
+        $display("ERROR no lookup read a profile near a write of it");
+        errors++;
+      end
     end
     if (reset_accepts == 0) $display("PASS reset gate seed %0d", seed);
     else $display("FAIL reset gate seed %0d: ready in %0d reset cycles", seed, reset_accepts);
