@@ -161,7 +161,7 @@ build_exact() {
   local build=$1 extra=() core
   mapfile -t core < <(core_sources)
   [ $build = ecp5 ] && extra=(-I"$cells" -v "$cells/cells_sim.v")
-  if ! verilate "exact_$build" tb_exact "$root/tb/common/tb_random_pkg.sv" "${core[@]}" \
+  if ! verilate "exact_$build" tb_exact -I"$root/tb/common" "$root/tb/common/tb_random_pkg.sv" "${core[@]}" \
       "$root"/rtl/$build/*.sv "${extra[@]}" "$root/tb/exact/tb_exact.sv"; then
     fail "exact $build: build failed, see build/tb/exact_$build.build.log"
     return 1
@@ -527,7 +527,7 @@ run_rx_fifo() {
 STRESS_MISSES=""
 
 run_stress() {
-  local tests=${STRESS_CASES:-link_loss stale_commit link_speed rx_wrap pause_headroom reset_each reset_board reset_tx reset_usb sdram_power_up rate_short}
+  local tests=${STRESS_CASES:-link_loss stale_commit link_speed rx_wrap pause_headroom reset_each reset_board reset_tx reset_usb sdram_power_up rate_short rate_short_fields rate_short_swap rate_short_tags}
   [ $misses -eq 1 ] && tests=$STRESS_MISSES
   [ $misses -eq 1 ] && [ -z "$tests" ] && no_misses stress
   local seeds=$seed scale=1 t s
@@ -550,6 +550,7 @@ run_stress() {
 }
 
 # Full-length rate runs and the trace capture, outside CI. The figures go to runs/rates/record.md.
+# The runs go side by side, eight of them, each on one core for up to two hours.
 run_rates() {
   local t record=$root/runs/rates/record.md
   if ! build_stress; then
@@ -557,7 +558,7 @@ run_rates() {
     return
   fi
   mkdir -p "$out/rates" "$root/runs/rates"
-  for t in rate64 rate128 rate256 trace; do
+  for t in rate64 rate128 rate256 rate64_fields rate64_swap rate64_tags rate256_fields trace; do
     spawn simulate "rates $t seed $seed" 7200 "$out/rates/$t.log" stress \
       "$out/stress/stress" +test=$t +seed="$seed" +verilator+seed+"$seed" +scale=1 +out="$out/rates" \
       +limit_us=400000

@@ -8,10 +8,19 @@ import re
 import sys
 from pathlib import Path
 
-RUNS = [("rate64", 64, 2), ("rate128", 128, 2), ("rate256", 256, 4)]
+# Run, frame bytes, tables, what its frames carry and its chains do beside the TTL, DSCP and ECN edits
+RUNS = [
+    ("rate64", 64, 2, "UDP"),
+    ("rate128", 128, 2, "UDP"),
+    ("rate256", 256, 4, "UDP"),
+    ("rate64_fields", 64, 2, "UDP, tag, label, all ten set-fields, MPLS TTL"),
+    ("rate64_swap", 64, 2, "UDP, two labels, label swap"),
+    ("rate64_tags", 64, 2, "UDP, two tags, pop and push VLAN"),
+    ("rate256_fields", 256, 4, "TCP, tag, label, all ten set-fields, MPLS TTL"),
+]
 
-# Achieved Mpps per port and in total of release 1.1, from its record (commit 6cdc032, seed 1), frames without edits.
-BEFORE = {64: ("1.4881", "5.942"), 128: ("0.8446", "3.375"), 256: ("0.4529", "1.810")}
+# Achieved Mpps per port and in total of release 2.0, from its record (commit bad84da, seed 1).
+BEFORE = {"rate64": ("1.4881", "5.941"), "rate128": ("0.8446", "3.375"), "rate256": ("0.4529", "1.810")}
 
 
 def read(path):
@@ -26,11 +35,11 @@ def rate_table(logs):
     failed = False
     seeds = set()
     rows = [
-        "| Frames | Tables | Port | Offered (Mpps) | Release 1.1 (Mpps) | Achieved (Mpps) | Result | Wall time |",
-        "|---|---|---|---|---|---|---|---|",
+        "| Run | Frames | Tables | Port | Offered (Mpps) | Release 2.0 (Mpps) | Achieved (Mpps) | Result | Wall time |",
+        "|---|---|---|---|---|---|---|---|---|",
     ]
     notes = []
-    for name, length, tables in RUNS:
+    for name, length, tables, _ in RUNS:
         text = read(logs / f"{name}.log")
         seed = re.search(r"^seed (\d+): oscillator", text, re.M)
         if seed:
@@ -42,17 +51,21 @@ def rate_table(logs):
                            r"achieved (-?[0-9.]+) Mpps", text, re.M)
         if result != "PASS" or len(ports) != 4:
             failed = True
-        before_port, before_total = BEFORE[length]
+        before_port, before_total = BEFORE.get(name, ("-", "-"))
         if not ports:
-            rows.append(f"| {length} B | {tables} | - | - | {before_port} | - | {result}, no rate lines | {wall} |")
-        for port, offered, achieved in ports:
-            rows.append(f"| {length} B | {tables} | {port} | {offered} | {before_port} | {achieved} | {result} | "
+            rows.append(f"| {name} | {length} B | {tables} | - | - | {before_port} | - | {result}, no rate lines | "
                         f"{wall} |")
+        for port, offered, achieved in ports:
+            rows.append(f"| {name} | {length} B | {tables} | {port} | {offered} | {before_port} | {achieved} | "
+                        f"{result} | {wall} |")
         total = re.search(rf"^rate {length} bytes {tables} tables: .*", text, re.M)
         if total:
-            rows.append(f"| {length} B | {tables} | all | | {before_total} | "
+            rows.append(f"| {name} | {length} B | {tables} | all | | {before_total} | "
                         f"{total.group(0).split(', ')[-1].replace(' Mpps in total', '')} | | |")
-        evidence = re.findall(r"^(table \d: .*|\d+ packet records checked.*)$", text, re.M)
+        retire = re.search(r"^retire: worst (\d+) cycles per decision", text, re.M)
+        if not retire:
+            failed = True
+        evidence = re.findall(r"^(table \d: .*|\d+ packet records checked.*|retire: .*)$", text, re.M)
         errors = re.findall(r"^ERROR.*$", text, re.M)
         notes.append((name, evidence, errors[:3]))
     return rows, notes, failed, ", ".join(sorted(seeds)) or "unknown"
@@ -73,13 +86,15 @@ def main():
         "",
         f"Written by `make rates` (tb/stress/rates_record.py) from the logs of `tb/run.sh rates` on commit `{commit}`,",
         f"seed {seed}. Each run offers 100,000 frames in total at line rate on all four ports, with the trace on and",
-        "the SDRAM model connected. Every frame is IPv4 and UDP, and its chain decrements the IPv4 TTL and sets DSCP",
-        "and ECN. The transmit side rebuilds each frame with these edits and the header checksum computed from",
-        "scratch, and compares it byte for byte. The rate of a port is taken between its first and last frame. The",
-        "release 1.1 column is from commit `6cdc032`, seed 1, on frames without edits.",
+        "the SDRAM model connected. Every frame is IPv4, and every chain decrements the IPv4 TTL and sets DSCP and",
+        "ECN. The transmit side rebuilds each frame with the chain's edits and every checksum computed from scratch,",
+        "and compares it byte for byte. The rate of a port is taken between its first and last frame. The release",
+        "2.0 column is from commit `bad84da`, seed 1. The frames and the further actions of each run:",
+        "",
+    ] + [f"- `{name}`: {length}-byte frames, {tables} tables, {what}" for name, length, tables, what in RUNS] + [
         "",
     ] + rows + [""]
-    lines.append("Table counters and packet records at the end of each run:")
+    lines.append("Table counters, packet records and retire's worst cycles per decision at the end of each run:")
     lines.append("")
     lines.append("```")
     for name, evidence, errors in notes:
@@ -97,9 +112,9 @@ def main():
         "",
         "## Trace capture",
         "",
-        "Four ports of 64-byte frames at line rate with the same edits, each partner sending PAUSE so that the TX",
-        "FIFOs stay full. The stored records and the offered frames are in build/tb/rates/trace.records and",
-        "trace.frames.",
+        "Four ports of 64-byte frames at line rate with the TTL, DSCP and ECN edits, each partner sending PAUSE so",
+        "that the TX FIFOs stay full. The stored records and the offered frames are in build/tb/rates/trace.records",
+        "and trace.frames.",
         "",
         "```",
         stored.group(0) if stored else "no trace line in the log",

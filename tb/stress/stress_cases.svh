@@ -262,8 +262,16 @@ endfunction
 
 // RATES
 // Line rate on all four ports through chains of TABLES tables, with the TTL,
-// DSCP and ECN edits on every frame. The rate of a port is taken between its
-// first and last frame.
+// DSCP and ECN edits on every frame and the set-fields, pops and pushes of
+// the case's edits. The rate of a port is taken between its first and last
+// frame.
+task automatic frame_shape(input edits_e kind, input int tags, input int labels, input bit tcp);
+  edits = kind;
+  frame_tags = tags;
+  frame_labels = labels;
+  frame_tcp = tcp;
+endtask
+
 task automatic case_rate(input int length, input int tables, input int total);
   int frames = total / NUM_PORTS;
   real start_ns = $realtime;
@@ -291,6 +299,7 @@ task automatic case_rate(input int length, input int tables, input int total);
            frames * NUM_PORTS, ($realtime - start_ns) / 1000.0,
            real'(data_frames_seen[0] + data_frames_seen[1] + data_frames_seen[2] + data_frames_seen[3]) /
            (($realtime - start_ns) / 1000.0));
+  $display("retire: worst %0d cycles per decision", `RETIRE_WORST_CYCLES);
 endtask
 
 // TRACE CAPTURE
@@ -921,6 +930,22 @@ task automatic run_test();
     "rate128":       case_rate(128, 2, 100000 * scale);
     "rate256":       case_rate(256, 4, 100000 * scale);
     "rate_short":    case_rate(64, 2, 4000 * scale);
+    "rate64_fields", "rate_short_fields": begin
+      frame_shape(EDITS_FIELDS, 1, 1, 1'b0);
+      case_rate(64, 2, (test_name == "rate64_fields" ? 100000 : 4000) * scale);
+    end
+    "rate64_swap", "rate_short_swap": begin
+      frame_shape(EDITS_SWAP, 0, 2, 1'b0);
+      case_rate(64, 2, (test_name == "rate64_swap" ? 100000 : 4000) * scale);
+    end
+    "rate64_tags", "rate_short_tags": begin
+      frame_shape(EDITS_TAGS, 2, 0, 1'b0);
+      case_rate(64, 2, (test_name == "rate64_tags" ? 100000 : 4000) * scale);
+    end
+    "rate256_fields": begin
+      frame_shape(EDITS_FIELDS, 1, 1, 1'b1);
+      case_rate(256, 4, 100000 * scale);
+    end
     "trace":         case_trace(8000 * scale);
     default: error($sformatf("no test %s", test_name));
   endcase

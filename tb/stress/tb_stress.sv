@@ -17,17 +17,9 @@ module tb_stress;
   localparam byte unsigned KIND_PLAIN  = 8'h5A;
   localparam byte unsigned KIND_PREFIX = 8'h5B;   // bytes [P, P+4) hold the FCS of bytes [0, P)
 
-  // Frame layout: Ethernet, IPv4 without options, UDP, then the frame's own fields
-  localparam int IP_AT  = 14;
-  localparam int UDP_AT = 34;
-  localparam int OWN_AT = 42;                     // in_port, kind, sequence, length, prefix
-  localparam int OWN_END = OWN_AT + 10;
-
-  // Action profile bits
-  localparam int ACT_OUTPUT   = 0;                // output valid, port in [3:1]
-  localparam int ACT_DEC_TTL  = 26;               // decrement IPv4 TTL
-  localparam int ACT_ECN      = 80;               // [81:80], set ECN at [82]
-  localparam int ACT_DSCP     = 83;               // [88:83], set DSCP at [89]
+  // Frame layout: Ethernet, the tags and labels of the case, IPv4 without options, UDP or TCP, then the frame's
+  // own fields (in_port, kind, sequence, length, prefix)
+  localparam int OWN_BYTES = 10;
 
   // Port counter offsets in the board block
   localparam logic [15:0] PORT_BASE        = 16'h0900;
@@ -168,6 +160,28 @@ module tb_stress;
     return PORT_BASE + 16'(64 * port) + offset;
   endfunction
 
+  `include "tb_actions.svh"
+
+  // Retire's worst cycles per decision since reset, which ofp_retire keeps for simulation
+  `define RETIRE_WORST_CYCLES dut.core.egress.retire.worst_cycles
+
+  // FRAME SHAPES AND CHAIN ACTIONS
+  // The plain frames of every case are untagged UDP. The rate cases of set-fields, label swaps and tag swaps add
+  // tags, labels or TCP and the actions below, and keep the frame's length, so its own fields stay in place.
+  typedef enum {EDITS_PLAIN, EDITS_FIELDS, EDITS_SWAP, EDITS_TAGS} edits_e;
+  edits_e edits = EDITS_PLAIN;
+  int  frame_tags = 0;
+  int  frame_labels = 0;
+  bit  frame_tcp = 1'b0;
+
+  function automatic int ip_at();
+    return 14 + 4 * frame_tags + 4 * frame_labels;
+  endfunction
+
+  function automatic int own_at();
+    return ip_at() + 20 + (frame_tcp ? 20 : 8);
+  endfunction
+
   // TABLES
   // Every table keys on in_port alone, so one exact entry per input port
   // and table makes a chain. Entries sit in the first free candidate slot.
@@ -192,15 +206,80 @@ module tb_stress;
     return 1 + NUM_PORTS * table_id + port;
   endfunction
 
-  function automatic logic [KEY_W-1:0] chain_profile(input int port, input int table_id, input int tables);
-    logic [KEY_W-1:0] profile = '0;
-    profile[ACT_DSCP +: 7] = {1'b1, chain_dscp(port, table_id)};
+  // A set-field value that names its type, port and table at every width, so a value from the wrong slot, port or
+  // table shows in the frame.
+  function automatic logic [47:0] chain_value(input int port, input int table_id, input int field);
+    logic [7:0] tag = 8'(16 * port + 4 * table_id + 1);
+    case (field_e'(field))
+      FIELD_VLAN_PCP, FIELD_MPLS_TC: return 48'(2 * port + table_id + 1);
+      FIELD_VLAN_VID:                return 48'({4'(field), tag});
+      FIELD_L4_SRC, FIELD_L4_DST:    return 48'({8'(16 * field + 7), tag});
+      FIELD_MPLS_LABEL:              return 48'({12'(16 * field + 7), tag});
+      FIELD_IP_SRC, FIELD_IP_DST:    return 48'({8'd10, 8'(field), 8'd99, tag});
+      default:                       return {8'h02, 8'(field), 24'h5A_C3_96, tag};
+    endcase
+  endfunction
+
+  // The actions of one table in a port's chain. With set-fields, table 0 sets every type and table t > 0 the types
+  // with t = type modulo the chain length, so a later table replaces only its own types.
+  function automatic action_set_t table_actions(input int port, input int table_id);
+    action_set_t a = '0;
+    a.set_dscp = 1'b1;
+    a.ip_dscp = chain_dscp(port, table_id);
     if (table_id == 0) begin
-      profile[ACT_DEC_TTL] = 1'b1;
-      profile[ACT_ECN +: 3] = {1'b1, chain_ecn(port)};
+      a.dec_nw_ttl = 1'b1;
+      a.set_ecn = 1'b1;
+      a.ip_ecn = chain_ecn(port);
     end
-    if (table_id == tables - 1) profile[ACT_OUTPUT +: 4] = {3'(route[port]), 1'b1};
-    return profile;
+    if (table_id == chain_tables - 1) begin
+      a.output_valid = 1'b1;
+      a.out_port = 3'(route[port]);
+    end
+    case (edits)
+      EDITS_FIELDS: begin
+        if (table_id == 0) a.dec_mpls_ttl = 1'b1;
+        for (int f = 0; f < NUM_FIELDS; f++)
+          if (table_id == 0 || f % chain_tables == table_id)
+            a = with_field(a, field_e'(f), chain_value(port, table_id, f));
+      end
+      EDITS_SWAP: begin
+        if (table_id == 0) begin
+          a.pop_mpls = 1'b1;
+          a.pop_mpls_type = 16'h0800;
+          a.push_mpls = 1'b1;
+          a.dec_mpls_ttl = 1'b1;
+        end else a = with_field(a, FIELD_MPLS_LABEL, chain_value(port, table_id, FIELD_MPLS_LABEL));
+      end
+      EDITS_TAGS: begin
+        if (table_id == 0) begin
+          a.pop_vlan = 1'b1;
+          a.push_vlan = 1'b1;
+        end else a = with_field(a, FIELD_VLAN_VID, chain_value(port, table_id, FIELD_VLAN_VID));
+      end
+      default: ;
+    endcase
+    return a;
+  endfunction
+
+  // The action set at the end of a port's chain: flags accumulate, and each slot holds the value of the last
+  // table that set it.
+  function automatic action_set_t chain_actions(input int port);
+    action_set_t set = '0, add;
+    for (int t = 0; t < chain_tables; t++) begin
+      add = table_actions(port, t);
+      if (add.output_valid) {set.output_valid, set.out_port} = {1'b1, add.out_port};
+      if (add.pop_mpls) {set.pop_mpls, set.pop_mpls_type} = {1'b1, add.pop_mpls_type};
+      set.pop_vlan |= add.pop_vlan;
+      set.push_vlan |= add.push_vlan;
+      set.push_mpls |= add.push_mpls;
+      set.dec_mpls_ttl |= add.dec_mpls_ttl;
+      set.dec_nw_ttl |= add.dec_nw_ttl;
+      if (add.set_dscp) {set.set_dscp, set.ip_dscp} = {1'b1, add.ip_dscp};
+      if (add.set_ecn) {set.set_ecn, set.ip_ecn} = {1'b1, add.ip_ecn};
+      for (int f = 0; f < NUM_FIELDS; f++)
+        if (add.field_valid[f]) set = with_field(set, field_e'(f), field_value(add, field_e'(f)));
+    end
+    return set;
   endfunction
 
   function automatic logic [KEY_W-1:0] port_key(input int port);
@@ -230,6 +309,11 @@ module tb_stress;
   task automatic write_staged(input logic [15:0] base, input logic [KEY_W-1:0] value);
     for (int w = 0; w < 4; w++) reg_write(base + 16'(4 * w), value[32 * w +: 32]);
     reg_write(base + 16'd16, {16'd0, value[143:128]});
+  endtask
+
+  task automatic write_profile(input action_set_t actions);
+    logic [PROFILE_W-1:0] profile = profile_word(actions);
+    for (int w = 0; w < PROFILE_WORDS; w++) reg_write(profile_stage_address(w), profile[32 * w +: 32]);
   endtask
 
   // The lowest-priority rule stands in for an exact entry, keyed and tagged alike.
@@ -268,7 +352,7 @@ module tb_stress;
     // action profiles, one per input port and table
     for (int p = 0; p < NUM_PORTS; p++)
       for (int t = 0; t < tables; t++) begin
-        write_staged(REG_STAGE_PROFILE0, chain_profile(p, t, tables));
+        write_profile(table_actions(p, t));
         commit(COMMIT_PROFILE, 0, profile_index(p, t));
       end
 
@@ -317,21 +401,24 @@ module tb_stress;
   endfunction
 
   // The IPv4 header checksum from scratch, as the sender computes it
-  function automatic logic [15:0] ip_checksum(input bytes_t data);
+  function automatic logic [15:0] ip_checksum(input bytes_t data, input int ip);
     logic [15:0] sum = '0;
-    for (int i = IP_AT; i < IP_AT + 20; i += 2)
-      if (i != IP_AT + 10) sum = ones_sum(sum, {data[i], data[i + 1]});
+    for (int i = ip; i < ip + 20; i += 2)
+      if (i != ip + 10) sum = ones_sum(sum, {data[i], data[i + 1]});
     return ~sum;
   endfunction
 
-  function automatic logic [15:0] udp_checksum(input bytes_t data);
+  // The UDP or TCP checksum from scratch, over the pseudo-header and the rest of the frame
+  function automatic logic [15:0] l4_checksum(input bytes_t data, input int ip, input bit tcp);
     logic [15:0] sum = '0;
-    for (int i = IP_AT + 12; i < IP_AT + 20; i += 2) sum = ones_sum(sum, {data[i], data[i + 1]});
-    sum = ones_sum(sum, 16'd17);
-    sum = ones_sum(sum, 16'(data.size() - UDP_AT));
-    for (int i = UDP_AT; i < data.size(); i += 2)
-      if (i != UDP_AT + 6) sum = ones_sum(sum, {data[i], i + 1 < data.size() ? data[i + 1] : 8'h00});
-    return ~sum == 16'h0000 ? 16'hFFFF : ~sum;
+    int l4 = ip + 20;
+    int at = l4 + (tcp ? 16 : 6);
+    for (int i = ip + 12; i < ip + 20; i += 2) sum = ones_sum(sum, {data[i], data[i + 1]});
+    sum = ones_sum(sum, tcp ? 16'd6 : 16'd17);
+    sum = ones_sum(sum, 16'(data.size() - l4));
+    for (int i = l4; i < data.size(); i += 2)
+      if (i != at) sum = ones_sum(sum, {data[i], i + 1 < data.size() ? data[i + 1] : 8'h00});
+    return ~sum == 16'h0000 && !tcp ? 16'hFFFF : ~sum;
   endfunction
 
   function automatic void push_half(ref bytes_t data, input logic [15:0] value);
@@ -339,10 +426,17 @@ module tb_stress;
     data.push_back(value[7:0]);
   endfunction
 
+  function automatic void put_half(ref bytes_t data, input int at, input logic [15:0] value);
+    data[at] = value[15:8];
+    data[at + 1] = value[7:0];
+  endfunction
+
   function automatic void make_frame(input int port, input int seq, input int length, input byte unsigned kind,
                                      input int prefix, ref bytes_t data);
     logic [31:0] state, fcs;
     logic [15:0] checksum;
+    int ip = ip_at();
+    int l4 = ip + 20;
     data.delete();
     state = 32'h9E37_79B9 ^ (32'(seq) * 32'd2654435761) ^ (32'(port) << 28);
 
@@ -351,27 +445,47 @@ module tb_stress;
     data.push_back(8'hAA);
     for (int i = 0; i < 5; i++) data.push_back(i == 0 ? 8'h02 : 8'h00);
     data.push_back(8'(port));
-    push_half(data, 16'h0800);
+
+    // tags and labels with their fields drawn per frame, outer TPID 0x88A8 over two tags
+    for (int t = 0; t < frame_tags; t++) begin
+      push_half(data, t == 0 && frame_tags == 2 ? 16'h88A8 : 16'h8100);
+      data.push_back(next_byte(state));
+      data.push_back(next_byte(state));
+    end
+    if (frame_labels > 0) push_half(data, 16'h8847);
+    for (int l = 0; l < frame_labels; l++) begin
+      data.push_back(next_byte(state));
+      data.push_back(next_byte(state));
+      data.push_back({next_byte(state) & 8'hFE} | 8'(l == frame_labels - 1));
+      data.push_back(8'(16 + next_byte(state) % 240));
+    end
+    if (frame_labels == 0) push_half(data, 16'h0800);
 
     // IPv4, with a TOS and a TTL from 16 to 255 that change frame by frame
     data.push_back(8'h45);
     data.push_back(next_byte(state));
-    push_half(data, 16'(length - IP_AT));
+    push_half(data, 16'(length - ip));
     push_half(data, 16'(seq));
     push_half(data, 16'h4000);
     data.push_back(8'(16 + next_byte(state) % 240));
-    data.push_back(8'd17);
+    data.push_back(frame_tcp ? 8'd6 : 8'd17);
     push_half(data, 16'h0000);
     data = {data, 8'd10, 8'(port), 8'(seq >> 16), 8'd1, 8'd10, 8'd200, next_byte(state), 8'd2};
-    checksum = ip_checksum(data);
-    data[IP_AT + 10] = checksum[15:8];
-    data[IP_AT + 11] = checksum[7:0];
+    put_half(data, ip + 10, ip_checksum(data, ip));
 
-    // UDP
+    // UDP, or TCP with a data offset of 5
     push_half(data, 16'(49152 + port));
     push_half(data, 16'd5001);
-    push_half(data, 16'(length - UDP_AT));
-    push_half(data, 16'h0000);
+    if (frame_tcp) begin
+      for (int b = 0; b < 8; b++) data.push_back(next_byte(state));
+      push_half(data, 16'h5018);
+      push_half(data, 16'hFFFF);
+      push_half(data, 16'h0000);
+      push_half(data, 16'h0000);
+    end else begin
+      push_half(data, 16'(length - l4));
+      push_half(data, 16'h0000);
+    end
 
     // own fields, then noise
     data.push_back(8'(port));
@@ -385,24 +499,77 @@ module tb_stress;
     if (kind == KIND_PREFIX) begin
       fcs = crc32(data, prefix);
       for (int b = 0; b < 4; b++) data[prefix + b] = fcs[8 * b +: 8];
-    end else begin
-      checksum = udp_checksum(data);
-      data[UDP_AT + 6] = checksum[15:8];
-      data[UDP_AT + 7] = checksum[7:0];
-    end
+    end else put_half(data, l4 + (frame_tcp ? 16 : 6), l4_checksum(data, ip, frame_tcp));
   endfunction
 
-  // The edits of the chain on a frame from an input port: the new TOS, the
-  // TTL less one and the header checksum from scratch. A packet-out frame
-  // leaves as it came.
+  // The action set of a port's chain on a frame from that port, in the order of OpenFlow Switch Specification
+  // 1.3, section 5.10: pops, pushes and TTL decrements, then every set-field. The checksums are computed from
+  // scratch, so the RTL's incremental updates must equal them. A packet-out frame leaves as it came.
   function automatic void chain_edits(input int in_port, ref bytes_t data);
-    logic [15:0] checksum;
+    action_set_t a;
+    int tags = frame_tags, labels = frame_labels, ip, label_at;
     if (in_port >= NUM_PORTS) return;
-    data[IP_AT + 1] = {chain_dscp(in_port, chain_tables - 1), chain_ecn(in_port)};
-    data[IP_AT + 8] = data[IP_AT + 8] - 8'd1;
-    checksum = ip_checksum(data);
-    data[IP_AT + 10] = checksum[15:8];
-    data[IP_AT + 11] = checksum[7:0];
+    a = chain_actions(in_port);
+
+    if (a.pop_vlan && tags > 0) begin
+      repeat (4) data.delete(12);
+      tags--;
+    end
+    if (a.pop_mpls && labels > 0) begin
+      label_at = 14 + 4 * tags;
+      if (data[label_at + 2][0]) put_half(data, label_at - 2, a.pop_mpls_type);
+      repeat (4) data.delete(label_at);
+      labels--;
+    end
+    if (a.push_mpls && labels < 3) begin
+      logic [31:0] label;
+      label_at = 14 + 4 * tags;
+      label = {20'd0, 3'd0, labels == 0, labels > 0 ? data[label_at + 3] : data[label_at + 8]};
+      put_half(data, label_at - 2, 16'h8847);
+      for (int b = 0; b < 4; b++) data.insert(label_at + b, label[31 - 8 * b -: 8]);
+      labels++;
+    end
+    if (a.push_vlan && tags < 2) begin
+      logic [15:0] tci = tags > 0 ? {data[14] & 8'hEF, data[15]} : 16'd0;
+      data.insert(12, 8'h81);
+      data.insert(13, 8'h00);
+      data.insert(14, tci[15:8]);
+      data.insert(15, tci[7:0]);
+      tags++;
+    end
+    label_at = 14 + 4 * tags;
+    ip = label_at + 4 * labels;
+    if (a.dec_mpls_ttl && labels > 0) data[label_at + 3] = data[label_at + 3] - 8'd1;
+    if (a.dec_nw_ttl) data[ip + 8] = data[ip + 8] - 8'd1;
+
+    for (int f = 0; f < NUM_FIELDS; f++) begin
+      logic [47:0] value = field_value(a, field_e'(f));
+      if (!a.field_valid[f]) continue;
+      case (field_e'(f))
+        FIELD_ETH_DST, FIELD_ETH_SRC:
+          for (int b = 0; b < 6; b++) data[6 * f + b] = value[47 - 8 * b -: 8];
+        FIELD_VLAN_VID: if (tags > 0) put_half(data, 14, {data[14][7:4], value[11:0]});
+        FIELD_VLAN_PCP: if (tags > 0) data[14] = {value[2:0], data[14][4:0]};
+        FIELD_MPLS_LABEL: if (labels > 0) begin
+          put_half(data, label_at, value[19:4]);
+          data[label_at + 2] = {value[3:0], data[label_at + 2][3:0]};
+        end
+        FIELD_MPLS_TC: if (labels > 0) data[label_at + 2] = {data[label_at + 2][7:4], value[2:0], data[label_at + 2][0]};
+        FIELD_IP_SRC, FIELD_IP_DST: begin
+          put_half(data, ip + 4 * f - 12, value[31:16]);
+          put_half(data, ip + 4 * f - 10, value[15:0]);
+        end
+        default: put_half(data, ip + 20 + 2 * (f - FIELD_L4_SRC), value[15:0]);
+      endcase
+    end
+    if (a.set_dscp || a.set_ecn)
+      data[ip + 1] = {a.set_dscp ? a.ip_dscp : data[ip + 1][7:2], a.set_ecn ? a.ip_ecn : data[ip + 1][1:0]};
+
+    put_half(data, ip + 10, ip_checksum(data, ip));
+    if (a.field_valid[FIELD_IP_SRC] || a.field_valid[FIELD_IP_DST] || a.field_valid[FIELD_L4_SRC] ||
+        a.field_valid[FIELD_L4_DST])
+      put_half(data, ip + 20 + (frame_tcp ? 16 : 6), l4_checksum(data, ip, frame_tcp));
+    while (data.size() < MIN_FRAME) data.push_back(8'h00);
   endfunction
 
   function automatic void pause_frame(input int port, input logic [15:0] quanta, ref bytes_t data);
@@ -657,7 +824,7 @@ module tb_stress;
   task automatic transmit_done(input int port, input real start, input bytes_t line_bytes);
     bytes_t data, expected;
     logic [31:0] fcs;
-    int in_port, seq, length, prefix;
+    int in_port, seq, length, prefix, own;
     bit whole;
 
     // A TX reset cuts the frame on the wire, which then fails its FCS.
@@ -689,16 +856,17 @@ module tb_stress;
                       start - partner_pause_from[port]));
     end
 
-    if (data.size() < OWN_END || {data[12], data[13]} != 16'h0800 || data[OWN_AT] > NUM_PORTS ||
-        !(data[OWN_AT + 1] inside {KIND_PLAIN, KIND_PREFIX})) begin
+    // Every case keeps the frame's length, so its own fields are where they were sent.
+    own = own_at();
+    if (data.size() < own + OWN_BYTES || data[own] > NUM_PORTS || !(data[own + 1] inside {KIND_PLAIN, KIND_PREFIX})) begin
       error($sformatf("port %0d: frame of %0d bytes that no PHY sent", port, data.size()));
       return;
     end
-    in_port = data[OWN_AT];
-    seq = {data[OWN_AT + 2], data[OWN_AT + 3], data[OWN_AT + 4], data[OWN_AT + 5]};
-    length = {data[OWN_AT + 6], data[OWN_AT + 7]};
-    prefix = {data[OWN_AT + 8], data[OWN_AT + 9]};
-    make_frame(in_port, seq, length, data[OWN_AT + 1], prefix, expected);
+    in_port = data[own];
+    seq = {data[own + 2], data[own + 3], data[own + 4], data[own + 5]};
+    length = {data[own + 6], data[own + 7]};
+    prefix = {data[own + 8], data[own + 9]};
+    make_frame(in_port, seq, length, data[own + 1], prefix, expected);
     chain_edits(in_port, expected);
     if (data.size() != expected.size() || data != expected) begin
       string wrong = "";
@@ -855,17 +1023,21 @@ module tb_stress;
     int in_port = int'(record[245:243]);
     logic [2:0] verdict = record[251:249];
     logic [7:0] path = '0;
+    action_set_t a;
     if (in_port >= NUM_PORTS || !(verdict inside {VERDICT_FORWARD, VERDICT_QUEUE})) return;
+    a = chain_actions(in_port);
     for (int t = 0; t < chain_tables; t++) path[2 * t +: 2] = in_port == rule_port && t == 1 ? PATH_RULE : PATH_EXACT;
     records_checked++;
     if (record[31:24] != path || record[242:241] != 2'(chain_tables - 1))
       error($sformatf("record of frame %0d of port %0d: path %b, last table %0d, for %0d tables", record[159:144],
                       in_port, record[31:24], record[242:241], chain_tables));
-    if (record[63:59] != {1'b1, 3'(route[in_port]), 1'b0} || record[58:48] != 11'b000_0010_0000)
-      error($sformatf("record of frame %0d of port %0d: output %b port %0d drop %b, edits %b", record[159:144],
-                      in_port, record[63], record[62:60], record[59], record[58:48]));
-    if (record[47:40] != {1'b1, chain_dscp(in_port, chain_tables - 1), 1'b1} ||
-        record[140:139] != chain_ecn(in_port))
+    if (record[63:59] != {1'b1, 3'(route[in_port]), 1'b0} ||
+        record[58:53] != {a.pop_vlan, a.push_vlan, a.pop_mpls, a.push_mpls, a.dec_mpls_ttl, a.dec_nw_ttl} ||
+        record_fields(record) != a.field_valid)
+      error($sformatf("record of frame %0d of port %0d: output %b port %0d drop %b, edits %b, set-fields %b",
+                      record[159:144], in_port, record[63], record[62:60], record[59], record[58:53],
+                      record_fields(record)));
+    if (record[47:40] != {1'b1, a.ip_dscp, 1'b1} || record[140:139] != a.ip_ecn)
       error($sformatf("record of frame %0d of port %0d: DSCP %b %0d, ECN %b %0d", record[159:144], in_port,
                       record[47], record[46:41], record[40], record[140:139]));
   endfunction
