@@ -163,7 +163,7 @@ module tb_stress;
   `include "tb_actions.svh"
 
   // Retire's worst cycles per decision since reset, which ofp_retire keeps for simulation
-  `define RETIRE_WORST_CYCLES dut.core.egress.retire.worst_cycles
+  `define RETIRE_WORST_CYCLES dut.core.egress.retire.worst_decision_cycles
 
   // FRAME SHAPES AND CHAIN ACTIONS
   // The plain frames of every case are untagged UDP. The rate cases of set-fields, label swaps and tag swaps add
