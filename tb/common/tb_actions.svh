@@ -68,6 +68,12 @@
     endcase
   endfunction
 
+  function automatic string field_name(input int field);
+    string names [NUM_FIELDS] = '{"ETH_DST", "ETH_SRC", "VLAN_VID", "VLAN_PCP", "MPLS_LABEL", "MPLS_TC", "IP_SRC",
+                                   "IP_DST", "L4_SRC", "L4_DST"};
+    return names[field];
+  endfunction
+
   // PACKET RECORD
   // The ten set-field valid bits sit in four places of the record, bit t for field type t.
   function automatic logic [NUM_FIELDS-1:0] record_fields(input logic [TRACE_W-1:0] record);

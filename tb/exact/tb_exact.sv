@@ -241,6 +241,12 @@ module tb_exact;
     while (f.size() < length) f.push_back(8'(rng.below(256)));
     while (f.size() > MAX_FRAME_BYTES) void'(f.pop_back());
 
+    // a UDP checksum of zero in some marked frames, which an L4 update must keep
+    if (mark_at >= 0 && f[mark_at + 9] == 8'd17 && rng.chance(15)) begin
+      f[mark_at + 26] = 8'h00;
+      f[mark_at + 27] = 8'h00;
+    end
+
     // The marker lies past every field that an action edits, so the frame can be found again at egress.
     last_mark = -1;
     if (mark_at >= 0 && mark_at + MARK_AT + 8 <= f.size()) begin
@@ -266,6 +272,7 @@ module tb_exact;
   int     lane_gap   [NUM_PORTS+1];
   bit     lane_busy  [NUM_PORTS+1];
   int unsigned lane_idle_percent [NUM_PORTS+1];
+  longint lane_serial [NUM_PORTS+1];     // marker serial of the lane's frame, -1 unmarked
 
   function automatic logic [31:0] frame_word(input int lane, input int index);
     logic [31:0] value = '0;
@@ -613,10 +620,24 @@ module tb_exact;
   // DECISIONS OF MARKED FRAMES
   // The decisions of one lane leave the chain in the order in which the lane's frames were taken, so each lane
   // keeps the marker serials of its frames in flight, -1 for an unmarked frame. A core reset drops them all.
-  longint      lane_serial [NUM_PORTS+1];
-  longint      in_flight [NUM_PORTS+1][$];
+  // Each lane has a ring, because Verilator 5.046 lets the elements of an array of queues share one queue when
+  // they are indexed in a loop.
+  localparam int RING = 256;
+  longint      in_flight [NUM_PORTS+1][RING];
+  int          flight_head [NUM_PORTS+1];
+  int          flight_tail [NUM_PORTS+1];
   decision_t   marked_decision [int unsigned];
   int unsigned unpaired = 0;
+
+  task automatic push_flight(input int lane, input longint serial);
+    if (flight_tail[lane] - flight_head[lane] == RING) begin
+      $display("ERROR cycle %0d: more than %0d frames of lane %0d in flight", cycle - 1, RING, lane);
+      errors++;
+      return;
+    end
+    in_flight[lane][flight_tail[lane] % RING] = serial;
+    flight_tail[lane]++;
+  endtask
 
   function automatic logic [31:0] sent32(input sent_t sent, input int at);
     return {sent.bytes[at], sent.bytes[at+1], sent.bytes[at+2], sent.bytes[at+3]};
@@ -625,12 +646,13 @@ module tb_exact;
   task automatic note_decision(input decision_t d);
     int lane = int'(d.meta.in_port);
     longint serial;
-    if (lane > NUM_PORTS || in_flight[lane].size() == 0) begin
+    if (lane > NUM_PORTS || flight_head[lane] == flight_tail[lane]) begin
       if (unpaired++ < 5) $display("ERROR cycle %0d: decision of lane %0d without a frame in flight", cycle - 1, lane);
       errors++;
       return;
     end
-    serial = in_flight[lane].pop_front();
+    serial = in_flight[lane][flight_head[lane] % RING];
+    flight_head[lane]++;
     if (serial < 0) return;
 
     // The tuple must be that of the frame, or the pairing is off.
@@ -945,7 +967,7 @@ module tb_exact;
       for (int p = 0; p < NUM_PORTS; p++) begin
         if (rx_valid[p] && rx_ready[p]) begin
           words_in++;
-          if (lane_word[p] == 0) in_flight[p].push_back(lane_serial[p]);
+          if (lane_word[p] == 0) push_flight(p, lane_serial[p]);
           lane_word[p]++;
           if (rx_last[p]) begin
             frames_in++;
@@ -979,7 +1001,7 @@ module tb_exact;
         end
       end
       if (po_valid && po_ready) begin
-        if (lane_word[NUM_PORTS] == 0) in_flight[NUM_PORTS].push_back(lane_serial[NUM_PORTS]);
+        if (lane_word[NUM_PORTS] == 0) push_flight(NUM_PORTS, lane_serial[NUM_PORTS]);
         lane_word[NUM_PORTS]++;
         if (po_last) begin
           lane_busy[NUM_PORTS] = 1'b0;
@@ -1033,14 +1055,14 @@ module tb_exact;
 
       // profile reads near a write of the same profile, on either side
       if (dut.chain.profile_we) begin
-        int index = int'(dut.chain.profile_waddr);
-        if (profile_read_at.exists(index) && cycle - 1 - profile_read_at[index] < RACE_WINDOW) profile_races++;
-        profile_write_at[index] = cycle - 1;
+        if (profile_read_at.exists(int'(dut.chain.profile_waddr)) &&
+            cycle - 1 - profile_read_at[int'(dut.chain.profile_waddr)] < RACE_WINDOW) profile_races++;
+        profile_write_at[int'(dut.chain.profile_waddr)] = cycle - 1;
       end
       if (dut.chain.profile_ram.re) begin
-        int index = int'(dut.chain.profile_ram.raddr);
-        if (profile_write_at.exists(index) && cycle - 1 - profile_write_at[index] < RACE_WINDOW) profile_races++;
-        profile_read_at[index] = cycle - 1;
+        if (profile_write_at.exists(int'(dut.chain.profile_ram.raddr)) &&
+            cycle - 1 - profile_write_at[int'(dut.chain.profile_ram.raddr)] < RACE_WINDOW) profile_races++;
+        profile_read_at[int'(dut.chain.profile_ram.raddr)] = cycle - 1;
       end
 
       // A refused commit must leave the TCAM and the commit records alone.
@@ -1092,7 +1114,7 @@ module tb_exact;
       for (int lane = 0; lane <= NUM_PORTS; lane++) begin
         lane_word[lane] = 0;
         egress_size[lane] = 0;
-        in_flight[lane] = {};
+        flight_head[lane] = flight_tail[lane];
       end
       refuse_watch = 0;
       for (int p = 0; p < NUM_PORTS; p++) begin
@@ -1204,6 +1226,8 @@ module tb_exact;
       lane_word[lane] = 0;
       lane_idle_percent[lane] = rng.below(30);
       lane_serial[lane] = -1;
+      flight_head[lane] = 0;
+      flight_tail[lane] = 0;
     end
     for (int p = 0; p < NUM_PORTS; p++) begin
       tx_level[p] = 0;
@@ -1265,7 +1289,7 @@ module tb_exact;
     begin
       string text = "";
       int unsigned several = 0;
-      for (int t = 0; t < NUM_FIELDS; t++) text = {text, $sformatf(" %0s %0d", field_e'(t), fields_applied[t])};
+      for (int t = 0; t < NUM_FIELDS; t++) text = {text, $sformatf(" %0s %0d", field_name(t), fields_applied[t])};
       $display("seed %0d: set-fields applied on marked frames that left:%0s", seed, text);
       text = "";
       for (int c = 0; c <= NUM_FIELDS; c++) text = {text, $sformatf(" %0d:%0d", c, fields_by_count[c])};
@@ -1277,7 +1301,7 @@ module tb_exact;
       for (int c = 4; c <= NUM_FIELDS; c++) several += fields_by_count[c];
       for (int t = 0; t < NUM_FIELDS; t++)
         if (fields_applied[t] == 0) begin
-          $display("ERROR no marked frame left with a set-field of %0s applied", field_e'(t));
+          $display("ERROR no marked frame left with a set-field of %0s applied", field_name(t));
           errors++;
         end
       if (several == 0 || joined_ip == 0 || joined_l4 == 0) begin

@@ -221,7 +221,8 @@ module tb_stress;
   endfunction
 
   // The actions of one table in a port's chain. With set-fields, table 0 sets every type and table t > 0 the types
-  // with t = type modulo the chain length, so a later table replaces only its own types.
+  // with t = (type + port) modulo the chain length, so a later table replaces only its own types, and over the four
+  // ports every type is both replaced by a later table and kept through the tables that do not set it.
   function automatic action_set_t table_actions(input int port, input int table_id);
     action_set_t a = '0;
     a.set_dscp = 1'b1;
@@ -239,7 +240,7 @@ module tb_stress;
       EDITS_FIELDS: begin
         if (table_id == 0) a.dec_mpls_ttl = 1'b1;
         for (int f = 0; f < NUM_FIELDS; f++)
-          if (table_id == 0 || f % chain_tables == table_id)
+          if (table_id == 0 || (f + port) % chain_tables == table_id)
             a = with_field(a, field_e'(f), chain_value(port, table_id, f));
       end
       EDITS_SWAP: begin
