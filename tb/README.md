@@ -53,37 +53,54 @@ The stimulus covers:
 - TX stalls, a TX FIFO model whose reported space lags the truth, PAUSE and link changes
 - exact writes, replacements, deletes and refused writes, a third of them rewriting the entry that a third of the traffic hits, so that commits meet lookups of the same RAM word
 - rule writes and deletes, some closer than the rule-write interval, profile writes, counter snapshots and clears, table, drop and queue counter reads
-- action profiles in which set DSCP and set ECN each appear in about a third, alone, together and beside the other actions, merged along chains of up to four tables
+- action profiles in which set DSCP and set ECN each appear in about a third and each of the ten set-field types in about a fifth (all ten in 6% of profiles), beside pushes, pops and both TTL decrements, merged along chains of up to four tables. Every slot holds a value, valid or not, and some address and port values equal those of the frames.
+- profile writes, two fifths of them to the profile that the entry hit by a third of the traffic names, so that they meet lookups that read it
 - rule writes and deletes of rules 64 to 71, which hold most table-miss rules, half of them to the one hit last and often keeping its table, so that they meet lookups that hit them
 - rule numbers 72 to 1023 in rule writes, rule deletes and rule counter selects
 - core resets and soft resets, each followed by a register access in its first cycle
 
 Besides the trace comparison, which covers only what differs between the builds, the testbench checks these rules in both builds:
 
-- A marked IPv4 frame must leave a port or the packet-in lane with its header unchanged except for TOS, a TTL one lower at most, the addresses and the checksum, and a right checksum. The mark is 8 bytes at 40 bytes behind the IPv4 header, past every field that an action edits, and it is found again in the egress frame wherever pushes and pops have moved the header.
+- A marked frame must leave by the rules of the action set in its decision. The mark is 8 bytes at 40 bytes behind an IPv4 header of 20 bytes, past every field that an action edits, and it is found again in the egress frame wherever pushes and pops have moved the header. The decisions of one lane leave the chain in the order of its frames, so each lane keeps the marks of its frames in flight, and the decision's tags, labels and addresses must be those of the frame. The frame must leave on the action set's port, its IPv4 header must sit where the pops and pushes put it, ETH_DST and ETH_SRC must hold the set values or the sent ones, the outer tag's VID and PCP and the top label's LABEL and TC the set values where the frame leaves with that header, and the IPv4 header and the 20 bytes behind it must equal the sent ones with the TOS, TTL, address and port edits applied and one RFC 1624 update of each checksum, computed by the terms of the specification (a zero UDP checksum kept, ICMP untouched). The IPv4 and L4 bytes of a frame whose bottom label is popped to an EtherType other than IPv4 are not checked, because the specification does not say whether that frame still carries an IPv4 header.
 - A commit of a rule number of 72 or more must get `reg_error`. It is sent once the rule-write interval has passed, so COMMIT_STATUS must then give COMMIT_ERR_INDEX with the accepted count unchanged, and a rule write sent right after it must be accepted. No TCAM write (`chain.tcam.write_valid`) may fall between that COMMIT write and the third cycle after its answer, and no commit record may name such a rule.
 - A COUNT_SELECT of a rule counter of 72 or more must get `reg_error`.
 
-The run fails unless it saw hits on rules 64 to 71 (the wildcard counter updates of `count`), hits on one of them within 64 cycles of a commit of the same rule, a refusal with COMMIT_ERR_INDEX, and frames that left with a DSCP change only, an ECN change only and both. Decisions whose action set holds DSCP or ECN and TOS edits beside a TTL decrement or an address change are counted but not required.
+The run fails unless it saw hits on rules 64 to 71 (the wildcard counter updates of `count`), hits on one of them within 64 cycles of a commit of the same rule, a refusal with COMMIT_ERR_INDEX, frames that left with a DSCP change only, an ECN change only and both, and these set-field counts:
 
-The run also fails if a lane is ready while `rst_n` is low, or if an egress lane writes into a full TX FIFO model, which a lane that started a frame without room for all of it would do. The log gives the cycles inside frames in which a lane offered no word. Seed 1 had 79 such cycles in 55,200, never two in a row.
+- marked frames that left with each of the ten set-field types applied to a header that they carry
+- a marked frame that left with four set-fields or more applied
+- an IPv4 header update that joins an address with the TTL or TOS terms, and a TCP or UDP update that joins an address and a port
+- a profile read within 64 cycles of a write of the same profile, either side
+
+Decisions whose action set holds DSCP or ECN, TOS edits beside a TTL decrement or an address change, zero UDP checksums kept under an L4 update and ICMP frames under an address set are counted but not required.
+
+The marked-frame check takes the action set from the chain's decision, so it checks retire and the lanes but not the merge, which is shared by both builds. The merge is checked against an action set built by the testbench in the line-rate set-field cases and against the model in the board testbench.
+
+The run also fails if a lane is ready while `rst_n` is low, or if an egress lane writes into a full TX FIFO model, which a lane that started a frame without room for all of it would do. The log gives the cycles inside frames in which a lane offered no word. Seed 1 had 255 such cycles in 76,929, at most two in a row (79 in 55,200 and never two in a row with the release 2.0 lanes and stimulus).
 
 Seed 1 at CI length gives these counts:
 
 | Count | Seed 1 |
 |---|---|
-| hits on rules 64 to 71 (rules hit) | 2,946 (8 of 8) |
-| of them within 64 cycles of a commit of their rule | 53 |
-| rule writes and deletes of rules 64 to 71 accepted | 101 and 25 |
-| rule commits refused with COMMIT_ERR_INDEX, rule writes accepted right after | 52, 52 |
-| rule counter selects refused | 67 |
-| marked IPv4 frames that left | 721 |
-| with a TOS edit (DSCP only, ECN only, both) | 460 (190, 134, 136) |
-| of these with a TTL decrement, with an address change | 162, 55 |
+| hits on rules 64 to 71 (rules hit) | 3,802 (8 of 8) |
+| of them within 64 cycles of a commit of their rule | 49 |
+| rule writes and deletes of rules 64 to 71 accepted | 100 and 37 |
+| rule commits refused with COMMIT_ERR_INDEX, rule writes accepted right after | 54, 54 |
+| rule counter selects refused | 54 |
+| marked IPv4 frames that left | 1,149 |
+| with a TOS edit (DSCP only, ECN only, both) | 540 (190, 290, 60) |
+| of these with a TTL decrement, with an address set | 152, 138 |
+| with ETH_DST, ETH_SRC, VLAN_VID, VLAN_PCP applied | 305, 212, 198, 185 |
+| with MPLS_LABEL, MPLS_TC, IP_SRC, IP_DST, L4_SRC, L4_DST applied | 60, 52, 315, 140, 306, 388 |
+| with 0, 1, 2, 3, 4, 5, 6, 8 set-fields applied | 154, 426, 249, 139, 132, 28, 8, 13 |
+| IPv4 updates joining an address with TTL or TOS, L4 updates joining an address and a port | 183, 198 |
+| zero UDP checksums kept, ICMP frames with an address set | 68, 40 |
+| IPv4 and L4 bytes left unchecked after a pop to another EtherType | 1 |
+| profile reads within 64 cycles of a write of the same profile | 128 |
 
-Seed 2 at CI length stopped at cycle 135,074 on the TCAM's own protocol assertion (search with `issue_phase` low), in both builds. A core reset of one cycle that fell in a cycle with `phase` low while a lookup was at issue left `search_valid` of `ofp_chain` high in the first cycle after the reset, because that register took no reset. It is now cleared in reset, and seeds 1 and 2 pass. Seeds 3 to 8 at CI length and seeds 1 to 8 at 2,000,000 cycles passed before that fix.
+Seed 2 at CI length stopped at cycle 135,074 on the TCAM's own protocol assertion (search with `issue_phase` low), in both builds. A core reset of one cycle that fell in a cycle with `phase` low while a lookup was at issue left `search_valid` of `ofp_chain` high in the first cycle after the reset, because that register took no reset. It is now cleared in reset, and seeds 1 and 2 pass. Seeds 3 to 8 at CI length and seeds 1 to 8 at 2,000,000 cycles passed before that fix. With the release 3 stimulus and checks, seeds 1 to 6 at CI length pass on the ASIC build, and seed 1 on both builds with equal traces.
 
-Faults planted in copies of the RTL each failed seed 1. The trace comparison caught a mapped TCAM whose group of rules 64 to 71 wins over lower groups (first difference in cycle 26,400) and a mapped profile RAM that keeps only bits [79:0], which drops DSCP and ECN (cycle 513). The checks above caught TOS checksum terms left out of retire's update, the TOS byte written into the version byte, a rule-number check on the low 7 bits only (rules 128 and up accepted), a refusal that restarts the rule-write interval, a COUNT_SELECT that takes rule counters up to 1023, and rules 64 to 71 never written (no hits), while the traces of both builds stayed equal.
+Faults planted in copies of the RTL each failed seed 1. The trace comparison caught a mapped TCAM whose group of rules 64 to 71 wins over lower groups (first difference in cycle 26,400) and a mapped profile RAM that keeps only bits [79:0], which drops DSCP and ECN (cycle 513). The checks above caught TOS checksum terms left out of retire's update, the TOS byte written into the version byte, a rule-number check on the low 7 bits only (rules 128 and up accepted), a refusal that restarts the rule-write interval, a COUNT_SELECT that takes rule counters up to 1023, and rules 64 to 71 never written (no hits), while the traces of both builds stayed equal. With release 3 the marked-frame check caught the IPv4 source address placed by the lane with its halfwords swapped (265 errors on the ASIC build) and a TCP or UDP update that leaves out the IP_DST terms (263 errors). A merge that copies an IP_DST value without its valid bit passed this run, as stated above, and failed the line-rate case `rate_short_fields`.
 
 ## Board testbench
 
