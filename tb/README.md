@@ -338,26 +338,38 @@ rate on drifting RXCs. Tables are written through the register backdoor, forced 
 board register block, so that core registers pass through unchanged and the port counters can be read too.
 
 Every data frame is IPv4 without options and UDP, both with correct checksums, and its TOS and TTL (16 to 255) change
-from frame to frame. Its input port, sequence number, length and kind follow the UDP header, outside the bytes that
-the chain edits, and the rest of its bytes follows from these. Every input port gets one exact entry per table keyed
-on `in_port`, and each entry writes its own action profile:
+from frame to frame. The set-field, label swap and tag cases add tags, labels or a TCP header of 20 bytes, whose
+fields change from frame to frame too (label TTLs 16 to 255). Its input port, sequence number, length and kind follow
+the L4 header, outside the bytes that the chain edits, and the rest of its bytes follows from these. Every input port
+gets one exact entry per table keyed on `in_port`, and each entry writes its own action profile, staged in nine words:
 
 | Table | Actions of the entry for input port p |
 |---|---|
 | 0 | decrement the IPv4 TTL, set ECN to (p + 1) modulo 4 |
 | every table t of the chain | set DSCP to 1 + 13p + 5t |
 | last of the chain | output to port p + 1 modulo 4 |
+| 0, set-field cases | decrement the MPLS TTL, and set all ten set-field types |
+| t > 0, set-field cases | set the types k with t = (k + p) modulo the chain length |
+| 0, 1, label swap case | pop MPLS, push MPLS, decrement the MPLS TTL; set MPLS_LABEL |
+| 0, 1, tag case | pop VLAN, push VLAN; set VLAN_VID |
+
+Each set-field value names its type, port and table at every width, and the rotation by port makes every type be
+replaced by a later table on some ports and kept through the tables that do not set it on others. The testbench
+builds each port's action set by the merge rule of section 5.10 itself.
 
 A later DSCP replaces an earlier one, so a frame leaves with the DSCP of the last table of its chain and a chain that
 ends early or skips a table shows in the frame. The transmit-side checker rebuilds every frame from its own fields,
-writes the new TOS and the TTL less one into it, computes the IPv4 header checksum from scratch and compares the
-whole frame byte for byte. The RTL's incremental checksum update must therefore equal the full sum, and the UDP
-checksum must be left as it was. Loss, reordering, duplication and corruption show without a model of each frame.
-Packet-out frames leave unedited.
+applies the port's action set in the order of section 5.10 (pops, pushes, TTL decrements, then every set-field, with
+a pushed label's TTL from the label left after the pop and a pushed tag's VID and PCP from the tag left after the
+pop, DEI clear), computes the IPv4 header checksum and, after an address or port set, the UDP or TCP checksum from
+scratch, and compares the whole frame byte for byte. The RTL's incremental checksum updates must therefore equal the
+full sums, and an L4 checksum without address or port edits must be left as it was. Loss, reordering, duplication
+and corruption show without a model of each frame. Packet-out frames leave unedited.
 
 Every packet record that the core offers for a frame from a port that reached a queue (verdict FORWARD or QUEUE) is
 checked at the core's output: an exact hit in each table of the chain and none beyond, the last table, the output
-port, the TTL decrement as the only other edit, set DSCP and set ECN with their values ([47:40], [140:139]). A run
+port, the pop, push and TTL flags and the ten set-field valid bits of the port's action set, set DSCP and set ECN
+with their values ([47:40], [140:139]). A run
 fails if fewer records were checked than frames from the ports left, and a rate case needs exactly one per frame.
 The rate and trace cases read each table's LOOKUP and MATCH counters, which must equal the frames that the ports
 passed to the core for the tables of the chain and be zero beyond it. At the end the port counters, the flow counters
@@ -367,8 +379,8 @@ In the `trace` case port 3's chain meets wildcard rule 71, the lowest priority o
 exact entry, so its records show a rule hit there and the rule's counter must equal the frames of port 3.
 
 Every line-rate frame sets both DSCP and ECN, so the rule that keeps the old DSCP or ECN where a profile sets only
-one is not reached at line rate, and no frame carries tags, labels or IPv4 options. The directed cases of the board
-testbench cover these. The log shows the first 60 errors only, so where every frame fails, the table counter and
+one is not reached at line rate, no frame carries IPv4 options, and no rate case pushes onto a frame without popping
+first, because the longer frame could not leave at line rate. The directed cases of the board testbench cover these. The log shows the first 60 errors only, so where every frame fails, the table counter and
 record count errors at the end are counted in the total but not printed.
 
 | Case | What it does |
@@ -382,11 +394,24 @@ record count errors at the end are counted in the total but not printed.
 | `reset_board`, `reset_tx` | the board reset, and the TX reset alone |
 | `reset_usb` | CLKOUT stopped in a packet-out and in a register write being taken in, and in a read answer going out, with a read through the pins as each USB reset ends |
 | `rate_short` | 4,000 frames of 64 bytes at line rate |
+| `rate_short_fields`, `rate_short_swap`, `rate_short_tags` | 4,000 frames each of `rate64_fields`, `rate64_swap` and `rate64_tags` |
 | `sdram_power_up` | the SDRAM model clocked from configuration, not only from the board reset |
 | `rate64`, `rate128`, `rate256` | full-length runs of `make rates`: 100,000 frames of 64 and 128 bytes through two tables and of 256 bytes through four |
+| `rate64_fields` | 100,000 UDP frames of 64 bytes with a tag and a label through two tables, all ten set-fields, both TTL decrements, DSCP and ECN |
+| `rate64_swap`, `rate64_tags` | 100,000 UDP frames of 64 bytes through two tables, with a label swap on two labels, or a pop and a push on two tags |
+| `rate256_fields` | 100,000 TCP frames of 256 bytes with a tag and a label through four tables, all ten set-fields and both TTL decrements |
 | `trace` | 8,000 frames of 64 bytes behind the partners' PAUSE, records read from the SDRAM model for `make rates` and the board-level replay |
 
-`tb/run.sh stress` runs every case in the table above `rate64`, and `STRESS_CASES` picks others. In the other cases the SDRAM model's clock starts once the board reset has reached the SDRAM domain.
+`tb/run.sh stress` runs every case in the table above `rate64`, and `STRESS_CASES` picks others. Every rate case
+prints retire's worst cycles per decision (`worst_decision_cycles` of `ofp_retire`), and `make rates` puts it in the
+rate record.
+
+On seed 1 every case of `tb/run.sh stress` passes, and each of the four short rate cases carried 1.4870 to 1.4876
+Mpps per port with retire's worst decision at 5 cycles. Three faults planted in copies of the RTL each failed their
+short case on seed 1: a merge that copies an IP_DST value without its valid bit (`rate_short_fields`, 2,007 errors,
+frames of ports 1 and 3), a pushed label that takes the TTL of the popped label instead of the one left after the pop
+(`rate_short_swap`, 3,993 errors) and a pushed tag that takes the popped tag's PCP (`rate_short_tags`, 3,508
+errors). The full-length rate runs have not been run on release 3. In the other cases the SDRAM model's clock starts once the board reset has reached the SDRAM domain.
 `--long` runs four seeds at four times the length. Missing frames are allowed only where the case states why: frames
 for a port without link must equal its TX_LINK_DISCARDS, and frames sent around a core or board reset may be lost.
 
