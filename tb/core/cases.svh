@@ -1390,6 +1390,8 @@
     set_table(0, 0, MASK_NO_PORT);
     exact_write(0, candidate(key, 0), key, instruction(1, 5), ack, refused);
     expect_true(!refused, "flow entry refused");
+    for (int waited = 0; waited < 200 && commit_records == 0; waited++) @(negedge clk);
+    expect_true(commit_records == 1, $sformatf("%0d commit records for the flow entry", commit_records));
     commit_status(busy, error, accepted);
     records = commit_records;
 

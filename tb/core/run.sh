@@ -98,9 +98,11 @@ faults=(
   "first_cycle|core/ofp_chain_writer.sv|s/commit_state == COMMIT_CHECK \&\& init_done/commit_state == COMMIT_CHECK/"
   "edits|core/ofp_egress_lane.sv|s/udp \&\& folded == '1/1'b0/"
   "drain_cycle|core/ofp_chain.sv|s/.retire_ptr(taken)/.retire_ptr(head)/"
-  "path|core/ofp_trace_records.sv|s/r.payload\[0\] = {path, f.waited};/r.payload[0] = {8'd0, f.waited};/"
+  "path|core/ofp_trace_records.sv|s/r.payload\[0\] = {l.path, /r.payload[0] = {8'd0, /"
   "rule_counters|core/ofp_stats.sv|s/if (phase \&\& rule_write) rule_bytes/if (rule_write) rule_bytes/"
   "rule_counters|core/ofp_stats.sv|s/rule_bytes_data <= (phase \&\& rule_write \&\& rule_write_index == rule_read_index) ? result.bytes/rule_bytes_data <= 1'b0 ? result.bytes/"
+  "staging|core/ofp_chain_writer.sv|s/is_commit  = reg_addr == REG_COMMIT;/is_commit  = reg_addr inside {REG_COMMIT, REG_STAGE_PROFILE5};/"
+  "staging|core/ofp_chain_writer.sv|s/4'(reg_addr\[7:2\] - 6'd14)/4'(reg_addr[7:2] - 6'd15)/"
 )
 
 run_faults() {

@@ -18,7 +18,7 @@ The sequence number of each frame rides in `ip_src`, which the exact keys leave 
 
 `tb/run.sh core` (or `tb/core/run.sh`) builds the testbench with `rtl/asic` and with `rtl/ecp5` into `build/tbcore/` and runs every case on both builds in parallel. It prints a PASS or FAIL line per case and build and ends with `N passed, M failed`. A build failure, a time-out (300 s per case) or a missing PASS line counts as a failure. The C++ is compiled with `-O0`, because the inlined cases make one large coroutine per case that takes minutes to optimize. A run of all ten cases took 109 to 118 s on a loaded machine (about 70 s to build, the rest in the cases), against 73 s for the nine cases before `rule_counters`. That case is the longest on both builds (13 s ASIC, 30 s mapped), mostly in its 48 reset trials, each of which waits out the rule-write interval.
 
-`tb/core/run.sh faults` copies `rtl/core` and `rtl/asic` into `build/tbcore/fault_N/`, plants one fault per copy with `sed`, builds the ASIC build and runs the case named for that fault. Each fault must make its case fail. This takes about four minutes and is not part of `tb/run.sh core`. All ten faults of release 1 were caught in the last run of the whole list. The two rule byte RAM faults were run alone through the same script, and each was caught. The `counters` case passes on both of them, in both builds.
+`tb/core/run.sh faults` copies `rtl/core` and `rtl/asic` into `build/tbcore/fault_N/`, plants one fault per copy with `sed`, builds the ASIC build and runs the case named for that fault. Each fault must make its case fail. This takes about four minutes and is not part of `tb/run.sh core`. In the last run of the whole list, on the release 3 RTL, 13 of the 14 faults were caught, and the `path` fault matched no line, because the packet record now carries a valid bit beside the path. Its edit was brought to the new line and caught alone. The two rule byte RAM faults were run alone through the same script, and each was caught. The `counters` case passes on both of them, in both builds.
 
 ## Cases
 
@@ -42,7 +42,7 @@ The reset trials of `rule_counters` start the stream about 100 cycles before cor
 
 ## Results
 
-Both builds gave the same results.
+Both builds gave the same results. The figures below are those of the release in which each case was added, and every case passed again on both builds on the release 3 RTL.
 
 | Case | ASIC | Mapped | Figures |
 |---|---|---|---|
@@ -56,6 +56,7 @@ Both builds gave the same results.
 | `edits` | pass | pass | 4 UDP and 2 TCP checksums, 2 contradictory headers |
 | `path` | pass | pass | 4 frames, one packet record each |
 | `rule_counters` | pass | pass | spacings 2 (8 times), 4 (75), 6 (76) on each rule, clears 0 to 8 cycles after an update, 48 resets (24 starting in each phase) that lost 54 updates, 9 updates written in a first reset cycle and kept, 9 held in stage 2 by a phase-0 reset and dropped, last kept stamp 2 in 9 of 96 entries |
+| `staging` | pass | pass | 134 checks, both frames equal to the expected ones byte for byte |
 
 Snapshot wait under the fullest load the loop reaches with two-table chains of 16-byte frames, over 24 write cycles: 10 to 22 cycles from the COUNT_SELECT write to done, with up to 86 % of the hand-off slots between the write and the hand-off taken by updates. The hand-off came at most 14 cycles after the write, inside the bound of 18 cycles that `ofp_stats` asserts, and a limit of 8 made the assertion fire in this case. The trace writer's walk assertion (`WALK_LIMIT`, 12 cycles) fired in this case with a limit of 1.
 
@@ -80,6 +81,8 @@ Snapshot wait under the fullest load the loop reaches with two-table chains of 1
 | packet record path left zero (`ofp_trace_records`) | `path` | record path 00, expected e1 |
 | rule byte RAM written without the phase gate (`ofp_stats`) | `rule_counters` | after a reset at cycle 2,046, rule 6 held 8 packets with the bytes of 9 updates |
 | rule byte RAM without its bypass (`ofp_stats`) | `rule_counters` | 160 packets of rule 71 with 1,716 bytes, expected 3,193 |
+| STAGE_PROFILE5 decoded as COMMIT too (`ofp_chain_writer`) | `staging` | staging word 5 refused, and COMMIT_STATUS then held error 4 (op) with a commit record |
+| staging words 5 to 8 one word low, so word 5 lands on word 4 (`ofp_chain_writer`) | `staging` | word 4 read back word 5's value, and the frame left with the wrong ETH_DST and ETH_SRC bytes |
 
 ## Not covered
 
