@@ -24,7 +24,9 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static
 | `ofp_egress_lane` | d2905d7 | 1,377 | 1,103 | 98.30 | 101.95 | 104.92 |
 
 Fmax is in MHz, from nextpnr's last report of the run. TRELLIS_COMB counts LUT positions. Neither unit uses an EBR.
-The release 2.0 figures equal those of the release 2.0 record.
+The release 2.0 figures equal those of the release 2.0 record. A synthesis of the whole `ofp_egress` (retire, packet
+buffer, queues and five lanes) with the same command and `--top ofp_egress`, not placed, gives 7,794 LUT4, 695 CCU2C
+and 7,569 flip-flops against 7,283, 547 and 7,254 for release 2.0, with 19 DP16KD in both.
 
 | Unit | RTL | Seed | Worst path | ns |
 |---|---|---|---|---|
