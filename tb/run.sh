@@ -183,7 +183,9 @@ exact_stimulus() {
 # Host traffic goes through the bridge chip model's pins, except in the cases
 # below, whose table records follow each other faster than the bridge can
 # carry the writes (an exact entry takes nine messages, 3.6 us of answers at
-# 40 MB/s). They use the register-bus backdoor. The trace of the cases in
+# 40 MB/s, and a profile eleven). They use the register-bus backdoor. The six
+# from basic_forward on kept their times through the pins with five profile
+# words, and with nine their commits are 5 to 12 us late. The trace of the cases in
 # TOP_TRACE_MISSES reads back wrong, so CI runs them without the readout and
 # --misses runs only them, with it. The SDRAM model sees its pins from
 # power-up in every case.
@@ -191,7 +193,7 @@ exact_stimulus() {
 # the cases in TOP_CHECK_MISSES are listed misses of that comparison. CI runs
 # such a case without the comparison, and --misses runs it with it.
 TOP_BACKDOOR="chain_four cuckoo_move goto_refused exact_wildcard replace_rule setfield_checksum short_frames ttl
-  vlan_mpls_max vlan_mpls_min"
+  vlan_mpls_max vlan_mpls_min basic_forward chain_two packetin_quota replace_exact replace_instruction table_miss"
 TOP_TRACE_MISSES=""
 TOP_CHECK_MISSES=""
 

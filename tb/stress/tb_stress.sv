@@ -206,8 +206,8 @@ module tb_stress;
     return 1 + NUM_PORTS * table_id + port;
   endfunction
 
-  // A set-field value that names its type, port and table at every width, so a value from the wrong slot, port or
-  // table shows in the frame.
+  // A set-field value that differs by port and table, and names its type from 12 bits up, so a value from the wrong
+  // port or table, or a wide one from the wrong slot, shows in the frame.
   function automatic logic [47:0] chain_value(input int port, input int table_id, input int field);
     logic [7:0] tag = 8'(16 * port + 4 * table_id + 1);
     case (field_e'(field))

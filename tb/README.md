@@ -110,7 +110,7 @@ The PHY models send each case frame with preamble and FCS at its time (a wrong F
 
 The host reaches the board through the USB FIFO pins. The bridge chip model (`tb/models/ofp_usb_chip_model.sv`) sends register reads and writes and packet-out frames as messages, and collects responses, packet-in frames and trace readout from the board. Staging writes are posted without waiting for their answers, which the bridge returns in order and the testbench checks as they come. The COMMIT write is sent at the record's time and waited for. A commit more than 4 us late is an error, because the model's race windows assume it. The model lists every refused record as `# line N KIND refused: REASON`. A commit that COMMIT_STATUS shows refused must be listed there with the same reason (busy, goto, index or op), and a listed one must not be accepted.
 
-An exact entry costs nine messages, whose answers take 3.6 us at 40 MB/s, so cases whose table records are closer than that cannot keep their commit times through the pins. `tb/top/make_cases.py` spaces the table records of the `tb_*` cases 6 us apart for this reason, and every `tb_*` case runs through the pins. A profile takes eleven messages, because it is staged in nine words, so its records are 8 us apart. Each profile took 6.6 us from one commit to the next in the board testbench (seed 1), and at 6 us apart the 18 profiles of `tb_tos_mixed` committed up to 12 us after their times. The log ends with the latest COMMIT write of the run, counted from its record's time. `tb/run.sh` runs the other cases whose table records are closer (its `TOP_BACKDOOR` list) with `+backdoor`, which forces `core.reg_*`, drives `core.po_*` and takes packet-in frames from `core.pi_*` at the falling edge of `clk_core`. The backdoor does not reach the board registers or the trace store.
+An exact entry costs nine messages, whose answers take 3.6 us at 40 MB/s, so cases whose table records are closer than that cannot keep their commit times through the pins. `tb/top/make_cases.py` spaces the table records of the `tb_*` cases 6 us apart for this reason, and every `tb_*` case runs through the pins. A profile takes eleven messages, because it is staged in nine words (all nine for every `action` record, whose profile is read as up to 72 hex digits, a longer field being an error of the case), so its records are 8 us apart. Each profile took 6.6 us from one commit to the next in the board testbench (seed 1), and at 6 us apart the 18 profiles of `tb_tos_mixed` committed up to 12 us after their times. The log ends with the latest COMMIT write of the run, counted from its record's time. `tb/run.sh` runs the other cases whose table records are closer (its `TOP_BACKDOOR` list) with `+backdoor`. Six of them, `basic_forward`, `chain_two`, `packetin_quota`, `replace_exact`, `replace_instruction` and `table_miss`, have profile records 4 us apart, which the pins carried with five staging words. With nine their commits came 5 to 12 us late (seed 1), and in `packetin_quota` the first rule reached the core 5.5 us after its time, so the second fell inside the rule-write interval and was refused. They therefore run on the backdoor, where each passes. A COMMIT's lateness is counted when the write enters the bridge chip model, so posted staging writes ahead of it in the bridge can make it reach the core later than the log says (2.4 us in the log against 5.5 us in `packetin_quota`). The backdoor run forces `core.reg_*`, drives `core.po_*` and takes packet-in frames from `core.pi_*` at the falling edge of `clk_core`. The backdoor does not reach the board registers or the trace store.
 
 | Host traffic | Through the pins | Backdoor |
 |---|---|---|
@@ -356,8 +356,9 @@ gets one exact entry per table keyed on `in_port`, and each entry writes its own
 | 0, 1, label swap case | pop MPLS, push MPLS, decrement the MPLS TTL; set MPLS_LABEL |
 | 0, 1, tag case | pop VLAN, push VLAN; set VLAN_VID |
 
-Each set-field value names its type, port and table at every width, and the rotation by port makes every type be
-replaced by a later table on some ports and kept through the tables that do not set it on others. The testbench
+Each set-field value differs from port to port and from table to table, and those of 12 bits or more also name
+their type. The rotation by port makes every type be replaced by a later table on some ports and kept through the
+tables that do not set it on others. The testbench
 builds each port's action set by the merge rule of section 5.10 itself.
 
 A later DSCP replaces an earlier one, so a frame leaves with the DSCP of the last table of its chain and a chain that
