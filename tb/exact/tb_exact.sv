@@ -598,17 +598,17 @@ module tb_exact;
     end
   endtask
 
+  // The packet-out header goes ahead of the frame in a queue of its own, and the lane takes the whole frame at
+  // once. Verilator 5.046 kept only the last byte when push_front wrote the element of an array of queues.
   task automatic start_frame(input int lane);
-    lane_frame[lane] = make_frame();
+    frame_t frame = make_frame();
     lane_serial[lane] = last_mark;
     if (lane == NUM_PORTS) begin
       logic [31:0] header = '0;
       header[2:0] = rng.chance(60) ? PORT_TABLE : 3'(rng.below(4));
-      lane_frame[lane].push_front(header[7:0]);
-      lane_frame[lane].push_front(header[15:8]);
-      lane_frame[lane].push_front(header[23:16]);
-      lane_frame[lane].push_front(header[31:24]);
+      frame = {header[31:24], header[23:16], header[15:8], header[7:0], frame};
     end
+    lane_frame[lane] = frame;
     lane_word[lane] = 0;
     lane_busy[lane] = 1'b1;
   endtask
@@ -620,14 +620,14 @@ module tb_exact;
   // DECISIONS OF MARKED FRAMES
   // The decisions of one lane leave the chain in the order in which the lane's frames were taken, so each lane
   // keeps the marker serials of its frames in flight, -1 for an unmarked frame. A core reset drops them all.
-  // Each lane has a ring, because Verilator 5.046 lets the elements of an array of queues share one queue when
-  // they are indexed in a loop.
+  // Each lane has a ring, because Verilator 5.046 let the elements of an array of queues share one queue when they
+  // were written in a loop.
   localparam int RING = 256;
   longint      in_flight [NUM_PORTS+1][RING];
   int          flight_head [NUM_PORTS+1];
   int          flight_tail [NUM_PORTS+1];
   decision_t   marked_decision [int unsigned];
-  int unsigned unpaired = 0;
+  int unsigned unpaired = 0, packet_outs = 0, packet_out_decisions = 0;
 
   task automatic push_flight(input int lane, input longint serial);
     if (flight_tail[lane] - flight_head[lane] == RING) begin
@@ -653,6 +653,7 @@ module tb_exact;
     end
     serial = in_flight[lane][flight_head[lane] % RING];
     flight_head[lane]++;
+    if (lane == NUM_PORTS) packet_out_decisions++;
     if (serial < 0) return;
 
     // The tuple must be that of the frame, or the pairing is off.
@@ -1004,6 +1005,7 @@ module tb_exact;
         if (lane_word[NUM_PORTS] == 0) push_flight(NUM_PORTS, lane_serial[NUM_PORTS]);
         lane_word[NUM_PORTS]++;
         if (po_last) begin
+          packet_outs++;
           lane_busy[NUM_PORTS] = 1'b0;
           lane_gap[NUM_PORTS] = int'(rng.range(20, 2000));
         end
@@ -1254,6 +1256,8 @@ module tb_exact;
              seed, cycle, frames_in, words_in, frames_out, packet_ins);
     $display("seed %0d: %0d register accesses (%0d with error), %0d trace records, %0d core resets, %0d soft resets",
              seed, acks, errors_seen, traces, core_resets, soft_resets);
+    $display("seed %0d: %0d packet-out frames taken, %0d decisions of the packet-out lane", seed, packet_outs,
+             packet_out_decisions);
     $display("FIGURE seed %0d: egress lanes offered no word in %0d of %0d cycles inside frames, at most %0d in a row",
              seed, tx_gap_cycles, tx_frame_cycles, tx_gap_longest);
     begin
@@ -1269,8 +1273,8 @@ module tb_exact;
              seed, tos_decisions, tos_decisions_chained);
     $display("seed %0d: %0d marked IPv4 frames left, %0d with a TOS edit (%0d DSCP only, %0d ECN only, %0d both), %0d of these with a TTL decrement, %0d with an address set",
              seed, marked_out, tos_edits, dscp_only, ecn_only, dscp_and_ecn, tos_with_ttl, tos_with_address);
-    if (frames_in == 0 || frames_out == 0 || acks == 0) begin
-      $display("ERROR the run moved no traffic or no register access");
+    if (frames_in == 0 || frames_out == 0 || acks == 0 || packet_out_decisions == 0) begin
+      $display("ERROR the run moved no traffic, no register access or no packet-out frame to a decision");
       errors++;
     end
     if (tail_hits == 0 || tail_race_hits == 0) begin
