@@ -65,7 +65,7 @@ Besides the trace comparison, which covers only what differs between the builds,
 - A commit of a rule number of 72 or more must get `reg_error`. It is sent once the rule-write interval has passed, so COMMIT_STATUS must then give COMMIT_ERR_INDEX with the accepted count unchanged, and a rule write sent right after it must be accepted. No TCAM write (`chain.tcam.write_valid`) may fall between that COMMIT write and the third cycle after its answer, and no commit record may name such a rule.
 - A COUNT_SELECT of a rule counter of 72 or more must get `reg_error`.
 
-The run fails unless it saw hits on rules 64 to 71 (the wildcard counter updates of `count`), hits on one of them within 64 cycles of a commit of the same rule, a refusal with COMMIT_ERR_INDEX, frames that left with a DSCP change only, an ECN change only and both, and these set-field counts:
+The run fails unless it saw a decision of the packet-out lane, hits on rules 64 to 71 (the wildcard counter updates of `count`), hits on one of them within 64 cycles of a commit of the same rule, a refusal with COMMIT_ERR_INDEX, frames that left with a DSCP change only, an ECN change only and both, and these set-field counts:
 
 - marked frames that left with each of the ten set-field types applied to a header that they carry
 - a marked frame that left with four set-fields or more applied
@@ -76,31 +76,32 @@ Decisions whose action set holds DSCP or ECN, TOS edits beside a TTL decrement o
 
 The marked-frame check takes the action set from the chain's decision, so it checks retire and the lanes but not the merge, which is shared by both builds. The merge is checked against an action set built by the testbench in the line-rate set-field cases and against the model in the board testbench.
 
-The run also fails if a lane is ready while `rst_n` is low, or if an egress lane writes into a full TX FIFO model, which a lane that started a frame without room for all of it would do. The log gives the cycles inside frames in which a lane offered no word. Seed 1 had 255 such cycles in 76,929, at most two in a row (79 in 55,200 and never two in a row with the release 2.0 lanes and stimulus).
+The run also fails if a lane is ready while `rst_n` is low, or if an egress lane writes into a full TX FIFO model, which a lane that started a frame without room for all of it would do. The log gives the cycles inside frames in which a lane offered no word. Seed 1 had 168 such cycles in 52,703, at most two in a row (79 in 55,200 and never two in a row with the release 2.0 lanes and stimulus).
 
 Seed 1 at CI length gives these counts:
 
 | Count | Seed 1 |
 |---|---|
-| hits on rules 64 to 71 (rules hit) | 3,802 (8 of 8) |
-| of them within 64 cycles of a commit of their rule | 49 |
-| rule writes and deletes of rules 64 to 71 accepted | 100 and 37 |
-| rule commits refused with COMMIT_ERR_INDEX, rule writes accepted right after | 54, 54 |
-| rule counter selects refused | 54 |
-| marked IPv4 frames that left | 1,149 |
-| with a TOS edit (DSCP only, ECN only, both) | 540 (190, 290, 60) |
-| of these with a TTL decrement, with an address set | 152, 138 |
-| with ETH_DST, ETH_SRC, VLAN_VID, VLAN_PCP applied | 305, 212, 198, 185 |
-| with MPLS_LABEL, MPLS_TC, IP_SRC, IP_DST, L4_SRC, L4_DST applied | 60, 52, 315, 140, 306, 388 |
-| with 0, 1, 2, 3, 4, 5, 6, 8 set-fields applied | 154, 426, 249, 139, 132, 28, 8, 13 |
-| IPv4 updates joining an address with TTL or TOS, L4 updates joining an address and a port | 183, 198 |
-| zero UDP checksums kept, ICMP frames with an address set | 68, 40 |
+| packet-out frames taken, decisions of the packet-out lane | 289, 289 |
+| hits on rules 64 to 71 (rules hit) | 2,774 (8 of 8) |
+| of them within 64 cycles of a commit of their rule | 42 |
+| rule writes and deletes of rules 64 to 71 accepted | 96 and 27 |
+| rule commits refused with COMMIT_ERR_INDEX, rule writes accepted right after | 51, 51 |
+| rule counter selects refused | 74 |
+| marked IPv4 frames that left | 843 |
+| with a TOS edit (DSCP only, ECN only, both) | 455 (300, 83, 72) |
+| of these with a TTL decrement, with an address set | 201, 322 |
+| with ETH_DST, ETH_SRC, VLAN_VID, VLAN_PCP applied | 287, 202, 87, 74 |
+| with MPLS_LABEL, MPLS_TC, IP_SRC, IP_DST, L4_SRC, L4_DST applied | 50, 83, 223, 298, 118, 254 |
+| with 0, 1, 2, 3, 4, 5, 6, 7, 8, 10 set-fields applied | 206, 165, 160, 203, 46, 17, 30, 1, 12, 3 |
+| IPv4 updates joining an address with TTL or TOS, L4 updates joining an address and a port | 377, 227 |
+| zero UDP checksums kept, ICMP frames with an address set | 49, 43 |
 | IPv4 and L4 bytes left unchecked after a pop to another EtherType | 1 |
-| profile reads within 64 cycles of a write of the same profile | 128 |
+| profile reads within 64 cycles of a write of the same profile | 89 |
 
-Seed 2 at CI length stopped at cycle 135,074 on the TCAM's own protocol assertion (search with `issue_phase` low), in both builds. A core reset of one cycle that fell in a cycle with `phase` low while a lookup was at issue left `search_valid` of `ofp_chain` high in the first cycle after the reset, because that register took no reset. It is now cleared in reset, and seeds 1 and 2 pass. Seeds 3 to 8 at CI length and seeds 1 to 8 at 2,000,000 cycles passed before that fix. With the release 3 stimulus and checks, seeds 1 to 6 at CI length pass on the ASIC build, and seed 1 on both builds with equal traces.
+Seed 2 at CI length stopped at cycle 135,074 on the TCAM's own protocol assertion (search with `issue_phase` low), in both builds. A core reset of one cycle that fell in a cycle with `phase` low while a lookup was at issue left `search_valid` of `ofp_chain` high in the first cycle after the reset, because that register took no reset. It is now cleared in reset, and seeds 1 and 2 pass. Seeds 3 to 8 at CI length and seeds 1 to 8 at 2,000,000 cycles passed before that fix. Until release 3 the packet-out lane offered only a one-byte header, because Verilator 5.046 kept only the last byte that `push_front` put ahead of the frame in the element of an array of queues, so no packet-out frame reached the core in the exactness run of release 2. The frame is now built apart and assigned whole, and the run counts the decisions of that lane, which were zero before. With these frames and the release 3 checks, seeds 1 to 8 at CI length and at 2,000,000 cycles pass on both builds with equal traces (`tb/run.sh exact --long`, about 1,860 packet-out frames and every set-field type applied at least 457 times per long seed).
 
-Faults planted in copies of the RTL each failed seed 1. The trace comparison caught a mapped TCAM whose group of rules 64 to 71 wins over lower groups (first difference in cycle 26,400) and a mapped profile RAM that keeps only bits [79:0], which drops DSCP and ECN (cycle 513). The checks above caught TOS checksum terms left out of retire's update, the TOS byte written into the version byte, a rule-number check on the low 7 bits only (rules 128 and up accepted), a refusal that restarts the rule-write interval, a COUNT_SELECT that takes rule counters up to 1023, and rules 64 to 71 never written (no hits), while the traces of both builds stayed equal. With release 3 the marked-frame check caught the IPv4 source address placed by the lane with its halfwords swapped (265 errors on the ASIC build) and a TCP or UDP update that leaves out the IP_DST terms (263 errors). A merge that copies an IP_DST value without its valid bit passed this run, as stated above, and failed the line-rate case `rate_short_fields`.
+Faults planted in copies of the RTL each failed seed 1. The trace comparison caught a mapped TCAM whose group of rules 64 to 71 wins over lower groups (first difference in cycle 26,400) and a mapped profile RAM that keeps only bits [79:0], which drops DSCP and ECN (cycle 513). The checks above caught TOS checksum terms left out of retire's update, the TOS byte written into the version byte, a rule-number check on the low 7 bits only (rules 128 and up accepted), a refusal that restarts the rule-write interval, a COUNT_SELECT that takes rule counters up to 1023, and rules 64 to 71 never written (no hits), while the traces of both builds stayed equal. With release 3 the marked-frame check caught the IPv4 source address placed by the lane with its halfwords swapped (223 errors on the ASIC build) and a TCP or UDP update that leaves out the IP_DST terms (210 errors). A merge that copies an IP_DST value without its valid bit passed this run, as stated above, and failed the line-rate case `rate_short_fields`.
 
 ## Board testbench
 
@@ -415,7 +416,7 @@ Mpps per port with retire's worst decision at 5 cycles. Three faults planted in 
 short case on seed 1: a merge that copies an IP_DST value without its valid bit (`rate_short_fields`, 2,007 errors,
 frames of ports 1 and 3), a pushed label that takes the TTL of the popped label instead of the one left after the pop
 (`rate_short_swap`, 3,993 errors) and a pushed tag that takes the popped tag's PCP (`rate_short_tags`, 3,508
-errors). The full-length rate runs have not been run on release 3. In the other cases the SDRAM model's clock starts once the board reset has reached the SDRAM domain.
+errors). The four new full-length cases ran once on seed 1, outside `make rates` with the line-rate build of this tree: each passed with no loss, every frame and record checked, 1.4881 Mpps per port (5.941 in total) for the three 64-byte cases and 0.4529 (1.810) for `rate256_fields`, and retire's worst decision at 5 cycles in each. `make rates` itself and the three release 2 rate runs have not been run on release 3. In the other cases the SDRAM model's clock starts once the board reset has reached the SDRAM domain.
 `--long` runs four seeds at four times the length. Missing frames are allowed only where the case states why: frames
 for a port without link must equal its TX_LINK_DISCARDS, and frames sent around a core or board reset may be lost.
 
