@@ -53,37 +53,55 @@ The stimulus covers:
 - TX stalls, a TX FIFO model whose reported space lags the truth, PAUSE and link changes
 - exact writes, replacements, deletes and refused writes, a third of them rewriting the entry that a third of the traffic hits, so that commits meet lookups of the same RAM word
 - rule writes and deletes, some closer than the rule-write interval, profile writes, counter snapshots and clears, table, drop and queue counter reads
-- action profiles in which set DSCP and set ECN each appear in about a third, alone, together and beside the other actions, merged along chains of up to four tables
+- action profiles in which set DSCP and set ECN each appear in about a third and each of the ten set-field types in about a fifth (all ten in 6% of profiles), beside pushes, pops and both TTL decrements, merged along chains of up to four tables. Every slot holds a value, valid or not, and some address and port values equal those of the frames.
+- profile writes, two fifths of them to the profile that the entry hit by a third of the traffic names, so that they meet lookups that read it
 - rule writes and deletes of rules 64 to 71, which hold most table-miss rules, half of them to the one hit last and often keeping its table, so that they meet lookups that hit them
 - rule numbers 72 to 1023 in rule writes, rule deletes and rule counter selects
 - core resets and soft resets, each followed by a register access in its first cycle
 
 Besides the trace comparison, which covers only what differs between the builds, the testbench checks these rules in both builds:
 
-- A marked IPv4 frame must leave a port or the packet-in lane with its header unchanged except for TOS, a TTL one lower at most, the addresses and the checksum, and a right checksum. The mark is 8 bytes at 40 bytes behind the IPv4 header, past every field that an action edits, and it is found again in the egress frame wherever pushes and pops have moved the header.
+- A marked frame must leave by the rules of the action set in its decision. The mark is 8 bytes at 40 bytes behind an IPv4 header of 20 bytes, past every field that an action edits, and it is found again in the egress frame wherever pushes and pops have moved the header. The decisions of one lane leave the chain in the order of its frames, so each lane keeps the marks of its frames in flight, and the decision's tags, labels and addresses must be those of the frame. The frame must leave on the action set's port, its IPv4 header must sit where the pops and pushes put it, ETH_DST and ETH_SRC must hold the set values or the sent ones, the outer tag's VID and PCP and the top label's LABEL and TC the set values where the frame leaves with that header, and the IPv4 header and the 20 bytes behind it must equal the sent ones with the TOS, TTL, address and port edits applied and one RFC 1624 update of each checksum, computed by the terms of the specification (a zero UDP checksum kept, ICMP untouched). The IPv4 and L4 bytes of a frame whose bottom label is popped to an EtherType other than IPv4 are not checked, because the specification does not say whether that frame still carries an IPv4 header.
 - A commit of a rule number of 72 or more must get `reg_error`. It is sent once the rule-write interval has passed, so COMMIT_STATUS must then give COMMIT_ERR_INDEX with the accepted count unchanged, and a rule write sent right after it must be accepted. No TCAM write (`chain.tcam.write_valid`) may fall between that COMMIT write and the third cycle after its answer, and no commit record may name such a rule.
 - A COUNT_SELECT of a rule counter of 72 or more must get `reg_error`.
 
-The run fails unless it saw hits on rules 64 to 71 (the wildcard counter updates of `count`), hits on one of them within 64 cycles of a commit of the same rule, a refusal with COMMIT_ERR_INDEX, and frames that left with a DSCP change only, an ECN change only and both. Decisions whose action set holds DSCP or ECN and TOS edits beside a TTL decrement or an address change are counted but not required.
+The run fails unless it saw a decision of the packet-out lane, hits on rules 64 to 71 (the wildcard counter updates of `count`), hits on one of them within 64 cycles of a commit of the same rule, a refusal with COMMIT_ERR_INDEX, frames that left with a DSCP change only, an ECN change only and both, and these set-field counts:
 
-The run also fails if a lane is ready while `rst_n` is low, or if an egress lane writes into a full TX FIFO model, which a lane that started a frame without room for all of it would do. The log gives the cycles inside frames in which a lane offered no word. Seed 1 had 79 such cycles in 55,200, never two in a row.
+- marked frames that left with each of the ten set-field types applied to a header that they carry
+- a marked frame that left with four set-fields or more applied
+- an IPv4 header update that joins an address with the TTL or TOS terms, and a TCP or UDP update that joins an address and a port
+- a profile read within 64 cycles of a write of the same profile, either side
+
+Decisions whose action set holds DSCP or ECN, TOS edits beside a TTL decrement or an address change, zero UDP checksums kept under an L4 update and ICMP frames under an address set are counted but not required.
+
+The marked-frame check takes the action set from the chain's decision, so it checks retire and the lanes but not the merge, which is shared by both builds. The merge is checked against an action set built by the testbench in the line-rate set-field cases and against the model in the board testbench.
+
+The run also fails if a lane is ready while `rst_n` is low, or if an egress lane writes into a full TX FIFO model, which a lane that started a frame without room for all of it would do. The log gives the cycles inside frames in which a lane offered no word. Seed 1 had 168 such cycles in 52,703, at most two in a row (79 in 55,200 and never two in a row with the release 2.0 lanes and stimulus).
 
 Seed 1 at CI length gives these counts:
 
 | Count | Seed 1 |
 |---|---|
-| hits on rules 64 to 71 (rules hit) | 2,946 (8 of 8) |
-| of them within 64 cycles of a commit of their rule | 53 |
-| rule writes and deletes of rules 64 to 71 accepted | 101 and 25 |
-| rule commits refused with COMMIT_ERR_INDEX, rule writes accepted right after | 52, 52 |
-| rule counter selects refused | 67 |
-| marked IPv4 frames that left | 721 |
-| with a TOS edit (DSCP only, ECN only, both) | 460 (190, 134, 136) |
-| of these with a TTL decrement, with an address change | 162, 55 |
+| packet-out frames taken, decisions of the packet-out lane | 289, 289 |
+| hits on rules 64 to 71 (rules hit) | 2,774 (8 of 8) |
+| of them within 64 cycles of a commit of their rule | 42 |
+| rule writes and deletes of rules 64 to 71 accepted | 96 and 27 |
+| rule commits refused with COMMIT_ERR_INDEX, rule writes accepted right after | 51, 51 |
+| rule counter selects refused | 74 |
+| marked IPv4 frames that left | 843 |
+| with a TOS edit (DSCP only, ECN only, both) | 455 (300, 83, 72) |
+| of these with a TTL decrement, with an address set | 201, 322 |
+| with ETH_DST, ETH_SRC, VLAN_VID, VLAN_PCP applied | 287, 202, 87, 74 |
+| with MPLS_LABEL, MPLS_TC, IP_SRC, IP_DST, L4_SRC, L4_DST applied | 50, 83, 223, 298, 118, 254 |
+| with 0, 1, 2, 3, 4, 5, 6, 7, 8, 10 set-fields applied | 206, 165, 160, 203, 46, 17, 30, 1, 12, 3 |
+| IPv4 updates joining an address with TTL or TOS, L4 updates joining an address and a port | 377, 227 |
+| zero UDP checksums kept, ICMP frames with an address set | 49, 43 |
+| IPv4 and L4 bytes left unchecked after a pop to another EtherType | 1 |
+| profile reads within 64 cycles of a write of the same profile | 89 |
 
-Seed 2 at CI length stopped at cycle 135,074 on the TCAM's own protocol assertion (search with `issue_phase` low), in both builds. A core reset of one cycle that fell in a cycle with `phase` low while a lookup was at issue left `search_valid` of `ofp_chain` high in the first cycle after the reset, because that register took no reset. It is now cleared in reset, and seeds 1 and 2 pass. Seeds 3 to 8 at CI length and seeds 1 to 8 at 2,000,000 cycles passed before that fix.
+Seed 2 at CI length stopped at cycle 135,074 on the TCAM's own protocol assertion (search with `issue_phase` low), in both builds. A core reset of one cycle that fell in a cycle with `phase` low while a lookup was at issue left `search_valid` of `ofp_chain` high in the first cycle after the reset, because that register took no reset. It is now cleared in reset, and seeds 1 and 2 pass. Seeds 3 to 8 at CI length and seeds 1 to 8 at 2,000,000 cycles passed before that fix. Until release 3 the packet-out lane offered only a one-byte header, because Verilator 5.046 kept only the last byte that `push_front` put ahead of the frame in the element of an array of queues, so no packet-out frame reached the core in the exactness run of release 2. The frame is now built apart and assigned whole, and the run counts the decisions of that lane, which were zero before. With these frames and the release 3 checks, seeds 1 to 8 at CI length and at 2,000,000 cycles pass on both builds with equal traces (`tb/run.sh exact --long`, about 1,860 packet-out frames and every set-field type applied at least 457 times per long seed).
 
-Faults planted in copies of the RTL each failed seed 1. The trace comparison caught a mapped TCAM whose group of rules 64 to 71 wins over lower groups (first difference in cycle 26,400) and a mapped profile RAM that keeps only bits [79:0], which drops DSCP and ECN (cycle 513). The checks above caught TOS checksum terms left out of retire's update, the TOS byte written into the version byte, a rule-number check on the low 7 bits only (rules 128 and up accepted), a refusal that restarts the rule-write interval, a COUNT_SELECT that takes rule counters up to 1023, and rules 64 to 71 never written (no hits), while the traces of both builds stayed equal.
+Faults planted in copies of the RTL each failed seed 1. The trace comparison caught a mapped TCAM whose group of rules 64 to 71 wins over lower groups (first difference in cycle 26,400) and a mapped profile RAM that keeps only bits [79:0], which drops DSCP and ECN (cycle 513). The checks above caught TOS checksum terms left out of retire's update, the TOS byte written into the version byte, a rule-number check on the low 7 bits only (rules 128 and up accepted), a refusal that restarts the rule-write interval, a COUNT_SELECT that takes rule counters up to 1023, and rules 64 to 71 never written (no hits), while the traces of both builds stayed equal. With release 3 the marked-frame check caught the IPv4 source address placed by the lane with its halfwords swapped (223 errors on the ASIC build) and a TCP or UDP update that leaves out the IP_DST terms (210 errors). A merge that copies an IP_DST value without its valid bit passed this run, as stated above, and failed the line-rate case `rate_short_fields`.
 
 ## Board testbench
 
@@ -93,7 +111,7 @@ The PHY models send each case frame with preamble and FCS at its time (a wrong F
 
 The host reaches the board through the USB FIFO pins. The bridge chip model (`tb/models/ofp_usb_chip_model.sv`) sends register reads and writes and packet-out frames as messages, and collects responses, packet-in frames and trace readout from the board. Staging writes are posted without waiting for their answers, which the bridge returns in order and the testbench checks as they come. The COMMIT write is sent at the record's time and waited for. A commit more than 4 us late is an error, because the model's race windows assume it. The model lists every refused record as `# line N KIND refused: REASON`. A commit that COMMIT_STATUS shows refused must be listed there with the same reason (busy, goto, index or op), and a listed one must not be accepted.
 
-An exact entry costs nine messages, whose answers take 3.6 us at 40 MB/s, so cases whose table records are closer than that cannot keep their commit times through the pins. `tb/top/make_cases.py` spaces the table records of the `tb_*` cases 6 us apart for this reason, and every `tb_*` case runs through the pins. A profile takes eleven messages, because it is staged in nine words, so its records are 8 us apart. Each profile took 6.6 us from one commit to the next in the board testbench (seed 1), and at 6 us apart the 18 profiles of `tb_tos_mixed` committed up to 12 us after their times. The log ends with the latest COMMIT write of the run, counted from its record's time. `tb/run.sh` runs the other cases whose table records are closer (its `TOP_BACKDOOR` list) with `+backdoor`, which forces `core.reg_*`, drives `core.po_*` and takes packet-in frames from `core.pi_*` at the falling edge of `clk_core`. The backdoor does not reach the board registers or the trace store.
+An exact entry costs nine messages, whose answers take 3.6 us at 40 MB/s, so cases whose table records are closer than that cannot keep their commit times through the pins. `tb/top/make_cases.py` spaces the table records of the `tb_*` cases 6 us apart for this reason, and every `tb_*` case runs through the pins. A profile takes eleven messages, because it is staged in nine words (all nine for every `action` record, whose profile is read as up to 72 hex digits, a longer field being an error of the case), so its records are 8 us apart. Each profile took 6.6 us from one commit to the next in the board testbench (seed 1), and at 6 us apart the 18 profiles of `tb_tos_mixed` committed up to 12 us after their times. The log ends with the latest COMMIT write of the run, counted from its record's time. `tb/run.sh` runs the other cases whose table records are closer (its `TOP_BACKDOOR` list) with `+backdoor`. Six of them, `basic_forward`, `chain_two`, `packetin_quota`, `replace_exact`, `replace_instruction` and `table_miss`, have profile records 4 us apart, which the pins carried with five staging words. With nine their commits came 5 to 12 us late (seed 1), and in `packetin_quota` the first rule reached the core 5.5 us after its time, so the second fell inside the rule-write interval and was refused. They therefore run on the backdoor, where each passes. A COMMIT's lateness is counted when the write enters the bridge chip model, so posted staging writes ahead of it in the bridge can make it reach the core later than the log says (2.4 us in the log against 5.5 us in `packetin_quota`). The backdoor run forces `core.reg_*`, drives `core.po_*` and takes packet-in frames from `core.pi_*` at the falling edge of `clk_core`. The backdoor does not reach the board registers or the trace store.
 
 | Host traffic | Through the pins | Backdoor |
 |---|---|---|
@@ -324,26 +342,39 @@ rate on drifting RXCs. Tables are written through the register backdoor, forced 
 board register block, so that core registers pass through unchanged and the port counters can be read too.
 
 Every data frame is IPv4 without options and UDP, both with correct checksums, and its TOS and TTL (16 to 255) change
-from frame to frame. Its input port, sequence number, length and kind follow the UDP header, outside the bytes that
-the chain edits, and the rest of its bytes follows from these. Every input port gets one exact entry per table keyed
-on `in_port`, and each entry writes its own action profile:
+from frame to frame. The set-field, label swap and tag cases add tags, labels or a TCP header of 20 bytes, whose
+fields change from frame to frame too (label TTLs 16 to 255). Its input port, sequence number, length and kind follow
+the L4 header, outside the bytes that the chain edits, and the rest of its bytes follows from these. Every input port
+gets one exact entry per table keyed on `in_port`, and each entry writes its own action profile, staged in nine words:
 
 | Table | Actions of the entry for input port p |
 |---|---|
 | 0 | decrement the IPv4 TTL, set ECN to (p + 1) modulo 4 |
 | every table t of the chain | set DSCP to 1 + 13p + 5t |
 | last of the chain | output to port p + 1 modulo 4 |
+| 0, set-field cases | decrement the MPLS TTL, and set all ten set-field types |
+| t > 0, set-field cases | set the types k with t = (k + p) modulo the chain length |
+| 0, 1, label swap case | pop MPLS, push MPLS, decrement the MPLS TTL; set MPLS_LABEL |
+| 0, 1, tag case | pop VLAN, push VLAN; set VLAN_VID |
+
+Each set-field value differs from port to port and from table to table, and those of 12 bits or more also name
+their type. The rotation by port makes every type be replaced by a later table on some ports and kept through the
+tables that do not set it on others. The testbench
+builds each port's action set by the merge rule of section 5.10 itself.
 
 A later DSCP replaces an earlier one, so a frame leaves with the DSCP of the last table of its chain and a chain that
 ends early or skips a table shows in the frame. The transmit-side checker rebuilds every frame from its own fields,
-writes the new TOS and the TTL less one into it, computes the IPv4 header checksum from scratch and compares the
-whole frame byte for byte. The RTL's incremental checksum update must therefore equal the full sum, and the UDP
-checksum must be left as it was. Loss, reordering, duplication and corruption show without a model of each frame.
-Packet-out frames leave unedited.
+applies the port's action set in the order of section 5.10 (pops, pushes, TTL decrements, then every set-field, with
+a pushed label's TTL from the label left after the pop and a pushed tag's VID and PCP from the tag left after the
+pop, DEI clear), computes the IPv4 header checksum and, after an address or port set, the UDP or TCP checksum from
+scratch, and compares the whole frame byte for byte. The RTL's incremental checksum updates must therefore equal the
+full sums, and an L4 checksum without address or port edits must be left as it was. Loss, reordering, duplication
+and corruption show without a model of each frame. Packet-out frames leave unedited.
 
 Every packet record that the core offers for a frame from a port that reached a queue (verdict FORWARD or QUEUE) is
 checked at the core's output: an exact hit in each table of the chain and none beyond, the last table, the output
-port, the TTL decrement as the only other edit, set DSCP and set ECN with their values ([47:40], [140:139]). A run
+port, the pop, push and TTL flags and the ten set-field valid bits of the port's action set, set DSCP and set ECN
+with their values ([47:40], [140:139]). A run
 fails if fewer records were checked than frames from the ports left, and a rate case needs exactly one per frame.
 The rate and trace cases read each table's LOOKUP and MATCH counters, which must equal the frames that the ports
 passed to the core for the tables of the chain and be zero beyond it. At the end the port counters, the flow counters
@@ -353,8 +384,8 @@ In the `trace` case port 3's chain meets wildcard rule 71, the lowest priority o
 exact entry, so its records show a rule hit there and the rule's counter must equal the frames of port 3.
 
 Every line-rate frame sets both DSCP and ECN, so the rule that keeps the old DSCP or ECN where a profile sets only
-one is not reached at line rate, and no frame carries tags, labels or IPv4 options. The directed cases of the board
-testbench cover these. The log shows the first 60 errors only, so where every frame fails, the table counter and
+one is not reached at line rate, no frame carries IPv4 options, and no rate case pushes onto a frame without popping
+first, because the longer frame could not leave at line rate. The directed cases of the board testbench cover these. The log shows the first 60 errors only, so where every frame fails, the table counter and
 record count errors at the end are counted in the total but not printed.
 
 | Case | What it does |
@@ -368,11 +399,24 @@ record count errors at the end are counted in the total but not printed.
 | `reset_board`, `reset_tx` | the board reset, and the TX reset alone |
 | `reset_usb` | CLKOUT stopped in a packet-out and in a register write being taken in, and in a read answer going out, with a read through the pins as each USB reset ends |
 | `rate_short` | 4,000 frames of 64 bytes at line rate |
+| `rate_short_fields`, `rate_short_swap`, `rate_short_tags` | 4,000 frames each of `rate64_fields`, `rate64_swap` and `rate64_tags` |
 | `sdram_power_up` | the SDRAM model clocked from configuration, not only from the board reset |
 | `rate64`, `rate128`, `rate256` | full-length runs of `make rates`: 100,000 frames of 64 and 128 bytes through two tables and of 256 bytes through four |
+| `rate64_fields` | 100,000 UDP frames of 64 bytes with a tag and a label through two tables, all ten set-fields, both TTL decrements, DSCP and ECN |
+| `rate64_swap`, `rate64_tags` | 100,000 UDP frames of 64 bytes through two tables, with a label swap on two labels, or a pop and a push on two tags |
+| `rate256_fields` | 100,000 TCP frames of 256 bytes with a tag and a label through four tables, all ten set-fields and both TTL decrements |
 | `trace` | 8,000 frames of 64 bytes behind the partners' PAUSE, records read from the SDRAM model for `make rates` and the board-level replay |
 
-`tb/run.sh stress` runs every case in the table above `rate64`, and `STRESS_CASES` picks others. In the other cases the SDRAM model's clock starts once the board reset has reached the SDRAM domain.
+`tb/run.sh stress` runs every case in the table above `rate64`, and `STRESS_CASES` picks others. Every rate case
+prints retire's worst cycles per decision (`worst_decision_cycles` of `ofp_retire`), and `make rates` puts it in the
+rate record.
+
+On seed 1 every case of `tb/run.sh stress` passes, and each of the four short rate cases carried 1.4870 to 1.4876
+Mpps per port with retire's worst decision at 5 cycles. Three faults planted in copies of the RTL each failed their
+short case on seed 1: a merge that copies an IP_DST value without its valid bit (`rate_short_fields`, 2,007 errors,
+frames of ports 1 and 3), a pushed label that takes the TTL of the popped label instead of the one left after the pop
+(`rate_short_swap`, 3,993 errors) and a pushed tag that takes the popped tag's PCP (`rate_short_tags`, 3,508
+errors). The four new full-length cases ran once on seed 1, outside `make rates` with the line-rate build of this tree: each passed with no loss, every frame and record checked, 1.4881 Mpps per port (5.941 in total) for the three 64-byte cases and 0.4529 (1.810) for `rate256_fields`, and retire's worst decision at 5 cycles in each. `make rates` itself and the three release 2 rate runs have not been run on release 3. In the other cases the SDRAM model's clock starts once the board reset has reached the SDRAM domain.
 `--long` runs four seeds at four times the length. Missing frames are allowed only where the case states why: frames
 for a port without link must equal its TX_LINK_DISCARDS, and frames sent around a core or board reset may be lost.
 
