@@ -354,13 +354,15 @@ gets one exact entry per table keyed on `in_port`, and each entry writes its own
 | last of the chain | output to port p + 1 modulo 4 |
 | 0, set-field cases | decrement the MPLS TTL, and set all ten set-field types |
 | t > 0, set-field cases | set the types k with t = (k + p) modulo the chain length |
-| 0, 1, label swap case | pop MPLS, push MPLS, decrement the MPLS TTL; set MPLS_LABEL |
-| 0, 1, tag case | pop VLAN, push VLAN; set VLAN_VID |
+| 0, label swap case | pop MPLS, push MPLS, decrement the MPLS TTL |
+| 1, label swap case | set MPLS_LABEL |
+| 0, tag case | pop VLAN, push VLAN |
+| 1, tag case | set VLAN_VID |
 
 Each set-field value differs from port to port and from table to table, and those of 12 bits or more also name
 their type. The rotation by port makes every type be replaced by a later table on some ports and kept through the
-tables that do not set it on others. The testbench
-builds each port's action set by the merge rule of section 5.10 itself.
+tables that do not set it on others. The testbench builds each port's action set by the merge rule of section 5.10
+itself.
 
 A later DSCP replaces an earlier one, so a frame leaves with the DSCP of the last table of its chain and a chain that
 ends early or skips a table shows in the frame. The transmit-side checker rebuilds every frame from its own fields,
@@ -385,7 +387,8 @@ exact entry, so its records show a rule hit there and the rule's counter must eq
 
 Every line-rate frame sets both DSCP and ECN, so the rule that keeps the old DSCP or ECN where a profile sets only
 one is not reached at line rate, no frame carries IPv4 options, and no rate case pushes onto a frame without popping
-first, because the longer frame could not leave at line rate. The directed cases of the board testbench cover these. The log shows the first 60 errors only, so where every frame fails, the table counter and
+first, because the longer frame could not leave at line rate. The directed cases of the board testbench cover these.
+The log shows the first 60 errors only, so where every frame fails, the table counter and
 record count errors at the end are counted in the total but not printed.
 
 | Case | What it does |
