@@ -672,7 +672,7 @@ module tb_exact;
   // SET-FIELDS SEEN AT EGRESS
   int unsigned fields_applied [NUM_FIELDS];
   int unsigned fields_by_count [NUM_FIELDS+1];
-  int unsigned joined_ip = 0, joined_l4 = 0, zero_udp_kept = 0, icmp_kept = 0, not_checked = 0;
+  int unsigned joined_ip = 0, joined_l4 = 0, zero_udp_kept = 0, icmp_kept = 0, popped_other = 0;
 
   function automatic logic [15:0] ones_add(input logic [15:0] a, input logic [15:0] b);
     logic [16:0] sum = {1'b0, a} + {1'b0, b};
@@ -758,8 +758,8 @@ module tb_exact;
 
   // A marked frame must leave on the port of its action set, with its header where the pops and pushes put it,
   // every set-field applied to a header that it carries, and the IPv4 header and the 20 bytes behind it equal to
-  // the sent ones but for the TOS, TTL, address, port and checksum edits that the action set makes. An MPLS pop of
-  // the bottom label to an EtherType other than IPv4 leaves the IPv4 and L4 bytes unchecked.
+  // the sent ones but for the TOS, TTL, address, port and checksum edits that the action set makes. The IPv4 edits
+  // follow the header that the parser found, also after an MPLS pop of the bottom label to another EtherType.
   task automatic check_egress_frame(input int lane);
     int size = egress_size[lane];
     int base = lane == NUM_PORTS ? 4 : 0;
@@ -841,10 +841,9 @@ module tb_exact;
     end
 
     // IPv4 header and L4
-    if (a.pop_mpls && sent.labels == 1 && a.pop_mpls_type != 16'h0800) begin
-      not_checked++;
-    end else begin
+    begin
       logic [NUM_FIELDS-1:0] l3_applied;
+      if (a.pop_mpls && sent.labels == 1 && a.pop_mpls_type != 16'h0800) popped_other++;
       expected = expected_l3(sent, d, ip_terms_used, l4_terms_used, l3_applied);
       applied |= l3_applied;
       for (int b = 0; b < 40; b++)
@@ -1298,8 +1297,8 @@ module tb_exact;
       text = "";
       for (int c = 0; c <= NUM_FIELDS; c++) text = {text, $sformatf(" %0d:%0d", c, fields_by_count[c])};
       $display("seed %0d: marked frames by set-fields applied (count:frames):%0s", seed, text);
-      $display("seed %0d: %0d IPv4 updates joining an address with TTL or TOS, %0d L4 updates joining an address and a port, %0d zero UDP checksums kept, %0d ICMP frames with an address set, %0d frames popped to another EtherType with IPv4 unchecked",
-               seed, joined_ip, joined_l4, zero_udp_kept, icmp_kept, not_checked);
+      $display("seed %0d: %0d IPv4 updates joining an address with TTL or TOS, %0d L4 updates joining an address and a port, %0d zero UDP checksums kept, %0d ICMP frames with an address set, %0d frames with the bottom label popped to another EtherType",
+               seed, joined_ip, joined_l4, zero_udp_kept, icmp_kept, popped_other);
       $display("seed %0d: %0d profile reads within %0d cycles of a write of the same profile", seed, profile_races,
                RACE_WINDOW);
       for (int c = 4; c <= NUM_FIELDS; c++) several += fields_by_count[c];

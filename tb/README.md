@@ -61,7 +61,7 @@ The stimulus covers:
 
 Besides the trace comparison, which covers only what differs between the builds, the testbench checks these rules in both builds:
 
-- A marked frame must leave by the rules of the action set in its decision. The mark is 8 bytes at 40 bytes behind an IPv4 header of 20 bytes, past every field that an action edits, and it is found again in the egress frame wherever pushes and pops have moved the header. The decisions of one lane leave the chain in the order of its frames, so each lane keeps the marks of its frames in flight, and the decision's tags, labels and addresses must be those of the frame. The frame must leave on the action set's port, its IPv4 header must sit where the pops and pushes put it, ETH_DST and ETH_SRC must hold the set values or the sent ones, the outer tag's VID and PCP and the top label's LABEL and TC the set values where the frame leaves with that header, and the IPv4 header and the 20 bytes behind it must equal the sent ones with the TOS, TTL, address and port edits applied and one RFC 1624 update of each checksum, computed by the terms of the specification (a zero UDP checksum kept, ICMP untouched). The IPv4 and L4 bytes of a frame whose bottom label is popped to an EtherType other than IPv4 are not checked, because the specification does not say whether that frame still carries an IPv4 header.
+- A marked frame must leave by the rules of the action set in its decision. The mark is 8 bytes at 40 bytes behind an IPv4 header of 20 bytes, past every field that an action edits, and it is found again in the egress frame wherever pushes and pops have moved the header. The decisions of one lane leave the chain in the order of its frames, so each lane keeps the marks of its frames in flight, and the decision's tags, labels and addresses must be those of the frame. The frame must leave on the action set's port, its IPv4 header must sit where the pops and pushes put it, ETH_DST and ETH_SRC must hold the set values or the sent ones, the outer tag's VID and PCP and the top label's LABEL and TC the set values where the frame leaves with that header, and the IPv4 header and the 20 bytes behind it must equal the sent ones with the TOS, TTL, address and port edits applied and one RFC 1624 update of each checksum, computed by the terms of the specification (a zero UDP checksum kept, ICMP untouched). The IPv4 edits follow the header that the parser found, so they are checked also after a pop of the bottom label to an EtherType other than IPv4.
 - A commit of a rule number of 72 or more must get `reg_error`. It is sent once the rule-write interval has passed, so COMMIT_STATUS must then give COMMIT_ERR_INDEX with the accepted count unchanged, and a rule write sent right after it must be accepted. No TCAM write (`chain.tcam.write_valid`) may fall between that COMMIT write and the third cycle after its answer, and no commit record may name such a rule.
 - A COUNT_SELECT of a rule counter of 72 or more must get `reg_error`.
 
@@ -94,9 +94,9 @@ Seed 1 at CI length gives these counts:
 | with ETH_DST, ETH_SRC, VLAN_VID, VLAN_PCP applied | 287, 202, 87, 74 |
 | with MPLS_LABEL, MPLS_TC, IP_SRC, IP_DST, L4_SRC, L4_DST applied | 50, 83, 223, 298, 118, 254 |
 | with 0, 1, 2, 3, 4, 5, 6, 7, 8, 10 set-fields applied | 206, 165, 160, 203, 46, 17, 30, 1, 12, 3 |
-| IPv4 updates joining an address with TTL or TOS, L4 updates joining an address and a port | 377, 227 |
+| IPv4 updates joining an address with TTL or TOS, L4 updates joining an address and a port | 378, 227 |
 | zero UDP checksums kept, ICMP frames with an address set | 49, 43 |
-| IPv4 and L4 bytes left unchecked after a pop to another EtherType | 1 |
+| marked frames whose bottom label was popped to another EtherType | 1 |
 | profile reads within 64 cycles of a write of the same profile | 89 |
 
 Seed 2 at CI length stopped at cycle 135,074 on the TCAM's own protocol assertion (search with `issue_phase` low), in both builds. A core reset of one cycle that fell in a cycle with `phase` low while a lookup was at issue left `search_valid` of `ofp_chain` high in the first cycle after the reset, because that register took no reset. It is now cleared in reset, and seeds 1 and 2 pass. Seeds 3 to 8 at CI length and seeds 1 to 8 at 2,000,000 cycles passed before that fix. Until release 3 the packet-out lane offered only a one-byte header, because Verilator 5.046 kept only the last byte that `push_front` put ahead of the frame in the element of an array of queues, so no packet-out frame reached the core in the exactness run of release 2. The frame is now built apart and assigned whole, and the run counts the decisions of that lane, which were zero before. With these frames and the release 3 checks, seeds 1 to 8 at CI length and at 2,000,000 cycles pass on both builds with equal traces (`tb/run.sh exact --long`, about 1,860 packet-out frames and every set-field type applied at least 457 times per long seed).
