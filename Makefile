@@ -61,7 +61,7 @@ check-pins:
 model-test:
 	$(PYTHON) -m pytest -q model/tests
 
-CORE_PASSING := replace drain_cycle in_place rule goto counters first_cycle edits path rule_counters
+CORE_PASSING := replace drain_cycle in_place rule goto counters first_cycle edits path rule_counters staging
 
 # The short testbenches run side by side and print their logs whole. Each one's builds and runs take tokens from
 # make's jobserver, and so does every C++ compile that Verilator starts, so the -j of make (JOBS, when called from
