@@ -187,10 +187,6 @@ Timing and implementation:
 
 Function:
 
-- The action set's general set-field slot holds one field, so a later set-field of another type replaces an earlier
-  one (table 0 sets VLAN_VID, table 1 sets IP_DST, and only IP_DST is applied), where "OpenFlow Switch Specification
-  1.3", section 5.10, keeps one field of each type. DSCP and ECN have a slot of their own and follow section 5.10.
-  The case `tb_tos_fields` and a model test show the rule as specified.
 - An RX commit becomes final five RXC cycles after the frame. A good frame that ended fewer than 9 RXC cycles before
   RXC stopped is lost with the partial frame, and counted in RX_LINK_DROPS once RXC runs again.
 - On the first three CLKOUT edges after a stop the USB side still runs on its old state, so up to three more bytes
@@ -214,8 +210,13 @@ Verification:
   across a reset.
 - The reference model gives a slow host's packet-in drops only as a range from zero, so `tb_hostrate` asks for at
   least one drop through a testbench option.
-- Ten hand-written model cases still run on the register-bus backdoor, because their table records come faster than
-  the bridge carries them.
+- Sixteen hand-written model cases run on the register-bus backdoor, because their table records come faster than
+  the bridge carries them. Six of them (`basic_forward`, `chain_two`, `packetin_quota`, `replace_exact`,
+  `replace_instruction`, `table_miss`) went there in release 3, because a profile now takes nine staging words and
+  their profile records, 4 us apart, were committed 5 to 12 us late through the pins. Spacing those records 8 us
+  apart, as the pin cases are, and regenerating their results would put them back on the pins.
+- The board testbench measures a commit's lateness where the host hands it to the bridge chip model, not where it
+  reaches the core (2.4 us against 5.5 us in `packetin_quota` before it moved to the backdoor).
 - The line-rate cases offer a packet-out in the first cycle only after core resets, and do not check the order of
   packet-out frames. `reset_usb` cuts only register answers going out (always the last of its 24 reads), never a
   packet-in or trace readout message, and sees no abort. Its RX_FRAMES, answer-order and chip pin-error checks were
@@ -236,18 +237,15 @@ Verification:
 - The board testbench's ASIC build runs only the five release 2 cases, on one seed in CI, and each is compared with
   the model, not cycle for cycle with the mapped build. Its check that the core took the ASIC macros rests on
   Verilator's internal signal names.
-- The cases `tb_tos_tags` and `tb_tos_mixed` put set DSCP and set ECN beside VLAN and MPLS pushes and pops, alone
-  and as a pop and a push in one action set, beside both TTL decrements, beside set-fields of IP_SRC, IP_DST,
-  ETH_DST, ETH_SRC and VLAN_VID together with a VLAN push or pop or an MPLS pop, and in a two-table chain. Their
-  frames are TCP and UDP with IHL 5 to 15, frames without IPv4 and packet-in frames behind one and two tags and one
-  to three labels, and both builds of the board testbench run them. The model's random action-set test draws DSCP
-  and ECN beside its other actions. No directed case puts the TOS edit beside a set-field of VLAN_PCP, MPLS_LABEL,
-  MPLS_TC or an L4 port, or under clear-actions, so these are checked only in the model. No directed case sets
-  DSCP or ECN on a packet-out frame sent through table 0. The line-rate frames always set both DSCP and ECN, so
-  keeping the old value of either is shown only by the directed cases, and the line-rate frames carry no tags,
-  labels, TCP or IHL above 5.
-- The exactness run checks that an edited header keeps its other bytes and a right checksum, but not the DSCP and
-  ECN values, which only the directed cases and the line-rate testbench compare. Its marked frames have IHL 5.
+- The set-field cases `tb_setfield_rewrite`, `tb_setfield_headers` and `tb_setfield_chain` run on both builds of
+  the board testbench against the model, and the TOS edit cases of release 2 beside them. No directed case sets DSCP
+  or ECN on a packet-out frame sent through table 0. A computed UDP checksum of zero sent as 0xFFFF, a TCP result of
+  zero, later fragments and a slot value without its valid bit are shown only by the model's unit tests and, for
+  the UDP result, the backdoor case `setfield_checksum`. The line-rate frames carry tags, labels and TCP in the
+  release 3 rate cases, but always IHL 5, and always set both DSCP and ECN.
+- The exactness run's marked-frame check takes each frame's action set from the chain's decision, so it checks
+  retire and the lanes but not the merge, which the board cases against the model and the line-rate set-field
+  cases check. Its marked frames have IHL 5.
 - The core case `rule_counters` updates only rules 6 and 71, about once every 5 cycles at most, and its core resets
   last 1 to 3 cycles. Only 9 of its 48 reset trials can show a rule counter torn between its two memories, and a
   snapshot in flight at a reset is not covered.
