@@ -232,9 +232,10 @@ Verification:
 - The netlist smoke test runs only `tb_basic` on seed 1 with the core kept as its own module, with its own DP16KD
   model, which covers only the modes the netlist uses.
 - The board-level replay capture holds no packet-out, packet-in or link loss.
-- A packet record carries the action set and not the edited frame, so a wrong TOS edit passes the trace comparison and
-  the replay, and only the check of the egress frames catches it (board testbench and line-rate testbench).
-- The board testbench's ASIC build runs only the five release 2 cases, on one seed in CI, and each is compared with
+- A packet record carries the action set's flags and valid bits and not the edited frame or the set-field values, so
+  a wrong field edit passes the trace comparison and the replay, and only the check of the egress frames catches it
+  (board testbench, line-rate testbench and the exactness run's marked frames).
+- The board testbench's ASIC build runs only the five release 2 and three release 3 cases, on one seed in CI, and each is compared with
   the model, not cycle for cycle with the mapped build. Its check that the core took the ASIC macros rests on
   Verilator's internal signal names.
 - The set-field cases `tb_setfield_rewrite`, `tb_setfield_headers` and `tb_setfield_chain` run on both builds of
