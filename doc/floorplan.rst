@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The placer is left free except for 58 of the 163 block RAMs and 96 cells at the SDRAM DQ pads, which
+The placer is left free except for 58 of the 163 block RAMs and 64 registers at the SDRAM DQ pads, which
 ``flow/floorplan.py`` fixes before placement (nextpnr ``--pre-place``). No region or net is constrained. The script
 stops the run when the netlist lacks one of the named cells or when two of them would share a site, so a renamed
 memory or register cannot silently drop out of the plan.
@@ -24,13 +24,12 @@ Port 2 TX, RX     2, 4  46   105-120  as above
 Port 3 TX, RX     2, 4  46   96-116   as above
 ================  ====  ===  =======  ===========================================================
 
-======================================  ====  ===  ===========================================================
-DQ pin cells                            Bits  Row  Column
-======================================  ====  ===  ===========================================================
-Read capture (``capture_first``)        32    2    that of its own pad, FF0 of the slice with the pad's letter
-Drive enable (``dq_enable[i].oe_pin``)  32    3    the same, FF0
-Tristate inverter (``$invert_T``)       32    3    the same, K0, beside its enable register
-======================================  ====  ===  ===========================================================
+========================================  ====  ===  ===========================================================
+DQ pin cells                              Bits  Row  Column
+========================================  ====  ===  ===========================================================
+Read capture (``capture_first``)          32    2    that of its own pad, FF0 of the slice with the pad's letter
+Drive enable (``dq_enable[i].oe_n_pin``)  32    3    the same, FF0
+========================================  ====  ===  ===========================================================
 
 The exact columns are in the script. Every other RAM (exact tables, counters, packet buffer, action profiles,
 parser staging, host bridge and trace store) is placed freely.
@@ -76,11 +75,13 @@ controller. In the first run with the RAM floorplan (commit 98b4309) every seed 
 between X 52 and 69 and the enable at X 66 to 69, while the DQ pads run from X 4 to 65. The I/O timing notes give
 3.7 ns for the pad-to-capture route and 2.75 ns for the enable.
 
-Each DQ pin has its own falling-edge enable register. nextpnr puts an inverter (``sdram_dq[i]$tr_io$invert_T``)
-between it and the pad, because the pad's tristate input is active low. The script follows each enable register's
-output through that inverter to its pad and places both in one slice of row 3, so it stops the run when any other
-cell sits on that path. Every flip-flop of a logic tile shares one clock and its inversion, so these tiles can take
-only other falling-edge ``clk_sdram`` registers, and the capture tiles of row 2 only ``clk_sdram_capture`` ones.
+Each DQ pin has its own falling-edge enable register, which holds the pad's active-low polarity and drives the
+tristate input of an instantiated bidirectional buffer (``sdram_phy.dq_pads.bit_cell[i].buffer``). An inferred
+tristate would get an inverter from nextpnr in front of that input, and in release 2.0 the router took the enable
+of ``sdram_dq[4]`` out of its tile and back to that inverter. The script follows each enable register's output to
+its pad and places the register in row 3, so it stops the run when the register drives anything but one pad's
+tristate input. Every flip-flop of a logic tile shares one clock and its inversion, so these tiles can take only
+other falling-edge ``clk_sdram`` registers, and the capture tiles of row 2 only ``clk_sdram_capture`` ones.
 
 Placement
 ---------

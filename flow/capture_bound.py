@@ -9,6 +9,7 @@ from cdc_delays import analyse, capture_clock, read_sdf
 # Skew between the two global nets of PLL1 and the phase error of its outputs, which nextpnr does not model. Assumed.
 ALLOWANCE_NS = 0.5
 BITS = 32
+PAD = re.compile(r"pin:sdram_phy\.dq_pads\.bit_cell\[\d+\]\.buffer")
 
 # Read data reaches the DQ pads 12.0 ns after the clk_sdram edge that launched the SDRAM clock (I/O timing notes,
 # SDR SDRAM), through the assumed 1.0 ns input buffer, and the capture edge comes at one period plus the capture
@@ -61,7 +62,7 @@ def main():
             transfer.append(((time + setup) / 1000.0, source, node))
         if capture == "clk_sdram_capture":
             for launch, (time, source) in clocks.items():
-                if launch.startswith("pin:sdram_dq["):
+                if PAD.fullmatch(launch):
                     pads.append(((time + setup) / 1000.0, launch[4:], node))
 
     failed = 0

@@ -7,7 +7,8 @@ import sys
 UNITS = ("rtl/core", "rtl/asic", "rtl/ecp5", "rtl/board")
 
 # Every Verilator bench replaces these with their models in rtl/board/sim, because they only place ECP5 primitives.
-NOT_SIMULATED = ("rtl/board/ofp_clocks.sv", "rtl/board/ofp_ddr_in.sv", "rtl/board/ofp_ddr_out.sv")
+NOT_SIMULATED = ("rtl/board/ofp_bidir_pad.sv", "rtl/board/ofp_clocks.sv", "rtl/board/ofp_ddr_in.sv",
+                 "rtl/board/ofp_ddr_out.sv")
 
 
 def read_info(path, root):

@@ -7,7 +7,7 @@ import sys
 from cdc_delays import analyse, read_sdf
 
 BITS = 32
-PAD = re.compile(r"^sdram_dq\[(\d+)\]\$tr_io$")
+PAD = re.compile(r"^sdram_phy\.dq_pads\.bit_cell\[(\d+)\]\.buffer$")
 
 # Write data and its drive enable switch at the same falling edge of clk_sdram. The data reaches the SDRAM 4.25 ns
 # before the next SDRAM clock edge (I/O timing notes, SDR SDRAM), and the SDRAM needs 1.5 ns of it, so the enable
@@ -33,21 +33,36 @@ def main():
     bound = HALF_PERIOD_NS - DUTY_NS - ODDR_SKEW_NS - BOARD_SKEW_NS - SETUP_NS
 
     # ARRIVAL PER PIN
+    # The pad's T input must come straight from the pin's own falling-edge register, so that no inverter or LUT can
+    # add its delay and its detour to the enable.
     pins = {}
     problems = []
+    owners = {}
     for instance, cell in cells.items():
         match = PAD.match(instance)
         if not match or cell["type"] != "TRELLIS_IO":
             continue
         bit = int(match.group(1))
+        if (instance, "T") not in driver:
+            problems.append(f"sdram_dq[{bit}]: nothing drives the pad's tristate input")
+            continue
+        (source, pin), _ = driver[(instance, "T")]
+        kind = cells.get(source, {}).get("type")
+        if kind != "TRELLIS_FF" or pin != "Q":
+            problems.append(f"sdram_dq[{bit}]: {source} ({kind}) drives the tristate input, not an enable register")
+            continue
         enable = arrival.get((instance, "T"), {}).get("clk_sdram")
-        if enable is None:
-            problems.append(f"sdram_dq[{bit}]: no tristate path from a clk_sdram register")
+        if enable is None or clock_of.get((source, "CLK")) != "clk_sdram":
+            problems.append(f"sdram_dq[{bit}]: enable register {source} is not on clk_sdram")
             continue
-        edges = {edge for _, edge in cells[enable[1]]["setup"].values()}
+        edges = {edge for _, edge in cells[source]["setup"].values()}
         if edges != {"negedge"}:
-            problems.append(f"sdram_dq[{bit}]: enable register {enable[1]} is not a falling-edge register")
+            problems.append(f"sdram_dq[{bit}]: enable register {source} is not a falling-edge register")
             continue
+        if source in owners:
+            problems.append(f"sdram_dq[{bit}]: enable register {source} also drives sdram_dq[{owners[source]}]")
+            continue
+        owners[source] = bit
         if (instance, "IOLDO") not in driver:
             problems.append(f"sdram_dq[{bit}]: write data does not come from the I/O tile")
             continue
@@ -55,7 +70,7 @@ def main():
         if logic != instance + "$IOL" or clock_of.get((logic, "CLK")) != "clk_sdram":
             problems.append(f"sdram_dq[{bit}]: write data comes from {logic}, not this pad's clk_sdram cell")
             continue
-        pins[bit] = (enable[0] / 1000.0, enable[1], data_delay / 1000.0)
+        pins[bit] = (enable[0] / 1000.0, source, data_delay / 1000.0)
 
     # REPORT
     print(f"DQ drive enable and write data at the pad after the clk_sdram edge: half period {HALF_PERIOD_NS:.2f} "

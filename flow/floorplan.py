@@ -1,3 +1,5 @@
+import re
+
 EBR_ROWS = (22, 46, 70, 82)
 
 # TCAM: slices 0 to 8 in row 82 and 9 to 16 in row 70, left half, each slice's two EBRs side by side. A seed that
@@ -16,7 +18,8 @@ PORT_COLUMNS = {
 # SDRAM DQ pins: nextpnr times neither the route from a DQ pad to its first capture register nor the one from a
 # drive enable register to its pad, and the placer pulled both towards the controller, up to 60 columns from the
 # farthest pad. Each capture register therefore goes in the logic row under its own pad, and each pin's falling-edge
-# enable register, with the inverter that nextpnr puts in front of the pad's tristate input, in the row below that.
+# enable register, which drives the pad's tristate input with nothing between, in the row below that.
+DQ_PAD = re.compile(r"sdram_phy\.dq_pads\.bit_cell\[\d+\]\.buffer")
 CAPTURE_ROW = 2
 ENABLE_ROW = 3
 SLICE_LETTERS = "ABCD"
@@ -70,7 +73,7 @@ def pad_site(cell, name):
     for key, value in cell.attrs:
         if key == "BEL":
             site = str(value)
-    if not cell.name.startswith("sdram_dq[") or site[-1:] not in SLICE_LETTERS or "/PIO" not in site:
+    if not DQ_PAD.fullmatch(cell.name) or site[-1:] not in SLICE_LETTERS or "/PIO" not in site:
         raise RuntimeError(f"{name} does not reach a placed DQ pad ({cell.name} {site})")
     return int(site.split("/")[0][1:]), site[-1]
 
@@ -87,32 +90,20 @@ def only_user(cell, port):
     return users[0]
 
 
-def output_port(cell):
-    outputs = []
-    for port, info in cell.ports:
-        if str(info.type) == "PortType.PORT_OUT" and info.net is not None:
-            outputs.append(str(port))
-    if len(outputs) != 1:
-        raise RuntimeError(f"{cell.name} has outputs {outputs}, expected one")
-    return outputs[0]
-
-
 bindings = {}
 enables = 0
 for name, cell in ctx.cells:
     if name.startswith("sdram_phy.capture_first"):
         x, letter = pad_site(cell.ports["M"].net.driver.cell, name)
         bindings[name] = f"X{x}/Y{CAPTURE_ROW}/SLICE{letter}.FF0"
-    elif name.startswith("sdram_phy.dq_enable[") and ".oe_pin" in name:
-        inverter = only_user(cell, "Q")
-        pad = only_user(inverter.cell, output_port(inverter.cell))
+    elif name.startswith("sdram_phy.dq_enable[") and ".oe_n_pin" in name:
+        pad = only_user(cell, "Q")
         if str(pad.port) != "T":
-            raise RuntimeError(f"{name} reaches {pad.cell.name}.{pad.port}, expected a tristate input")
+            raise RuntimeError(f"{name} reaches {pad.cell.name}.{pad.port}, expected a pad's tristate input")
         x, letter = pad_site(pad.cell, name)
         bindings[name] = f"X{x}/Y{ENABLE_ROW}/SLICE{letter}.FF0"
-        bindings[inverter.cell.name] = f"X{x}/Y{ENABLE_ROW}/SLICE{letter}.K0"
         enables += 1
-captures = len(bindings) - 2 * enables
+captures = len(bindings) - enables
 if captures != 32 or enables != 32:
     raise RuntimeError(f"floorplan found {captures} DQ capture registers and {enables} drive enables, expected 32 each")
 for name, bel in sorted(bindings.items()):

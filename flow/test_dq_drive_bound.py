@@ -29,11 +29,14 @@ def wire(source, sink, delay):
     return f"        (INTERCONNECT {source} {sink} ({delay}:{delay}:{delay}) ({delay}:{delay}:{delay}))\n"
 
 
-# One DQ pin as nextpnr writes it: enable register, tristate inverter, pad and the ODDRX1F's I/O logic
-def pin(bit, route=1000, edge="negedge", data_source=None):
-    pad = f"sdram_dq\\[{bit}\\]\\$tr_io"
-    register = f"sdram_phy.dq_enable\\[{bit}\\].oe_pin_TRELLIS_FF_Q"
-    cells = f"""  (CELL
+# One DQ pin as nextpnr writes it: enable register, pad and the ODDRX1F's I/O logic. An inverter can be put between
+# the register and the pad, as nextpnr does for an inferred tristate, and another pin's register can drive the pad.
+def pin(bit, route=1000, edge="negedge", data_source=None, inverter=False, enable_bit=None, tristate=True):
+    pad = f"sdram_phy.dq_pads.bit_cell\\[{bit}\\].buffer"
+    register = f"sdram_phy.dq_enable\\[{bit if enable_bit is None else enable_bit}\\].oe_n_pin_TRELLIS_FF_Q"
+    cells = ""
+    if enable_bit is None:
+        cells += f"""  (CELL
     (CELLTYPE "TRELLIS_FF")
     (INSTANCE {register})
     (DELAY
@@ -45,16 +48,8 @@ def pin(bit, route=1000, edge="negedge", data_source=None):
       (SETUPHOLD (posedge M) ({edge} CLK) (0:0:0) (268:268:268))
     )
     )
-  (CELL
-    (CELLTYPE "TRELLIS_COMB")
-    (INSTANCE {pad}\\$invert_T)
-    (DELAY
-      (ABSOLUTE
-        (IOPATH A F (208:208:208) (208:208:208))
-      )
-    )
-    )
-  (CELL
+"""
+    cells += f"""  (CELL
     (CELLTYPE "TRELLIS_IO")
     (INSTANCE {pad})
     )
@@ -63,10 +58,23 @@ def pin(bit, route=1000, edge="negedge", data_source=None):
     (INSTANCE {pad}\\$IOL)
     )
 """
-    wires = wire("\\$gbuf\\$clk_sdram/CLKO", f"{register}/CLK", 0)
+    wires = wire("\\$gbuf\\$clk_sdram/CLKO", f"{register}/CLK", 0) if enable_bit is None else ""
     wires += wire("\\$gbuf\\$clk_sdram/CLKO", f"{pad}\\$IOL/CLK", 0)
-    wires += wire(f"{register}/Q", f"{pad}\\$invert_T/A", 200)
-    wires += wire(f"{pad}\\$invert_T/F", f"{pad}/T", route)
+    if inverter:
+        cells += f"""  (CELL
+    (CELLTYPE "TRELLIS_COMB")
+    (INSTANCE {pad}\\$invert_T)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH A F (208:208:208) (208:208:208))
+      )
+    )
+    )
+"""
+        wires += wire(f"{register}/Q", f"{pad}\\$invert_T/A", 200)
+        wires += wire(f"{pad}\\$invert_T/F", f"{pad}/T", route)
+    elif tristate:
+        wires += wire(f"{register}/Q", f"{pad}/T", route)
     wires += wire(data_source or f"{pad}\\$IOL/IOLDO", f"{pad}/IOLDO", 100)
     if data_source:
         fabric = data_source.split("/")[0]
@@ -101,14 +109,14 @@ def every_pin(**changes):
 def test_pins_in_budget_pass(tmp_path):
     result = run(tmp_path, every_pin())
     assert result.returncode == 0, result.stdout + result.stderr
-    assert "32 pins, enable worst 1.87 ns, best 1.87 ns, 0 over the bound" in result.stdout
+    assert "32 pins, enable worst 1.46 ns, best 1.46 ns, 0 over the bound" in result.stdout
 
 
 def test_late_enable_fails(tmp_path):
-    result = run(tmp_path, every_pin(bit7={"route": 2000}))
+    result = run(tmp_path, every_pin(bit7={"route": 2400}))
     assert result.returncode == 1
     late = [line.split() for line in result.stdout.splitlines() if line.endswith("OVER")]
-    assert late == [["sdram_dq[7]", "2.87", "0.10", "sdram_phy.dq_enable[7].oe_pin_TRELLIS_FF_Q", "OVER"]]
+    assert late == [["sdram_dq[7]", "2.86", "0.10", "sdram_phy.dq_enable[7].oe_n_pin_TRELLIS_FF_Q", "OVER"]]
 
 
 def test_missing_pin_fails(tmp_path):
@@ -117,6 +125,25 @@ def test_missing_pin_fails(tmp_path):
     result = run(tmp_path, pins)
     assert result.returncode == 1
     assert "31 DQ pads in the SDF, expected 32" in result.stdout
+
+
+def test_missing_enable_path_fails(tmp_path):
+    result = run(tmp_path, every_pin(bit12={"tristate": False}))
+    assert result.returncode == 1
+    assert "sdram_dq[12]: nothing drives the pad's tristate input" in result.stdout
+
+
+def test_inverter_before_pad_fails(tmp_path):
+    result = run(tmp_path, every_pin(bit4={"inverter": True, "route": 200}))
+    assert result.returncode == 1
+    assert "sdram_dq[4]: sdram_phy.dq_pads.bit_cell[4].buffer$invert_T (TRELLIS_COMB) drives the tristate input" \
+        in result.stdout
+
+
+def test_shared_enable_register_fails(tmp_path):
+    result = run(tmp_path, every_pin(bit9={"enable_bit": 8}))
+    assert result.returncode == 1
+    assert "also drives sdram_dq[" in result.stdout
 
 
 def test_rising_edge_enable_fails(tmp_path):

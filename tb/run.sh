@@ -482,7 +482,7 @@ units_trace_store() {
   if ! verilate trace_store tb_trace_store "$root/rtl/core/ofp_pkg.sv" \
       "$root/tb/common/tb_random_pkg.sv" "$root/rtl/board/ofp_sync.sv" "$root/rtl/ecp5/ofp_sram_1r1w.sv" \
       -I"$cells" -v "$cells/cells_sim.v" "$root/rtl/board/ofp_sdram.sv" "$root/rtl/board/ofp_sdram_phy.sv" \
-      "$root"/rtl/board/sim/{ofp_ddr_in,ofp_ddr_out}.sv "$root/rtl/board/ofp_trace_store.sv" \
+      "$root"/rtl/board/sim/{ofp_bidir_pad,ofp_ddr_in,ofp_ddr_out}.sv "$root/rtl/board/ofp_trace_store.sv" \
       "$root/tb/models/ofp_sdram_model.sv" "$root/tb/units/tb_trace_store.sv"; then
     fail "units trace_store: build failed, see build/tb/trace_store.build.log"
   else

@@ -54,15 +54,23 @@ module ofp_sdram_phy (
   // The enable follows the data through a falling-edge register, one per pin, which the floorplan puts in the
   // logic row under its own pad. It cannot go in the pad's I/O tile, because that tile clocks its tristate
   // register with the same clock and inversion as the ODDRX1F, and nextpnr packs a falling-edge one there as a
-  // rising-edge register without a warning. The keep attributes stop Yosys from merging the 32 pairs into one.
+  // rising-edge register without a warning. Both registers hold the pad's active-low polarity and configure to
+  // one, so the pad's T input is driven by the register alone and the pins float until the controller drives.
+  // The keep attributes stop Yosys from merging the 32 pairs into one.
+  logic [31:0] dq_release, dq_in;
+
   for (genvar i = 0; i < 32; i++) begin : dq_enable
-    logic oe_last, oe_pin;
+    /* verilator lint_off PROCASSINIT */
+    logic oe_n_last = 1'b1, oe_n_pin = 1'b1;
+    /* verilator lint_on PROCASSINIT */
 
-    (* keep *) always_ff @(posedge clk) oe_last <= sd_dq_oe;
-    (* keep *) always_ff @(negedge clk) oe_pin <= oe_last;
+    (* keep *) always_ff @(posedge clk) oe_n_last <= !sd_dq_oe;
+    (* keep *) always_ff @(negedge clk) oe_n_pin <= oe_n_last;
 
-    assign sdram_dq[i] = oe_pin ? dq_pin[i] : 1'bz;
+    assign dq_release[i] = oe_n_pin;
   end
+
+  ofp_bidir_pad #(.WIDTH(32)) dq_pads (.out(dq_pin), .tristate(dq_release), .in(dq_in), .pin(sdram_dq));
 
   // READ CAPTURE
   // The DQ pins' I/O cells already hold the output register on clk, and one cell takes only one clock, so the read
@@ -70,7 +78,7 @@ module ofp_sdram_phy (
   logic [31:0] capture_first, captured;
 
   always_ff @(posedge clk_capture) begin
-    capture_first <= sdram_dq;
+    capture_first <= dq_in;
     captured      <= capture_first;
   end
 

@@ -16,7 +16,7 @@ board_sources() {
   local f
   for f in "$root"/rtl/board/*.sv; do
     case $(basename "$f") in
-      ofp_clocks.sv | ofp_ddr_in.sv | ofp_ddr_out.sv) ;;
+      ofp_bidir_pad.sv | ofp_clocks.sv | ofp_ddr_in.sv | ofp_ddr_out.sv) ;;
       *) echo "$f" ;;
     esac
   done

@@ -268,7 +268,7 @@ Icarus 13 rejects some SystemVerilog that the other tools take, and the RTL avoi
 
 Some files have no line coverage points:
 
-- `rtl/board/ofp_clocks.sv`, `ofp_ddr_in.sv` and `ofp_ddr_out.sv` only place ECP5 primitives, and every Verilator bench uses the models in `rtl/board/sim` instead. Their netlist form runs in the netlist smoke test.
+- `rtl/board/ofp_bidir_pad.sv`, `ofp_clocks.sv`, `ofp_ddr_in.sv` and `ofp_ddr_out.sv` only place ECP5 primitives, and every Verilator bench uses the models in `rtl/board/sim` instead. Their netlist form runs in the netlist smoke test.
 - the packages and the mapped build's clock gate, which hold no `always` or `initial` block
 
 An exclusion is a line `FILE FIRST-LAST REASON` in `tb/cover/exclusions.txt`, and the report lists each with its reason. Two ranges of `ofp_tx_mac.sv` are excluded. Verilator records no hit on a case item that ends in `return`, so the PAUSE byte function shows as never run although every PAUSE byte is checked, and a `default` branch of the state machine cannot be reached.
@@ -299,9 +299,10 @@ The logic cells come from Yosys's `cells_sim.v` and `simcells.v`. The cells that
 | `ecp5_delayg.sv` | a wire, because the delay only cancels the board's clock insertion delay |
 | `ecp5_iddrx1f.sv` | the rising-edge sample and the falling-edge sample after it, presented together on the next rising edge |
 | `ecp5_oddrx1f.sv` | D0 and D1 taken at a rising edge, D0 driven while SCLK is high and D1 while it is low |
+| `ecp5_trellis_io.sv` | bidirectional pad, I driven onto the pin while T is low, O following the pin |
 | `ecp5_dp16kd.sv` | block RAM in the 9 and 18-bit true dual-port modes and the 36-bit pseudo dual-port mode, no output register, INITVAL loaded, the other port's write at the same edge not yet seen |
 
-Yosys 0.69 ships DP16KD in `cells_sim.v` only as a blackbox, which Verilator accepts with its outputs at zero, so `ecp5_dp16kd.sv` is read ahead of it. The run fails if a cell type of the netlist has no model or only a blackbox. The DP16KD model stops the run for a width or output register mode that it does not cover. The testbench forces the PLL outputs from its drifting oscillator, so only the lock flags come from the PLL model.
+Yosys 0.69 ships DP16KD in `cells_sim.v` only as a blackbox, which Verilator accepts with its outputs at zero, so `ecp5_dp16kd.sv` is read ahead of it. Synthesis maps the SDRAM DQ pads' BB cells to TRELLIS_IO, whose Yosys model Verilator rejects as a tristate on its T input, so `ecp5_trellis_io.sv` is read ahead of that one too and stops the run for any direction but BIDIR. The run fails if a cell type of the netlist has no model or only a blackbox. The DP16KD model stops the run for a width or output register mode that it does not cover. The testbench forces the PLL outputs from its drifting oscillator, so only the lock flags come from the PLL model.
 
 ## Known limits
 
