@@ -222,10 +222,10 @@ Resets
   core cycles without a change of ``CLKOUT`` divided by eight, so a stop shorter than 570 ns is never a USB reset and
   transfers simply continue, while one longer than 700 ns always is.
 - Core reset: an outstanding register request is answered at once with an abort, because the core drops it. A request
-  waiting in the bridge is issued so that ``reg_req`` is high in the second cycle after the reset ends. A packet-out
-  frame cut by the reset is offered again from its header word after the reset. A packet-in message cut by the reset
-  is finished with zero bytes and a wrong CRC, so that the host drops it. ``po_valid`` and ``pi_ready`` are low during
-  the reset, and no register request is issued.
+  waiting in the bridge is issued so that the bridge's ``reg_req`` is high in the second cycle after the reset ends,
+  and the core's in the third. A packet-out frame cut by the reset is offered again from its header word after the
+  reset. A packet-in message cut by the reset is finished with zero bytes and a wrong CRC, so that the host drops it.
+  ``po_valid`` and ``pi_ready`` are low during the reset, and no register request is issued.
 - Board reset: both sides of the clock crossings are cleared through a handshake. The bridge stays stopped until the
   USB side has answered, so it waits for ``CLKOUT`` if the chip is not powered.
 
@@ -516,7 +516,7 @@ First access after a reset
   reset at the earliest. The lanes take frame words from the first cycle, and the table-chain loop takes parsed
   packets from cycle 18. A COUNT_SELECT written then is taken and handed off
   once the counter pipeline has left reset. The host bridge itself issues a waiting request in the second cycle after
-  the reset.
+  the reset, and it reaches the core in the third.
 - USB reset. The core is not touched. The first message after the USB side returns is taken like any other.
 - TX reset, RX clock reset and RX link reset. The core's registers are not touched. STATUS shows the port's link low
   while the RX link reset holds.
@@ -677,10 +677,13 @@ Board registers
 
 The board logic answers the register range 0x0800 to 0x0FFF itself. The block (``ofp_board_regs``) runs on
 ``clk_core`` and sits between the host bridge's register master and the core's register bus. A request outside the
-range reaches the core in the same cycle with its fields unchanged, and the core's answer goes back unchanged, so the
-core sees the same bus as without the block. A request inside the range never reaches the core and leaves no trace
-record. It gets exactly one ``reg_ack``, two cycles after ``reg_req``. The host keeps one request outstanding, so a
-board answer and a core answer never meet.
+range leaves the block in its own cycle with its fields unchanged and passes one register stage in the board top, so
+the core sees it one cycle later. The stage breaks the path of a register write across the die from the host bridge to
+the table writer. It drops a request in a cycle with ``rst_core`` high. The core's answer goes back to the bridge
+unchanged and in its own cycle, so every core register access from the host takes one ``clk_core`` cycle (20 ns)
+longer than the core's own answer, while the board's own registers are not delayed. A request inside the range never
+reaches the core and leaves no trace record. It gets exactly one ``reg_ack``, two cycles after ``reg_req``. The host
+keeps one request outstanding, so a board answer and a core answer never meet.
 
 ``reg_error`` is set, and nothing changes, for an address in the range that the table below does not name, an address
 that is not a multiple of 4, a write to a read-only register, and a write to MDIO_COMMAND or MDIO_WRITE_DATA while
@@ -828,7 +831,7 @@ counter snapshots and clears, board and trace store registers and packet-out fra
 packet-in frames and trace readout come back as messages. The host behind the chip takes outbound bytes at
 40 MB/s on average and at most 64 bytes ahead of that rate, or at the rate that a ``hostrate`` record sets.
 
-The core's register ports in ``ofp_board_top`` are still driven by plain nets, so a testbench that forces
+The core's register ports in ``ofp_board_top`` are driven by the register stage alone, so a testbench that forces
 ``core.reg_*`` reaches the core directly. The board testbench keeps this as a faster variant for cases whose table
 records follow each other more closely than the bridge can carry them, and then also drives ``core.po_*`` and
 takes ``core.pi_*``. Such accesses bypass the board registers and the trace store.

@@ -208,8 +208,9 @@ module ofp_board_top
   assign usb_data = usb_data_drive ? usb_data_out : 8'bzzzz_zzzz;
 
   // BOARD REGISTERS
-  // The core's register bus stays a set of plain nets, so a testbench can
-  // still force core.reg_* and reach the core without the host bridge.
+  logic        stage_reg_req, stage_reg_write;
+  logic [15:0] stage_reg_addr;
+  logic [31:0] stage_reg_wdata;
   logic        core_reg_req, core_reg_write, core_reg_ack, core_reg_error;
   logic [15:0] core_reg_addr;
   logic [31:0] core_reg_wdata, core_reg_rdata;
@@ -222,7 +223,7 @@ module ofp_board_top
     .clk(clk_core), .sys_core, .rst_core,
     .host_req(host_reg_req), .host_write(host_reg_write), .host_addr(host_reg_addr), .host_wdata(host_reg_wdata),
     .host_ack(host_reg_ack), .host_rdata(host_reg_rdata), .host_error(host_reg_error),
-    .core_req(core_reg_req), .core_write(core_reg_write), .core_addr(core_reg_addr), .core_wdata(core_reg_wdata),
+    .core_req(stage_reg_req), .core_write(stage_reg_write), .core_addr(stage_reg_addr), .core_wdata(stage_reg_wdata),
     .core_ack(core_reg_ack), .core_rdata(core_reg_rdata), .core_error(core_reg_error),
     .count_gray(port_count_gray), .rx_counts_ready, .tx_counts_ready, .link_up, .pause_rx, .pause_tx,
     .inband_status, .usb_up, .host_drop_count,
@@ -252,6 +253,17 @@ module ofp_board_top
     .sd_cke, .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_a, .sd_dqm, .sd_dq_out, .sd_dq_oe, .sd_dq_in,
     .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_ba, .sdram_a, .sdram_dqm,
     .sdram_dq);
+
+  // CORE REGISTER STAGE
+  // Core requests are registered once on their way across the die to the table writer, so the core sees each one
+  // a cycle after the board register block passes it. A request in a cycle with rst_core high is dropped, because
+  // the bridge has already answered it with an abort. The testbench backdoor forces core.reg_* over these registers.
+  always_ff @(posedge clk_core) begin
+    core_reg_req   <= stage_reg_req && !rst_core;
+    core_reg_write <= stage_reg_write;
+    core_reg_addr  <= stage_reg_addr;
+    core_reg_wdata <= stage_reg_wdata;
+  end
 
   // CORE
   ofp_core core (
