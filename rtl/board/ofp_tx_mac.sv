@@ -58,6 +58,7 @@ module ofp_tx_mac #(
   logic [5:0]  pad_left;                // bytes still needed to reach the minimum payload
   logic [3:0]  step;
   logic        preamble_end;            // step 7 of the preamble, registered to keep it off the word load
+  logic        last_frame, last_pause;  // last FCS byte chosen
   logic [31:0] word;
   logic        word_last;
   logic        word_take;               // rd_word is loaded into word on this clock
@@ -112,14 +113,14 @@ module ofp_tx_mac #(
       go_pause <= 1'b0;
       go_frame <= 1'b0;
       word_take <= 1'b0;
-      sent_frame <= 1'b0;
-      sent_pause <= 1'b0;
+      last_frame <= 1'b0;
+      last_pause <= 1'b0;
       discarded_frame <= 1'b0;
     end else begin
       rd_en <= 1'b0;
       frame_done <= 1'b0;
-      sent_frame <= 1'b0;
-      sent_pause <= 1'b0;
+      last_frame <= 1'b0;
+      last_pause <= 1'b0;
       discarded_frame <= 1'b0;
 
       if (xoff_sent && !refresh_due) refresh_count <= refresh_count + 1'b1;
@@ -232,8 +233,8 @@ module ofp_tx_mac #(
             step <= 4'd0;
             state <= GAP;
             frame_done <= !from_pause;
-            sent_frame <= !from_pause;
-            sent_pause <= from_pause;
+            last_frame <= !from_pause;
+            last_pause <= from_pause;
           end
         end
 
@@ -275,11 +276,17 @@ module ofp_tx_mac #(
 
   ofp_crc32 crc32 (.crc, .data(next_byte), .next(crc_next));
 
+  // A frame is counted with its last FCS byte in tx_byte, from where it reaches the pins whatever follows. Counted
+  // when the byte was only chosen, a TX reset in the next clock cut the frame on the wire and still counted it.
   always_ff @(posedge clk)
     if (rst) begin
       tx_en <= 1'b0;
       tx_byte <= 8'h00;
+      sent_frame <= 1'b0;
+      sent_pause <= 1'b0;
     end else begin
+      sent_frame <= last_frame;
+      sent_pause <= last_pause;
       case (kind)
         KIND_START: crc <= 32'hFFFF_FFFF;
         KIND_DATA:  crc <= crc_next;
