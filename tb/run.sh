@@ -561,9 +561,13 @@ run_rates() {
     return
   fi
   mkdir -p "$out/rates" "$root/runs/rates"
+  # The rate cases offer 100,000 frames on each of the four ports, the trace capture its own 8,000 frames.
+  local scale
   for t in rate64 rate128 rate256 rate64_fields rate64_swap rate64_tags rate256_fields trace; do
+    scale=4
+    [ $t = trace ] && scale=1
     spawn simulate "rates $t seed $seed" 7200 "$out/rates/$t.log" stress \
-      "$out/stress/stress" +test=$t +seed="$seed" +verilator+seed+"$seed" +scale=1 +out="$out/rates" \
+      "$out/stress/stress" +test=$t +seed="$seed" +verilator+seed+"$seed" +scale=$scale +out="$out/rates" \
       +limit_us=400000
   done
   collect

@@ -85,7 +85,7 @@ def main():
         "# Rate runs at line rate",
         "",
         f"Written by `make rates` (tb/stress/rates_record.py) from the logs of `tb/run.sh rates` on commit `{commit}`,",
-        f"seed {seed}. Each run offers 100,000 frames in total at line rate on all four ports, with the trace on and",
+        f"seed {seed}. Each run offers 100,000 frames at line rate on each of the four ports, with the trace on and",
         "the SDRAM model connected. Every frame is IPv4, and every chain decrements the IPv4 TTL and sets DSCP and",
         "ECN. The transmit side rebuilds each frame with the chain's edits and every checksum computed from scratch,",
         "and compares it byte for byte. The rate of a port is taken between its first and last frame. The release",
