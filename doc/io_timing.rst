@@ -15,7 +15,7 @@ Interface           Result                      What closes it
 RGMII receive       met, 0.58                   DELAYG on RXD and RX_CTL, confirm the centred figures
 RGMII transmit      met, 0.2                    confirm two skews, PHY transmit delay off
 SDR SDRAM           read met, 1.93; drive       DQ cells under their pads, confirm the enable time
-                    enable met, 0.73
+                    enable met, 1.19
 USB FIFO inputs     met, 1.0                    I/O registers, ``TXE#`` on the falling edge
 USB FIFO outputs    met, 1.57                   I/O registers, confirm the output tCO
 ==================  ==========================  ========================================================
@@ -190,9 +190,9 @@ Board skew, SDRAM clock to the other lines            0.2         assumed; confi
 IOLOGIC clock to the SDRAM clock at the SDRAM pin     4.0         assumed, as in the clock and reset plan
 DQ input buffer                                       1.0         assumed, LVCMOS33 buffer in, FPGA figures above
 Skew and phase error of the two PLL1 nets             0.3         assumed, primary clock skew and PLL jitter above
-Pad to first capture register, routed                 0.86-1.18   ``flow/capture_bound.py``, run 4b789cc, seed 2
-Capture register to ``clk_sdram`` register, routed    0.90-1.43   the same
-DQ output enable register to its pad, routed          1.65-2.02   ``flow/dq_drive_bound.py``, the same run
+Pad to first capture register, routed                 0.86-1.24   ``flow/capture_bound.py``, run fc0195f, seed 2
+Capture register to ``clk_sdram`` register, routed    0.90-1.57   the same
+DQ output enable register to its pad, routed          1.34-1.56   ``flow/dq_drive_bound.py``, the same run
 ====================================================  ==========  ======================================================
 
 Commands, addresses, DQM and write data change at the falling edge of ``clk_sdram`` and are sampled at the next
@@ -220,32 +220,38 @@ Check                                         Available  Needed  Margin  Result
 ============================================  =========  ======  ======  =======
 Command and write data setup at the SDRAM     4.25       1.5     2.75    met
 Command and write data hold at the SDRAM      4.25       0.8     3.45    met
-Read data, pad to first capture register      3.7        1.18    2.52    met
+Read data, pad to first capture register      3.7        1.24    2.46    met
 Read data hold at the first capture register  2.2        0.27    1.93    met
-Capture register to ``clk_sdram`` register    3.5        1.43    2.07    met
-DQ drive enable on for the first write word   2.75       2.02    0.73    met
+Capture register to ``clk_sdram`` register    3.5        1.57    1.93    met
+DQ drive enable on for the first write word   2.75       1.56    1.19    met
 ============================================  =========  ======  ======  =======
 
-The routed figures are those of seed 2 of run 4b789cc (runs/dq-enable-4b789cc). The floorplan holds every capture
-register under its own pad, so the pad route takes at most 1.18 ns where run 98b4309 needed 3.65 ns.
+The routed figures are those of seed 2 of run fc0195f (runs/full-fc0195f). The floorplan holds every capture
+register under its own pad, so the pad route takes at most 1.24 ns where run 98b4309 needed 3.65 ns.
 
 The drive enable switches at the same falling edge as the first write word, which leaves its ODDRX1F in the I/O
-tile. We take the buffer's enable time as equal to its output time (assumed), so the enable may reach its pad up
-to the 2.75 ns of setup margin after that edge. Each DQ pin has its own pair of enable registers, and the
-floorplan places the falling-edge one in the logic row under the pad, in one slice with the inverter that nextpnr
-puts in front of the pad's active-low tristate input. The enables reach their pads 1.65 to 2.02 ns after their
-edge (1.65 to 1.97 ns on seed 3), against 2.48 to 3.79 ns for the single enable register of the release 1.0 run.
-The register pair itself is a half-period path that nextpnr times (0.89 to 1.55 ns against 5 ns).
+tile. We take the buffer's enable time as equal to its output time (assumed), so the enable may reach its pad up to
+the 2.75 ns of setup margin after that edge. Each DQ pin has its own pair of enable registers, both holding the
+pad's active-low polarity. The floorplan places the falling-edge one in the logic row under the pad, and it drives
+the tristate input of an instantiated bidirectional buffer (BB) with no cell between.
+
+An inferred tristate gets an inverter from nextpnr in front of that input, because the pad's T is active low. In
+release 2.0 the floorplan placed that inverter beside its register, and on seed 2 the router still took the enable
+of ``sdram_dq[4]`` out of the tile and back to it, 2.73 ns in all. Without the inverter the enables reach their pads
+1.34 to 1.56 ns after their edge on seed 2 and 1.34 to 1.62 ns over the four seeds of run fc0195f. The register pair
+itself is a half-period path that nextpnr times (0.89 to 1.54 ns against 5 ns over the four seeds).
 
 The enable register cannot go in the pad's I/O tile. That tile's tristate register shares the output clock and its
 inversion with the ODDRX1F, so it could only switch on the rising edge, which would drive the bus half a period
 before the first word and release it half a period after the last. nextpnr accepts a falling-edge register beside
 an ODDRX1F, but packs it as a rising-edge one without a warning.
 
-``flow/dq_drive_bound.py`` (``make dq-drive``) reads the SDF of the routing call. It fails when an enable reaches its
-pad later than 2.75 ns after its edge, when an enable register is not a falling-edge register, when the write data
-does not come from the ODDRX1F of the pin's own tile, or when it does not find all 32 pins. Its self-test
-(``make dq-drive-test``) feeds it made-up SDF files with each of these faults.
+``flow/dq_drive_bound.py`` (``make dq-drive``) reads the SDF of the routing call. It fails when an enable reaches
+its pad later than 2.75 ns after its edge, when anything but a falling-edge ``clk_sdram`` register drives a pad's
+tristate input or one register drives two pads, when the write data does not come from the ODDRX1F of the pin's own
+tile, or when it does not find all 32 pins. Its self-test (``make dq-drive-test``) feeds it made-up SDF files with
+each of these faults, an inverter before the pad among them. On the routed SDF of release 2.0's seed 2, with the
+pads renamed to the present cells, it fails on all 32 pins for the inverter.
 
 The controller leaves CAS latency + 9 clocks between a read and the next write, so the bus turnaround itself is
 not tight.
