@@ -657,7 +657,8 @@ the table does not state:
 
 A soft reset is requested by writing CONTROL bit 0. The core acknowledges the write first, then raises
 ``soft_reset_req``, and the board holds ``rst_core`` for 16 cycles. A register request waiting in the bridge is
-issued in the second cycle after a core reset ends. What an access in the first cycle after each reset returns is in
+issued in the second cycle after a core reset ends and reaches the core in the third, behind the board's register
+stage. What an access in the first cycle after each reset returns is in
 the interface notes.
 
 Rates
