@@ -1,5 +1,96 @@
 # Line coverage
 
+## Release 3.0
+
+`make coverage`, run by `make release` on a clean clone of commit `f6ca7fc`, release 3.0: 91 data files from tcam,
+exact, core (the new case `staging` included), top (the mapped build's cases and the five release 2 and three release
+3 cases on the ASIC build), cover, store, units and the trace replay with its board-level capture, every bench
+passing. The line-rate cases of `tb/run.sh stress` ran and passed but add no data, because their build has no
+coverage hook. The merged data cover 99.1% of the RTL's lines (3,552 of 3,584), every file at 93.9% or more. Every
+file that release 3 changed is at 98.6% or more: `ofp_egress_lane` 99.5%, `ofp_retire` 99.1%, `ofp_trace_records`
+98.9%, `ofp_tx_mac` 98.6%, and `ofp_chain`, `ofp_chain_writer`, `ofp_parser`, `ofp_pktbuf`, `ofp_board_top` and
+`ofp_sdram_phy` 100%. `ofp_bidir_pad` is not simulated in Verilator, as the other ECP5 I/O cells are not.
+
+The TX MAC's two exclusions in tb/cover/exclusions.txt named lines 79 to 97 and 262 in this run, one line above where
+they stand since the frame count's declaration was added, so lines 98 and 263 (the last PAUSE byte item and the enum
+default) are listed as not reached below, and lines 79 and 262 (the case statement and a blank line) were excluded in
+their place, so the figure can only be lower for it. Commit `a598abe` moves the exclusions to 80 to 98 and 263. The coverage script does
+not check that an excluded line is one that the data miss. The report as written by `flow/coverage_report.py`:
+
+| File | Lines hit | Lines | Coverage | Excluded |
+|---|---|---|---|---|
+| rtl/asic/ofp_clock_gate.sv | 2 | 2 | 100.0% |  |
+| rtl/asic/ofp_sram_1r1w.sv | 7 | 7 | 100.0% |  |
+| rtl/asic/ofp_tcam.sv | 34 | 34 | 100.0% |  |
+| rtl/board/ofp_board_regs.sv | 67 | 67 | 100.0% |  |
+| rtl/board/ofp_board_regs_clear.sv | 12 | 12 | 100.0% |  |
+| rtl/board/ofp_board_regs_count.sv | 16 | 16 | 100.0% |  |
+| rtl/board/ofp_board_top.sv | 22 | 22 | 100.0% |  |
+| rtl/board/ofp_clock_monitor.sv | 16 | 16 | 100.0% |  |
+| rtl/board/ofp_crc32.sv | 4 | 4 | 100.0% |  |
+| rtl/board/ofp_host_bridge.sv | 16 | 16 | 100.0% |  |
+| rtl/board/ofp_host_cdc.sv | 32 | 32 | 100.0% |  |
+| rtl/board/ofp_host_master.sv | 39 | 39 | 100.0% |  |
+| rtl/board/ofp_host_rx.sv | 105 | 107 | 98.1% |  |
+| rtl/board/ofp_host_store.sv | 35 | 35 | 100.0% |  |
+| rtl/board/ofp_host_tx.sv | 89 | 93 | 95.7% |  |
+| rtl/board/ofp_host_usb.sv | 83 | 83 | 100.0% |  |
+| rtl/board/ofp_inband_status.sv | 13 | 13 | 100.0% |  |
+| rtl/board/ofp_mdio.sv | 39 | 39 | 100.0% |  |
+| rtl/board/ofp_port.sv | 46 | 46 | 100.0% |  |
+| rtl/board/ofp_reset_sync.sv | 2 | 2 | 100.0% |  |
+| rtl/board/ofp_resets.sv | 22 | 22 | 100.0% |  |
+| rtl/board/ofp_rx_fifo.sv | 116 | 119 | 97.5% |  |
+| rtl/board/ofp_rx_mac.sv | 134 | 140 | 95.7% |  |
+| rtl/board/ofp_sdram.sv | 154 | 156 | 98.7% |  |
+| rtl/board/ofp_sdram_phy.sv | 8 | 8 | 100.0% |  |
+| rtl/board/ofp_sync.sv | 9 | 9 | 100.0% |  |
+| rtl/board/ofp_trace_store.sv | 227 | 227 | 100.0% |  |
+| rtl/board/ofp_tx_fifo.sv | 54 | 54 | 100.0% |  |
+| rtl/board/ofp_tx_mac.sv | 139 | 141 | 98.6% | 19 |
+| rtl/core/ofp_chain.sv | 174 | 174 | 100.0% |  |
+| rtl/core/ofp_chain_table.sv | 5 | 5 | 100.0% |  |
+| rtl/core/ofp_chain_writer.sv | 262 | 262 | 100.0% |  |
+| rtl/core/ofp_clock_div2.sv | 2 | 2 | 100.0% |  |
+| rtl/core/ofp_core.sv | 49 | 51 | 96.1% |  |
+| rtl/core/ofp_egress.sv | 46 | 49 | 93.9% |  |
+| rtl/core/ofp_egress_lane.sv | 211 | 212 | 99.5% |  |
+| rtl/core/ofp_ingress.sv | 136 | 136 | 100.0% |  |
+| rtl/core/ofp_ingress_lane.sv | 59 | 59 | 100.0% |  |
+| rtl/core/ofp_parser.sv | 161 | 161 | 100.0% |  |
+| rtl/core/ofp_pktbuf.sv | 72 | 72 | 100.0% |  |
+| rtl/core/ofp_queue.sv | 60 | 60 | 100.0% |  |
+| rtl/core/ofp_retire.sv | 215 | 217 | 99.1% |  |
+| rtl/core/ofp_stats.sv | 100 | 102 | 98.0% |  |
+| rtl/core/ofp_trace.sv | 40 | 40 | 100.0% |  |
+| rtl/core/ofp_trace_lanes.sv | 32 | 32 | 100.0% |  |
+| rtl/core/ofp_trace_records.sv | 263 | 266 | 98.9% |  |
+| rtl/ecp5/ofp_sram_1r1w.sv | 11 | 11 | 100.0% |  |
+| rtl/ecp5/ofp_tcam.sv | 73 | 73 | 100.0% |  |
+| rtl/ecp5/ofp_tcam_slice.sv | 39 | 39 | 100.0% |  |
+| total | 3552 | 3584 | 99.1% | |
+
+Not simulated in Verilator: rtl/board/ofp_bidir_pad.sv, rtl/board/ofp_clocks.sv, rtl/board/ofp_ddr_in.sv, rtl/board/ofp_ddr_out.sv
+
+No line coverage points, as they hold no always or initial block: rtl/core/ofp_hash_pkg.sv, rtl/core/ofp_pkg.sv, rtl/ecp5/ofp_clock_gate.sv
+
+rtl/board/ofp_host_rx.sv: 153-154
+rtl/board/ofp_host_tx.sv: 193-194, 234-235
+rtl/board/ofp_rx_fifo.sv: 285-287
+rtl/board/ofp_rx_mac.sv: 132, 154-155, 244-246
+rtl/board/ofp_sdram.sv: 302, 328
+rtl/board/ofp_tx_mac.sv: 98, 263
+rtl/core/ofp_core.sv: 124, 134
+rtl/core/ofp_egress.sv: 233, 236-237
+rtl/core/ofp_egress_lane.sv: 395
+rtl/core/ofp_retire.sv: 205, 346
+rtl/core/ofp_stats.sv: 114, 161
+rtl/core/ofp_trace_records.sv: 592-593, 617
+excluded rtl/board/ofp_tx_mac.sv 79-97: Verilator 5.046 records no hit on a case item that ends in return. Written as assignments, every item is hit by tb_tx_mac.sv, which checks each PAUSE byte.
+excluded rtl/board/ofp_tx_mac.sv 262-262: The default of a seven-state enum in three bits, which no assignment reaches.
+
+line coverage 99.1% against a target of 90%
+
 ## Release 2.0
 
 `make coverage`, run by `make release` on a clean clone of commit `bad84da`, release 2.0, whose RTL is that of
