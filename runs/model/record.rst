@@ -8,6 +8,10 @@ removed on one thread.
 Result
 ------
 
+Release 3.0: ``make model``, run by ``make release`` on a clean clone of ``f6ca7fc``, passes with the same state
+counts (table_write 2,434,698, counter_pipeline 178,956, rx_crossing 894,842), and every copy with one fix removed is
+caught. Release 3 changes none of the protocols that the models hold.
+
 Release 2.0: ``make model``, run by ``make release`` on a clean clone of ``bad84da`` (the RTL of ``ab8a6d9``), passes. The three models pass
 (table_write 2,434,698 states, counter_pipeline 178,956, rx_crossing 894,842), and every copy with one fix removed
 is caught. Release 2 leaves the protocols that the models hold as they were, because the split rule counters keep

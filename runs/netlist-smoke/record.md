@@ -5,6 +5,16 @@ writes the netlist as Verilog and runs `tb_basic` through `tb/top/tb_top.sv` on 
 recorded here is commit `644cb0a` of the netlist branch, whose RTL is that of `b9efa56` (the RX FIFO's whole-frame
 read, RX_LINK_DROPS and resets from configuration included). It passes.
 
+Release 3.0: `make netlist-smoke`, run by `make release` on a clean clone of `f6ca7fc`, passes on the netlist of the
+release 3 RTL (set-field by type, the DQ pads as instantiated bidirectional buffers with the project's own
+`TRELLIS_IO` model, the board's register stage), with no PAUSE frame from the board:
+
+```
+seed 1: latest COMMIT write issued 20 ns after its record's time
+seed 1: 353 register accesses, 0 PAUSE frames from the board, frames sent 100 100 100 100
+PASS netlist smoke tb_basic seed 1
+```
+
 Release 2.0: `make netlist-smoke`, run by `make release` on a clean clone of `bad84da` (the RTL of `ab8a6d9`), passes on the netlist of the
 release 2 RTL (the TOS edit, 72 rules, the split rule counters), with no PAUSE frame from the board:
 

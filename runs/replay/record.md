@@ -4,6 +4,27 @@
 and the frame bytes alone. The core-level capture runs 400,000 cycles on the mapped build, and the board-level
 capture is the `trace` case of the line-rate testbench. Both builds must give every record again, stamps included.
 
+## Release 3
+
+`make replay`, run by `make release` on a clean clone of `f6ca7fc` (release 3.0), passed all eight items. The
+core-level capture stages its profiles in nine words, and the board-level capture's port 2 profile sets all ten
+set-field types, so its packet records carry every valid bit. The capture fails unless a record carries all ten.
+
+```
+captured 59029 records and 47144 frames in 400000 cycles
+replayed 59029 of 59029 records in 400000 cycles, 0 differ
+PASS replay ecp5
+replayed 59029 of 59029 records in 400000 cycles, 0 differ
+PASS replay asic
+trace: 8179 records stored, 0 lost, 0 gap records, 8000 frames offered
+trace: SDRAM writes 154.3 MB/s over 1696.0 us, 8179 write bursts
+replayed 8179 of 8179 records in 94689 cycles, 0 differ
+PASS board replay ecp5
+replayed 8179 of 8179 records in 94689 cycles, 0 differ
+PASS board replay asic
+8 passed, 0 failed
+```
+
 ## Release 2
 
 We ran `make replay` on commit `5333f6d`, which holds the RTL of the TOS edit and the 72-rule bank, with seed 1 for
