@@ -55,90 +55,108 @@ written to build/ and is never committed.
 
 ## Status
 
-Release 2.0 is commit `bad84da`, which adds DSCP and ECN set-field and grows the wildcard bank to 72 rules. Its
-full-size figures come from `make release` on a clean clone of that commit, and runs/release-2.0/record.md compares
-them with release 1.1 (`aab8429`, runs/release-1.1). Later commits change no RTL, constraint, floorplan or synthesis
-setting. The test results are those of `.ci/run` on a clean clone with an empty HOME, which reruns every one of these
-checks on each landing. Its stages run side by side under one jobserver, so its time is that of the longest chain,
-synthesis and then packing. The last clean-clone run, of commit `99e8142` on the 15-core machine with nothing else
-running, passed in 6 minutes 23 seconds, and an earlier one, of `bad84da` before the cases `tb_tos_tags` and
-`tb_tos_mixed` were added, in 5 minutes 48 seconds. At release 1.1 the clean-clone runs took 25 min 49 s and 33 min
-6 s. The stage times below are counted from the start of `make ci`.
+Release 3.0 is commit `f6ca7fc`, which gives the action set one set-field slot per field type, drives the SDRAM DQ
+pads straight from their enable registers and registers the core's register port on the board side. Its full-size
+figures come from `make release` on a clean clone of that commit, and runs/release-3.0/record.md compares them with
+release 2.0 (`bad84da`, runs/release-2.0). The rate runs at 100,000 frames per port come from `9c72923`, whose
+RTL is that of the release. Later commits change no RTL, constraint, floorplan or synthesis setting. The test results
+are those of `.ci/run` on a clean clone with an empty HOME, which reruns every one of these checks on each landing.
+Its stages run side by side under one jobserver, so its time is that of the longest chain, here the planted faults.
+The last clean-clone run, of commit `156b613` on the 15-core machine with nothing else running, passed in 7 minutes
+22 seconds, against 6 minutes 23 seconds for release 2.0's cases (`99e8142`). The stage times below are counted from
+the start of `make ci`.
 
-| Stage | Start | Time, `99e8142` | Time, `bad84da` |
+| Stage | Start | Time, `156b613` | Time, `99e8142` |
 |---|---|---|---|
-| synth | 0:00 | 6:06 | 5:33 |
-| pack, after synth | end of synth | 0:13 | 0:11 |
-| tb-short | 0:00 | 4:18 | 4:53 |
-| mutants | 0:00 | 4:59 | 4:51 |
+| synth | 0:00 | 4:27 | 6:06 |
+| pack, after synth | end of synth | 0:09 | 0:13 |
+| tb-short | 0:00 | 7:04 | 4:18 |
+| mutants | 0:00 | 7:20 | 4:59 |
 | lint | 0:00 | 0:05 | 0:05 |
-| check-resets | 0:00 | 0:10 | 0:09 |
+| check-resets | 0:00 | 0:08 | 0:10 |
 | check-pins | 0:00 | 0:00 | 0:00 |
 | model-test | 0:00 | 0:05 | 0:05 |
-| flow-test | 0:00 | 0:01 | 0:01 |
-| `make ci` in all | | 6:19 | 5:44 |
+| flow-test | 0:00 | 0:02 | 0:01 |
+| `make ci` in all | | 7:20 | 6:19 |
+
+The testbenches take longer because of the three set-field cases on both builds, the three short rate cases of
+release 3 and the exactness run's packet-out frames, and the planted faults because three more of them run the
+board testbench.
 
 ### Met
 
 - Every unit of the image is built at full size and wired into the board top: header parser with 144-bit staging,
   four exact tables of 1K slots with four H3 hashes, the 72-rule TCAM in 17 slices (34 EBRs), action-set
-  accumulation and execution with set-field of DSCP and ECN, flow and table counters on the divided statistics clock
-  with 72 rule counters, the packet buffer and queues, four RGMII ports with their speed bridges, the USB FIFO host
-  bridge, board registers with per-cause port counters and an MDIO master, the trace record writer, and the trace
-  store with its SDR SDRAM controller (32 MB part).
-- Every unit of the requirements grows by less than a tenth of its release 1.1 LUTs in a synthesis with the
-  hierarchy kept (runs/release-2.0/units.md). The counters unit has 2,147 LUT positions against 2,567 and 30 EBRs
-  against 28, because its 72 rule counters are split between two EBRs and distributed RAM.
-- Timing, release run of `bad84da`: all four seeds meet every clock with no hold violation reported, with no
-  allow-fail or allow-unconstrained option. Committed seed 2: clk_core 63.55 MHz, clk_tx 153.23, the four RX clocks
-  140.49 to 168.98, clk_sdram 104.87, usb_clkout 115.14. The lowest figures over the four seeds are clk_core 63.55, clk_tx 138.91, RX 140.49, clk_sdram 104.87 and usb_clkout 106.58. 48,787 LUTs (58%) and 163 EBRs (78%) of the
-  LFE5U-85F. Each unit that release 2 changed passes 67 MHz out of context on three seeds.
-- Every clock crossing is listed, synchronized and bounded in the routed delays of the release seed: 2,600 crossing paths in 54 groups, none unlisted, missing or over its bound
-  (`flow/cdc_delays.py`). The SDRAM read capture is bounded in the routed delays too: pad to capture register 1.12 ns against 3.70, capture register to `clk_sdram` 1.44 ns against 3.50
-  (`flow/capture_bound.py`). Every SDRAM DQ drive enable reaches its pad 1.65 to 2.73 ns after its edge, against the 2.75 ns budget (`flow/dq_drive_bound.py`).
+  accumulation and execution with one set-field slot per field type beside set-field of DSCP and ECN, flow and
+  table counters on the divided statistics clock with 72 rule counters, the packet buffer and queues, four RGMII
+  ports with their speed bridges, the USB FIFO host bridge, board registers with per-cause port counters and an MDIO
+  master, the trace record writer, and the trace store with its SDR SDRAM controller (32 MB part).
+- The action set follows "OpenFlow Switch Specification 1.3", section 5.10, for every set-field type: a later
+  set-field replaces only its own type, and all ten general fields, DSCP and ECN can be set by one action set.
+- The per-unit synthesis of release 2.0 and release 3 is recorded side by side with the cause of each unit's growth
+  (runs/release-3.0/units.md): 48,163 to 49,993 LUT positions and 164 to 168 EBRs, mostly the five lanes' field
+  overlay and the contexts' wider action store.
+- Timing, release run of `f6ca7fc`: all four seeds meet every clock with no hold violation reported, with no
+  allow-fail or allow-unconstrained option. Committed seed 2: clk_core 63.82 MHz, clk_tx 144.95, the four RX clocks
+  145.12 to 172.03, clk_sdram 121.37, usb_clkout 118.61. The lowest figures over the four seeds are clk_core 62.49,
+  clk_tx 134.14, RX 137.59, clk_sdram 117.23 and usb_clkout 102.20. 50,789 LUTs (61%) and 168 EBRs (81%) of the
+  LFE5U-85F. Each unit that release 3 changed passes 67 MHz out of context on three seeds.
+- Every clock crossing is listed, synchronized and bounded in the routed delays of the release seed: 2,600 crossing
+  paths in 54 groups, none unlisted, missing or over its bound (`flow/cdc_delays.py`). The SDRAM read capture is
+  bounded in the routed delays too: pad to capture register 0.95 ns against 3.70, capture register to `clk_sdram`
+  1.38 ns against 3.50 (`flow/capture_bound.py`). Every SDRAM DQ drive enable reaches its pad 1.34 to 1.56 ns after
+  its edge on all four seeds, against the target of 2.45 ns and the budget of 2.75 (`flow/dq_drive_bound.py`).
 - The bitstream packs with `ecppack` from the routed committed seed (not committed).
-- Rate runs in Verilator on the board top with the trace on and the SDRAM model, every frame with its IPv4 TTL
-  decremented and DSCP and ECN set: 64-byte frames through two tables at 1.4881 Mpps per port (5.941 Mpps on four
-  ports), 128-byte frames at 0.8446 (3.375), and 256-byte frames through four tables at 0.4529 (1.810), 100,000
-  frames each with no loss, on seed 1 in the release run and on seed 2 (runs/rates).
-- Line coverage of the RTL: 99.1% of lines, every file at 92.5% or more and every file that release 2 changed at
-  97.1% or more, with each line not reached named (runs/coverage).
+- Rate runs in Verilator on the board top with the trace on and the SDRAM model, 100,000 frames on each of the four
+  ports, every frame with its IPv4 TTL decremented and DSCP and ECN set, no loss on seeds 1 and 2: 64-byte frames
+  through two tables at 1.4881 Mpps per port, also with a tag and a label and all ten set-fields, with a label swap
+  on two labels and with a pop and a push of two tags, 128-byte frames at 0.8446, and 256-byte frames through four
+  tables at 0.4529, also as TCP with every set-field. Retire's worst decision took 5 cycles in every run, against
+  the bound of 8 (runs/rates).
+- Line coverage of the RTL: 99.1% of lines, every file at 93.9% or more and every file that release 3 changed at
+  98.6% or more, with each line not reached named (runs/coverage).
 - The netlist smoke test passes: `tb_basic` on the synthesized netlist with behavioural models of EHXPLLL, DELAYG,
-  IDDRX1F, ODDRX1F and DP16KD (runs/netlist-smoke).
+  IDDRX1F, ODDRX1F, TRELLIS_IO and DP16KD (runs/netlist-smoke).
 - The four-state run reads the RTL in Icarus and shows no unknown control output, SDRAM address or bank pin after
   reset (`tb/run.sh xcheck`).
 - Trace replay: a core-level capture of four lanes at line rate behind PAUSE stalls, with DSCP, ECN, IP_SRC and TTL
-  edits and hits on rules 64 to 71 (59,009 records), and a board-level capture of four ports of 64-byte frames at
-  line rate behind the partners' PAUSE (8,147 records, none lost, 153.7 MB/s of SDRAM writes) each drive both builds
-  of the core and reproduce every record, stamps included (`make replay`, runs/replay).
+  edits and hits on rules 64 to 71 (59,029 records), and a board-level capture of four ports of 64-byte frames at
+  line rate behind the partners' PAUSE, one port's records carrying all ten set-field valid bits (8,179 records,
+  none lost, 154.3 MB/s of SDRAM writes), each drive both builds of the core and reproduce every record, stamps
+  included (`make replay`, runs/replay).
 - The board testbench reaches the host side through the USB FIFO pins with a pin model of the bridge chip at its
-  timing and a host that takes at most 40 MB/s. Table writes and deletes, rule writes and deletes, counter reads and
-  clears, board registers, packet-out, packet-in and trace readout all go through the pins, and every pin case's
-  trace records are compared with the reference model's, `tb_reset` across its core reset included (`tb/run.sh
-  top`). The five release 2 cases (`tb_tos_fields`, `tb_tos_headers`, `tb_tos_tags`, `tb_tos_mixed`,
-  `tb_rules72`) run on the ASIC build of the core as well. Counters and last-hit times are checked against the model.
-  `tb_usb_cut` stops CLKOUT mid packet-out and mid read, and `tb_hostrate` fills the packet-in buffer behind a slow
-  host.
+  timing and a host that takes at most 40 MB/s. Table writes and deletes, rule writes and deletes, profile writes in
+  nine staging words, counter reads and clears, board registers, packet-out, packet-in and trace readout all go
+  through the pins, and every pin case's trace records are compared with the reference model's, `tb_reset` across
+  its core reset included (`tb/run.sh top`). The five release 2 cases and the three set-field cases
+  (`tb_setfield_rewrite`, `tb_setfield_headers`, `tb_setfield_chain`: the router rewrite, NAT each way, the worst
+  descriptor, VID with PCP and LABEL with TC on pushed and kept tags and labels, label swaps, two-tag pops with
+  push, replacement per type over four tables, clear-actions, packet-in and packet-out) run on the ASIC build of the
+  core as well. Counters and last-hit times are checked against the model. `tb_usb_cut` stops CLKOUT mid packet-out
+  and mid read, and `tb_hostrate` fills the packet-in buffer behind a slow host.
 - The line-rate board testbench shows link loss on each port at full rate (RXC stopped and in-band with RXC running),
   a stale frame never committed after RXC returns, each domain's reset alone in mid-traffic with an access in the
   first cycle after, the USB domain included (`reset_usb`), PAUSE headroom with no drop, RX FIFO wraps under the
-  random synchronizer model, and a 100 Mb/s link counted as down (`tb/run.sh stress`).
+  random synchronizer model, a 100 Mb/s link counted as down, and short runs of the release 3 rate cases (`tb/run.sh
+  stress`).
 - The ASIC build and the mapped build give identical boundary traces, trace records included, over 300,000 cycles
-  with exact and wildcard writes racing lookups, rule writes to rules 64 to 71 and DSCP and ECN profiles included
-  (`tb/run.sh exact`). The TCAM wrapper matches a behavioural TCAM over random overlapping 72-rule sets in which
-  rules 64 to 71 hit and lose to lower numbers (`tb/run.sh tcam`). The directed core cases show the ordering rules
-  on both builds, `drain_cycle` and the update, read and clear of rule 71 included (`tb/run.sh core`).
+  with exact and wildcard writes racing lookups, rule writes to rules 64 to 71, and multi-field profiles whose
+  writes race the lookups that use them (`tb/run.sh exact`). The TCAM wrapper matches a behavioural TCAM over random
+  overlapping 72-rule sets (`tb/run.sh tcam`). The directed core cases show the ordering rules on both builds,
+  `drain_cycle`, the update, read and clear of rule 71 and the nine profile staging words (`staging`) included
+  (`tb/run.sh core`). Every testbench that runs the core asserts retire's bound of 8 cycles per decision.
 - Unit benches of the host bridge, the board registers, the trace store, the RX FIFO, the MDIO master and the TX
   MAC, each self-checking (`tb/run.sh units`, `tb/run.sh cover`, `tb/run.sh store`).
-- The reference model passes its 132 unit tests, and regenerating the cases is byte-identical. The three protocol
-  models (table writes, counter pipeline, RX crossing) pass, and each copy with one fix removed is caught (`make
-  model`).
+- The reference model passes its 255 unit tests, those of the set-field slots written from the specification apart
+  from the model, and regenerating the cases is byte-identical. The three protocol models (table writes, counter
+  pipeline, RX crossing) pass, and each copy with one fix removed is caught (`make model`).
 - Every top-level port has a LOCATE and an IO_TYPE in its planned bank. The mapped design holds no asynchronous reset
   and no latch, and every reset is asserted from configuration.
-- The nine planted faults of tests/mutants.tsv that are not listed as equivalent (TCAM, SRAM wrapper, LPF, host
-  bridge, trace store, RX MAC, RX FIFO, the retire unit's TOS edit and the TCAM's priority encode) are each caught
-  by their check (`make mutants`).
-- The review table names a test or run for every row, R26 and R27 of release 2 included (doc/design_review.rst).
+- The twelve planted faults of tests/mutants.tsv that are not listed as equivalent (TCAM, SRAM wrapper, LPF, host
+  bridge, trace store, RX MAC, RX FIFO, the retire unit's TOS edit, the TCAM's priority encode, the per-slot merge,
+  the lane's placement of IP_DST and the L4_DST terms of the joined L4 checksum) are each caught by their check
+  (`make mutants`).
+- The review table names a test or run for every row, R28 to R32 of release 3 included (doc/design_review.rst).
 
 ### Open
 
@@ -152,7 +170,7 @@ Timing and implementation:
   register read mux, across the die from ports 0 and 1. The first run of release 1.1 (`8618730`) missed `phy0_rxc`
   and `phy1_rxc` on three seeds on one such counter (runs/release-1.1), and the first routed run of release 2
   (`384190d`) missed `phy1_rxc` on seed 2 at 105.11 MHz on the same counter's step logic (runs/release-2.0). With the
-  step a register the lowest RX figure over the four release 2.0 seeds is 140.49 MHz (`phy3_rxc`, seed 2).
+  step a register the lowest RX figure over the four release 3.0 seeds is 137.59 MHz (`phy2_rxc`, seed 1).
 - The SDRAM DQ drive-enable budget assumes that the output buffer's enable time equals its output time, and nextpnr
   gives the pad's tristate input no buffer delay. The data side of `flow/dq_drive_bound.py` is mainly structural,
   because the ODDRX1F's clock-to-output is not in nextpnr's SDF, so only the fixed 0.10 ns from the I/O logic to the
@@ -160,25 +178,29 @@ Timing and implementation:
 - nextpnr packs a falling-edge tristate register beside an ODDRX1F as a rising-edge one without a warning, so each DQ
   enable register sits in a logic tile under its pad instead of in the pad's I/O tile. The logic tiles in rows 2 and
   3 above the DQ pads then take only flip-flops of their own clock and edge.
-- clk_tx's worst path is the TX FIFO's EBR read (6.53 ns on seed 2, 5.05 ns of it inside the EBR), because Yosys 0.69 never
+- clk_tx's worst path is the TX FIFO's EBR read (6.90 ns on seed 2, 5.05 ns of it inside the EBR), because Yosys 0.69 never
   uses the EBR output register and its DP16KD simulation model is an empty blackbox, so an instantiated DP16KD with
   its output register could not be verified here. Out of context the TX path closes at 148 MHz against 167.
-- clk_core's worst paths are a register write from the host bridge to the table writer (15.74 ns on seed 2) and an
-  egress lane's edit window (15.02 to 15.65 ns on the release seeds, 14.64 ns in release 1.1), not the table-chain
-  loop. The committed seed keeps 21% of the period spare (63.55 MHz against 68.33 in release 1.1).
-- The drive enable of `sdram_dq[4]` reaches its pad 2.73 ns after its edge on the committed seed, 0.02 ns inside the
-  2.75 ns budget, because the router takes the enable register's output out of its tile and back to the tristate
-  inverter beside it. The other 31 pins take 2.42 ns at most, and seeds 1, 3 and 4 take 2.02 ns at most. The
-  floorplan fixes the cells but not their route, and the budget's own figures are partly assumed.
+- clk_core's worst paths are in the board's host side, not in the table-chain loop or the egress edit window. On
+  seeds 1, 3 and 4 it is the host bridge's inbound FIFO read pointer to the deframer (15.16 to 16.00 ns). On the
+  committed seed 2 it is a register write from the register stage in front of the core's register port through the
+  core's own address decode to the table writer (15.67 ns, 15.74 in release 2.0 without the stage). The placer put
+  the stage beside the host bridge, so the stage did not shorten that path, and the decode is part of the core's
+  cycle behaviour. The lowest seed keeps 20% of the period spare (62.49 MHz). The edit window fell from 15.02 to
+  15.65 ns in release 2.0 to 12.49 ns on seed 2 (runs/release-3.0).
+- The register stage drops a request that it holds when a core reset begins. No testbench sends a request in that
+  cycle, and the line-rate testbench's first-cycle reads after a core reset now reach the core in its second cycle,
+  so the core's own first cycle is shown only by the core cases and the board testbench's register backdoor.
 - nextpnr reports hold only as violations and gives the ECP5 global clock network no delay, so I/O hold is decided by
   the budgets in doc/io_timing.rst, whose ECP5 pin figures are assumed rather than taken from the data sheet.
-- The floorplan fixes 58 EBRs and 96 SDRAM DQ cells (32 capture registers, 32 drive-enable registers and nextpnr's
-  32 tristate inverters) by cell name, so a renamed memory or register stops placement with an error
+- The floorplan fixes 58 EBRs and 64 SDRAM DQ registers (32 capture registers and 32 drive-enable registers) by cell
+  name, so a renamed memory or register stops placement with an error
   (doc/floorplan.rst).
 - The USB data bus's output enable is one net for eight pins, so it cannot sit in the I/O tiles. That the USB strobe
   registers keep their configured-high value after nextpnr packs them into I/O tiles is assumed.
-- The image uses 163 EBRs against the plan's 164 and 48,787 LUTs against the estimate of 49,000. The egress side uses
-  about 8,600 LUT4s, above its share of the estimates, and the board registers have no row in the estimate table.
+- The image uses 168 EBRs against the plan's 170 and 50,789 LUTs against the estimate of 49,000. The action set's
+  unit takes 8,125 LUT positions against its estimate of 7,000, because each of the five egress lanes places ten
+  field values (about 1,330 LUT positions in all), and the board registers have no row in the estimate table.
 - Departures from the plan's figures, derived in the specification: a table step takes 18 cycles, not about 12, the
   statistics block takes 25 M updates/s for all tables together, the RX FIFO's final commit crosses whole under a
   handshake instead of as a Gray copy, and the SDRAM uses 57 pins. A12 is unused on the 32 MB part, so one pin could be freed.
