@@ -142,7 +142,11 @@ Rules for one-sided resets:
 - No lane moves a word while the logic behind it is in reset. ``rx_valid`` and ``tx_ready`` are low and
   ``tx_space`` is zero during ``rst_core``.
 - A TX reset in the middle of a frame cuts that frame on the wire, so the partner drops it on its FCS. The frame
-  is sent again from its start after the reset.
+  is sent again from its start after the reset. TX_FRAMES counts a frame once its last FCS byte is in the TX MAC's
+  output register, from where it reaches the pins whatever the reset does, so a cut frame is never counted.
+- The register stage in front of the core's register port drops a request that it holds in a cycle with
+  ``rst_core`` high, so no request reaches the core in reset. The host bridge answers it with an abort, as for any
+  request outstanding at a core reset.
 
 Weak points
 -----------

@@ -31,7 +31,7 @@ and result.
 | `make seeds` | four seeds side by side |
 | `make rates`, `make replay`, `make coverage`, `make netlist-smoke`, `make xcheck`, `make model` | single release items |
 | `make known-misses` | the listed misses of the board, line-rate and unit testbenches, which fail while they are listed |
-| `make unit-stats` | synthesis with the hierarchy kept, cells per unit of the requirements (runs/release-2.0/units.md) |
+| `make unit-stats` | synthesis with the hierarchy kept, cells per unit of the requirements (runs/release-3.0/units.md) |
 | `make lint`, `make model-test`, `make tb-short`, `make synth`, `make pack`, `make check-pins` | single CI stages |
 
 The build folder is `build/`. Each stage reruns only when the content of its inputs changes. The bitstream is
