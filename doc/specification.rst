@@ -723,6 +723,9 @@ The differences are +2 for 144-bit staging (two EBRs give only 72 bits a cycle),
 (4 x 1K x 36 needs eight EBRs, and the counter index made them 36 bits), and +8 for the ports (8 KB RX FIFOs for the
 PAUSE headroom, 4 KB TX FIFOs for store-and-forward), +2 for the 72 rule counters of release 2 (below), and +4 for
 the 288-bit action profiles of release 3, which hold one slot per set-field type. 170 EBRs are 81.7 % of the device.
+The image takes 168 after placement. The counters use the 30 of their row, and the trace writer's pending store
+stays at four EBRs, because its extra bits went into LUT RAM. The rest of the plan's margin is that of the host
+bridge's spare EBR and the packet buffer unit, which takes 19 of its 20.
 The synthesis report is compared with this plan at each full run, and no unit is padded or trimmed to meet it.
 
 Protocol models
