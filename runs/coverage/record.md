@@ -14,7 +14,9 @@ file that release 3 changed is at 98.6% or more: `ofp_egress_lane` 99.5%, `ofp_r
 The TX MAC's two exclusions in tb/cover/exclusions.txt named lines 79 to 97 and 262 in this run, one line above where
 they stand since the frame count's declaration was added, so lines 98 and 263 (the last PAUSE byte item and the enum
 default) are listed as not reached below, and lines 79 and 262 (the case statement and a blank line) were excluded in
-their place, so the figure can only be lower for it. Commit `a598abe` moves the exclusions to 80 to 98 and 263. The coverage script does
+their place, so the figure can only be lower for it. Commit `a598abe` moves the exclusions to 80 to 98 and 263, and
+`make coverage` on commit `416ad32`, whose RTL is that of the release, then gave 99.2% (3,553 of 3,583 lines) with
+`ofp_tx_mac` at 100% and every other file as below. The coverage script does
 not check that an excluded line is one that the data miss. The report as written by `flow/coverage_report.py`:
 
 | File | Lines hit | Lines | Coverage | Excluded |
