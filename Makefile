@@ -187,7 +187,7 @@ dq-drive-test:
 
 # FLOW SELF-TESTS
 flow-test:
-	$(PYTHON) -m pytest -q flow/test_pnr_summary.py flow/test_dq_drive_bound.py
+	$(PYTHON) -m pytest -q flow/test_pnr_summary.py flow/test_dq_drive_bound.py flow/test_cdc_delays.py
 
 # PROTOCOL MODELS, outside CI
 model:

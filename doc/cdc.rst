@@ -170,8 +170,11 @@ record RAM, 16 x 256                  clk_core to clk_sdram           distribute
                                                                       step per core clock at most
 readout RAM, 32 x 32                  clk_sdram to clk_core           distributed RAM behind                    40
                                                                       ``out_commit_gray``
-``ring_wr_gray``, ``ring_rd_gray``    clk_sdram to clk_core           21-bit Gray ring pointers, one step per   80
-                                                                      burst of eight clocks
+``ring_wr_gray``                      clk_sdram to clk_core           21-bit Gray ring write pointer, one step  80
+                                                                      per burst of eight clocks
+``ring_rd_gray``                      clk_sdram to clk_core           21-bit Gray ring read pointer, one step   30
+                                                                      per burst, one per three clocks while it
+                                                                      discards after an SDRAM reset
 ``readout_enable``                    clk_core to clk_sdram           two-flop level                            10
 ``sdram_ready``                       clk_sdram to clk_core           two-flop level                            20
 capture register to ``sd_dq_in``      clk_sdram_capture to clk_sdram  same PLL, the capture clock 6 ns after    3.5
@@ -188,7 +191,9 @@ Bounds
 - A Gray bus is safe while the skew between its bits stays below the shortest time between two of its steps. The
   skew is at most the worst delay, so the worst delay is held below the step interval: 24 ns for a copy that steps
   every third 125 MHz clock, 20 ns for one that steps at most once per core clock, 16.67 ns for one stepped on
-  ``clk_usb``, 300 ns for the TX frame count.
+  ``clk_usb``, 300 ns for the TX frame count. The trace ring's read pointer steps once per burst while records are
+  read out, but every third ``clk_sdram`` clock while it discards the ring after an SDRAM reset, so its bound is
+  30 ns, while the write pointer keeps the burst's 80 ns.
 - A bus held under a handshake changes only with its request toggle and is taken at least two receiving edges
   after the toggle, so one receiving period bounds its worst delay (20 ns for ``rx_fifo.wr_shown``).
 - A level or a handshake needs no bound for its correctness, since its delay only adds latency. We hold it to one
