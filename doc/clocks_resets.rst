@@ -119,8 +119,9 @@ Nothing here was checked on a device.
 Normal start-up runs as follows. The board reset is asserted from configuration and held for 32 oscillator cycles
 (1.28 us). That is long against the three-flop synchronizers of
 every running domain. The core and TX domains leave reset when PLL0 has locked, and the RX FIFOs finish their
-clear handshake as soon as each RXC runs. A port joins when its RXC has run for 16 edges of RXC/8 (128 RXC
-cycles) and its PHY has reported link at 1000 Mb/s full duplex in four idle bytes in a row.
+clear handshake as soon as each RXC runs. A port joins when its RXC has run for 16 changes of RXC/8, which changes
+every four RXC cycles (64 RXC cycles, 512 ns, plus the synchronizers), and its PHY has reported link at 1000 Mb/s
+full duplex in four idle bytes in a row.
 
 Soft reset. The core raises ``soft_reset_req`` only after it has acknowledged the CONTROL write on its register
 bus. The board then holds ``rst_core`` for 16 core cycles, starting in the cycle after it sees the request.

@@ -16,7 +16,7 @@ when ``valid`` and ``ready`` are both high. Indexed ports are packed arrays, one
 Port                          Dir    Width   Meaning
 ============================  =====  ======  ==============================================================
 ``clk``                       in     1       ``clk_core``
-``rst_n``                     in     1       core reset, synchronous, active low
+``rst_n``                     in     1       core reset, synchronous, active low, at least two cycles
 ``rx_valid``                  in     4       ingress lane has a word
 ``rx_ready``                  out    4       core takes the word
 ``rx_data``                   in     4x32    ingress word
@@ -93,15 +93,39 @@ COUNT_PKT_LO, _HI           0x0308  R    40-bit packet count of the snapshot
 COUNT_BYTE_LO, _HI          0x0310  R    48-bit byte count of the snapshot
 COUNT_LAST_HIT              0x0318  R    last hit, core cycle [41:10]
 LOOKUP, MATCH (t)           0x0400  R    + 0x10 per table, 48-bit counts, LO latches HI
-DROP (v)                    0x0500  R    + 4 per verdict, 32-bit drop counts
+DROP (v)                    0x0500  R    + 4 per verdict, 32-bit counts
 QUEUE (q)                   0x0600  RW   + 0x10 per queue, QUOTA, DEPTH, DROPS, FRAMES
 ==========================  ======  ===  ============================================================
 
-A COMMIT of a rule write or delete with a rule number of 72 or more gets error ``COMMIT_ERR_INDEX`` (3) in
-COMMIT_STATUS and changes nothing. A COUNT_SELECT with wildcard set and an index of 72 or more gets ``reg_error``
-and changes nothing. A commit that several checks refuse gets the first of ``COMMIT_ERR_OP``, ``COMMIT_ERR_BUSY``,
-``COMMIT_ERR_INDEX`` and ``COMMIT_ERR_GOTO``, so a rule number of 72 written inside ``RULE_WRITE_INTERVAL`` gets
-``COMMIT_ERR_BUSY``.
+Every core register except COMMIT is answered in the cycle after ``reg_req``. TABLE_MASK resets to all ones, and
+TABLE_PROFILE and the staging registers reset to zero. Inside a per-table block, LOOKUP_LO, LOOKUP_HI, MATCH_LO and
+MATCH_HI sit at +0, +4, +8 and +0xC. Inside a per-queue block, QUOTA, DEPTH, DROPS and FRAMES sit at +0, +4, +8 and
++0xC, and FRAMES counts the frames admitted to the queue. DROP(v) is indexed by the verdict codes of the packet
+record, and DROP(0), verdict FORWARD, counts every frame admitted to a queue.
+
+=====  ===================  ======================
+Value  COMMIT op [2:0]      COMMIT_STATUS error
+=====  ===================  ======================
+0      ``EXACT_WRITE``      none, commit accepted
+1      ``EXACT_DELETE``     ``COMMIT_ERR_BUSY``
+2      ``RULE_WRITE``       ``COMMIT_ERR_GOTO``
+3      ``RULE_DELETE``      ``COMMIT_ERR_INDEX``
+4      ``PROFILE``          ``COMMIT_ERR_OP``
+=====  ===================  ======================
+
+A refused COMMIT changes nothing and is answered with ``reg_error``. COMMIT_STATUS.error holds the result of the
+last COMMIT, zero after an accepted one. Ops 5 to 7 get ``COMMIT_ERR_OP``. A commit that several checks refuse gets
+the first of ``COMMIT_ERR_OP``, ``COMMIT_ERR_BUSY``, ``COMMIT_ERR_INDEX`` and ``COMMIT_ERR_GOTO``, so a rule number
+of 72 written inside ``RULE_WRITE_INTERVAL`` gets ``COMMIT_ERR_BUSY``.
+
+- COMMIT_STATUS.busy is high while an exact write drains the loop, and also while the valid bits are cleared after a
+  core reset.
+- A rule write or delete with a rule number of 72 or more, and a PROFILE commit with an index of 512 or more, get
+  ``COMMIT_ERR_INDEX``.
+- Rule writes and deletes ignore the COMMIT table field. They take the table from the tag in STAGE_MASK4 [17:16] and
+  check a rule's goto against that tag.
+- EXACT_DELETE clears the slot given by the index, whatever the staged key.
+- A COUNT_SELECT with wildcard set and an index of 72 or more gets ``reg_error`` and changes nothing.
 
 The instruction word (STAGE_INSTR) holds goto valid [35], goto table [34:33], clear-actions [32], write-actions
 [31], the profile index [30:22], the counter index [21:12] of an exact entry, and zero in [11:0].
@@ -176,9 +200,11 @@ Type   Message          Direction     Length      Payload
 =====  ===============  ============  ==========  ====================================================
 
 Register requests are executed one at a time in arrival order, and each gets exactly one response or abort with its
-tag, in the same order. The status is 0, or 1 when the core answered with ``reg_error``. The abort reason has bit 0 set
-when a core reset lost the request and bit 1 when the USB side was down at any time between the request's issue and
-its answer. Dropped is the bridge's count of dropped host messages, 16 bits, wrapping.
+tag, in the same order. The status is 0, or 1 when the core answered with ``reg_error``. The abort reason has bit 0
+set when a core reset lost the request and bit 1 when the USB side was down at any time between the request's issue
+and its answer. Dropped is the bridge's count of dropped host messages, 16 bits, wrapping. The framer sends a
+waiting answer right after the message in progress, so an answer waits at most for one packet-in or readout
+message, up to 1,554 bytes or 39 us at 40 MB/s.
 
 Trace readout
 ~~~~~~~~~~~~~
@@ -220,7 +246,9 @@ Resets
 ~~~~~~
 
 - USB reset: the partial inbound message is dropped. A register request that has already passed its CRC check is
-  still executed, and its answer becomes an abort. No packet-in word is taken while the USB side is down.
+  still executed. Its answer becomes an abort only when the core answers after the USB reset took hold. A request
+  answered before then gets its normal response, sent once the USB side is back. No packet-in word is taken while
+  the USB side is down.
 - USB reset, outbound: the message of which the chip had taken at least one byte is dropped whole on the USB side.
   None of its remaining bytes reach the pins after the reset, whether they were waiting in the clock crossing or
   still to come from the framer, so the host sees that message cut short and rejects it by its CRC. The first byte
@@ -307,11 +335,11 @@ Packet record (kind 1). One per decision, offered when the frame's fate is settl
 ===========  ====================================================================================================
 Bits         Field
 ===========  ====================================================================================================
-[251:249]    final verdict
+[251:249]    final verdict: FORWARD 0, PARSE 1, MISS 2, GOTO 3, DROP 4, TTL 5, QUEUE 6, HOST 7
 [248:246]    queue: the lane that sent the frame, the queue that refused it (QUEUE, HOST), or 7
 [245:243]    ``in_port``
 [242:241]    last table
-[240]        the last hit was a table-miss entry
+[240]        the chain's last lookup hit a table-miss entry
 [239:192]    stamp: the egress start cycle of a sent frame, or the cycle a dropped frame's verdict was known
 [159:144]    sequence number of the frame among the decisions of its input port
 [143]        set-field valid, L4_SRC
@@ -358,10 +386,11 @@ packet-out         4       the cycle the header word was first         word 4: h
                                                                        saturating, frame length in [10:0]. Word 2:
                                                                        cycles from the offer to the last word.
 packet-in          5       the cycle the header word was taken         word 4: header word. Word 3: cycles with
-                                                                       ``pi_ready`` low inside the frame in
-                                                                       [31:16], cycles the header waited in
-                                                                       [15:0], both saturating. Word 2: cycles
-                                                                       from the header to the last word.
+                                                                       ``pi_valid`` high and ``pi_ready`` low
+                                                                       inside the frame in [31:16], cycles the
+                                                                       header waited in [15:0], both saturating.
+                                                                       Word 2: cycles from the header to the
+                                                                       last word.
 link and PAUSE     6       the cycle after the inputs changed          word 4: present state. Word 3: the state
                                                                        before the first change the record covers.
                                                                        Each is ``{pause_tx, pause_rx, link_up}``
@@ -374,8 +403,10 @@ gap                15      the cycle of the first lost record, or      word 4: r
 Unused bits are zero. Register reads are not recorded. A refused COMMIT write changes no table and leaves no
 record, so each register write gives at most one record.
 
-A link and PAUSE record is offered at most once every 64 cycles. A change within 64 cycles of the last record
-updates the waiting record's present state in place.
+A link and PAUSE record enters the writer's event queue at most once every 64 cycles. A change within 64 cycles of
+the last entry updates the waiting record's present state in place. Word 4 holds the inputs as they were when the
+record entered the queue, which lies between its stamp and its offer, and a later change starts the next record
+from that state.
 
 Records of one kind are offered in the order of their stamps, and every stamp is larger than the one before it in
 that order. Drop records count as one kind, and sent packet records as one kind per queue.
@@ -390,8 +421,9 @@ drop record and the waiting event records.
 
 - The core cycle counter starts again at zero in the first cycle after the reset, so later stamps count from there.
   The sequence number and the per-port numbers of packet records also start again at zero.
-- The writer's copy of the link and PAUSE inputs is cleared. The first record after the reset is therefore a link
-  and PAUSE record with stamp 0, whose previous state is zero and whose present state shows the inputs.
+- The writer's copy of the link and PAUSE inputs is cleared. When any of these inputs is set in the first cycle
+  after the reset, a link and PAUSE record with stamp 0 and previous state zero follows. The configuration record
+  of a write in that first cycle comes ahead of it.
 - The CONTROL write that asks for a soft reset leaves its configuration record only when the output takes it in the
   few cycles before the reset reaches the writer, so it can be missing when other records wait ahead of it.
 - A frame whose first word was taken before the reset gives one packet record if that record was offered before the
@@ -486,8 +518,8 @@ Wildcard rules
 - Rule instruction. It is written 7 cycles after the TCAM write, so a packet whose search saw a rule takes that
   rule's instruction.
 - Interval. A rule write or delete is accepted only ``RULE_WRITE_INTERVAL`` (1,088) cycles or more after the last
-  accepted one, counted between the cycles after their COMMIT writes. An earlier one gets ``COMMIT_ERR_BUSY`` and
-  changes nothing. Exact writes and profile writes are not paced.
+  accepted one, counted between the ``reg_ack`` cycles of their COMMIT writes. An earlier one gets
+  ``COMMIT_ERR_BUSY`` and changes nothing. Exact writes and profile writes are not paced.
 - Wildcard rule replaced while packets that matched it are in flight. Those packets finish with the old rule's
   instruction and actions. Their counter updates go to the rule's number, which the new rule shares, so a counter
   read after the replacement can include packets of the old rule that were in flight. Their updates are all handed
@@ -524,8 +556,8 @@ Queues
 
 - Packet-in quota full. A decision that sends to the host while the host queue's cells plus the frame's own cells
   exceed its QUOTA is dropped with verdict HOST, counted in DROP(7) and in the host queue's DROPS. Frames already in
-  the queue are sent normally. A frame's cells count against the quota until its last cell has left the packet-in
-  lane.
+  the queue are sent normally. A frame's cells count against the quota until its lane reads the frame's last buffer
+  word, up to about 16 lane words before the frame's last word leaves the lane.
 - The same holds for a port queue, with verdict QUEUE.
 - Egress start. A lane starts a frame only when ``tx_space`` covers the whole edited frame, so a started frame is
   never held by the TX FIFO's space.
@@ -533,12 +565,14 @@ Queues
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Core reset. A register request in the first cycle after ``rst_n`` rises is answered normally, with the reset
-  values. A COMMIT written then is answered once the exact tables' valid bits are cleared, in cycle 19 after the
-  reset at the earliest. The lanes take frame words from the first cycle, and the table-chain loop takes parsed
-  packets from cycle 18. A COUNT_SELECT written then is taken and handed off
-  once the counter pipeline has left reset. The host bridge itself issues a waiting request in the second cycle after
-  the reset, and it reaches the core in the third.
+- Core reset. The cycles are counted from the first cycle with ``rst_n`` high, which is cycle 1, although CYCLE
+  reads 0 in it. A register request in cycle 1 is answered normally, with the reset values. A COMMIT written then
+  is answered once the exact tables' valid bits are cleared, in cycle 19 at the earliest. The lanes take frame words
+  from cycle 1, and the table-chain loop takes parsed packets from cycle 18. A COUNT_SELECT written then is taken
+  and handed off once the counter pipeline has left reset. The host bridge itself issues a waiting request in cycle
+  2, and it reaches the core in cycle 3.
+- Core reset and rules. The reset ends a running sweep and restarts ``RULE_WRITE_INTERVAL``, so the first rule
+  write after the reset is accepted.
 - USB reset. The core is not touched. The first message after the USB side returns is taken like any other.
 - TX reset, RX clock reset and RX link reset. The core's registers are not touched. STATUS shows the port's link low
   while the RX link reset holds.

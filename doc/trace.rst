@@ -61,8 +61,9 @@ table's action merge.
 
 The writer is reset with the core, and the trace store is not. Records already offered therefore survive a core
 reset, and those still inside the writer are lost. No gap record is written for them, because the loss count is
-cleared with the rest of the writer, and the restart of the sequence numbers marks the place instead. The first
-record after the reset is a link and PAUSE record, because the writer's copy of those inputs starts from zero. The
+cleared with the rest of the writer, and the restart of the sequence numbers marks the place instead. The writer's
+copy of the link and PAUSE inputs starts from zero, so when any of them is set in the first cycle after the reset,
+a link and PAUSE record with stamp 0 follows, behind the configuration record of a write in that cycle. The
 interface notes list what a trace holds across the reset, and ``model/check_trace.py`` follows it there.
 
 Lane stamps
@@ -79,9 +80,10 @@ rules are asserted in simulation. The loop itself is not touched.
 On the packet-out lane the header word is not counted. The first word is the one after a header word that does not
 end its message.
 
-Each FIFO has 32 entries in LUT RAM. A lane holds at most 30 frames between the first word and the decision:
+Each FIFO has 32 entries in LUT RAM. A lane holds at most 31 frames between the first word and the decision:
 
-- one frame in the lane whose first buffer word waits for a header slot
+- one frame in the lane whose first buffer word waits for a header slot, and the next one, whose first lane words
+  are already in the lane's assembly register
 - 12 frames in the lane's header slots
 - 8 frames that the parser has released and not yet handed to the loop (its room is 9, and one of them is being
   read and still holds its slot)
