@@ -242,26 +242,27 @@ The routing call of every seed writes its SDF (``build/pnr-N/routed.sdf``), and 
 script on that of the committed seed. Given a routed netlist instead, the script writes the SDF beside it with
 nextpnr. ``--io`` adds the routed pin-to-register and register-to-pin delays that the I/O timing budgets use.
 
-The figures below are those of the full image, commit 98b4309, seed 2, which met every clock (runs/full-98b4309).
-Seed 1 of the same run gave the same groups with delays within 0.4 ns of these.
+The figures below are those of the release 3.0 image, commit f6ca7fc, routed again on all four seeds and read by
+the script of commit 674663d (runs/cdc-ring).
 
 =====================================  ===========================================
-Result of ``flow/cdc_delays.py``       Full image, run 98b4309, seed 2
+Result of ``flow/cdc_delays.py``       Release 3.0, seeds 1 to 4
 =====================================  ===========================================
-crossing paths, groups                 2,103 paths in 52 groups
+crossing paths, groups                 2,600 paths in 54 groups on every seed
 unlisted, missing or over the bound    none
-worst synchronizer path                2.20 ns (counter Gray copies, bound 24 ns)
-tightest bound                         3.5 ns (SDRAM capture transfer, 1.13 ns)
-tightest synchronizer bound            8 ns (single bits into the 125 MHz clocks,
-                                       worst 1.75 ns)
-worst RAM read path                    11.19 ns against 40 ns (inbound host RAM)
-asynchronous inputs                    PLL lock 9.53 ns, MDIO 4.53 ns, button
-                                       3.34 ns, no bound
+worst synchronizer path                3.09 ns (RX FIFO ``sync_taken``, bound 8 ns)
+tightest bound                         3.5 ns (SDRAM capture transfer, 1.30 to
+                                       1.38 ns)
+ring read pointer                      1.30 to 1.61 ns against 30 ns
+worst RAM read path                    14.48 ns against 40 ns (inbound host RAM)
+asynchronous inputs                    PLL lock up to 9.01 ns, MDIO up to 6.68
+                                       ns, button up to 4.11 ns, no bound
 =====================================  ===========================================
 
-The script was seen to fail on bad input. On the same SDF, a copy with the bound of the RX write pointer cut to
-1 ns and the ``sync_ready`` row removed reported one row over its bound and one unlisted group, status 1. On the
-SDF of the routed board logic alone, which lacks the trace store and the SDRAM, it reported the 11 missing rows,
+The script was seen to fail on bad input. ``flow/test_cdc_delays.py`` (``make flow-test``) gives it a small SDF in
+which a 40 ns path into the ring read pointer's synchronizer is reported over its 30 ns bound. On the SDF of run
+98b4309, a copy with the bound of the RX write pointer cut to 1 ns and the ``sync_ready`` row removed reported one
+row over its bound and one unlisted group, status 1. On the SDF of the routed board logic alone, which lacks the trace store and the SDRAM, it reported the 11 missing rows,
 status 1. Earlier, a small test design whose crossings end in plain flops gave 6 unlisted groups, and an SDF cut
 short with a stray line stopped at that line, each with status 1.
 
