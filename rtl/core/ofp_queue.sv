@@ -14,7 +14,7 @@ module ofp_queue
   input  logic [CELL_W-1:0]      enq_cell,
   input  logic [3:0]             enq_cells,
 
-  // frames whose last cell has left
+  // frames whose last cell was given back
   input  logic [4:0]             frame_left,
   input  logic [4:0][3:0]        frame_cells,
   output logic [4:0][7:0]        depth,

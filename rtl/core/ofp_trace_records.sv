@@ -487,8 +487,8 @@ module ofp_trace_records
         end
   end
 
-  // Link records leave at most once every 64 cycles. A change on top of a waiting record updates its present
-  // state in place, so the last record always shows the inputs as they are.
+  // Link records enter the event queue at most once every 64 cycles. A change on top of a waiting record updates
+  // its present state in place, and a later change starts the next record from that state.
   assign link_merge = hold_new[HOLD_LINK] && hold_valid[HOLD_LINK] && !hold_move[HOLD_LINK];
 
   always_ff @(posedge clk)
