@@ -22,6 +22,11 @@ RUNS = [
 # Achieved Mpps per port and in total of release 2.0, from its record (commit bad84da, seed 1).
 BEFORE = {"rate64": ("1.4881", "5.941"), "rate128": ("0.8446", "3.375"), "rate256": ("0.4529", "1.810")}
 
+# The trace store's figures that every rate run prints at its end
+TRACE_LINE = re.compile(r"^trace store: (\d+) records stored, (\d+) read out at ([0-9.]+) MB/s, TRACE_LOST (\d+), "
+                        r"(\d+) gap records stored and (\d+) read out, SDRAM writes ([0-9.]+) MB/s over ([0-9.]+) us "
+                        r"of traffic$", re.M)
+
 
 def read(path):
     try:
@@ -71,22 +76,48 @@ def rate_table(logs):
     return rows, notes, failed, ", ".join(sorted(seeds)) or "unknown"
 
 
+def trace_table(logs):
+    """The trace store's row of each run in LOGS, and whether any run lacks its figures or lost a record."""
+    failed = False
+    rows = [
+        "| Run | Records stored | Read out | Read out (MB/s) | TRACE_LOST | Gap records, stored and read out | "
+        "SDRAM writes (MB/s) |",
+        "|---|---|---|---|---|---|---|",
+    ]
+    for name, _, _, _ in RUNS:
+        match = TRACE_LINE.search(read(logs / f"{name}.log"))
+        if not match:
+            failed = True
+            rows.append(f"| {name} | no trace store line in the log | | | | | |")
+            continue
+        stored, read_out, read_mbps, lost, gaps_stored, gaps_read, write_mbps, _ = match.groups()
+        if lost != "0" or gaps_stored != "0" or gaps_read != "0":
+            failed = True
+        rows.append(f"| {name} | {int(stored):,} | {int(read_out):,} | {read_mbps} | {lost} | {gaps_stored}, "
+                    f"{gaps_read} | {write_mbps} |")
+    return rows, failed
+
+
 def main():
     if len(sys.argv) > 2 and sys.argv[1] == "--table":
         rows, _, failed, seed = rate_table(Path(sys.argv[2]))
+        trace_rows, trace_failed = trace_table(Path(sys.argv[2]))
         print(f"Seed {seed}:\n")
-        print("\n".join(rows))
-        return 1 if failed else 0
+        print("\n".join(rows + [""] + trace_rows))
+        return 1 if failed or trace_failed else 0
 
     logs = Path(sys.argv[1])
     commit = sys.argv[2] if len(sys.argv) > 2 else "unknown"
     rows, notes, failed, seed = rate_table(logs)
+    trace_rows, trace_failed = trace_table(logs)
+    failed |= trace_failed
     lines = [
         "# Rate runs at line rate",
         "",
         f"Written by `make rates` (tb/stress/rates_record.py) from the logs of `tb/run.sh rates` on commit `{commit}`,",
-        f"seed {seed}. Each run offers 100,000 frames at line rate on each of the four ports, with the trace on and",
-        "the SDRAM model connected. Every frame is IPv4, and every chain decrements the IPv4 TTL and sets DSCP and",
+        f"seed {seed}. Each run offers 100,000 frames at line rate on each of the four ports. The trace store writes",
+        "every record into the SDRAM model, and its readout is on, carried through the bridge chip model to a host",
+        "that takes 40 MB/s. Every frame is IPv4, and every chain decrements the IPv4 TTL and sets DSCP and",
         "ECN. The transmit side rebuilds each frame with the chain's edits and every checksum computed from scratch,",
         "and compares it byte for byte. The rate of a port is taken between its first and last frame. The release",
         "2.0 column is from commit `bad84da`, seed 1. The frames and the further actions of each run:",
@@ -94,6 +125,27 @@ def main():
     ] + [f"- `{name}`: {length}-byte frames, {tables} tables, {what}" for name, length, tables, what in RUNS] + [
         "",
     ] + rows + [""]
+    lines += [
+        "## Trace store during the runs",
+        "",
+        "Each run waits for the SDRAM to finish its power-up wait and switches the readout on before it writes the",
+        "tables. The columns are:",
+        "",
+        "- Records stored: every record written into the SDRAM ring since the board reset, the setup's configuration",
+        "  and commit records and the link records included.",
+        "- Read out: the records that the host took from whole readout messages by the end of the run. The readout",
+        "  is not waited for, so most records stay in the ring.",
+        "- Read out (MB/s) and SDRAM writes (MB/s): record bytes read out and written during the traffic, from the",
+        "  start of the generators to the PHYs' last frame, over that time.",
+        "- TRACE_LOST: read after the traffic, and it must be zero.",
+        "- Gap records: those found when the whole ring is read back from the SDRAM model, and those in the readout",
+        "  stream. Both must be zero.",
+        "",
+        "A run also fails when a readout message holds a partial record, when a record read out differs from the",
+        "one stored at its place, when the sequence numbers skip, when the stored records do not equal those that",
+        "the core offered less TRACE_LOST, or when the host's bus takes less than 95% of its 40 MB/s.",
+        "",
+    ] + trace_rows + [""]
     lines.append("Table counters, packet records and retire's worst cycles per decision at the end of each run:")
     lines.append("")
     lines.append("```")

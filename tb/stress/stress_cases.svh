@@ -253,6 +253,155 @@ task automatic case_pause_headroom();
            pause_frames_seen[0], counter(1, RX_OVERFLOW), pauses_sent[2]);
 endtask
 
+// TRACE READOUT IN THE RATE CASES
+// The readout runs beside the traffic at the host's 40 MB/s, which is the worst case of the SDRAM budget.
+localparam real READOUT_MBPS = 40.0;
+localparam int  READOUT_SHOWN = 4;           // skips and mismatches printed, the rest only counted
+
+int      offered_records = 0;
+int      readout_records = 0;
+int      readout_messages = 0;
+int      readout_gaps = 0;
+int      readout_faults = 0;
+longint  readout_serial = 0;
+real     traffic_from, traffic_to;
+int      stored_from, stored_to, read_from, read_to;
+longint  bus_from, bus_to;
+
+always @(posedge clk_core) if (dut.trace_valid === 1'b1) offered_records++;
+
+function automatic logic [255:0] ring_record(input int r);
+  logic [255:0] record;
+  for (int w = 0; w < 8; w++)
+    record = {record[223:0], sdram.mem[sdram.address(r / 64 % 4, r / 256, (r % 64) * 8 + w)]};
+  return record;
+endfunction
+
+// One record of a stream in stored order. A gap record moves the expected number on by its count.
+function automatic void follow_record(input logic [255:0] record, input int index, input string stream,
+                                      ref longint serial, ref int gaps, ref int faults);
+  longint number = longint'(record[191:160]);
+  if (record[255:252] == TRACE_GAP) begin
+    if (gaps < READOUT_SHOWN)
+      $display("%s record %0d: gap record, %0d lost from number %0d", stream, index, record[159:128], number);
+    gaps++;
+    serial = number + longint'(record[159:128]);
+    return;
+  end
+  if (number != serial) begin
+    if (faults < READOUT_SHOWN)
+      error($sformatf("%s record %0d: sequence number %0d, %0d expected", stream, index, number, serial));
+    faults++;
+  end
+  serial = number + 1;
+endfunction
+
+task automatic take_readout();
+  forever begin
+    bytes_t payload;
+    usb.receive_trace(payload);
+    readout_messages++;
+    if (payload.size() == 0 || payload.size() % 32 != 0)
+      error($sformatf("trace readout message %0d of %0d bytes, not whole records", readout_messages,
+                      payload.size()));
+    for (int at = 0; at + 32 <= payload.size(); at += 32) begin
+      logic [255:0] record;
+      for (int b = 0; b < 32; b++) record[255 - 8 * b -: 8] = payload[at + b];
+      if (record != ring_record(readout_records)) begin
+        if (readout_faults < READOUT_SHOWN)
+          error($sformatf("read-out record %0d differs from the one stored", readout_records));
+        readout_faults++;
+      end
+      follow_record(record, readout_records, "read-out", readout_serial, readout_gaps, readout_faults);
+      readout_records++;
+    end
+  end
+endtask
+
+// The store takes records once the SDRAM has finished its power-up wait, so the traffic waits for it too.
+task automatic readout_start();
+  logic [31:0] status;
+  do begin
+    #(10000);
+    reg_read(TRACE_STATUS, status);
+  end while (!status[31] && $realtime < 400000.0);
+  if (!status[31]) error("SDRAM never initialised");
+  usb.set_rate(READOUT_MBPS);
+  reg_write(TRACE_CONTROL, 32'd1);
+  fork
+    take_readout();
+  join_none
+endtask
+
+task automatic traffic_mark(input bit start);
+  if (start) begin
+    traffic_from = $realtime;
+    stored_from = sdram.writes;
+    read_from = readout_records;
+    bus_from = usb.bytes_from_board;
+  end else begin
+    traffic_to = $realtime;
+    stored_to = sdram.writes;
+    read_to = readout_records;
+    bus_to = usb.bytes_from_board;
+  end
+endtask
+
+// The readout is not waited for, so the whole ring is read back from the SDRAM model instead.
+task automatic readout_finish();
+  logic [31:0] lost;
+  int earlier, ring_gaps = 0, ring_faults = 0;
+  int kinds [16];
+  longint ring_serial = 0;
+  real traffic_ns = traffic_to - traffic_from;
+  real read_mbps, write_mbps, bus_mbps;
+
+  // settled once nothing has been written for 5 us
+  foreach (kinds[k]) kinds[k] = 0;
+  do begin
+    earlier = sdram.writes;
+    #(5000);
+  end while (sdram.writes != earlier);
+  reg_read(TRACE_LOST, lost);
+  for (int r = 0; r < sdram.writes; r++) begin
+    logic [255:0] record = ring_record(r);
+    kinds[record[255:252]]++;
+    follow_record(record, r, "stored", ring_serial, ring_gaps, ring_faults);
+  end
+
+  read_mbps = real'(read_to - read_from) * 32.0 / traffic_ns * 1000.0;
+  write_mbps = real'(stored_to - stored_from) * 32.0 / traffic_ns * 1000.0;
+  bus_mbps = real'(bus_to - bus_from) / traffic_ns * 1000.0;
+  $display("trace records stored: %0d packet, %0d commit, %0d configuration, %0d link and PAUSE, %0d other",
+           kinds[TRACE_PACKET], kinds[TRACE_COMMIT], kinds[TRACE_CONFIG], kinds[TRACE_LINK],
+           sdram.writes - kinds[TRACE_PACKET] - kinds[TRACE_COMMIT] - kinds[TRACE_CONFIG] - kinds[TRACE_LINK]);
+  $display("trace readout: %0d messages, host took %0.2f MB/s of bus bytes at a rate of %0.1f MB/s", readout_messages,
+           bus_mbps, usb.host_mbps);
+  $display("trace store: %0d records stored, %0d read out at %0.2f MB/s, TRACE_LOST %0d, %0d gap records stored and %0d read out, SDRAM writes %0.2f MB/s over %0.1f us of traffic",
+           sdram.writes, readout_records, read_mbps, lost, ring_gaps, readout_gaps, write_mbps, traffic_ns / 1000.0);
+
+  if (lost != 0) error($sformatf("TRACE_LOST %0d after line-rate traffic", lost));
+  if (readout_gaps != 0 || ring_gaps != 0)
+    error($sformatf("%0d gap records read out and %0d stored in the ring", readout_gaps, ring_gaps));
+  if (readout_faults > READOUT_SHOWN || ring_faults > READOUT_SHOWN)
+    error($sformatf("%0d read-out and %0d stored records out of sequence or unlike the ring", readout_faults,
+                    ring_faults));
+  if (sdram.writes != offered_records - int'(lost) + ring_gaps)
+    error($sformatf("%0d records stored, %0d offered by the core, %0d lost and %0d gap records", sdram.writes,
+                    offered_records, lost, ring_gaps));
+  if (readout_records == 0) error("no trace record read out");
+
+  // The chip lets the host run 64 bytes ahead of its rate. Below 95% of it the readout, not the host, set the pace.
+  if (usb.host_mbps != READOUT_MBPS) error($sformatf("host rate %0.1f MB/s", usb.host_mbps));
+  if (real'(bus_to - bus_from) > READOUT_MBPS * traffic_ns / 1000.0 + 64.0)
+    error($sformatf("host took %0.2f MB/s, more than its %0.1f MB/s", bus_mbps, READOUT_MBPS));
+  if (bus_mbps < 0.95 * READOUT_MBPS)
+    error($sformatf("readout fell behind the host: %0.2f MB/s of %0.1f MB/s", bus_mbps, READOUT_MBPS));
+  if (usb.violations != 0 || usb.bytes_discarded != 0 || usb.crc_rejects != 0)
+    error($sformatf("bridge chip: %0d pin errors, %0d bytes discarded, %0d CRC rejects", usb.violations,
+                    usb.bytes_discarded, usb.crc_rejects));
+endtask
+
 // Frames that the ports passed to the core, from the counters last read
 function automatic int core_frames();
   int frames = 0;
@@ -274,11 +423,15 @@ endtask
 
 task automatic case_rate(input int length, input int tables, input int total);
   int frames = total / NUM_PORTS;
-  real start_ns = $realtime;
+  real start_ns;
+  readout_start();
+  start_ns = $realtime;
   setup_tables(tables);
   for (int p = 0; p < NUM_PORTS; p++) frame_limit[p] = frames;
+  traffic_mark(1'b1);
   all_ports(length - 4);
   wait_sent(frames);
+  traffic_mark(1'b0);
   drain(10000.0);
   count_missing();
   check_counters();
@@ -300,6 +453,7 @@ task automatic case_rate(input int length, input int tables, input int total);
            real'(data_frames_seen[0] + data_frames_seen[1] + data_frames_seen[2] + data_frames_seen[3]) /
            (($realtime - start_ns) / 1000.0));
   $display("retire: worst %0d cycles per decision", `RETIRE_WORST_CYCLES);
+  readout_finish();
 endtask
 
 // TRACE CAPTURE
@@ -626,8 +780,9 @@ task automatic case_reset_board();
 endtask
 
 // USB RESET BY A CLKOUT STOP
-// The bridge chip model drives CLKOUT, RXF# and TXE# in case reset_usb only.
-// In every other case its clock is held stopped, so it checks nothing.
+// The bridge chip model drives CLKOUT, RXF# and TXE# in case reset_usb and
+// in the rate cases, which read the trace out through it. In every other
+// case its clock is held stopped, so it checks nothing.
 localparam logic [15:0] HOST_DROPS      = 16'h0804;
 localparam logic [15:0] MDIO_WRITE_DATA = 16'h0814;
 localparam real USB_STOP_NS = 3000.0;
@@ -642,7 +797,9 @@ ofp_usb_chip_model usb (
 `include "tb_usb_host.svh"
 
 initial begin
-  chip_on = $test$plusargs("test=reset_usb");
+  string name;
+  void'($value$plusargs("test=%s", name));
+  chip_on = name == "reset_usb" || name.substr(0, 3) == "rate";
   if (!chip_on) usb.clock_stopped = 1'b1;
 end
 

@@ -32,6 +32,7 @@ module tb_stress;
   localparam logic [15:0] TX_FRAMES        = 16'h18;
   localparam logic [15:0] TX_PAUSE         = 16'h1C;
   localparam logic [15:0] TX_LINK_DISCARDS = 16'h20;
+  localparam logic [15:0] TRACE_CONTROL    = 16'h0A00;
   localparam logic [15:0] TRACE_STATUS     = 16'h0A04;
   localparam logic [15:0] TRACE_LOST       = 16'h0A08;
 
@@ -50,7 +51,7 @@ module tb_stress;
   endfunction
 
   // USB PINS
-  // The bridge chip model takes over CLKOUT, RXF# and TXE# in case reset_usb only.
+  // The bridge chip model takes over CLKOUT, RXF# and TXE# in case reset_usb and the rate cases.
   logic                       idle_clkout = 1'b0;
   logic                       idle_rxf_n = 1'b1, idle_txe_n = 1'b1;
   bit                         chip_on = 1'b0;

@@ -386,6 +386,30 @@ of table 0 and the SDRAM model's error count are checked against the frames seen
 In the `trace` case port 3's chain meets wildcard rule 71, the lowest priority of the bank, in table 1 instead of an
 exact entry, so its records show a rule hit there and the rule's counter must equal the frames of port 3.
 
+Every rate case runs with the trace store's readout on: the short cases of CI and the full-length `rate64`,
+`rate128`, `rate256` and their set-field, label swap and tag variants. Such a case waits up to 400 us for
+TRACE_STATUS[31] (SDRAM initialised), sets TRACE_CONTROL.readout and only then writes the tables. The bridge chip
+model drives the USB pins and carries the readout messages to a host that takes 40 MB/s. The model sets that rate
+with `set_rate` (its `HOST_MBPS` parameter is 40 as well). Each byte taken moves the host's next allowed time on by
+25 ns, and `TXE#` is high while the next edge would run more than 64 bytes ahead of it. Register accesses stay on
+the backdoor. The case fails on any of these:
+
+- TRACE_LOST other than zero after the traffic
+- a gap record in the readout stream, or anywhere in the ring, which is read back from the SDRAM model at the end
+- a readout message that is not whole records, a record read out that differs from the one stored at its place,
+  or a sequence number that skips
+- a count of stored records other than the records that the core offered, less TRACE_LOST, plus the gap records
+- a host that took more than 40 MB/s of bus bytes over the traffic, or less than 95% of it, and any pin error,
+  discarded byte or CRC reject at the chip model
+
+The readout is not waited for after the traffic, because 400,000 records would take 0.32 s at 40 MB/s. The case
+prints the records stored and read out, the read-out rate over the traffic, TRACE_LOST, the gap records and the
+SDRAM write rate in one `trace store:` line, which `make rates` puts into the rate record. On seed 1 each short case
+stores 4,174 records (4,000 packet, 156 configuration, 16 commit, 2 link records) and reads out 877 at 38.86 MB/s,
+with 192.95 MB/s of SDRAM writes over 672 us of traffic. The wait for the SDRAM adds about 200 us of simulated time,
+so each short case takes 9 to 12 s instead of 7 to 8 s. `tb/run.sh stress` is still bounded by its build and
+`rx_wrap` (21 s), so the stage takes about as long as before.
+
 Every line-rate frame sets both DSCP and ECN, so the rule that keeps the old DSCP or ECN where a profile sets only
 one is not reached at line rate, no frame carries IPv4 options, and no rate case pushes onto a frame without popping
 first, because the longer frame could not leave at line rate. The directed cases of the board testbench cover these.
@@ -426,8 +450,9 @@ for a port without link must equal its TX_LINK_DISCARDS, and frames sent around 
 
 In `reset_usb` the bridge chip model of the board testbench drives CLKOUT, RXF# and TXE#, and the host tasks of
 `tb/common/tb_usb_host.svh` reach the board through the pins. The backdoor forces are lifted while the pins are in
-use and put back for the final counter reads. The other cases keep RXF# and TXE# high with CLKOUT running, and the
-chip model's clock stays stopped. No frame may be lost in `reset_usb` except those for port 3, which is link-down.
+use and put back for the final counter reads. The rate cases use the chip model for the trace readout alone. The
+other cases keep RXF# and TXE# high with CLKOUT running, and the chip model's clock stays stopped. No frame may be
+lost in `reset_usb` except those for port 3, which is link-down.
 Each cut message must raise HOST_DROPS by one, the cut register write must leave MDIO_WRITE_DATA unchanged, and
 the cut answer must be the only one of the 24 reads that gets neither a response nor an abort. The host may see
 bytes of a cut outbound message only on the first four CLKOUT edges after the stop. A cycle after `rst_usb` is
