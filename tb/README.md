@@ -410,6 +410,14 @@ with 192.95 MB/s of SDRAM writes over 672 us of traffic. The wait for the SDRAM 
 so each short case takes 9 to 12 s instead of 7 to 8 s. `tb/run.sh stress` is still bounded by its build and
 `rx_wrap` (21 s), so the stage takes about as long as before.
 
+`tb/stress/lossy_store.sh` shows that these checks catch a store that loses records. It copies `rtl` and `tb` to
+build/lossy-store, cuts the record FIFO to two records and the record crossing to two (`FIFO_W` 3, `CROSS_W` 1),
+builds the line-rate testbench there and runs `rate_short`. It exits non-zero unless the case fails with a trace
+loss error. It is not part of CI. On seed 1 the case failed with TRACE_LOST 154 and 71 gap records, 4 of the lost
+records being packet records at line rate and the rest configuration records of the table setup, whose register
+writes on the backdoor come faster than frames. With the FIFO alone cut to two records, and with the crossing at
+four, the store lost only in the setup (125 and 144 records), and no packet record.
+
 Every line-rate frame sets both DSCP and ECN, so the rule that keeps the old DSCP or ECN where a profile sets only
 one is not reached at line rate, no frame carries IPv4 options, and no rate case pushes onto a frame without popping
 first, because the longer frame could not leave at line rate. The directed cases of the board testbench cover these.
