@@ -70,7 +70,8 @@ def rate_table(logs):
         retire = re.search(r"^retire: worst (\d+) cycles per decision", text, re.M)
         if not retire:
             failed = True
-        evidence = re.findall(r"^(table \d: .*|\d+ packet records checked.*|retire: .*)$", text, re.M)
+        evidence = re.findall(r"^(table \d: .*|\d+ packet records checked.*|retire: .*|trace records stored: .*|"
+                              r"trace readout: .*)$", text, re.M)
         errors = re.findall(r"^ERROR.*$", text, re.M)
         notes.append((name, evidence, errors[:3]))
     return rows, notes, failed, ", ".join(sorted(seeds)) or "unknown"
@@ -142,11 +143,14 @@ def main():
         "  stream. Both must be zero.",
         "",
         "A run also fails when a readout message holds a partial record, when a record read out differs from the",
-        "one stored at its place, when the sequence numbers skip, when the stored records do not equal those that",
-        "the core offered less TRACE_LOST, or when the host's bus takes less than 95% of its 40 MB/s.",
+        "one stored at its place, when the sequence numbers skip, when the records stored are not those that the",
+        "core offered less TRACE_LOST plus the gap records, or when the host's bus takes more than its 40 MB/s or",
+        "less than 95% of it over the traffic. The lines after the tables give each run's stored records by kind",
+        "and the host's bus rate.",
         "",
     ] + trace_rows + [""]
-    lines.append("Table counters, packet records and retire's worst cycles per decision at the end of each run:")
+    lines.append("Table counters, packet records, retire's worst cycles per decision and the trace records at the end of "
+                 "each run:")
     lines.append("")
     lines.append("```")
     for name, evidence, errors in notes:
