@@ -335,6 +335,9 @@ Yosys 0.69 ships DP16KD in `cells_sim.v` only as a blackbox, which Verilator acc
 - Only `tb_counters` and `tb_rules72` have counter records, and only `tb_counters` has a rule delete that is accepted. Where a frame's update can fall on either side of a snapshot, the model gives a range, so exact counts are checked only for the flows that pause around their reads.
 - The abort message is seen at the top level only when the third USB cut happens to catch a request between its check and its answer. The unit test of the host bridge shows both abort reasons.
 - The reference model gives the HOST drops of a slow host only as a range from zero, so `tb_hostrate` asks for at least one drop on its own.
+- The rate runs change no link and send no PAUSE, so the SDRAM carries at most 229.9 MB/s in simulation (190.5 MB/s
+  of packet records and 39.4 MB/s read out at 64 bytes), not the specification's worst case of 254.8 MB/s, which
+  adds link and PAUSE records.
 
 ## Line-rate board testbench
 
@@ -408,7 +411,7 @@ SDRAM write rate in one `trace store:` line, which `make rates` puts into the ra
 stores 4,174 records (4,000 packet, 156 configuration, 16 commit, 2 link records) and reads out 877 at 38.86 MB/s,
 with 192.95 MB/s of SDRAM writes over 672 us of traffic. The wait for the SDRAM adds about 200 us of simulated time,
 so each short case takes 9 to 12 s instead of 7 to 8 s. `tb/run.sh stress` is still bounded by its build and
-`rx_wrap` (21 s), so the stage takes about as long as before.
+`rx_wrap` (21 s). From a clean build it took 93 and 95 s, against 85 and 92 s before, with builds of 63 to 73 s.
 
 `tb/stress/lossy_store.sh` shows that these checks catch a store that loses records. It copies `rtl` and `tb` to
 build/lossy-store, cuts the record FIFO to two records and the record crossing to two (`FIFO_W` 3, `CROSS_W` 1),
@@ -416,7 +419,8 @@ builds the line-rate testbench there and runs `rate_short`. It exits non-zero un
 loss error. It is not part of CI. On seed 1 the case failed with TRACE_LOST 154 and 71 gap records, 4 of the lost
 records being packet records at line rate and the rest configuration records of the table setup, whose register
 writes on the backdoor come faster than frames. With the FIFO alone cut to two records, and with the crossing at
-four, the store lost only in the setup (125 and 144 records), and no packet record.
+four, the store lost only in the setup (125 and 144 records), and no packet record. With the testbench before these
+checks the same store passed `rate_short`, and it failed the `trace` case, whose table setup has the same bursts.
 
 Every line-rate frame sets both DSCP and ECN, so the rule that keeps the old DSCP or ECN where a profile sets only
 one is not reached at line rate, no frame carries IPv4 options, and no rate case pushes onto a frame without popping
