@@ -58,30 +58,33 @@ written to build/ and is never committed.
 Release 3.0 is commit `f6ca7fc`, which gives the action set one set-field slot per field type, drives the SDRAM DQ
 pads straight from their enable registers and registers the core's register port on the board side. Its full-size
 figures come from `make release` on a clean clone of that commit, and runs/release-3.0/record.md compares them with
-release 2.0 (`bad84da`, runs/release-2.0). The rate runs at 100,000 frames per port come from `9c72923`, whose
-RTL is that of the release. Later commits change no RTL, constraint, floorplan or synthesis setting. The test results
+release 2.0 (`bad84da`, runs/release-2.0). The rate runs at 100,000 frames per port, with the trace readout on and
+checked for lost records, come from `15e1517` (runs/rates). The crossing figures come from the four release seeds
+routed again from a clean clone of `f6ca7fc`, which reproduced the release figures exactly, read by the crossing
+check of `674663d` (runs/cdc-ring). Later commits change no RTL logic, constraint, floorplan or synthesis setting,
+and the one RTL change after the release (`7fdd9d0`) corrects two comments. The test results
 are those of `.ci/run` on a clean clone with an empty HOME, which reruns every one of these checks on each landing.
 Its stages run side by side under one jobserver, so its time is that of the longest chain, here the planted faults.
-The last clean-clone run, of commit `156b613` on the 15-core machine with nothing else running, passed in 7 minutes
-22 seconds, against 6 minutes 23 seconds for release 2.0's cases (`99e8142`). The stage times below are counted from
-the start of `make ci`.
+The last clean-clone run, of commit `2619165` on the 15-core machine with nothing else running, passed in 8 minutes
+34 seconds, against 7 minutes 22 seconds for release 3.0 (`156b613`). The stage times below are counted from the
+start of `make ci`.
 
-| Stage | Start | Time, `156b613` | Time, `99e8142` |
+| Stage | Start | Time, `2619165` | Time, `156b613` |
 |---|---|---|---|
-| synth | 0:00 | 4:27 | 6:06 |
-| pack, after synth | end of synth | 0:09 | 0:13 |
-| tb-short | 0:00 | 7:04 | 4:18 |
-| mutants | 0:00 | 7:20 | 4:59 |
-| lint | 0:00 | 0:05 | 0:05 |
-| check-resets | 0:00 | 0:08 | 0:10 |
+| synth | 0:00 | 4:45 | 4:27 |
+| pack, after synth | end of synth | 0:09 | 0:09 |
+| tb-short | 0:00 | 7:41 | 7:04 |
+| mutants | 0:00 | 8:29 | 7:20 |
+| lint | 0:00 | 0:04 | 0:05 |
+| check-resets | 0:00 | 0:06 | 0:08 |
 | check-pins | 0:00 | 0:00 | 0:00 |
-| model-test | 0:00 | 0:05 | 0:05 |
-| flow-test | 0:00 | 0:02 | 0:01 |
-| `make ci` in all | | 7:20 | 6:19 |
+| model-test | 0:00 | 0:04 | 0:05 |
+| flow-test | 0:00 | 0:01 | 0:02 |
+| `make ci` in all | | 8:29 | 7:20 |
 
-The testbenches take longer because of the three set-field cases on both builds, the three short rate cases of
-release 3 and the exactness run's packet-out frames, and the planted faults because three more of them run the
-board testbench.
+The short rate cases now wait about 200 us of simulated time for the SDRAM's power-up and read the trace out
+through the bridge chip model, which adds 2 to 5 s to each of them. `2619165` runs the testbenches and the
+planted faults of every later commit, which change only documents and records.
 
 ### Met
 
@@ -101,18 +104,25 @@ board testbench.
   145.12 to 172.03, clk_sdram 121.37, usb_clkout 118.61. The lowest figures over the four seeds are clk_core 62.49,
   clk_tx 134.14, RX 137.59, clk_sdram 117.23 and usb_clkout 102.20. 50,789 LUTs (61%) and 168 EBRs (81%) of the
   LFE5U-85F. Each unit that release 3 changed passes 67 MHz out of context on three seeds.
-- Every clock crossing is listed, synchronized and bounded in the routed delays of the release seed: 2,600 crossing
-  paths in 54 groups, none unlisted, missing or over its bound (`flow/cdc_delays.py`). The SDRAM read capture is
+- Every clock crossing is listed, synchronized and bounded in the routed delays of all four release seeds: 2,600
+  crossing paths in 54 groups, none unlisted, missing or over its bound (`flow/cdc_delays.py`). The trace ring's
+  read pointer is held to the 30 ns between its steps while it discards the ring after an SDRAM reset, and its
+  copy reaches its synchronizer in 1.30 to 1.61 ns (runs/cdc-ring). The SDRAM read capture is
   bounded in the routed delays too: pad to capture register 0.95 ns against 3.70, capture register to `clk_sdram`
   1.38 ns against 3.50 (`flow/capture_bound.py`). Every SDRAM DQ drive enable reaches its pad 1.34 to 1.56 ns after
   its edge on all four seeds, against the target of 2.45 ns and the budget of 2.75 (`flow/dq_drive_bound.py`).
 - The bitstream packs with `ecppack` from the routed committed seed (not committed).
-- Rate runs in Verilator on the board top with the trace on and the SDRAM model, 100,000 frames on each of the four
-  ports, every frame with its IPv4 TTL decremented and DSCP and ECN set, no loss on seeds 1 and 2: 64-byte frames
-  through two tables at 1.4881 Mpps per port, also with a tag and a label and all ten set-fields, with a label swap
-  on two labels and with a pop and a push of two tags, 128-byte frames at 0.8446, and 256-byte frames through four
-  tables at 0.4529, also as TCP with every set-field. Retire's worst decision took 5 cycles in every run, against
-  the bound of 8 (runs/rates).
+- Rate runs in Verilator on the board top with the SDRAM model, 100,000 frames on each of the four ports, every
+  frame with its IPv4 TTL decremented and DSCP and ECN set, no loss on seed 1 (`15e1517`): 64-byte frames through
+  two tables at 1.4881 Mpps per port, also with a tag and a label and all ten set-fields, with a label swap on two
+  labels and with a pop and a push of two tags, 128-byte frames at 0.8446, and 256-byte frames through four tables
+  at 0.4529, also as TCP with every set-field. Retire's worst decision took 5 cycles in every run, against the bound
+  of 8. Each run waits for the SDRAM's power-up, reads the trace out through the bridge chip model to a host at
+  40 MB/s, and fails on a TRACE_LOST other than zero or a gap record in the readout or the ring. With 64-byte
+  frames the store wrote 190.50 MB/s of records, the 190 MB/s that the requirements name, while 39.38 MB/s were
+  read out, with no record lost (runs/rates). `tb/stress/lossy_store.sh`, outside the build and CI, cuts the
+  store's record FIFO and crossing in a copy. At `15e1517` that store failed the short rate case with TRACE_LOST
+  154 and 71 gap records, where the testbench before these checks passed it.
 - Line coverage of the RTL: 99.1% of lines, every file at 93.9% or more and every file that release 3 changed at
   98.6% or more, with each line not reached named (runs/coverage).
 - The netlist smoke test passes: `tb_basic` on the synthesized netlist with behavioural models of EHXPLLL, DELAYG,
@@ -242,7 +252,11 @@ Verification:
 - The line-rate cases offer a packet-out in the first cycle only after core resets, and do not check the order of
   packet-out frames. `reset_usb` cuts only register answers going out (always the last of its 24 reads), never a
   packet-in or trace readout message, and sees no abort. Its RX_FRAMES, answer-order and chip pin-error checks were
-  not seen to fail on a planted fault. The rate runs used seeds 1 and 2. They have no `--long` variant.
+  not seen to fail on a planted fault. The rate runs with the trace checks ran on seed 1 only. Seed 2 ran at
+  `9c72923`, before them. They have no `--long` variant.
+- The rate runs load the SDRAM with 229.9 MB/s at most (190.50 MB/s of records written and 39.38 MB/s read out),
+  with two link records per run. The specification's worst case of 254.8 MB/s adds link and PAUSE records at one
+  per 64 cycles (25 MB/s), which no run simulates, so it rests on the SDRAM budget's arithmetic.
 - The synchronizer model can take a bit late that changed during an RXC stop, long before the first returning edge,
   where the hardware has settled. It is pessimistic, so it can only give false failures.
 - The RX crossing model runs in `make model` at two words with frames of one or two words. The four-word run passed
