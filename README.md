@@ -83,8 +83,8 @@ start of `make ci`.
 | `make ci` in all | | 8:29 | 7:20 |
 
 The short rate cases now wait about 200 us of simulated time for the SDRAM's power-up and read the trace out
-through the bridge chip model, which adds 2 to 5 s to each of them. `2619165` runs the testbenches and the
-planted faults of every later commit, which change only documents and records.
+through the bridge chip model, which adds 2 to 5 s to each of them. Later commits change only documents and
+records.
 
 ### Met
 
