@@ -170,6 +170,8 @@ the per-port figures. No frame was lost in a passing run, and every frame was ch
 
 ## Trace readout at line rate
 
+This section and those after it were written after the run and are not produced by `make rates`.
+
 The rate runs of `9c72923` left the readout off and read neither TRACE_LOST nor the ring, so a store that fell
 behind at line rate would have passed them. From `e666a5f` on, each rate run switches the readout on before the
 traffic and fails on any lost record (tb/README.md, line-rate board testbench). With 64-byte frames the store
