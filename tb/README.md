@@ -407,20 +407,13 @@ the backdoor. The case fails on any of these:
 
 The readout is not waited for after the traffic, because 400,000 records would take 0.32 s at 40 MB/s. The case
 prints the records stored and read out, the read-out rate over the traffic, TRACE_LOST, the gap records and the
-SDRAM write rate in one `trace store:` line, which `make rates` puts into the rate record. On seed 1 each short case
-stores 4,174 records (4,000 packet, 156 configuration, 16 commit, 2 link records) and reads out 877 at 38.86 MB/s,
-with 192.95 MB/s of SDRAM writes over 672 us of traffic. The wait for the SDRAM adds about 200 us of simulated time,
-so each short case takes 9 to 12 s instead of 7 to 8 s. `tb/run.sh stress` is still bounded by its build and
-`rx_wrap` (21 s). From a clean build it took 93 and 95 s, against 85 and 92 s before, with builds of 63 to 73 s.
+SDRAM write rate in one `trace store:` line, which `make rates` puts into the rate record. The wait for the SDRAM
+adds about 200 us of simulated time to each short case.
 
 `tb/stress/lossy_store.sh` shows that these checks catch a store that loses records. It copies `rtl` and `tb` to
 build/lossy-store, cuts the record FIFO to two records and the record crossing to two (`FIFO_W` 3, `CROSS_W` 1),
 builds the line-rate testbench there and runs `rate_short`. It exits non-zero unless the case fails with a trace
-loss error. It is not part of CI. On seed 1 the case failed with TRACE_LOST 154 and 71 gap records, 4 of the lost
-records being packet records at line rate and the rest configuration records of the table setup, whose register
-writes on the backdoor come faster than frames. With the FIFO alone cut to two records, and with the crossing at
-four, the store lost only in the setup (125 and 144 records), and no packet record. With the testbench before these
-checks the same store passed `rate_short`, and it failed the `trace` case, whose table setup has the same bursts.
+loss error. It is not part of CI, and its runs are in the rate record (runs/rates).
 
 Every line-rate frame sets both DSCP and ECN, so the rule that keeps the old DSCP or ECN where a profile sets only
 one is not reached at line rate, no frame carries IPv4 options, and no rate case pushes onto a frame without popping
