@@ -2,22 +2,11 @@ import subprocess
 import sys
 from pathlib import Path
 
+from sdf_sample import clock_buffer, document, wire
+
 CHECK = Path(__file__).with_name("cdc_delays.py")
 
-HEADER = """(DELAYFILE
-  (SDFVERSION "3.0")
-  (DESIGN "ofp_board_top")
-  (VENDOR "nextpnr")
-  (PROGRAM "nextpnr")
-  (DIVIDER /)
-  (TIMESCALE 1ps)
-"""
-
 CLOCKS = {"clk_sdram": "clocks.pll1/CLKOP", "clk_core": "clocks.pll0/CLKOP"}
-
-
-def wire(source, sink, delay):
-    return f"        (INTERCONNECT {source} {sink} ({delay}:{delay}:{delay}) ({delay}:{delay}:{delay}))\n"
 
 
 def flop(name, data_pin=None):
@@ -40,17 +29,16 @@ def flop(name, data_pin=None):
 def sdf(pointer, delay_ps):
     cells, wires = "", ""
     for clock, root in CLOCKS.items():
-        cells += f'  (CELL\n    (CELLTYPE "DCCA")\n    (INSTANCE \\$gbuf\\${clock})\n    (DELAY\n      (ABSOLUTE\n' \
-                 f"        (IOPATH CLKI CLKO (0:0:0) (0:0:0))\n      )\n    )\n    )\n"
-        wires += wire(root, f"\\$gbuf\\${clock}/CLKI", 100)
+        cell, route = clock_buffer(clock, root, 100)
+        cells += cell
+        wires += route
     source = f"trace_store.ring_{pointer}_gray\\[3\\]_TRELLIS_FF_Q"
     sink = f"trace_store.sync_ring_{pointer}.stage\\[0\\]\\[3\\]_TRELLIS_FF_Q"
     cells += flop(source) + flop(sink, "M")
     wires += wire("\\$gbuf\\$clk_sdram/CLKO", f"{source}/CLK", 0)
     wires += wire("\\$gbuf\\$clk_core/CLKO", f"{sink}/CLK", 0)
     wires += wire(f"{source}/Q", f"{sink}/M", delay_ps - 500)
-    top = '  (CELL\n    (CELLTYPE "ofp_board_top")\n    (INSTANCE )\n    (DELAY\n      (ABSOLUTE\n'
-    return HEADER + top + wires + "      )\n    )\n    )\n" + cells + ")\n"
+    return document(wires, cells)
 
 
 # The verdict of the one crossing group in the file. Every other listed row is missing from so small a netlist, so

@@ -2,31 +2,9 @@ import subprocess
 import sys
 from pathlib import Path
 
+from sdf_sample import clock_buffer, document, wire
+
 CHECK = Path(__file__).with_name("dq_drive_bound.py")
-
-HEADER = """(DELAYFILE
-  (SDFVERSION "3.0")
-  (DESIGN "ofp_board_top")
-  (VENDOR "nextpnr")
-  (PROGRAM "nextpnr")
-  (DIVIDER /)
-  (TIMESCALE 1ps)
-"""
-
-CLOCK_BUFFER = """  (CELL
-    (CELLTYPE "DCCA")
-    (INSTANCE \\$gbuf\\$clk_sdram)
-    (DELAY
-      (ABSOLUTE
-        (IOPATH CLKI CLKO (0:0:0) (0:0:0))
-      )
-    )
-    )
-"""
-
-
-def wire(source, sink, delay):
-    return f"        (INTERCONNECT {source} {sink} ({delay}:{delay}:{delay}) ({delay}:{delay}:{delay}))\n"
 
 
 # One DQ pin as nextpnr writes it: enable register, pad and the ODDRX1F's I/O logic. An inverter can be put between
@@ -84,13 +62,12 @@ def pin(bit, route=1000, edge="negedge", data_source=None, inverter=False, enabl
 
 
 def sdf(pins):
-    cells, wires = CLOCK_BUFFER, wire("clocks.pll1/CLKOP", "\\$gbuf\\$clk_sdram/CLKI", 150)
+    cells, wires = clock_buffer("clk_sdram", "clocks.pll1/CLKOP", 150)
     for bit, options in pins.items():
         more_cells, more_wires = pin(bit, **options)
         cells += more_cells
         wires += more_wires
-    top = '  (CELL\n    (CELLTYPE "ofp_board_top")\n    (INSTANCE )\n    (DELAY\n      (ABSOLUTE\n'
-    return HEADER + top + wires + "      )\n    )\n    )\n" + cells + ")\n"
+    return document(wires, cells)
 
 
 def run(tmp_path, pins):
