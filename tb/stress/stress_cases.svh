@@ -319,13 +319,17 @@ task automatic take_readout();
 endtask
 
 // The store takes records once the SDRAM has finished its power-up wait, so the traffic waits for it too.
-task automatic readout_start();
+task automatic wait_sdram_ready();
   logic [31:0] status;
   do begin
     #(10000);
     reg_read(TRACE_STATUS, status);
   end while (!status[31] && $realtime < 400000.0);
   if (!status[31]) error("SDRAM never initialised");
+endtask
+
+task automatic readout_start();
+  wait_sdram_ready();
   usb.set_rate(READOUT_MBPS);
   reg_write(TRACE_CONTROL, 32'd1);
   fork
@@ -467,12 +471,7 @@ task automatic case_trace(input int total);
   real capture_start, capture_end;
   string path;
 
-  // the store takes records once the SDRAM has finished its power-up wait
-  do begin
-    #(10000);
-    reg_read(TRACE_STATUS, status);
-  end while (!status[31] && $realtime < 400000.0);
-  if (!status[31]) error("SDRAM never initialised");
+  wait_sdram_ready();
   rule_port = 3;
   setup_tables(2);
 
@@ -501,11 +500,7 @@ task automatic case_trace(input int total);
   file = $fopen(path, "w");
   $fwrite(file, "# trace records stored in the SDRAM model, in stored order\n");
   for (int r = 0; r < stored; r++) begin
-    logic [255:0] record;
-    for (int w = 0; w < 8; w++) begin
-      longint location = sdram.address(r / 64 % 4, r / 256, (r % 64) * 8 + w);
-      record = {record[223:0], sdram.mem[location]};
-    end
+    logic [255:0] record = ring_record(r);
     if (record[255:252] == 4'hF) gaps++;
     $fwrite(file, "%064h\n", record);
   end
