@@ -83,8 +83,9 @@ start of `make ci`.
 | `make ci` in all | | 8:29 | 7:20 |
 
 The short rate cases now wait about 200 us of simulated time for the SDRAM's power-up and read the trace out
-through the bridge chip model, which adds 2 to 5 s to each of them. Later commits change only documents and
-records.
+through the bridge chip model, which adds 2 to 5 s to each of them. Commit `689676d`, which shares the SDF pieces
+of the flow tests and the trace capture's SDRAM wait and ring reader with the rate cases, passed the same clean-clone
+run in 9 minutes 10 seconds. Later commits change only documents.
 
 ### Met
 
