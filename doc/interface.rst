@@ -202,9 +202,9 @@ Type   Message          Direction     Length      Payload
 Register requests are executed one at a time in arrival order, and each gets exactly one response or abort with its
 tag, in the same order. The status is 0, or 1 when the core answered with ``reg_error``. The abort reason has bit 0
 set when a core reset lost the request and bit 1 when the USB side was down at any time between the request's issue
-and its answer. Dropped is the bridge's count of dropped host messages, 16 bits, wrapping. The framer sends a
-waiting answer right after the message in progress, so an answer waits at most for one packet-in or readout
-message, up to 1,554 bytes or 39 us at 40 MB/s.
+and the framer taking its answer. Dropped is the bridge's count of dropped host messages, 16 bits, wrapping. The
+framer sends a waiting answer right after the message in progress, so an answer waits at most for one packet-in or
+readout message, up to 1,554 bytes or 39 us at 40 MB/s.
 
 Trace readout
 ~~~~~~~~~~~~~
@@ -246,9 +246,11 @@ Resets
 ~~~~~~
 
 - USB reset: the partial inbound message is dropped. A register request that has already passed its CRC check is
-  still executed. Its answer becomes an abort only when the core answers after the USB reset took hold. A request
-  answered before then gets its normal response, sent once the USB side is back. No packet-in word is taken while
-  the USB side is down.
+  still executed. Its answer becomes an abort only when the USB reset takes hold before the framer has taken the
+  answer. The framer takes it in the cycle after the core answers, or after the packet-in or readout message in
+  progress, so an answer that the core gave before the reset is still an abort when such a message was being sent.
+  An answer taken before the reset took hold gets its normal response, sent once the USB side is back. No packet-in
+  word is taken while the USB side is down.
 - USB reset, outbound: the message of which the chip had taken at least one byte is dropped whole on the USB side.
   None of its remaining bytes reach the pins after the reset, whether they were waiting in the clock crossing or
   still to come from the framer, so the host sees that message cut short and rejects it by its CRC. The first byte

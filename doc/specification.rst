@@ -753,8 +753,10 @@ TX (``rst_tx``)       transmitters idle, a frame being sent is cut and sent agai
 RX clock              that port's RX domain and in-band decoder, after RXC loss
 RX link               that port's receiver, its write pointer loaded from the commit, its partner PAUSE timer
                       cleared. Committed frames stay.
-USB (``rst_usb``)     the partial inbound message is dropped and counted. A checked register request still runs
-                      and is answered with an abort. The core is not touched.
+USB (``rst_usb``)     the partial inbound message is dropped and counted. A checked register request still runs.
+                      Its answer becomes an abort only when the reset takes hold before the framer has taken the
+                      answer, which a packet-in or readout message in progress can delay past the core's answer.
+                      The core is not touched.
 SDRAM                 the controller restarts its initialization. The store drops the ring and the record FIFO
                       and stores the gap record of information 0x002 with their count first. Records offered
                       meanwhile wait in the record crossing, where an overflow leaves a gap record of 0x001.
