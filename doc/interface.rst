@@ -247,10 +247,9 @@ Resets
 
 - USB reset: the partial inbound message is dropped. A register request that has already passed its CRC check is
   still executed. Its answer becomes an abort only when the USB reset takes hold before the framer has taken the
-  answer. The framer takes it in the cycle after the core answers, or after the packet-in or readout message in
-  progress, so an answer that the core gave before the reset is still an abort when such a message was being sent.
-  An answer taken before the reset took hold gets its normal response, sent once the USB side is back. No packet-in
-  word is taken while the USB side is down.
+  answer, which is in the cycle after the core answers unless the answer waits behind a message in progress. An
+  answer taken before then gets its normal response, sent once the USB side is back. No packet-in word is taken
+  while the USB side is down.
 - USB reset, outbound: the message of which the chip had taken at least one byte is dropped whole on the USB side.
   None of its remaining bytes reach the pins after the reset, whether they were waiting in the clock crossing or
   still to come from the framer, so the host sees that message cut short and rejects it by its CRC. The first byte

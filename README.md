@@ -254,8 +254,8 @@ Verification:
   packet-out frames. `reset_usb` cuts only register answers going out (always the last of its 24 reads), never a
   packet-in or trace readout message, and sees no abort. No case stops CLKOUT while an answer waits behind such a
   message, the one case in which an answer that the core gave before the USB reset becomes an abort. Its
-  RX_FRAMES, answer-order and chip pin-error checks were not seen to fail on a planted fault. The rate runs with the trace checks ran on seed 1 only. Seed 2 ran at
-  `9c72923`, before them. They have no `--long` variant.
+  RX_FRAMES, answer-order and chip pin-error checks were not seen to fail on a planted fault. The rate runs with the
+  trace checks ran on seed 1 only. Seed 2 ran at `9c72923`, before them. They have no `--long` variant.
 - The rate runs load the SDRAM with 229.9 MB/s at most (190.50 MB/s of records written and 39.38 MB/s read out),
   with two link records per run. The specification's worst case of 254.8 MB/s adds link and PAUSE records at one
   per 64 cycles (25 MB/s), which no run simulates, so it rests on the SDRAM budget's arithmetic.
